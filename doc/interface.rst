@@ -105,14 +105,16 @@ these:
 
 * a sample with ``last`` set (it belongs to the snippet, and may be the first
   sample too);
-* the 512th sample (the snippet is counted in ``COUNT_LONG``);
+* the 512th sample, which counts the snippet in ``COUNT_LONG`` when that
+  sample has no ``last`` flag;
 * a sample with ``first`` set, which then opens the next snippet, and ends the
   open snippet at the sample before it (counted in ``COUNT_TRUNC``).
 
 A sample with ``first`` at 0 while no snippet is open is accepted and dropped,
 and counted in ``COUNT_STRAY``. A snippet that ends with fewer than 64 samples
 is discarded: it is neither combined nor used for a loop update, and it is
-counted in ``COUNT_SHORT``.
+counted in ``COUNT_SHORT``, also when a first flag ended it (it then counts
+in ``COUNT_TRUNC`` as well).
 
 ``smp_ready`` is low during a core reset. Otherwise it is low only while no
 snippet is open and both sample memories are still in use, that is, while
@@ -178,8 +180,9 @@ combine of the carrier except that of its previous snippet has always ended
 when a snippet starts, so ``r`` is the peak lag after either the previous
 snippet's combine (if it had ended) or the one before it. Its reference is the
 carrier's accumulator pair ``(A_i, A_q)`` at lag ``r``, taken after every
-earlier snippet of the carrier has been combined into that lag. The snippet has a reference when the carrier
-has been combined at least once since the last core reset or clear and
+earlier snippet of the carrier has been combined into that lag. The snippet has a reference when an earlier snippet of the carrier,
+combined since the last core reset or clear, has written lag ``r`` (a combine
+writes every lag, the reference lag first) and
 ``|A_i| + |A_q| >= FLOOR``, with both magnitudes taken as unsigned 32-bit
 numbers and the sum kept to 33 bits. The floor is therefore in accumulator
 units and judges the reference before normalization.
@@ -263,8 +266,8 @@ reference is ready early.
 Integration and events
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When a combine ends and the carrier's snippet count reaches ``INTEG[c]``
-(0 acts as 1), the integration ends: the count returns to 0, the carrier
+When a combine ends and the carrier's snippet count reaches or passes
+``INTEG[c]`` (0 acts as 1), the integration ends: the count returns to 0, the carrier
 becomes fresh again, and if the peak magnitude is at least ``THRESH[c]`` an
 event is queued. The peak lag and the reference survive the end of an
 integration. The event queue holds four events. A combine that would queue an
@@ -392,6 +395,7 @@ Name            Address    Acc.  Reset          Contents
                                                 bit 1 event queue full (read only)
 ``FLOOR``       0x0003     RW    0x00000100     reference floor, accumulator units
 ``CLEAR``       0x0004     WO    --             bit ``c`` set clears carrier ``c``; reads 0
+                                                with status 0
 ``COUNT_SHORT`` 0x0008     RO    0              snippets discarded as short, 16 bits, saturating
 ``COUNT_LONG``  0x0009     RO    0              snippets ended at 512 samples, 16 bits, saturating
 ``COUNT_TRUNC`` 0x000A     RO    0              snippets ended by a first flag, 16 bits, saturating
@@ -450,7 +454,7 @@ Clear during a combine
   count 0. A clear that meets a running combine of the carrier is recorded
   and applied when that combine ends, in place of the combine's own updates
   of peak, magnitude, count and fresh flag, and the combine's event, if any,
-  is not queued. No accumulator value from before the clear is then used,
+  is not queued. ``COUNT_COMB`` still counts that combine. No accumulator value from before the clear is then used,
   because the next combine writes fresh. Snippets of the carrier already
   started when the clear is written are combined into the new integration.
   A clear leaves ``FREQ[c]`` and ``PHASE[c]`` as they are.

@@ -122,3 +122,32 @@ Ring node to registers (crossing ``ring_clk`` to ``clk``): a request level
 the core's internal reset is asserted. The holding registers have no reset.
 Each receiving side synchronizes the level with ``cid_sync`` and captures the
 holding registers when it first sees the synchronized level high.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ==============  ===============  =====================================
+Clock          Port        Period (func)   Period (shift)   Registers
+=============  ==========  ==============  ===============  =====================================
+``clk``        ``clk``     12.5 ns         40 ns            everything but the ring node and bus
+``ring_clk``   ``ring_clk`` 40 ns          40 ns            ring node
+``pt_clk``     ``pt_clk``  10 ns           40 ns            pass-through stages
+=============  ==========  ==============  ===============  =====================================
+
+The three clocks are mutually asynchronous. Only the ring node and the
+registers exchange signals across clocks, by a four-phase handshake on
+levels: each level passes a ``cid_sync`` two-flop synchronizer, and the
+address, data and status beside it sit in holding registers that do not
+change while the level is up. The timing constraints bound each crossing by
+a maximum delay of one ``clk`` period and leave hold unchecked there, since a
+synchronizer samples a level that is stable for many cycles. The pass-through
+crosses nothing.
+
+``rst_n`` and ``ring_rst_n`` are synchronized by ``cid_sync`` in their own
+domains. Every register then uses the synchronized reset as a plain
+synchronous input, so the design has no asynchronous set or reset flops, and
+scan replaces every register with the approved scan flop ``sdfxtp``. The
+synchronizer stages themselves have no reset and stay out of the scan chains.
+
+Clock gates are ``sdlclkp`` cells behind ``cid_clock_gate``, with ``SCE`` on
+``scan_en``, so that every gated register shifts in scan mode.

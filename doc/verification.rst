@@ -58,3 +58,71 @@ either closely (the second's first sample at most 40 cycles after the
 first's last sample, so that the first's combine has not ended) or widely
 (with a ``WAIT`` or ``DRAIN`` that lets the combine end), and tells the model
 which. A ring command takes about 70 cycles of ``clk``.
+
+Runs
+----
+
+The testbench runs once for each ``+test=NAME`` entry below. Every run drives
+``clk`` at the period given by ``+period_ns``, ``ring_clk`` at 40 ns and
+``pt_clk`` at 10 ns from unrelated start offsets, and resets both domains at
+the start. The bench reads the number of events listed before a ``DRAIN`` or
+``CORE_RESET`` from payload bits 31:16, and a sample whose command has a gap
+of ``g`` is offered at the ``(g + 1)``-th ``clk`` edge after the previous
+transfer.
+
+These checks are made in every run:
+
+* ``pt_out`` equals ``pt_in`` from exactly two ``pt_clk`` edges earlier, for
+  every word after the first two. The run prints ``FIGURE pt_latency_cycles 2``
+  only when every word matched, and otherwise fails with the latency it
+  measured.
+* ``evt_valid`` stays high and ``evt_data`` stays unchanged until the event is
+  taken.
+* ``smp_ready`` and ``evt_valid`` are low from the third cycle of the core's
+  internal reset to its end, and ``smp_ready`` is high again two cycles after
+  it ends. ``smp_ready`` never falls while a snippet is open.
+* ``ring_out_valid`` is low from the third cycle of the ring node's internal
+  reset, and every run of ``ring_out_valid`` is seven bytes long unless a ring
+  reset cut it.
+* No output is unknown once its domain has left reset (``pt_out`` two edges
+  after power-up).
+* Every answer on the ring has the response bit, the request's address and,
+  for a write, the written data, and arrives within 1,000 ``ring_clk`` cycles.
+* Events are compared in order with the expected list. At the end of the run
+  no expected event may be missing, no extra one may have arrived and no ring
+  packet may be left that nothing asked for.
+
+A watchdog ends every run with a failure if it does not finish in time.
+
+==============  ========================================================  ==========================================================
+Run             Drives                                                    Checks
+==============  ========================================================  ==========================================================
+workload        the ``workload`` case: all carriers, full-length          events and register reads against the model; the mean
+                snippets back to back                                     number of cycles between accepted first samples while
+                                                                          full-length snippets are offered back to back, printed as
+                                                                          ``FIGURE snippet_cycles N`` and at most 640
+lengths         the ``lengths`` case: snippets of many lengths, short,    events and register reads against the model
+                long and truncated ones among them
+latency         the ``latency`` case: a carrier's next snippet 24 cycles  events and register reads against the model
+                after its last sample
+realign         the ``realign`` case: carriers whose peak lag and phase   events and register reads against the model
+                move between snippets
+backpressure    the ``backpressure`` case: ``evt_ready`` low across       events and register reads against the model, and that no
+                several integrations                                      event is lost
+core_reset      the ``core_reset`` case: core resets in mid-traffic       events after each reset and register reads against the
+                                                                          model, and the outputs held low during each reset
+ring_reset      the ``ring_reset`` case: ring resets in mid-traffic       events and register reads against the model
+registers       directed ring accesses                                    reset value, read-back and masking of every register class,
+                                                                          status 3 on read-only registers, status 2 on unmapped
+                                                                          addresses, sign extension of ``FREQ``, six- and eight-byte
+                                                                          runs discarded without an answer, a request with hop count
+                                                                          2 and two responses passed on within four cycles
+ring_races      directed ring and core resets against ring accesses,      a packet cut by a ring reset, and whole packets sent before
+                with nine full-length snippets of carrier 0 in flight     ``ring_in_valid`` falls, write nothing; a packet whose first
+                                                                          byte arrives at the third edge after a ring reset is done;
+                                                                          after a ring reset during a read of ``ACC_I`` the next
+                                                                          write is done and answered with its own data; after a core
+                                                                          reset of 4 to 6 cycles at 24 phases of a ``THRESH`` write,
+                                                                          the answer and the register agree and ``STATUS.core_reset``
+                                                                          is set
+==============  ========================================================  ==========================================================

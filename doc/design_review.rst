@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part
+in it and got only the requirements and the plan. Each row below is a fault
+they showed with a concrete case, with its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Run names are
+those of the top-level bench (``+test=NAME``) unless a flow stage is named.
+A second reading of the plan added rows 17 to 22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The 21-cycle realignment limit counts from the port, but a snippet was
+       read only after it had fully landed, so the frequency word came about
+       530 cycles after the last sample.
+     - serious
+     - The sample memories are written on port 0 and read back on port 1 two
+       cycles behind the port. T0 is the port's acceptance of the last sample.
+     - ``latency`` (a carrier's next snippet 24 cycles later uses the updated
+       words); the latency check script
+   * - 2
+     - An 80-sample snippet closes segment 1 sixteen cycles after segment 0,
+       while half of segment 0's partials are still to be written.
+     - serious
+     - Two dump register sets.
+     - ``lengths`` (65, 80, 95, 127, 449 and 479 samples against the model)
+   * - 3
+     - A reused partial bank still holds a longer earlier snippet's segments,
+       and after a core reset the banks hold undefined data.
+     - serious
+     - Each bank records its segment count, and the rotator reads only those
+       segments.
+     - ``lengths`` (512 samples, then 128 of another carrier in the same
+       bank), ``core_reset`` (first snippet after the reset)
+   * - 4
+     - A finished combine moves the peak lag after the next snippet has
+       started, so a short snippet waits on a lag that is written late.
+     - serious
+     - The peak lag changes only when a combine ends, every combine writes
+       the peak lag as it stood at its start first, and each closed segment's
+       reference-lag partial is held until the reference is there.
+     - ``realign`` (peak lag moving between bursts, then a short snippet)
+   * - 5
+     - After a clear, a carrier's second burst starts before the first one's
+       combine has set a peak lag, so it is combined at a random phase.
+     - serious
+     - The peak lag survives the end of an integration, the reference is
+       judged when it is read, and write or add follows the fresh flag at
+       combine time.
+     - ``realign`` (a clear followed by two bursts 24 cycles apart, and an
+       integration end followed at once by the next burst)
+   * - 6
+     - A ring reset clears the request's address and data while the core
+       still sees the request, so the core can write to a mixed address.
+     - serious
+     - The holding registers have no reset, the receiving side captures them
+       when it first sees the synchronized level, and after a reset the ring
+       node raises no request until the acknowledge is low.
+     - ``ring_races`` (ring reset in a waiting access), ``ring_reset``
+   * - 7
+     - A short core reset during a ring write lets the core perform the write
+       while the ring node reports an error, and a retry repeats it.
+     - serious
+     - A request that the core finds raised when its reset ends gets an error
+       answer and is not performed. The node answers with an error by itself
+       only for requests it has not raised.
+     - ``ring_races`` (short core reset pulses at several phases)
+   * - 8
+     - The SRAM address and mask pins have a 0.04 ns slew limit that no cell
+       meets at the slow corner.
+     - serious
+     - ``wmask0`` is tied high, address pins are driven from close by, held
+       to a maximum transition in the SDC, and listed as macro pins with that
+       reason.
+     - sign-off electrical check; floorplan check
+   * - 9
+     - Three 48-bit CORDIC iterations do not fit in a 12.5 ns cycle.
+     - serious
+     - The reference is normalized to 16 bits when it is read, the product
+       keeps 20 bits and the CORDIC 23.
+     - placed timing at the slow corner
+   * - 10
+     - An 80-sample snippet's segment centres are 40 samples apart, and a
+       64-sample snippet gives a single point.
+     - minor
+     - Only full segments enter the line fit, the short last segment is
+       rotated by the fit at its centre, and one full segment updates the
+       phase only.
+     - ``lengths``, ``latency`` (64, 65 and 80 samples against the model)
+   * - 11
+     - With ``evt_ready`` low, a stalled combine could leave a later snippet
+       without its reference.
+     - minor
+     - A combine writes the peak lag first and holds only after its last
+       write. The sequencer then holds for lack of a partial bank.
+     - ``backpressure``
+   * - 12
+     - The reference grows from about 19 to 32 bits over an integration, and
+       a zero reference has no phase.
+     - minor
+     - Normalization at the read, and a floor below which a snippet has no
+       reference.
+     - ``realign`` (weak carrier, long integration near saturation)
+   * - 13
+     - A core reset alone returns the registers to their reset values and the
+       ring master is not told.
+     - minor
+     - A sticky ``STATUS.core_reset`` bit that a ring write clears.
+     - ``core_reset``, ``ring_races``
+   * - 14
+     - The sign-off utilization counts taps and scan, so it reads above the
+       starting figure.
+     - minor
+     - The starting utilization is defined as synthesized cells plus macros
+       over the core at the floorplan.
+     - floorplan check
+   * - 15
+     - The macro rows and channels did not fit the first core width, and the
+       die was not 1.6:1.
+     - minor
+     - Core and die are solved together, with the channels in the sum.
+     - floorplan check
+   * - 16
+     - The port-0-only macros have ``clk1`` and two ``addr1`` pins on the
+       edge that faces the core boundary.
+     - minor
+     - Port 1's inputs are tied and these macros keep a 20 um channel to the
+       core edge.
+     - floorplan check, sign-off structure and routing checks
+   * - 17
+     - A ring reset during an access that waits for the combiner memory lets
+       the old access's answer be taken for the next one, so a write is lost
+       but reported as done.
+     - serious
+     - If the request falls while the core performs an access, the core
+       finishes it without an answer and takes the next request as a new
+       access with fresh address and data.
+     - ``ring_races`` (ring reset during a waiting ACC read, then a write and
+       read-back)
+   * - 18
+     - After a hold, a carrier's next snippet reaches the derotator before the
+       previous snippet's frequency word is written, so the correction is
+       applied twice.
+     - serious
+     - The sequencer starts no snippet while an earlier snippet of the same
+       carrier still has its loop update to do.
+     - ``backpressure``, ``latency``
+   * - 19
+     - A ring node leaving reset in the middle of a packet takes a data byte
+       for a header and can write an unintended register.
+     - serious
+     - A packet is one unbroken run of valid of exactly seven bytes, runs of
+       other lengths are discarded, and after a reset the node ignores bytes
+       until valid has been low.
+     - ``ring_races`` (ring reset in mid-packet), ``registers`` (6- and
+       8-byte runs)
+   * - 20
+     - A ring clear that meets a running combine of the same carrier is lost,
+       or leaves a mix of old and new accumulators.
+     - serious
+     - A clear that meets a running combine is applied at the combine's end
+       in place of its updates, and its event is suppressed.
+     - ``realign`` (clear written during a running combine)
+   * - 21
+     - When the previous snippet ends with a one-sample segment, its combine
+       starts about 64 cycles late, and the next short snippet's reference
+       arrives after the 21-cycle limit.
+     - serious
+     - The combine starts as soon as the last dump is in the bank and writes
+       the peak lag within a fixed number of cycles, which the latency check
+       measures for this case.
+     - ``latency`` (449 samples, then 64 samples 24 cycles later); the
+       latency check script
+   * - 22
+     - The floor was compared with the normalized reference, so it accepted
+       any non-zero reference.
+     - serious
+     - The floor is compared with the accumulator's magnitude before
+       normalization, in accumulator units.
+     - ``realign`` (a carrier of tiny amplitude against ``FLOOR``); model unit
+       test

@@ -1,0 +1,1163 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of cid_top
+module cid_tb;
+
+  localparam int SPEC_LAGS = 32;
+  localparam int MAX_COMMANDS = 1 << 18;
+  localparam int MAX_EVENTS = 1 << 14;
+  localparam int RING_TIMEOUT_CYCLES = 1000;
+  localparam int QUIET_RING_CYCLES = 40;
+  localparam int DRAIN_TIMEOUT_CYCLES = 200000;
+  localparam int END_QUIET_CYCLES = 2000;
+  localparam int THROUGHPUT_LIMIT = 640;
+  localparam int MAX_PRINTED_FAILURES = 40;
+
+  // Command codes
+  localparam logic [7:0] OP_SAMPLE = 8'h01;
+  localparam logic [7:0] OP_RING_WRITE = 8'h02;
+  localparam logic [7:0] OP_RING_READ = 8'h03;
+  localparam logic [7:0] OP_EVT_READY = 8'h04;
+  localparam logic [7:0] OP_WAIT = 8'h05;
+  localparam logic [7:0] OP_DRAIN = 8'h06;
+  localparam logic [7:0] OP_CORE_RESET = 8'h07;
+  localparam logic [7:0] OP_RING_RESET = 8'h08;
+
+  // Register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS = 16'h0002;
+  localparam logic [15:0] ADDR_FLOOR = 16'h0003;
+  localparam logic [15:0] ADDR_CLEAR = 16'h0004;
+  localparam logic [15:0] ADDR_COUNT = 16'h0008;
+  localparam logic [15:0] ADDR_THRESH = 16'h0010;
+  localparam logic [15:0] ADDR_INTEG = 16'h0020;
+  localparam logic [15:0] ADDR_GAINS = 16'h0030;
+  localparam logic [15:0] ADDR_FREQ = 16'h0040;
+  localparam logic [15:0] ADDR_PHASE = 16'h0050;
+  localparam logic [15:0] ADDR_PEAK = 16'h0060;
+  localparam logic [15:0] ADDR_PEAKMAG = 16'h0070;
+  localparam logic [15:0] ADDR_CODE = 16'h0100;
+  localparam logic [15:0] ADDR_ACC_I = 16'h0200;
+  localparam logic [15:0] ADDR_ACC_Q = 16'h0400;
+
+  localparam logic [31:0] ID_VALUE = 32'h43494431;
+  localparam logic [31:0] THRESH_RESET = 32'hFFFFFFFF;
+  localparam logic [31:0] PEAK_RESET = 32'h00010000;
+
+  localparam logic [1:0] STATUS_DONE = 2'd0;
+  localparam logic [1:0] STATUS_RESET = 2'd1;
+  localparam logic [1:0] STATUS_UNMAPPED = 2'd2;
+  localparam logic [1:0] STATUS_READ_ONLY = 2'd3;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         pt_clk;
+  logic         smp_valid;
+  logic         smp_ready;
+  logic [47:0]  smp_data;
+  logic         evt_valid;
+  logic         evt_ready;
+  logic [63:0]  evt_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic [143:0] pt_in;
+  logic [143:0] pt_out;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  cid_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .pt_clk         (pt_clk),
+    .smp_valid      (smp_valid),
+    .smp_ready      (smp_ready),
+    .smp_data       (smp_data),
+    .evt_valid      (evt_valid),
+    .evt_ready      (evt_ready),
+    .evt_data       (evt_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .pt_in          (pt_in),
+    .pt_out         (pt_out),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Failure reporting
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= MAX_PRINTED_FAILURES)
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // Clocks
+  real clk_period_ns = 12.5;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 12.5;
+    #3.7;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #11.3;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    pt_clk = 1'b0;
+    #1.9;
+    forever #5.0 pt_clk = ~pt_clk;
+  end
+
+  longint clk_cycle = 0;
+  int     ring_cycle = 0;
+
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Shadows of the two reset synchronizers
+  logic core_sync1 = 1'b1;
+  logic core_sync2 = 1'b1;
+  logic ring_sync1 = 1'b1;
+  logic ring_sync2 = 1'b1;
+  int   core_reset_cycle = 0;
+  int   core_cycles_out_of_reset = 0;
+  int   ring_reset_cycle = 0;
+  bit   core_reset_done = 0;
+  bit   ring_reset_done = 0;
+
+  always @(posedge clk) begin
+    core_sync1 <= rst_n;
+    core_sync2 <= core_sync1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_sync1 <= ring_rst_n;
+    ring_sync2 <= ring_sync1;
+  end
+
+  // Core reset window
+  always @(negedge clk) begin
+    if (!core_sync2) begin
+      core_reset_cycle++;
+      core_cycles_out_of_reset = 0;
+      if (core_reset_cycle >= 3 && (smp_ready || evt_valid))
+        fail($sformatf("smp_ready %0b evt_valid %0b in cycle %0d of the core reset",
+                       smp_ready, evt_valid, core_reset_cycle));
+    end else begin
+      if (core_reset_cycle > 0)
+        core_reset_done = 1;
+      core_reset_cycle = 0;
+      core_cycles_out_of_reset++;
+      if (core_reset_done && core_cycles_out_of_reset == 3 && !smp_ready)
+        fail("smp_ready still low two cycles after the core reset ended");
+    end
+  end
+
+  // Ring reset window
+  always @(negedge ring_clk) begin
+    if (!ring_sync2) begin
+      ring_reset_cycle++;
+      if (ring_reset_cycle >= 3 && ring_out_valid)
+        fail($sformatf("ring_out_valid high in cycle %0d of the ring reset", ring_reset_cycle));
+    end else begin
+      if (ring_reset_cycle > 0)
+        ring_reset_done = 1;
+      ring_reset_cycle = 0;
+    end
+  end
+
+  // Unknown outputs
+  always @(negedge clk) begin
+    if (core_reset_done && core_sync2) begin
+      if ($isunknown({smp_ready, evt_valid, evt_data}))
+        fail($sformatf("unknown core output: smp_ready %b evt_valid %b evt_data %h",
+                       smp_ready, evt_valid, evt_data));
+      if ($isunknown(scan_out))
+        fail($sformatf("unknown scan_out %b", scan_out));
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_reset_done && $isunknown({ring_out_valid, ring_out_data}))
+      fail($sformatf("unknown ring output: valid %b data %h", ring_out_valid, ring_out_data));
+  end
+
+  // Event monitor
+  logic [63:0] expected_events [MAX_EVENTS];
+  int          expected_event_count = 0;
+  int          event_index = 0;
+  int          events_received = 0;
+  int          events_dropped = 0;
+  logic        evt_valid_sampled = 1'b0;
+  logic [63:0] evt_data_sampled;
+  logic        evt_waiting = 1'b0;
+  logic [63:0] evt_waiting_data;
+
+  always @(negedge clk) begin
+    if (evt_waiting && core_sync2 && core_reset_cycle == 0) begin
+      if (!evt_valid)
+        fail("evt_valid fell before the event was taken");
+      else if (evt_data !== evt_waiting_data)
+        fail($sformatf("evt_data changed from %h to %h before the event was taken",
+                       evt_waiting_data, evt_data));
+    end
+    evt_valid_sampled = evt_valid;
+    evt_data_sampled = evt_data;
+  end
+
+  // evt_ready changes at falling edges, so transfers are judged at the rising edge
+  always @(posedge clk) begin
+    evt_waiting = evt_valid_sampled && !evt_ready;
+    evt_waiting_data = evt_data_sampled;
+    if (core_reset_done && evt_valid_sampled && evt_ready) begin
+      events_received++;
+      if (event_index >= expected_event_count)
+        fail($sformatf("extra event %h (event %0d, %0d expected)",
+                       evt_data_sampled, events_received, expected_event_count));
+      else if (evt_data_sampled !== expected_events[event_index])
+        fail($sformatf("event %0d: expected %h, got %h",
+                       event_index, expected_events[event_index], evt_data_sampled));
+      event_index++;
+    end
+  end
+
+  // Sample stream framing
+  bit snippet_open = 0;
+  int snippet_length = 0;
+  logic smp_ready_sampled = 1'b0;
+
+  always @(negedge clk) begin
+    smp_ready_sampled = smp_ready;
+    if (snippet_open && core_sync2 && core_reset_cycle == 0 && !smp_ready)
+      fail($sformatf("smp_ready low in the middle of a snippet, after %0d samples", snippet_length));
+  end
+
+  always @(posedge clk) begin
+    if (!core_sync2) begin
+      snippet_open = 0;
+    end else if (smp_valid && smp_ready_sampled) begin
+      if (smp_data[44]) begin
+        snippet_open = 1;
+        snippet_length = 0;
+      end
+      if (snippet_open) begin
+        snippet_length++;
+        if (smp_data[45] || snippet_length == 512)
+          snippet_open = 0;
+      end
+    end
+  end
+
+  // Ring output monitor
+  logic [55:0] ring_received [$];
+  int          ring_received_start [$];
+  logic [55:0] ring_run_bytes;
+  int          ring_run_length = 0;
+  int          ring_run_start = 0;
+  bit          ring_run_cut = 0;
+  int          ring_packets_cut = 0;
+
+  always @(negedge ring_clk) begin
+    if (ring_out_valid) begin
+      if (ring_run_length == 0) begin
+        ring_run_start = ring_cycle;
+        ring_run_cut = 0;
+      end
+      ring_run_bytes = {ring_run_bytes[47:0], ring_out_data};
+      ring_run_length++;
+      if (!ring_rst_n || !ring_sync2)
+        ring_run_cut = 1;
+      if (ring_run_length == 8 && !ring_run_cut)
+        fail("ring_out_valid run longer than seven bytes");
+    end else if (ring_run_length > 0) begin
+      if (!ring_rst_n || !ring_sync2)
+        ring_run_cut = 1;
+      if (ring_run_cut) begin
+        ring_packets_cut++;
+        $display("note: ring output run of %0d bytes ended by a ring reset", ring_run_length);
+      end else if (ring_run_length == 7) begin
+        ring_received.push_back(ring_run_bytes);
+        ring_received_start.push_back(ring_run_start);
+      end else begin
+        fail($sformatf("ring_out_valid run of %0d bytes", ring_run_length));
+      end
+      ring_run_length = 0;
+    end
+  end
+
+  // Pass-through driver and checker
+  logic [143:0] pt_history [8];
+  int           pt_words = 0;
+  int           pt_checked = 0;
+  bit           pt_latency_match [1:7];
+  int           pt_mismatches = 0;
+
+  initial begin
+    for (int d = 1; d < 8; d++)
+      pt_latency_match[d] = 1;
+  end
+
+  function automatic logic [143:0] random_bus();
+    return 144'({$urandom, $urandom, $urandom, $urandom, $urandom});
+  endfunction
+
+  always @(negedge pt_clk) begin
+    if (pt_words >= 2) begin
+      if ($isunknown(pt_out))
+        fail("unknown pt_out two edges after power-up");
+      if (pt_words >= 8)
+        for (int d = 1; d < 8; d++)
+          if (pt_out !== pt_history[(pt_words - d) % 8])
+            pt_latency_match[d] = 0;
+      if (pt_out !== pt_history[(pt_words - 2) % 8]) begin
+        pt_mismatches++;
+        if (pt_mismatches <= 3)
+          $display("pass-through word %0d: expected %h, got %h",
+                   pt_words - 2, pt_history[(pt_words - 2) % 8], pt_out);
+      end
+      pt_checked++;
+    end
+    pt_in = random_bus();
+    pt_history[pt_words % 8] = pt_in;
+    pt_words++;
+  end
+
+  task automatic finish_pass_through();
+    int latency = 0;
+    if (pt_checked < 100) begin
+      fail($sformatf("pass-through checked on only %0d words", pt_checked));
+      return;
+    end
+    if (pt_mismatches == 0) begin
+      $display("pass-through: %0d words, each on pt_out two pt_clk edges after pt_in", pt_checked);
+      $display("FIGURE pt_latency_cycles 2");
+      return;
+    end
+    for (int d = 7; d >= 1; d--)
+      if (pt_latency_match[d])
+        latency = d;
+    if (latency > 0)
+      fail($sformatf("pass-through latency is %0d pt_clk edges, not 2 (%0d of %0d words late or early)",
+                     latency, pt_mismatches, pt_checked));
+    else
+      fail($sformatf("pass-through has no constant latency of 1 to 7 edges (%0d of %0d words wrong)",
+                     pt_mismatches, pt_checked));
+  endtask
+
+  // Sample driver
+  longint snippet_first_cycle = -1;
+  int     snippet_sent_length = 0;
+  bit     snippet_back_to_back = 0;
+  longint throughput_sum = 0;
+  int     throughput_count = 0;
+  longint last_transfer_cycle = 0;
+
+  task automatic stream_idle(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      smp_valid = 1'b0;
+      smp_data = 48'({$urandom, $urandom});
+    end
+  endtask
+
+  task automatic send_sample(logic [47:0] data);
+    @(negedge clk);
+    smp_valid = 1'b1;
+    smp_data = data;
+    while (!smp_ready)
+      @(negedge clk);
+    last_transfer_cycle = clk_cycle;
+    @(posedge clk);
+    if (data[44]) begin
+      if (snippet_first_cycle >= 0 && snippet_sent_length == 512 && snippet_back_to_back) begin
+        throughput_sum += last_transfer_cycle - snippet_first_cycle;
+        throughput_count++;
+      end
+      snippet_first_cycle = last_transfer_cycle;
+      snippet_sent_length = 0;
+      snippet_back_to_back = 1;
+    end
+    snippet_sent_length++;
+  endtask
+
+  function automatic logic [47:0] sample_word(int carrier, int index, int length,
+                                               logic [11:0] i_value, logic [11:0] q_value,
+                                               logic [15:0] freq);
+    return {2'b00, index == length - 1, index == 0, carrier[3:0], freq, q_value, i_value};
+  endfunction
+
+  // Ring master
+  int ring_last_byte_cycle = 0;
+  int ring_answer_delay = 0;
+
+  function automatic logic [55:0] ring_packet(logic write, logic response, logic [1:0] status,
+                                              logic [3:0] hop, logic [15:0] address,
+                                              logic [31:0] data);
+    return {write, response, status, hop, address, data};
+  endfunction
+
+  function automatic string access_kind(logic write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  task automatic ring_send(logic [55:0] packet, int length);
+    for (int i = 0; i < length; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = i < 7 ? packet[55 - 8 * i -: 8] : 8'($urandom);
+    end
+    ring_last_byte_cycle = ring_cycle + 1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+  endtask
+
+  task automatic ring_flush(string context_text);
+    while (ring_received.size() > 0) begin
+      $display("note: %s: ring packet %h discarded", context_text, ring_received[0]);
+      void'(ring_received.pop_front());
+      void'(ring_received_start.pop_front());
+    end
+  endtask
+
+  task automatic ring_wait_packet(output logic [55:0] packet, output int start_cycle,
+                                  output bit timed_out, input int limit);
+    int waited = 0;
+    timed_out = 0;
+    while (ring_received.size() == 0) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > limit) begin
+        timed_out = 1;
+        return;
+      end
+    end
+    packet = ring_received.pop_front();
+    start_cycle = ring_received_start.pop_front();
+  endtask
+
+  task automatic ring_expect_silence(string label);
+    repeat (QUIET_RING_CYCLES) @(negedge ring_clk);
+    if (ring_received.size() > 0) begin
+      fail($sformatf("%s: unexpected ring packet %h", label, ring_received[0]));
+      ring_flush(label);
+    end
+  endtask
+
+  task automatic ring_receive_answer(logic write, logic [15:0] address, logic [31:0] data,
+                                     output logic [1:0] status, output logic [31:0] read_data,
+                                     output bit answered);
+    logic [55:0] packet;
+    int          start_cycle;
+    bit          timed_out;
+    ring_wait_packet(packet, start_cycle, timed_out, RING_TIMEOUT_CYCLES);
+    answered = !timed_out;
+    status = 2'bxx;
+    read_data = 'x;
+    if (timed_out) begin
+      fail($sformatf("no answer to the %s of 0x%04h within %0d ring cycles",
+                     access_kind(write), address, RING_TIMEOUT_CYCLES));
+      return;
+    end
+    ring_answer_delay = start_cycle - ring_last_byte_cycle;
+    if (!packet[54])
+      fail($sformatf("answer %h to 0x%04h has no response bit", packet, address));
+    if (packet[47:32] !== address)
+      fail($sformatf("answer %h to 0x%04h carries address 0x%04h", packet, address, packet[47:32]));
+    if (write && packet[31:0] !== data)
+      fail($sformatf("answer to the write of %h to 0x%04h carries data %h", data, address, packet[31:0]));
+    status = packet[53:52];
+    read_data = packet[31:0];
+  endtask
+
+  task automatic ring_access(logic write, logic [15:0] address, logic [31:0] data,
+                             output logic [1:0] status, output logic [31:0] read_data,
+                             output bit answered);
+    if (ring_received.size() > 0) begin
+      fail($sformatf("unexpected ring packet %h before the access to 0x%04h", ring_received[0], address));
+      ring_flush("before an access");
+    end
+    ring_send(ring_packet(write, 1'b0, 2'd0, 4'd0, address, data), 7);
+    ring_receive_answer(write, address, data, status, read_data, answered);
+  endtask
+
+  // Directed register checks
+  string run_name = "";
+
+  task automatic expect_read(logic [15:0] address, logic [31:0] expected, string label);
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          answered;
+    ring_access(1'b0, address, 32'h0, status, data, answered);
+    if (!answered)
+      return;
+    if (status !== STATUS_DONE)
+      fail($sformatf("%s: read of 0x%04h answered status %0d", label, address, status));
+    else if (data !== expected)
+      fail($sformatf("%s: read of 0x%04h expected %h, got %h", label, address, expected, data));
+    else
+      $display("%s: %s reads %h", run_name, label, data);
+  endtask
+
+  task automatic read_register(logic [15:0] address, string label, output logic [31:0] data);
+    logic [1:0] status;
+    bit         answered;
+    ring_access(1'b0, address, 32'h0, status, data, answered);
+    if (answered && status !== STATUS_DONE)
+      fail($sformatf("%s: read of 0x%04h answered status %0d", label, address, status));
+  endtask
+
+  task automatic expect_write(logic [15:0] address, logic [31:0] data, logic [1:0] expected_status,
+                              string label);
+    logic [1:0]  status;
+    logic [31:0] read_data;
+    bit          answered;
+    ring_access(1'b1, address, data, status, read_data, answered);
+    if (!answered)
+      return;
+    if (status !== expected_status)
+      fail($sformatf("%s: write of %h to 0x%04h answered status %0d, expected %0d",
+                     label, data, address, status, expected_status));
+    else
+      $display("%s: %s write of %h answers status %0d", run_name, label, data, status);
+  endtask
+
+  task automatic expect_read_status(logic [15:0] address, logic [1:0] expected_status, string label);
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          answered;
+    ring_access(1'b0, address, 32'h0, status, data, answered);
+    if (!answered)
+      return;
+    if (status !== expected_status)
+      fail($sformatf("%s: read of 0x%04h answered status %0d, expected %0d",
+                     label, address, status, expected_status));
+    else
+      $display("%s: %s read answers status %0d", run_name, label, status);
+  endtask
+
+  task automatic expect_pass_on(logic [55:0] sent, logic [55:0] expected, int length, string label);
+    logic [55:0] packet;
+    int          start_cycle;
+    bit          timed_out;
+    if (ring_received.size() > 0)
+      ring_flush("before a pass-on check");
+    ring_send(sent, length);
+    ring_wait_packet(packet, start_cycle, timed_out, 20);
+    if (timed_out) begin
+      fail($sformatf("%s: packet %h was not passed on", label, sent));
+      return;
+    end
+    if (packet !== expected)
+      fail($sformatf("%s: sent %h, expected %h on ring_out, got %h", label, sent, expected, packet));
+    else if (start_cycle - ring_last_byte_cycle > 4)
+      fail($sformatf("%s: passed on %0d ring cycles after the last byte", label,
+                     start_cycle - ring_last_byte_cycle));
+    else
+      $display("%s: %s: %h passed on as %h, %0d ring cycles after the last byte",
+               run_name, label, sent, packet, start_cycle - ring_last_byte_cycle);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] config_value;
+    logic [31:0] lags;
+    int          carriers [3] = '{0, 6, 15};
+    int          code_words [4] = '{0, 37, 128, 255};
+    logic [15:0] unmapped [12] = '{16'h0005, 16'h0006, 16'h0007, 16'h000E, 16'h000F, 16'h0080,
+                                   16'h00FF, 16'h0600, 16'h07FF, 16'h1000, 16'h8010, 16'hFFFF};
+
+    // Identification and configuration
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    $display("registers: the answer to a read of ID starts %0d ring cycles after the last byte", ring_answer_delay);
+    expect_write(ADDR_ID, 32'h0, STATUS_READ_ONLY, "ID");
+    expect_read(ADDR_ID, ID_VALUE, "ID after the refused write");
+    read_register(ADDR_CONFIG, "CONFIG", config_value);
+    lags = {24'h0, config_value[7:0]};
+    if (config_value !== SPEC_LAGS)
+      fail($sformatf("CONFIG reads %h, expected the lag count %0d", config_value, SPEC_LAGS));
+    else
+      $display("registers: CONFIG reads %0d lags", config_value);
+    expect_write(ADDR_CONFIG, 32'h18, STATUS_READ_ONLY, "CONFIG");
+
+    // Status
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after power-up");
+    expect_write(ADDR_STATUS, 32'h0, STATUS_DONE, "STATUS zero");
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after writing 0");
+    expect_write(ADDR_STATUS, 32'h2, STATUS_DONE, "STATUS bit 1");
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after writing bit 1");
+    expect_write(ADDR_STATUS, 32'hFFFFFFFF, STATUS_DONE, "STATUS ones");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after write-1-to-clear");
+
+    // Floor and clear
+    expect_read(ADDR_FLOOR, 32'h00000100, "FLOOR reset value");
+    expect_write(ADDR_FLOOR, 32'hDEADBEEF, STATUS_DONE, "FLOOR");
+    expect_read(ADDR_FLOOR, 32'hDEADBEEF, "FLOOR");
+    expect_write(ADDR_FLOOR, 32'h00000100, STATUS_DONE, "FLOOR restore");
+    expect_read(ADDR_CLEAR, 32'h0, "CLEAR");
+    expect_write(ADDR_CLEAR, 32'h0000FFFF, STATUS_DONE, "CLEAR");
+    expect_read(ADDR_CLEAR, 32'h0, "CLEAR after a write");
+    expect_read(ADDR_PEAK + 16'd4, PEAK_RESET, "PEAK[4] after a clear");
+
+    // Counters
+    for (int k = 0; k < 6; k++) begin
+      expect_read(ADDR_COUNT + 16'(k), 32'h0, $sformatf("counter 0x%04h reset value", ADDR_COUNT + 16'(k)));
+      expect_write(ADDR_COUNT + 16'(k), 32'h5, STATUS_READ_ONLY, $sformatf("counter 0x%04h", ADDR_COUNT + 16'(k)));
+      expect_read(ADDR_COUNT + 16'(k), 32'h0, $sformatf("counter 0x%04h after the refused write", ADDR_COUNT + 16'(k)));
+    end
+
+    // Per-carrier words
+    foreach (carriers[n]) begin
+      int          c = carriers[n];
+      int          neighbour = c == 15 ? 14 : c + 1;
+      logic [15:0] ci = 16'(c);
+      string       name = $sformatf("[%0d]", c);
+
+      expect_read(ADDR_THRESH + ci, THRESH_RESET, {"THRESH", name, " reset value"});
+      expect_read(ADDR_INTEG + ci, 32'd8, {"INTEG", name, " reset value"});
+      expect_read(ADDR_GAINS + ci, 32'h12, {"GAINS", name, " reset value"});
+      expect_read(ADDR_FREQ + ci, 32'h0, {"FREQ", name, " reset value"});
+      expect_read(ADDR_PHASE + ci, 32'h0, {"PHASE", name, " reset value"});
+      expect_read(ADDR_PEAK + ci, PEAK_RESET, {"PEAK", name, " reset value"});
+      expect_read(ADDR_PEAKMAG + ci, 32'h0, {"PEAKMAG", name, " reset value"});
+
+      expect_write(ADDR_THRESH + ci, 32'h13570000 + 32'(c), STATUS_DONE, {"THRESH", name});
+      expect_read(ADDR_THRESH + ci, 32'h13570000 + 32'(c), {"THRESH", name});
+      expect_read(ADDR_THRESH + 16'(neighbour), THRESH_RESET,
+                  $sformatf("THRESH[%0d] beside the written one", neighbour));
+      expect_write(ADDR_INTEG + ci, 32'hFFFFFF00 + 32'(c + 3), STATUS_DONE, {"INTEG", name});
+      expect_read(ADDR_INTEG + ci, 32'(c + 3), {"INTEG", name, " bits 7:0"});
+      expect_write(ADDR_GAINS + ci, 32'hA5A5A5C0 + 32'(c % 16), STATUS_DONE, {"GAINS", name});
+      expect_read(ADDR_GAINS + ci, 32'hC0 + 32'(c % 16), {"GAINS", name, " bits 7:0"});
+      expect_write(ADDR_FREQ + ci, 32'h12800001, STATUS_DONE, {"FREQ", name, " negative"});
+      expect_read(ADDR_FREQ + ci, 32'hFF800001, {"FREQ", name, " sign-extended"});
+      expect_write(ADDR_FREQ + ci, 32'hAB7FFFFE, STATUS_DONE, {"FREQ", name, " positive"});
+      expect_read(ADDR_FREQ + ci, 32'h007FFFFE, {"FREQ", name, " sign-extended"});
+      expect_write(ADDR_PHASE + ci, 32'hFFFF1234, STATUS_DONE, {"PHASE", name});
+      expect_read(ADDR_PHASE + ci, 32'h00001234, {"PHASE", name, " bits 15:0"});
+      expect_write(ADDR_PEAK + ci, 32'h0, STATUS_READ_ONLY, {"PEAK", name});
+      expect_write(ADDR_PEAKMAG + ci, 32'h1, STATUS_READ_ONLY, {"PEAKMAG", name});
+      expect_read(ADDR_PEAK + ci, PEAK_RESET, {"PEAK", name, " after the refused write"});
+    end
+
+    // Code memory
+    foreach (code_words[n]) begin
+      logic [31:0] value = 32'h9E3779B9 * 32'(code_words[n] + 1);
+      expect_write(ADDR_CODE + 16'(code_words[n]), value, STATUS_DONE, $sformatf("CODE[%0d]", code_words[n]));
+    end
+    foreach (code_words[n]) begin
+      logic [31:0] value = 32'h9E3779B9 * 32'(code_words[n] + 1);
+      expect_read(ADDR_CODE + 16'(code_words[n]), value, $sformatf("CODE[%0d]", code_words[n]));
+    end
+
+    // Accumulators
+    expect_read_status(ADDR_ACC_I, STATUS_DONE, "ACC_I[0]");
+    expect_read_status(ADDR_ACC_Q + 16'd511, STATUS_DONE, "ACC_Q[511]");
+    expect_read_status(ADDR_ACC_I + 16'd511, STATUS_DONE, "ACC_I[511]");
+    expect_read_status(ADDR_ACC_Q, STATUS_DONE, "ACC_Q[0]");
+    expect_write(ADDR_ACC_I + 16'd33, 32'h7, STATUS_READ_ONLY, "ACC_I[33]");
+    expect_write(ADDR_ACC_Q + 16'd33, 32'h7, STATUS_READ_ONLY, "ACC_Q[33]");
+    if (lags < 32 && lags > 0) begin
+      for (int c = 0; c < 16; c += 5) begin
+        expect_read(ADDR_ACC_I + 16'(32 * c) + 16'(lags), 32'h0, $sformatf("ACC_I carrier %0d lag %0d", c, lags));
+        expect_read(ADDR_ACC_Q + 16'(32 * c + 31), 32'h0, $sformatf("ACC_Q carrier %0d lag 31", c));
+      end
+    end else begin
+      $display("registers: with %0d lags no accumulator address lies at or above the lag count", lags);
+    end
+
+    // Unmapped addresses
+    foreach (unmapped[n]) begin
+      expect_read_status(unmapped[n], STATUS_UNMAPPED, $sformatf("unmapped 0x%04h", unmapped[n]));
+      expect_write(unmapped[n], 32'h0BAD0000 + 32'(n), STATUS_UNMAPPED, $sformatf("unmapped 0x%04h", unmapped[n]));
+    end
+    expect_read(ADDR_THRESH, 32'h13570000, "THRESH[0] after the unmapped writes");
+
+    // Runs of the wrong length
+    ring_send(ring_packet(1'b1, 1'b0, 2'd0, 4'd0, ADDR_FLOOR, 32'h66666666), 6);
+    ring_expect_silence("six-byte run");
+    ring_send(ring_packet(1'b1, 1'b0, 2'd0, 4'd0, ADDR_FLOOR, 32'h88888888), 8);
+    ring_expect_silence("eight-byte run");
+    expect_read(ADDR_FLOOR, 32'h00000100, "FLOOR after the six- and eight-byte runs");
+
+    // Packets for other nodes
+    expect_pass_on(ring_packet(1'b1, 1'b0, 2'd0, 4'd2, ADDR_FLOOR, 32'h22222222),
+                   ring_packet(1'b1, 1'b0, 2'd0, 4'd1, ADDR_FLOOR, 32'h22222222), 7, "write with hop count 2");
+    expect_pass_on(ring_packet(1'b0, 1'b0, 2'd0, 4'd15, ADDR_ID, 32'h0),
+                   ring_packet(1'b0, 1'b0, 2'd0, 4'd14, ADDR_ID, 32'h0), 7, "read with hop count 15");
+    expect_pass_on(ring_packet(1'b1, 1'b1, 2'd2, 4'd5, ADDR_FLOOR, 32'h44444444),
+                   ring_packet(1'b1, 1'b1, 2'd2, 4'd5, ADDR_FLOOR, 32'h44444444), 7, "response with hop count 5");
+    expect_pass_on(ring_packet(1'b1, 1'b1, 2'd0, 4'd0, ADDR_FLOOR, 32'h55555555),
+                   ring_packet(1'b1, 1'b1, 2'd0, 4'd0, ADDR_FLOOR, 32'h55555555), 7, "response with hop count 0");
+    expect_read(ADDR_FLOOR, 32'h00000100, "FLOOR after the passed-on packets");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS at the end");
+  endtask
+
+  // Ring reset and core reset races
+  task automatic ring_reset_pulse(int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic race_ring_reset_mid_packet();
+    logic [55:0] fragment = ring_packet(1'b1, 1'b0, 2'd0, 4'd0, ADDR_THRESH + 16'd5, 32'h12345678);
+    logic [55:0] tail = ring_packet(1'b1, 1'b0, 2'd0, 4'd0, ADDR_THRESH + 16'd5, 32'h0BADF00D);
+
+    expect_read(ADDR_THRESH + 16'd5, THRESH_RESET, "THRESH[5] before the ring reset");
+
+    // Three bytes, reset with valid held high, then a whole packet before valid falls
+    for (int i = 0; i < 3; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = fragment[55 - 8 * i -: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_data = fragment[31:24];
+    ring_rst_n = 1'b0;
+    repeat (4) begin
+      @(negedge ring_clk);
+      ring_in_data = 8'($urandom);
+    end
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_in_data = 8'($urandom);
+    for (int i = 0; i < 7; i++) begin
+      @(negedge ring_clk);
+      ring_in_data = tail[55 - 8 * i -: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_expect_silence("bytes after a ring reset before valid fell");
+    expect_read(ADDR_THRESH + 16'd5, THRESH_RESET, "THRESH[5] after the packet cut by a ring reset");
+    $display("ring_races: a packet cut by a ring reset and the bytes after the reset wrote nothing");
+
+    // First byte at the third ring_clk edge after the reset rises
+    ring_reset_pulse(4);
+    @(negedge ring_clk);
+    ring_send(ring_packet(1'b1, 1'b0, 2'd0, 4'd0, ADDR_THRESH + 16'd5, 32'h600DCAFE), 7);
+    begin
+      logic [1:0]  status;
+      logic [31:0] data;
+      bit          answered;
+      ring_receive_answer(1'b1, ADDR_THRESH + 16'd5, 32'h600DCAFE, status, data, answered);
+      if (answered && status !== STATUS_DONE)
+        fail($sformatf("write sent at the third edge after a ring reset answered status %0d", status));
+      else if (answered)
+        $display("ring_races: a write whose first byte arrives at the third edge after a ring reset is done");
+    end
+    expect_read(ADDR_THRESH + 16'd5, 32'h600DCAFE, "THRESH[5] written just after a ring reset");
+  endtask
+
+  int snippets_sent = 0;
+
+  task automatic send_snippet(int carrier, int length, logic [11:0] i_value, logic [11:0] q_value);
+    for (int n = 0; n < length; n++)
+      send_sample(sample_word(carrier, n, length, i_value, q_value, 16'h0));
+    snippets_sent++;
+  endtask
+
+  task automatic race_ring_reset_slow_access();
+    // Code of carrier 0
+    for (int w = 0; w < 16; w++)
+      expect_write(ADDR_CODE + 16'(w), 32'h9E3779B9 * 32'(w + 1), STATUS_DONE, $sformatf("CODE[%0d]", w));
+    expect_write(ADDR_THRESH + 16'd9, 32'h11111111, STATUS_DONE, "THRESH[9]");
+
+    fork
+      begin
+        for (int s = 0; s < 9; s++)
+          send_snippet(0, 512, 12'sd300, -12'sd200);
+        stream_idle(1);
+      end
+      begin
+        // Answer delay of a read during a combine, without a reset
+        wait (snippets_sent > 0);
+        repeat (60) @(negedge clk);
+        expect_read_status(ADDR_ACC_I + 16'd3, STATUS_DONE, "ACC_I[3] during a combine");
+        $display("ring_races: the answer to a read of ACC_I during a combine starts %0d ring cycles after the last byte",
+                 ring_answer_delay);
+
+        for (int i = 1; i < 9; i++) begin
+          logic [31:0] value = 32'hA5000000 + 32'(i);
+          logic [15:0] address = ADDR_ACC_I + 16'(7 * i);
+          logic [1:0]  status;
+          logic [31:0] data;
+          bit          answered;
+
+          wait (snippets_sent > i);
+          repeat (20 + 30 * (i - 1)) @(negedge clk);
+          ring_send(ring_packet(1'b0, 1'b0, 2'd0, 4'd0, address, 32'h0), 7);
+          repeat (i - 1) @(negedge ring_clk);
+          ring_flush("answer before the ring reset");
+          ring_reset_pulse(4);
+          repeat (3) @(negedge ring_clk);
+          ring_flush("answer cut by the ring reset");
+
+          ring_access(1'b1, ADDR_THRESH + 16'd9, value, status, data, answered);
+          if (answered && status !== STATUS_DONE)
+            fail($sformatf("write after a ring reset during a read of 0x%04h answered status %0d",
+                           address, status));
+          else if (answered)
+            $display("ring_races: ring reset falling %0d.5 ring cycles after the last byte of a read of 0x%04h; the next write answers status 0 with its own data",
+                     i, address);
+          expect_read(ADDR_THRESH + 16'd9, value, "THRESH[9] written after a ring reset during a slow read");
+        end
+      end
+    join
+  endtask
+
+  task automatic race_core_reset_during_writes();
+    int performed = 0;
+    int refused = 0;
+    int lost_to_reset = 0;
+
+    expect_write(ADDR_STATUS, 32'h1, STATUS_DONE, "STATUS clear");
+    for (int j = 0; j < 24; j++) begin
+      logic [31:0] value = 32'hC0DE0000 + 32'(j);
+      logic [15:0] address = ADDR_THRESH + 16'd3;
+      real         fall_offset = 150.011 + 15.3 * j;
+      int          low_cycles = 4 + j % 3;
+      real         start_time;
+      real         fall_time;
+      real         last_byte_time;
+      logic [1:0]  status;
+      logic [31:0] data;
+      logic [31:0] held;
+      bit          answered;
+
+      @(negedge ring_clk);
+      start_time = $realtime;
+      fork
+        ring_send(ring_packet(1'b1, 1'b0, 2'd0, 4'd0, address, value), 7);
+        begin
+          #(fall_offset);
+          fall_time = $realtime;
+          rst_n = 1'b0;
+          #(low_cycles * clk_period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      last_byte_time = start_time + 7 * 40.0 + 20.0;
+      ring_receive_answer(1'b1, address, value, status, data, answered);
+      repeat (8) @(negedge clk);
+      read_register(address, "THRESH[3] after a core reset", held);
+      if (!answered)
+        continue;
+
+      // A write done just before the reset is wiped by it, so status 0 with the reset value
+      // is accepted only when the reset fell after the last byte.
+      if (status === STATUS_DONE && held === value) begin
+        performed++;
+        $display("ring_races: core reset %0.1f ns from the last byte, %0d cycles: status 0, write performed",
+                 fall_time - last_byte_time, low_cycles);
+      end else if (status === STATUS_DONE && held === THRESH_RESET && fall_time > last_byte_time) begin
+        lost_to_reset++;
+        $display("ring_races: core reset %0.1f ns from the last byte, %0d cycles: status 0, write performed before the reset",
+                 fall_time - last_byte_time, low_cycles);
+      end else if (status === STATUS_RESET && held === THRESH_RESET) begin
+        refused++;
+        $display("ring_races: core reset %0.1f ns from the last byte, %0d cycles: status 1, write not performed",
+                 fall_time - last_byte_time, low_cycles);
+      end else begin
+        fail($sformatf("core reset %0.1f ns from the last byte of a write of %h: answer status %0d, THRESH[3] holds %h",
+                       fall_time - last_byte_time, value, status, held));
+      end
+
+      expect_read(ADDR_STATUS, 32'h1, "STATUS.core_reset after a core reset");
+      expect_write(ADDR_STATUS, 32'h1, STATUS_DONE, "STATUS clear");
+      expect_read(ADDR_STATUS, 32'h0, "STATUS after clearing");
+    end
+    $display("ring_races: core resets during writes: %0d performed, %0d refused, %0d performed and then reset",
+             performed, refused, lost_to_reset);
+  endtask
+
+  task automatic run_ring_races();
+    race_ring_reset_mid_packet();
+    race_ring_reset_slow_access();
+    race_core_reset_during_writes();
+  endtask
+
+  // Case files
+  logic [79:0] commands [MAX_COMMANDS];
+  logic [63:0] event_file [MAX_EVENTS + 1];
+  int          command_count = 0;
+
+  function automatic bit file_exists(string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  function automatic bit load_case(string directory, string name);
+    string command_path = {directory, "/", name, ".cmd.hex"};
+    string event_path = {directory, "/", name, ".evt.hex"};
+    if (!file_exists(command_path) || !file_exists(event_path)) begin
+      fail($sformatf("case files %s and %s not found", command_path, event_path));
+      return 0;
+    end
+    $readmemh(command_path, commands);
+    $readmemh(event_path, event_file);
+    if ($isunknown(commands[0]) || $isunknown(event_file[0])) begin
+      fail($sformatf("case files of %s hold no word count", name));
+      return 0;
+    end
+    command_count = int'(commands[0]);
+    expected_event_count = int'(event_file[0]);
+    if (command_count >= MAX_COMMANDS || expected_event_count > MAX_EVENTS) begin
+      fail($sformatf("case %s is too large: %0d commands, %0d events", name, command_count, expected_event_count));
+      return 0;
+    end
+    for (int n = 0; n < expected_event_count; n++)
+      expected_events[n] = event_file[n + 1];
+    for (int n = 1; n <= command_count; n++)
+      if ($isunknown(commands[n])) begin
+        fail($sformatf("case %s: command %0d is missing or unreadable", name, n - 1));
+        return 0;
+      end
+    for (int n = 1; n <= expected_event_count; n++)
+      if ($isunknown(event_file[n])) begin
+        fail($sformatf("case %s: event %0d is missing or unreadable", name, n - 1));
+        return 0;
+      end
+    $display("%s: %0d commands, %0d expected events", name, command_count, expected_event_count);
+    return 1;
+  endfunction
+
+  function automatic longint case_cycle_estimate();
+    longint cycles = 0;
+    for (int n = 1; n <= command_count; n++) begin
+      logic [7:0]  op = commands[n][79:72];
+      logic [15:0] gap = commands[n][71:56];
+      cycles += longint'(gap) + 1;
+      if (op == OP_RING_WRITE || op == OP_RING_READ || op == OP_RING_RESET)
+        cycles += 150;
+      if (op == OP_DRAIN)
+        cycles += 2000;
+      if (op == OP_CORE_RESET)
+        cycles += longint'(commands[n][7:0]);
+    end
+    return cycles;
+  endfunction
+
+  // Events listed before a DRAIN or CORE_RESET, from payload bits 31:16
+  function automatic int listed_events(logic [55:0] payload);
+    return int'(payload[31:16]);
+  endfunction
+
+  task automatic wait_for_events(int count, string label);
+    longint start = clk_cycle;
+    while (event_index < count) begin
+      @(negedge clk);
+      if (clk_cycle - start > longint'(DRAIN_TIMEOUT_CYCLES)) begin
+        fail($sformatf("%s: %0d of %0d events arrived within %0d cycles",
+                       label, event_index, count, DRAIN_TIMEOUT_CYCLES));
+        return;
+      end
+    end
+  endtask
+
+  int ring_accesses = 0;
+  int samples_sent = 0;
+
+  task automatic run_case(string name);
+    for (int n = 1; n <= command_count; n++) begin
+      logic [7:0]  op = commands[n][79:72];
+      logic [15:0] gap = commands[n][71:56];
+      logic [55:0] payload = commands[n][55:0];
+
+      if (op != OP_SAMPLE || gap != 0)
+        snippet_back_to_back = 0;
+      if (gap > 0)
+        stream_idle(int'(gap));
+      else if (op != OP_SAMPLE && smp_valid)
+        stream_idle(1);
+
+      case (op)
+        OP_SAMPLE: begin
+          send_sample(payload[47:0]);
+          samples_sent++;
+        end
+        OP_RING_WRITE, OP_RING_READ: begin
+          logic        write = op == OP_RING_WRITE;
+          logic [15:0] address = payload[47:32];
+          logic [1:0]  status;
+          logic [31:0] data;
+          bit          answered;
+          ring_access(write, address, payload[31:0], status, data, answered);
+          ring_accesses++;
+          if (answered) begin
+            if ({6'b0, status} !== payload[55:48])
+              fail($sformatf("command %0d: %s of 0x%04h answered status %0d, expected %0d",
+                             n - 1, access_kind(write), address, status, payload[55:48]));
+            else if (!write && status == STATUS_DONE && data !== payload[31:0])
+              fail($sformatf("command %0d: read of 0x%04h expected %h, got %h",
+                             n - 1, address, payload[31:0], data));
+          end
+        end
+        OP_EVT_READY: begin
+          @(negedge clk);
+          evt_ready = payload[0];
+        end
+        OP_WAIT: begin
+        end
+        OP_DRAIN: begin
+          int listed = listed_events(payload);
+          if (listed > expected_event_count)
+            fail($sformatf("command %0d: DRAIN lists %0d events, the event file %0d",
+                           n - 1, listed, expected_event_count));
+          wait_for_events(listed, $sformatf("command %0d (DRAIN)", n - 1));
+        end
+        OP_CORE_RESET: begin
+          int listed = listed_events(payload);
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (int'(payload[7:0])) @(negedge clk);
+          rst_n = 1'b1;
+          if (listed > expected_event_count)
+            fail($sformatf("command %0d: CORE_RESET lists %0d events, the event file %0d",
+                           n - 1, listed, expected_event_count));
+          if (event_index < listed) begin
+            events_dropped += listed - event_index;
+            event_index = listed;
+          end
+        end
+        OP_RING_RESET: begin
+          ring_reset_pulse(int'(payload[7:0]));
+          repeat (3) @(negedge ring_clk);
+        end
+        default: fail($sformatf("command %0d: unknown op %h", n - 1, op));
+      endcase
+    end
+    if (smp_valid)
+      stream_idle(1);
+    $display("%s: %0d samples, %0d ring accesses sent", name, samples_sent, ring_accesses);
+  endtask
+
+  task automatic finish_throughput();
+    real mean;
+    if (throughput_count == 0) begin
+      fail("no full-length snippets were offered back to back, so the snippet rate was not measured");
+      return;
+    end
+    mean = real'(throughput_sum) / real'(throughput_count);
+    $display("workload: %0d back-to-back full-length snippets, mean %0.2f cycles between first samples",
+             throughput_count, mean);
+    $display("FIGURE snippet_cycles %0d", $rtoi(mean + 0.5));
+    if (mean > THROUGHPUT_LIMIT)
+      fail($sformatf("mean %0.2f cycles between snippets exceeds %0d", mean, THROUGHPUT_LIMIT));
+  endtask
+
+  // Watchdog
+  real watchdog_ns = 1.5e6;
+
+  initial begin
+    #1;
+    forever begin
+      real remaining;
+      remaining = watchdog_ns - $realtime;
+      if (remaining <= 0.0) begin
+        $display("BENCH FAIL at %0.1f ns: watchdog, run %s did not finish", $realtime, run_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      #(remaining);
+    end
+  end
+
+  // Main sequence
+  initial begin
+    string case_directory;
+    bit    loaded;
+
+    loaded = 1;
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    smp_valid = 1'b0;
+    smp_data = '0;
+    evt_ready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    pt_in = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "";
+    if (!$value$plusargs("cases=%s", case_directory))
+      case_directory = "tests/cases";
+    $display("run %s, clk period %0.3f ns", run_name, clk_period_ns);
+
+    if (run_name != "registers" && run_name != "ring_races") begin
+      loaded = load_case(case_directory, run_name);
+      if (loaded)
+        watchdog_ns = 2.0 * real'(case_cycle_estimate()) * clk_period_ns
+                      + 1.2 * DRAIN_TIMEOUT_CYCLES * clk_period_ns + 2.0e5;
+    end
+
+    // Reset both domains
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    repeat (4) @(negedge clk);
+
+    if (!loaded) begin
+      $display("run %s could not start", run_name);
+    end else if (run_name == "registers") begin
+      run_registers();
+    end else if (run_name == "ring_races") begin
+      run_ring_races();
+    end else begin
+      run_case(run_name);
+      wait_for_events(expected_event_count, "end of run");
+      if (run_name == "workload")
+        finish_throughput();
+    end
+
+    // Quiet period and final checks
+    repeat (END_QUIET_CYCLES) @(negedge clk);
+    if (event_index < expected_event_count)
+      fail($sformatf("%0d expected events missing", expected_event_count - event_index));
+    $display("events: %0d received, %0d compared, %0d dropped at core resets",
+             events_received, event_index - events_dropped, events_dropped);
+    $display("ring: %0d answers or passed-on packets cut by a ring reset", ring_packets_cut);
+    if (ring_received.size() > 0)
+      fail($sformatf("%0d ring packets arrived that nothing asked for, first %h",
+                     ring_received.size(), ring_received[0]));
+    finish_pass_through();
+
+    if (error_count > 0) begin
+      $display("run %s: %0d failures", run_name, error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
