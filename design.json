@@ -53,7 +53,7 @@
   "model": "model/cid_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cid_top.func.sdc"]},
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/cid_top.func.sdc"]},
   "goal": {"figure": "bench_snippet_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
