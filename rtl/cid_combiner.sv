@@ -1,7 +1,8 @@
 // Accumulation of the lag sums into the carrier's accumulators, and each carrier's peak record
 // The combiner reads each lag's accumulators, adds the rotator's sum (or takes it alone while the carrier is
 // fresh) and writes them back in the cycle the read data arrives, so every lag costs one read and one write on
-// port 0 of both combiner memories.
+// port 0 of both combiner memories. The first lag's accumulators are read when the combine starts, so that its
+// sum is written as soon as it arrives.
 // A reference read goes ahead of the combine's reads, and a ring read of ACC_I or ACC_Q takes whatever cycle is
 // left. The magnitudes of the new values give the peak, and the record is updated when the detector accepts
 // the end of the combine.
@@ -70,11 +71,13 @@ module cid_combiner #(
   input  logic               end_integration
 );
 
-  localparam int FIFO_DEPTH = 4;
+  // room for the rotator's six lag sums in flight
+  localparam int FIFO_DEPTH = 6;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACCESS_NONE,
     ACCESS_REFERENCE,
+    ACCESS_PREFETCH,
     ACCESS_COMBINE,
     ACCESS_RING
   } access_t;
@@ -100,8 +103,8 @@ module cid_combiner #(
   logic [4:0]            fifo_lag [FIFO_DEPTH];
   logic signed [19:0]    fifo_i [FIFO_DEPTH];
   logic signed [19:0]    fifo_q [FIFO_DEPTH];
-  logic [1:0]            fifo_read;
-  logic [1:0]            fifo_write;
+  logic [2:0]            fifo_read;
+  logic [2:0]            fifo_write;
   logic [2:0]            fifo_count;
   logic                  head_valid;
   logic [4:0]            head_lag;
@@ -113,6 +116,15 @@ module cid_combiner #(
   // port arbitration and read pipeline
   logic                  write_due;
   logic                  combine_read;
+  logic                  prefetch_read;
+  logic                  first_write;
+  logic                  first_pending;
+  logic                  prefetch_wanted;
+  logic                  prefetch_ready;
+  logic [4:0]            first_lag;
+  logic [31:0]           prefetch_i;
+  logic [31:0]           prefetch_q;
+  logic [4:0]            write_lag_next;
   logic                  ring_read;
   logic                  ring_busy;
   access_t               access [3];
@@ -171,16 +183,22 @@ module cid_combiner #(
     end
   end
 
-  // port 0: due write, then reference read, then combine read, then ring read
+  // port 0: due write, then reference read, then the combine's own access, then ring read
   always_comb begin
+    logic combine_free;
+
     write_due = access[2] == ACCESS_COMBINE;
     ref_read_grant = ref_read_req && !write_due;
-    combine_read = head_valid && !write_due && !ref_read_req;
+    combine_free = !write_due && !ref_read_req;
+    prefetch_read = prefetch_wanted && combine_free;
+    first_write = head_valid && first_pending && prefetch_ready && combine_free;
+    combine_read = head_valid && !first_pending && combine_free;
     ring_busy = access[0] == ACCESS_RING || access[1] == ACCESS_RING;
-    ring_read = acc_req && !ring_busy && !write_due && !ref_read_req && !combine_read;
-    sum_taken = combine_read;
-    fifo_pop = combine_read && fifo_count != '0;
-    fifo_push = sum_valid && !(combine_read && fifo_count == '0);
+    ring_read = acc_req && !ring_busy && combine_free && !prefetch_read && !first_write && !combine_read;
+    sum_taken = first_write || combine_read;
+    fifo_pop = sum_taken && fifo_count != '0;
+    fifo_push = sum_valid && !(sum_taken && fifo_count == '0);
+    write_lag_next = write_due ? access_lag[2] : head_lag;
   end
 
   always_ff @(posedge clk) begin
@@ -190,10 +208,10 @@ module cid_combiner #(
       fifo_count <= '0;
     end else begin
       if (fifo_pop) begin
-        fifo_read <= fifo_read + 2'd1;
+        fifo_read <= fifo_read == 3'(FIFO_DEPTH - 1) ? 3'd0 : fifo_read + 3'd1;
       end
       if (fifo_push) begin
-        fifo_write <= fifo_write + 2'd1;
+        fifo_write <= fifo_write == 3'(FIFO_DEPTH - 1) ? 3'd0 : fifo_write + 3'd1;
       end
       fifo_count <= fifo_count + {2'b00, fifo_push} - {2'b00, fifo_pop};
     end
@@ -215,10 +233,12 @@ module cid_combiner #(
         access[stage] <= ACCESS_NONE;
       end
     end else begin
-      combiner_enable <= write_due || ref_read_grant || combine_read || ring_read;
-      combiner_write <= write_due;
+      combiner_enable <= write_due || ref_read_grant || prefetch_read || first_write || combine_read || ring_read;
+      combiner_write <= write_due || first_write;
       if (ref_read_grant) begin
         access[0] <= ACCESS_REFERENCE;
+      end else if (prefetch_read) begin
+        access[0] <= ACCESS_PREFETCH;
       end else if (combine_read) begin
         access[0] <= ACCESS_COMBINE;
       end else if (ring_read) begin
@@ -236,14 +256,16 @@ module cid_combiner #(
       combiner_address <= {carrier, access_lag[2]};
     end else if (ref_read_grant) begin
       combiner_address <= ref_read_address;
-    end else if (combine_read) begin
+    end else if (prefetch_read) begin
+      combiner_address <= {carrier, first_lag};
+    end else if (first_write || combine_read) begin
       combiner_address <= {carrier, head_lag};
     end else begin
       combiner_address <= acc_addr;
     end
     combiner_wdata_i <= saturate32(modify_i);
     combiner_wdata_q <= saturate32(modify_q);
-    write_lag <= access_lag[2];
+    write_lag <= write_lag_next;
     access_lag[0] <= head_lag;
     access_i[0] <= head_i;
     access_q[0] <= head_q;
@@ -270,14 +292,31 @@ module cid_combiner #(
     acc_rdata = access_ring_q[2] ? capture_q : capture_i;
   end
 
-  // read-modify-write, written in the cycle the accumulators arrive
+  // read-modify-write, written in the cycle the accumulators arrive, or the first lag's sum against the
+  // accumulators read at the start
   always_comb begin
+    logic [31:0] accumulator_i;
+    logic [31:0] accumulator_q;
+    logic signed [19:0] sum_part_i;
+    logic signed [19:0] sum_part_q;
+
+    accumulator_i = write_due ? capture_i : prefetch_i;
+    accumulator_q = write_due ? capture_q : prefetch_q;
+    sum_part_i = write_due ? access_i[2] : head_i;
+    sum_part_q = write_due ? access_q[2] : head_q;
     if (fresh) begin
-      modify_i = 33'(access_i[2]);
-      modify_q = 33'(access_q[2]);
+      modify_i = 33'(sum_part_i);
+      modify_q = 33'(sum_part_q);
     end else begin
-      modify_i = 33'(signed'(capture_i)) + 33'(access_i[2]);
-      modify_q = 33'(signed'(capture_q)) + 33'(access_q[2]);
+      modify_i = 33'(signed'(accumulator_i)) + 33'(sum_part_i);
+      modify_q = 33'(signed'(accumulator_q)) + 33'(sum_part_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access[2] == ACCESS_PREFETCH) begin
+      prefetch_i <= capture_i;
+      prefetch_q <= capture_q;
     end
   end
 
@@ -331,6 +370,9 @@ module cid_combiner #(
       running <= 1'b0;
       end_valid <= 1'b0;
       deferred_clear <= 1'b0;
+      first_pending <= 1'b0;
+      prefetch_wanted <= 1'b0;
+      prefetch_ready <= 1'b0;
       write_count <= '0;
       best_valid <= 1'b0;
       lag_written <= '0;
@@ -341,9 +383,19 @@ module cid_combiner #(
       combine_done <= end_accept;
       count_comb <= end_accept;
 
-      if (write_due) begin
+      if (write_due || first_write) begin
         write_count <= write_count + 6'd1;
-        lag_written[access_lag[2]] <= 1'b1;
+        lag_written[write_lag_next] <= 1'b1;
+      end
+
+      if (prefetch_read) begin
+        prefetch_wanted <= 1'b0;
+      end
+      if (access[2] == ACCESS_PREFETCH) begin
+        prefetch_ready <= 1'b1;
+      end
+      if (first_write) begin
+        first_pending <= 1'b0;
       end
 
       if (magnitude_valid[1] && best_take) begin
@@ -373,6 +425,9 @@ module cid_combiner #(
 
       if (combine_start) begin
         running <= 1'b1;
+        first_pending <= 1'b1;
+        prefetch_wanted <= 1'b1;
+        prefetch_ready <= 1'b0;
         write_count <= '0;
         best_valid <= 1'b0;
         lag_written <= '0;
@@ -385,6 +440,7 @@ module cid_combiner #(
     if (combine_start) begin
       carrier <= combine_carrier;
       fresh <= peak_fresh[combine_carrier];
+      first_lag <= peak_lag[combine_carrier];
     end
     if (magnitude_valid[1] && best_take) begin
       best_lag <= magnitude_lag[1];

@@ -244,9 +244,6 @@ module cid_realign (
   logic                  update_now;
   logic                  update_freq;
   logic [3:0]            update_carrier;
-  logic [3:0]            update_segments_full;
-  logic signed [31:0]    update_slope;
-  logic signed [19:0]    update_mean;
   logic signed [18:0]    freq_step;
   logic signed [24:0]    freq_sum;
   logic [23:0]           freq_next;
@@ -305,7 +302,7 @@ module cid_realign (
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       ref_candidate[bank] = context_active[bank]
-                            && !context_wait[bank]
+                            && (!context_wait[bank] || wait_release[bank])
                             && !context_ref_asked[bank]
                             && !context_discard[bank];
     end
@@ -498,8 +495,8 @@ module cid_realign (
       multiplier_b1 <= 18'(SLOPE_WEIGHT[cordic_token[4].index]);
       multiplier_b2 <= RF[cordic_token[4].index];
     end else if (update_now) begin
-      multiplier_a1 <= {5'd0, update_slope[17:7]};
-      multiplier_a2 <= 16'(update_slope >>> 18);
+      multiplier_a1 <= {5'd0, candidate_slope[17:7]};
+      multiplier_a2 <= 16'(candidate_slope >>> 18);
       multiplier_b1 <= 18'(index_offset);
       multiplier_b2 <= 18'(index_offset);
     end else if (index_active) begin
@@ -520,7 +517,8 @@ module cid_realign (
     product_second <= multiplier_a2 * multiplier_b2;
   end
 
-  // prerotation into the right half plane, with minus y rounded as the reference's y would be
+  // prerotation into the right half plane: minus y is formed before the shift by 13, so that it equals the
+  // negated shifted y
   always_comb begin
     logic signed [35:0] minuend;
     logic signed [35:0] subtrahend;
@@ -698,11 +696,8 @@ module cid_realign (
 
   // loop update from the sums of the last full segment, a cycle after them
   always_comb begin
-    update_slope = candidate_slope;
-    update_mean = candidate_mean[35:16];
-    update_segments_full = candidate_full;
     update_now = apply_token.valid && apply_token.last && context_has_ref[apply_token.bank];
-    update_freq = update_now && update_segments_full >= 4'd2;
+    update_freq = update_now && candidate_full >= 4'd2;
   end
 
   always_ff @(posedge clk) begin
@@ -723,8 +718,8 @@ module cid_realign (
 
     gain_freq = shadow_gains[3:0];
     gain_phase = shadow_gains[7:4];
-    slope_scaled = update_slope[31:13];
-    mean_scaled = update_mean;
+    slope_scaled = candidate_slope[31:13];
+    mean_scaled = candidate_mean[35:16];
     freq_step = slope_scaled >>> gain_freq;
     freq_sum = 25'(signed'(shadow_freq)) + 25'(freq_step);
     if (freq_sum[24] != freq_sum[23]) begin
@@ -845,7 +840,7 @@ module cid_realign (
     logic [4:0] centre;
 
     segment = update_now ? 4'd0 : index_issue;
-    full_count = update_now ? update_segments_full : index_full;
+    full_count = update_now ? candidate_full : index_full;
     short_length = update_now ? apply_token.short_length : index_short;
     centre = {segment, 1'b0} - {1'b0, full_count} + 5'd1;
     if (segment < full_count) begin
@@ -881,9 +876,9 @@ module cid_realign (
   always_ff @(posedge clk) begin
     if (update_now) begin
       index_bank <= apply_token.bank;
-      index_full <= update_segments_full;
+      index_full <= candidate_full;
       index_short <= apply_token.full ? 6'd0 : apply_token.short_length;
-      index_segments <= update_segments_full + {3'b000, !apply_token.full};
+      index_segments <= candidate_full + {3'b000, !apply_token.full};
     end
     index_operand_segment <= update_now ? 3'd0 : index_issue[2:0];
     index_product_segment <= index_operand_segment;

@@ -2,7 +2,7 @@
 // For each lag, the peak lag first and then the others in rising order, the rotator reads the lag's partial of
 // every segment from the bank, one word a cycle, rotates it by minus the segment's fitted phase and adds the
 // segments up. The rotation takes three products, with the sum of the partial's parts on the cosine. Each lag's
-// sum goes to the combiner, which holds up to four of them, and a lag is started only while it has room.
+// sum goes to the combiner, which holds up to six of them, and a lag is started only while it has room.
 module cid_rotator #(
   parameter int LAGS = 32
 ) (
@@ -31,7 +31,7 @@ module cid_rotator #(
   input  logic               sum_taken
 );
 
-  localparam int SUM_CREDITS = 4;
+  localparam int SUM_CREDITS = 6;
 
   typedef struct packed {
     logic       valid;
