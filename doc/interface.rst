@@ -63,14 +63,16 @@ Core reset (``rst_n``)
   snippet in flight is dropped, the event queue is emptied, and every
   carrier becomes fresh with no reference and peak lag 0. The SRAM contents
   are kept, so the codes survive, but the accumulators are treated as empty.
-  ``smp_ready`` and ``evt_valid`` are low from the first cycle of the internal
-  reset until it ends. ``smp_ready`` rises at the latest two cycles after the
-  internal reset ends. The sticky bit ``STATUS.core_reset`` is set. The ring
+  ``smp_ready`` and ``evt_valid`` are registers, so they fall at the first
+  rising edge of ``clk`` that sees the internal reset, which is the third edge
+  after ``rst_n`` falls, and stay low until the internal reset ends.
+  ``smp_ready`` rises at the latest two cycles after the internal reset ends. The sticky bit ``STATUS.core_reset`` is set. The ring
   node keeps running, see `Register access across a reset`_.
 
 Ring reset (``ring_rst_n``)
   The ring node drops any packet it is receiving, sending or executing, holds
-  ``ring_out_valid`` low and ignores ``ring_in_*``. The core keeps running and
+  ``ring_out_valid`` low from the third rising edge of ``ring_clk`` after
+  ``ring_rst_n`` falls, and ignores ``ring_in_*``. The core keeps running and
   keeps every register. After the internal reset ends, the node ignores
   bytes until it has seen ``ring_in_valid`` low for one cycle, so a packet is
   accepted only from its first byte. A packet whose first byte arrives at the
@@ -349,7 +351,8 @@ A packet with the response bit set, or with a hop count above 0, is passed
 on, with the hop count lowered by one when the response bit is clear. A
 request with hop count 0 is for this node: it is executed and replaced by its
 response, which has the response bit set, the status, the same address, and
-the read data (for a read) or the written data (for a write). The node sends
+the read data (for a read, 0 when it was not done) or the written data (for a
+write). The write bit and the hop count of 0 are kept. The node sends
 a packet as seven consecutive bytes with ``ring_out_valid`` high, starting at
 most four ``ring_clk`` cycles after the last byte of the packet that caused
 it was received (a response waits for the register access). A packet that
