@@ -11,7 +11,7 @@ register stages. This document gives everything that is seen at the ports and
 registers, down to the bit, so that a model and a testbench can be written from
 it. All arithmetic is two's complement. ``>>>`` is an arithmetic right shift
 (rounding towards minus infinity), ``sat_n(x)`` clips ``x`` to the range of an
-``n``-bit signed number, and ``LAGS`` is the lag count (32 in this design).
+``n``-bit signed number, and ``LAGS`` is the lag count (24 in this design, see the design plan).
 
 Ports
 -----

@@ -1,6 +1,9 @@
 """Bit-exact transaction-level model of cid_top."""
 
-LAGS = 32
+# Lag count of the build. ACC_I and ACC_Q keep a stride of 32 lags per
+# carrier whatever the count.
+LAGS = 24
+LAG_STRIDE = 32
 CARRIERS = 16
 SNIPPET_MAX = 512
 SEGMENT = 64
@@ -320,8 +323,8 @@ def split_event(word):
 # Block state
 
 class Carrier:
-    def __init__(self):
-        self.acc = [(0, 0)] * LAGS
+    def __init__(self, lags=LAGS):
+        self.acc = [(0, 0)] * lags
         self.acc_known = False
         self.reset()
 
@@ -387,9 +390,12 @@ class CidModel:
     snippet close behind its carrier's previous one then still sees the peak
     lag from before that combine, as the block does."""
 
-    def __init__(self):
+    def __init__(self, lags=LAGS):
+        if not 1 <= lags <= LAG_STRIDE:
+            raise ModelError("lag count %d out of range" % lags)
+        self.lags = lags
         self.code = [None] * 256
-        self.carriers = [Carrier() for _ in range(CARRIERS)]
+        self.carriers = [Carrier(lags) for _ in range(CARRIERS)]
         self.events = []
         self.snippets = []
         self.evt_ready = 1
@@ -520,7 +526,7 @@ class CidModel:
         chips = code_chips(self.code, number)
         x = derotate(snippet.samples, snippet.freq, carrier.phase_word,
                      carrier.freq_word)
-        partials = correlate(x, chips)
+        partials = correlate(x, chips, self.lags)
         record.clipped = any(value in (-32768, 32767) for row in partials
                              for pair in row for value in pair)
 
@@ -542,7 +548,7 @@ class CidModel:
 
         # combine
         indices = [angle_index(phi) for phi in record.angles]
-        delta = rotate_and_sum(partials, indices)
+        delta = rotate_and_sum(partials, indices, self.lags)
         if not carrier.fresh and not carrier.acc_known:
             raise ModelError("carrier %d adds to unknown accumulators" % number)
         carrier.acc = accumulate(carrier.acc, delta, carrier.fresh, carrier.peak_lag)
@@ -607,7 +613,7 @@ class CidModel:
         if address == ID:
             return DONE, ID_VALUE
         if address == CONFIG:
-            return DONE, LAGS
+            return DONE, self.lags
         if address == STATUS:
             return DONE, self.status_reset | self.queue_full() << 1
         if address == FLOOR:
@@ -626,8 +632,8 @@ class CidModel:
             return DONE, word
         if ACC_I <= address < ACC_Q + 512:
             index = (address - ACC_I) % 512
-            number, lag = divmod(index, 32)
-            if lag >= LAGS:
+            number, lag = divmod(index, LAG_STRIDE)
+            if lag >= self.lags:
                 return DONE, 0
             carrier = self.carriers[number]
             if not carrier.acc_known:

@@ -260,6 +260,16 @@ class Run:
                  len(self.commands), self.estimate))
 
 
+def read_beyond_lags(run, *reads):
+    """Each read is (base, carrier, lag) with the lag at or above the lag
+    count, which reads 0 with status 0."""
+    for base, carrier, lag in reads:
+        run.expect(cm.LAGS <= lag < cm.LAG_STRIDE, "lag %d is mapped" % lag)
+        data = run.read(base + cm.LAG_STRIDE * carrier + lag)
+        run.expect(run.commands[-1][2] >> 48 == cm.DONE and data == 0,
+                   "carrier %d lag %d reads %d" % (carrier, lag, data))
+
+
 def setup_carrier(run, carrier, integ, thresh, **signal):
     run.write(cm.INTEG + carrier, integ)
     if thresh is not None:
@@ -307,6 +317,7 @@ def workload():
     run.read(cm.COUNT_COMB)
     run.read(cm.COUNT_EVENT)
     run.read(cm.COUNT_LONG)
+    read_beyond_lags(run, (cm.ACC_I, 3, 24), (cm.ACC_Q, 14, 31))
     for carrier in carriers:
         run.expect(run.model.carriers[carrier].peak_lag == run.signals[carrier].lag,
                    "carrier %d lost its peak" % carrier)
@@ -322,7 +333,7 @@ def lengths():
     run.scramble = True
     run.codes(carriers)
     integs = (3, 2, 4, 1, 5, 2)
-    lags = (3, 30, 17, 9, 26, 0)
+    lags = (3, 23, 17, 9, 20, 0)
     for carrier in carriers:
         thresh = 0xFFFFFFF0 if carrier == 5 else 20000
         setup_carrier(run, carrier, integs[carrier], thresh, lag=lags[carrier])
@@ -369,6 +380,7 @@ def lengths():
         run.read(cm.FREQ + carrier)
         run.read(cm.PHASE + carrier)
     run.read(cm.ACC_I + 32 * 3 + run.model.carriers[3].peak_lag)
+    read_beyond_lags(run, (cm.ACC_I, 1, 27), (cm.ACC_Q, 3, 24))
 
     counters = run.model.counters
     run.expect((counters["short"], counters["long"], counters["trunc"],
@@ -418,6 +430,7 @@ def latency():
         run.read(cm.PHASE + carrier)
         run.read(cm.PEAK + carrier)
         run.read(cm.PEAKMAG + carrier)
+    read_beyond_lags(run, (cm.ACC_I, 8, 31), (cm.ACC_Q, 0, 25))
     run.expect(all(record.close and record.has_reference for record in close),
                "a close snippet took the wrong reference")
     return run
@@ -430,21 +443,21 @@ def realign():
     run.write(cm.FLOOR, 20000)
     run.write(cm.STATUS, 1)
 
-    # peak lag moves from 5 to 31 between bursts
+    # peak lag moves from 5 to 21 between bursts
     signal = setup_carrier(run, 9, 2, 50000, lag=5)
     run.snippet(9, 512)
     run.wait(cm.WIDE)
     run.snippet(9, 512)
     run.settle()
     run.write(cm.INTEG + 9, 3)
-    signal.lag = 31
+    signal.lag = 21
     signal.amplitude = 500
     run.snippet(9, 512)
     second = run.snippet(9, 512, gap=23)
     third = run.snippet(9, 64, gap=23)
     run.settle()
     run.read(cm.PEAK + 9)
-    run.expect((second.reference_lag, third.reference_lag) == (5, 31),
+    run.expect((second.reference_lag, third.reference_lag) == (5, 21),
                "carrier 9 reference lags %s %s" % (second.reference_lag,
                                                    third.reference_lag))
 
@@ -519,6 +532,7 @@ def realign():
         run.read(cm.ACC_I + 32 * carrier + lag)
         run.read(cm.ACC_Q + 32 * carrier + lag)
     run.read(cm.STATUS)
+    read_beyond_lags(run, (cm.ACC_I, 14, 24), (cm.ACC_Q, 9, 24), (cm.ACC_Q, 15, 31))
     run.expect(cm.split_event(run.model.events[-1])["snippets"] == 255,
                "carrier 14 integration")
     return run
@@ -560,6 +574,7 @@ def backpressure():
     for carrier in carriers:
         run.read(cm.PEAK + carrier)
         run.read(cm.FREQ + carrier)
+    read_beyond_lags(run, (cm.ACC_I, 2, 30), (cm.ACC_Q, 1, 26))
     run.expect(len(run.model.events) == run.offered, "a snippet posted no event")
     return run
 
@@ -618,6 +633,7 @@ def core_reset():
     run.read(cm.PEAK + 4)
     lag = run.model.carriers[4].peak_lag
     run.read(cm.ACC_I + 32 * 4 + lag)
+    read_beyond_lags(run, (cm.ACC_I, 4, 24), (cm.ACC_Q, 3, 31))
     numbers = [cm.split_event(word)["number"] for word in run.model.events[before:]]
     run.expect(numbers == list(range(len(numbers))) and len(numbers) >= 2,
                "event numbers after the reset %s" % numbers)
@@ -650,6 +666,7 @@ def ring_reset():
     for carrier in carriers:
         run.read(cm.PEAK + carrier)
         run.read(cm.FREQ + carrier)
+    read_beyond_lags(run, (cm.ACC_I, 6, 28), (cm.ACC_Q, 5, 24))
     run.expect(len(run.model.events) == run.offered, "a snippet posted no event")
     return run
 

@@ -7,7 +7,7 @@
 // left. The magnitudes of the new values give the peak, and the record is updated when the detector accepts
 // the end of the combine.
 module cid_combiner #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic               clk,
   input  logic               rst,

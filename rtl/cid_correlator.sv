@@ -6,7 +6,7 @@
 // into one of two clock-gated dump sets, which are written to the snippet's
 // partial bank one lag a cycle.
 module cid_correlator #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic               clk,
   input  logic               rst,

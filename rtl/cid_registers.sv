@@ -4,7 +4,7 @@
 // four-phase acknowledge. CODE and ACC accesses are passed to the correlator
 // and the combiner as requests that wait for their one-cycle acknowledge.
 module cid_registers #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic              clk,
   input  logic              rst,

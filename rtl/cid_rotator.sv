@@ -4,7 +4,7 @@
 // segments up. The rotation takes three products, with the sum of the partial's parts on the cosine. Each lag's
 // sum goes to the combiner, which holds up to six of them, and a lag is started only while it has room.
 module cid_rotator #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -1,6 +1,6 @@
 // Carrier-ID burst detector, flat top level
 module cid_top #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

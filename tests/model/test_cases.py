@@ -55,6 +55,27 @@ class CaseFiles(unittest.TestCase):
                     if op == gen_cases.DRAIN:
                         self.assertEqual(payload >> 16, event_count)
 
+    def test_signal_lags_below_lag_count(self):
+        for run in self.runs:
+            with self.subTest(run=run.name):
+                self.assertTrue(run.signals)
+                for signal in run.signals.values():
+                    self.assertLess(signal.lag, cm.LAGS)
+
+    def test_reads_beyond_lag_count(self):
+        for run in self.runs:
+            with self.subTest(run=run.name):
+                reads = []
+                for op, gap, payload in run.commands:
+                    address = (payload >> 32) & 0xFFFF
+                    if op == gen_cases.RING_READ and cm.ACC_I <= address < cm.ACC_Q + 512:
+                        if (address - cm.ACC_I) % cm.LAG_STRIDE >= cm.LAGS:
+                            reads.append((address >= cm.ACC_Q, payload >> 48,
+                                          payload & 0xFFFFFFFF))
+                self.assertIn(False, [read[0] for read in reads])
+                self.assertIn(True, [read[0] for read in reads])
+                self.assertTrue(all(read[1:] == (cm.DONE, 0) for read in reads))
+
     def test_every_sample_lands_in_a_run(self):
         for run in self.runs:
             with self.subTest(run=run.name):

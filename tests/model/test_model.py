@@ -76,6 +76,11 @@ class Arithmetic(unittest.TestCase):
         partials = cm.correlate([(100, 0)] * 65, chips, lags=1)
         self.assertEqual(partials, [[(6400, 0)], [(100, 0)]])
 
+    def test_partials_per_lag_count(self):
+        chips = [1] * 512
+        partials = cm.correlate([(1, 0)] * 130, chips)
+        self.assertEqual([len(row) for row in partials], [cm.LAGS] * 3)
+
     def test_code_chips(self):
         words = [0] * 256
         words[16 * 3 + 1] = 0x80000001
@@ -197,6 +202,8 @@ class Combine(unittest.TestCase):
         order = cm.write_order(5)
         self.assertEqual(order[:3], [5, 0, 1])
         self.assertEqual(sorted(order), list(range(cm.LAGS)))
+        self.assertEqual(cm.write_order(23), [23] + list(range(23)))
+        self.assertEqual(cm.write_order(0, 32), list(range(32)))
 
     def test_event_word(self):
         self.assertEqual(cm.event_word(5, 17, 0, 258, 0x12345678), 0x5011010212345678)
@@ -229,7 +236,10 @@ class Stream(unittest.TestCase):
         offer(model, 6, [(100, 0)] * 64)
         model.finish_combine()
         # x_i = 100, partial 6400 at every lag, rotated by zero to 6397
-        self.assertEqual(model.carriers[6].acc[31], (6397, 0))
+        self.assertEqual(len(model.carriers[6].acc), 24)
+        self.assertEqual(model.carriers[6].acc[23], (6397, 0))
+        self.assertEqual(model.read(cm.ACC_I + 32 * 6 + 23), (0, 6397))
+        self.assertEqual(model.read(cm.ACC_I + 32 * 6 + 24), (0, 0))
         self.assertEqual(model.events, [cm.event_word(6, 0, 1, 0, 6397)])
         self.assertEqual(model.read(cm.PEAK + 6), (0, 0x00030000))
         self.assertEqual(model.read(cm.PEAKMAG + 6), (0, 6397))
@@ -295,7 +305,7 @@ class Registers(unittest.TestCase):
     def test_reset_values_and_status(self):
         model = cm.CidModel()
         self.assertEqual(model.read(cm.ID), (0, 0x43494431))
-        self.assertEqual(model.read(cm.CONFIG), (0, 32))
+        self.assertEqual(model.read(cm.CONFIG), (0, 24))
         self.assertEqual(model.read(cm.STATUS), (0, 1))
         self.assertEqual(model.read(cm.FLOOR), (0, 0x100))
         self.assertEqual(model.read(cm.THRESH + 15), (0, 0xFFFFFFFF))
@@ -316,6 +326,42 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.write(cm.ACC_Q + 5, 1), 3)
         self.assertEqual(model.write(0x00FF, 1), 2)
         self.assertEqual(model.read(cm.CLEAR), (0, 0))
+
+    def test_lag_count(self):
+        self.assertEqual(cm.LAGS, 24)
+        self.assertEqual(cm.CidModel(lags=32).read(cm.CONFIG), (0, 32))
+        for lags in (0, 33):
+            with self.assertRaises(cm.ModelError):
+                cm.CidModel(lags=lags)
+
+    def test_accumulators_beyond_lag_count(self):
+        # never written, yet lags 24 to 31 read 0 with status 0
+        model = cm.CidModel()
+        for carrier in (0, 7, 15):
+            for lag in (24, 27, 31):
+                self.assertEqual(model.read(cm.ACC_I + 32 * carrier + lag), (0, 0))
+                self.assertEqual(model.read(cm.ACC_Q + 32 * carrier + lag), (0, 0))
+            self.assertEqual(model.write(cm.ACC_I + 32 * carrier + 24, 1), 3)
+            self.assertEqual(model.write(cm.ACC_Q + 32 * carrier + 31, 1), 3)
+        with self.assertRaises(cm.ModelError):
+            model.read(cm.ACC_Q + 32 * 15 + 23)
+
+    def test_accumulator_stride(self):
+        model = flat_code_model()
+        offer(model, 4, [(0, 100)] * 64)
+        offer(model, 5, [(100, 0)] * 64)
+        model.finish_combine()
+        self.assertEqual(model.read(cm.ACC_Q + 32 * 4 + 23), (0, 6397))
+        self.assertEqual(model.read(cm.ACC_Q + 32 * 4 + 24), (0, 0))
+        self.assertEqual(model.read(cm.ACC_I + 32 * 5), (0, 6397))
+        self.assertEqual(model.read(cm.ACC_Q + 32 * 5), (0, 0))
+        self.assertEqual(model.read(cm.ACC_I + 32 * 5 + 31), (0, 0))
+        wide = cm.CidModel(lags=32)
+        for word in range(256):
+            wide.write(cm.CODE + word, 0)
+        offer(wide, 5, [(100, 0)] * 64)
+        wide.finish_combine()
+        self.assertEqual(wide.read(cm.ACC_I + 32 * 5 + 31), (0, 6397))
 
     def test_widths(self):
         model = cm.CidModel()
