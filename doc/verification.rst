@@ -14,7 +14,8 @@ Case files
 Each model-checked run reads two files, ``tests/cases/RUN.cmd.hex`` and
 ``tests/cases/RUN.evt.hex``, with ``$readmemh``. The first line of each file
 is a comment naming the generator. The first data word of each file is the
-number of words that follow.
+number of words that follow. For ``DRAIN`` and ``CORE_RESET``, payload bits
+31:16 give the number of events listed before the command.
 
 A command word has 80 bits (20 hex digits), ``{op[7:0], gap[15:0],
 payload[55:0]}``. The bench executes the commands in order. Each command first
@@ -37,8 +38,8 @@ op    Name            Action
 07    ``CORE_RESET``  hold ``rst_n`` low for ``payload[7:0]`` cycles, then high.
                       Expected events not yet received are dropped from the
                       comparison, because the reset may lose them. ``evt_valid``
-                      and ``smp_ready`` must be low from the third cycle of the
-                      reset to its end.
+                      and ``smp_ready`` must be low from the third ``clk``
+                      edge after ``rst_n`` falls until the internal reset ends.
 08    ``RING_RESET``  hold ``ring_rst_n`` low for ``payload[7:0]`` ``ring_clk``
                       cycles, then wait three ``ring_clk`` cycles
 ====  ==============  ===========================================================
@@ -78,12 +79,13 @@ These checks are made in every run:
   measured.
 * ``evt_valid`` stays high and ``evt_data`` stays unchanged until the event is
   taken.
-* ``smp_ready`` and ``evt_valid`` are low from the third cycle of the core's
-  internal reset to its end, and ``smp_ready`` is high again two cycles after
-  it ends. ``smp_ready`` never falls while a snippet is open.
-* ``ring_out_valid`` is low from the third cycle of the ring node's internal
-  reset, and every run of ``ring_out_valid`` is seven bytes long unless a ring
-  reset cut it.
+* ``smp_ready`` and ``evt_valid`` are low from the third rising edge of ``clk``
+  after ``rst_n`` falls, the first that sees the internal reset, to the end of
+  the internal reset, and ``smp_ready`` is high again at the latest two cycles
+  after it ends. ``smp_ready`` never falls while a snippet is open.
+* ``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
+  ``ring_rst_n`` falls to the end of the node's internal reset, and every run
+  of ``ring_out_valid`` is seven bytes long unless a ring reset cut it.
 * No output is unknown once its domain has left reset (``pt_out`` two edges
   after power-up).
 * Every answer on the ring has the response bit, the request's address and,
@@ -112,17 +114,34 @@ backpressure    the ``backpressure`` case: ``evt_ready`` low across       events
 core_reset      the ``core_reset`` case: core resets in mid-traffic       events after each reset and register reads against the
                                                                           model, and the outputs held low during each reset
 ring_reset      the ``ring_reset`` case: ring resets in mid-traffic       events and register reads against the model
-registers       directed ring accesses                                    reset value, read-back and masking of every register class,
-                                                                          status 3 on read-only registers, status 2 on unmapped
-                                                                          addresses, sign extension of ``FREQ``, six- and eight-byte
-                                                                          runs discarded without an answer, a request with hop count
-                                                                          2 and two responses passed on within four cycles
-ring_races      directed ring and core resets against ring accesses,      a packet cut by a ring reset, and whole packets sent before
-                with nine full-length snippets of carrier 0 in flight     ``ring_in_valid`` falls, write nothing; a packet whose first
-                                                                          byte arrives at the third edge after a ring reset is done;
-                                                                          after a ring reset during a read of ``ACC_I`` the next
-                                                                          write is done and answered with its own data; after a core
-                                                                          reset of 4 to 6 cycles at 24 phases of a ``THRESH`` write,
-                                                                          the answer and the register agree and ``STATUS.core_reset``
-                                                                          is set
+registers       directed ring accesses, then 128-sample snippets with     reset value, read-back and masking of every register class,
+                ``PHASE`` and ``FREQ`` at 0: two close snippets of        status 3 on read-only registers, status 2 on unmapped
+                carrier 3 a quarter cycle apart, a third, the first       addresses, sign extension of ``FREQ``, six- and eight-byte
+                snippet of carrier 4 right behind it, two close           runs discarded without an answer, a request with hop count
+                snippets of carrier 5 a quarter cycle apart whose         2 and two responses passed on within four cycles; for
+                first one peaks at lag ``LAGS - 5``, with ``FLOOR``       carriers 4 and 5, whose snippets have no reference, every
+                between its magnitudes at lag 0 and there; then the       ``ACC_I`` and ``ACC_Q`` below the lag count read from
+                same 129-sample snippet and an eighth-turned              ``CONFIG``, ``PEAK``, ``PEAKMAG``, and ``PHASE`` and ``FREQ``
+                128-sample one on carriers 8 and 9, which have the        still 0, computed in the bench by the interface
+                same code, back to back on carrier 8 and 600 cycles       document's arithmetic at angle index 0; that carrier 3's
+                apart on carrier 9                                        second snippet took a reference (``PHASE[3]`` within 1024
+                                                                          of 8192); that carrier 9's first snippet matches that
+                                                                          arithmetic and peaks at lag 0, its second takes a reference
+                                                                          (``PHASE[9]`` within 1024 of 4096), and carrier 8, whose
+                                                                          second snippet follows the first at once and so has the
+                                                                          same reference lag, 0, and reference, reads the same in
+                                                                          every ``ACC_I``, ``ACC_Q``, ``PEAK``, ``PEAKMAG``, ``PHASE``
+                                                                          and ``FREQ``
+ring_races      directed ring and core resets against ring accesses;      a packet cut by a ring reset, and whole packets sent before
+                128-sample snippets of carriers 0 to 2 back to back       ``ring_in_valid`` falls, write nothing; a packet whose first
+                while ``ACC_I`` of carrier 3 is read, at 16 offsets of    byte arrives at the third edge after a ring reset is done;
+                0 to 120 cycles after a snippet's last sample, and then   every read of ``ACC_I`` returns the value computed for
+                three times at the offset that waited longest, with a     carrier 3's one snippet; the longest answer delay exceeds an
+                ring reset of four cycles falling 1.5 ring cycles after   idle read's by at least ``LAGS`` ``clk`` cycles (delays
+                its last byte, half-way through and shortly before its    printed); in at least two of the three trials no answer to
+                answer                                                    the read begins before the ring reset, and after each the
+                                                                          next ``THRESH`` write is done, answered with status 0 and
+                                                                          its own data, and reads back; after a core reset of 4 to 6
+                                                                          cycles at 24 phases of a ``THRESH`` write, the answer and
+                                                                          the register agree and ``STATUS.core_reset`` is set
 ==============  ========================================================  ==========================================================

@@ -3,7 +3,7 @@
 // Top-level testbench of cid_top
 module cid_tb;
 
-  localparam int SPEC_LAGS = 32;
+  localparam int SPEC_LAGS = 24;
   localparam int MAX_COMMANDS = 1 << 18;
   localparam int MAX_EVENTS = 1 << 14;
   localparam int RING_TIMEOUT_CYCLES = 1000;
@@ -12,6 +12,7 @@ module cid_tb;
   localparam int END_QUIET_CYCLES = 2000;
   localparam int THROUGHPUT_LIMIT = 640;
   localparam int MAX_PRINTED_FAILURES = 40;
+  localparam real RING_PERIOD_NS = 40.0;
 
   // Command codes
   localparam logic [7:0] OP_SAMPLE = 8'h01;
@@ -118,7 +119,7 @@ module cid_tb;
   initial begin
     ring_clk = 1'b0;
     #11.3;
-    forever #20.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   initial begin
@@ -155,13 +156,15 @@ module cid_tb;
   end
 
   // Core reset window
+  // Cycle 1 of the internal reset follows the second clk edge after rst_n falls. The registered
+  // outputs see the reset at the next edge, the third, so they are low from cycle 2 on.
   always @(negedge clk) begin
     if (!core_sync2) begin
       core_reset_cycle++;
       core_cycles_out_of_reset = 0;
-      if (core_reset_cycle >= 3 && (smp_ready || evt_valid))
-        fail($sformatf("smp_ready %0b evt_valid %0b in cycle %0d of the core reset",
-                       smp_ready, evt_valid, core_reset_cycle));
+      if (core_reset_cycle >= 2 && (smp_ready || evt_valid))
+        fail($sformatf("smp_ready %0b evt_valid %0b after clk edge %0d of the core reset",
+                       smp_ready, evt_valid, core_reset_cycle + 1));
     end else begin
       if (core_reset_cycle > 0)
         core_reset_done = 1;
@@ -176,8 +179,8 @@ module cid_tb;
   always @(negedge ring_clk) begin
     if (!ring_sync2) begin
       ring_reset_cycle++;
-      if (ring_reset_cycle >= 3 && ring_out_valid)
-        fail($sformatf("ring_out_valid high in cycle %0d of the ring reset", ring_reset_cycle));
+      if (ring_reset_cycle >= 2 && ring_out_valid)
+        fail($sformatf("ring_out_valid high after ring_clk edge %0d of the ring reset", ring_reset_cycle + 1));
     end else begin
       if (ring_reset_cycle > 0)
         ring_reset_done = 1;
@@ -370,6 +373,7 @@ module cid_tb;
   longint throughput_sum = 0;
   int     throughput_count = 0;
   longint last_transfer_cycle = 0;
+  int     snippets_ended = 0;
 
   task automatic stream_idle(int cycles);
     repeat (cycles) begin
@@ -397,6 +401,8 @@ module cid_tb;
       snippet_back_to_back = 1;
     end
     snippet_sent_length++;
+    if (data[45])
+      snippets_ended++;
   endtask
 
   function automatic logic [47:0] sample_word(int carrier, int index, int length,
@@ -526,6 +532,15 @@ module cid_tb;
     ring_access(1'b0, address, 32'h0, status, data, answered);
     if (answered && status !== STATUS_DONE)
       fail($sformatf("%s: read of 0x%04h answered status %0d", label, address, status));
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data, string label);
+    logic [1:0]  status;
+    logic [31:0] read_data;
+    bit          answered;
+    ring_access(1'b1, address, data, status, read_data, answered);
+    if (answered && status !== STATUS_DONE)
+      fail($sformatf("%s: write of %h to 0x%04h answered status %0d", label, data, address, status));
   endtask
 
   task automatic expect_write(logic [15:0] address, logic [31:0] data, logic [1:0] expected_status,
@@ -711,6 +726,9 @@ module cid_tb;
                    ring_packet(1'b1, 1'b1, 2'd0, 4'd0, ADDR_FLOOR, 32'h55555555), 7, "response with hop count 0");
     expect_read(ADDR_FLOOR, 32'h00000100, "FLOOR after the passed-on packets");
     expect_read(ADDR_STATUS, 32'h0, "STATUS at the end");
+
+    check_combines_without_reference();
+    check_late_reference();
   endtask
 
   // Ring reset and core reset races
@@ -770,59 +788,378 @@ module cid_tb;
     expect_read(ADDR_THRESH + 16'd5, 32'h600DCAFE, "THRESH[5] written just after a ring reset");
   endtask
 
-  int snippets_sent = 0;
-
   task automatic send_snippet(int carrier, int length, logic [11:0] i_value, logic [11:0] q_value);
     for (int n = 0; n < length; n++)
       send_sample(sample_word(carrier, n, length, i_value, q_value, 16'h0));
-    snippets_sent++;
+  endtask
+
+  // Snippets without a reference, against the specification's arithmetic
+  // With PHASE, FREQ and the header frequency at 0, every sample and every segment is turned by angle
+  // index 0, whose sine S[0] is 0 and cosine S[64] is 2047.
+  typedef int samples_t [512];
+  typedef longint lag_values_t [32];
+
+  logic [31:0] code_written [256];
+
+  task automatic read_lag_count(output int lags);
+    logic [31:0] value;
+    read_register(ADDR_CONFIG, "CONFIG", value);
+    lags = int'(value[7:0]);
+    if (lags < 1 || lags > 32) begin
+      fail($sformatf("CONFIG reads %h, no lag count of 1 to 32", value));
+      lags = lags < 1 ? 1 : 32;
+    end
+  endtask
+
+  task automatic write_code(int carrier, logic [31:0] multiplier);
+    for (int w = 0; w < 16; w++) begin
+      logic [31:0] value = multiplier * 32'(w + 1);
+      code_written[16 * carrier + w] = value;
+      write_register(ADDR_CODE + 16'(16 * carrier + w), value, $sformatf("CODE[%0d]", 16 * carrier + w));
+    end
+  endtask
+
+  function automatic int code_chip(int carrier, int chip_index);
+    int m = chip_index % 512;
+    return code_written[16 * carrier + m / 32][m % 32] ? -1 : 1;
+  endfunction
+
+  function automatic longint saturate(longint value, int bits);
+    longint limit = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > limit)
+      return limit;
+    if (value < -limit - 1)
+      return -limit - 1;
+    return value;
+  endfunction
+
+  function automatic longint rotate_at_zero(longint value);
+    return (value * 2047 + 1024) >>> 11;
+  endfunction
+
+  function automatic longint magnitude(longint value_i, longint value_q);
+    longint sum = (value_i < 0 ? -value_i : value_i) + (value_q < 0 ? -value_q : value_q);
+    return sum > longint'(32'hFFFFFFFF) ? longint'(32'hFFFFFFFF) : sum;
+  endfunction
+
+  // The carrier's chips from signal_lag on, scaled, with a small ripple
+  task automatic make_signal(int carrier, int signal_lag, int amplitude_i, int amplitude_q,
+                             output samples_t i_values, output samples_t q_values);
+    for (int n = 0; n < 512; n++) begin
+      int ripple = (37 * n + 11 * carrier) % 61 - 30;
+      i_values[n] = amplitude_i * code_chip(carrier, n + signal_lag) + ripple;
+      q_values[n] = amplitude_q * code_chip(carrier, n + signal_lag) - ripple;
+    end
+  endtask
+
+  task automatic send_signal(int carrier, int length, samples_t i_values, samples_t q_values);
+    for (int n = 0; n < length; n++)
+      send_sample(sample_word(carrier, n, length, 12'(i_values[n]), 12'(q_values[n]), 16'h0));
+  endtask
+
+  // One snippet's D added to the carrier's accumulators, or written as they are when it is fresh
+  task automatic combine_without_reference(int carrier, int length, samples_t i_values, samples_t q_values,
+                                           int lags, bit fresh, inout lag_values_t acc_i,
+                                           inout lag_values_t acc_q);
+    for (int lag = 0; lag < lags; lag++) begin
+      longint sum_i = 0;
+      longint sum_q = 0;
+      for (int first = 0; first < length; first += 64) begin
+        longint partial_i = 0;
+        longint partial_q = 0;
+        for (int n = first; n < first + 64 && n < length; n++) begin
+          int chip = code_chip(carrier, n + lag);
+          partial_i += chip * saturate(rotate_at_zero(i_values[n]), 12);
+          partial_q += chip * saturate(rotate_at_zero(q_values[n]), 12);
+        end
+        sum_i += rotate_at_zero(saturate(partial_i, 16));
+        sum_q += rotate_at_zero(saturate(partial_q, 16));
+      end
+      acc_i[lag] = fresh ? sum_i : saturate(acc_i[lag] + sum_i, 32);
+      acc_q[lag] = fresh ? sum_q : saturate(acc_q[lag] + sum_q, 32);
+    end
+  endtask
+
+  function automatic int peak_lag(lag_values_t acc_i, lag_values_t acc_q, int lags, output longint peak_magnitude);
+    int peak = 0;
+    peak_magnitude = -1;
+    for (int lag = 0; lag < lags; lag++)
+      if (magnitude(acc_i[lag], acc_q[lag]) > peak_magnitude) begin
+        peak_magnitude = magnitude(acc_i[lag], acc_q[lag]);
+        peak = lag;
+      end
+    return peak;
+  endfunction
+
+  task automatic expect_combined(int carrier, int lags, int snippets, lag_values_t acc_i, lag_values_t acc_q,
+                                 string label);
+    int     mismatches = 0;
+    longint peak_magnitude;
+    int     peak = peak_lag(acc_i, acc_q, lags, peak_magnitude);
+    string  name = $sformatf("[%0d] after %s", carrier, label);
+
+    for (int lag = 0; lag < lags; lag++) begin
+      logic [31:0] value_i;
+      logic [31:0] value_q;
+      read_register(ADDR_ACC_I + 16'(32 * carrier + lag), label, value_i);
+      read_register(ADDR_ACC_Q + 16'(32 * carrier + lag), label, value_q);
+      if (value_i !== 32'(acc_i[lag]) || value_q !== 32'(acc_q[lag])) begin
+        mismatches++;
+        fail($sformatf("%s: carrier %0d lag %0d: expected ACC_I %h and ACC_Q %h, got %h and %h",
+                       label, carrier, lag, 32'(acc_i[lag]), 32'(acc_q[lag]), value_i, value_q));
+      end
+    end
+    if (mismatches == 0)
+      $display("%s: ACC_I and ACC_Q%s match at all %0d lags", run_name, name, lags);
+    expect_read(ADDR_PEAK + 16'(carrier), 32'h00020000 | 32'(snippets << 8) | 32'(peak), {"PEAK", name});
+    expect_read(ADDR_PEAKMAG + 16'(carrier), 32'(peak_magnitude), {"PEAKMAG", name});
+    expect_read(ADDR_PHASE + 16'(carrier), 32'h0, {"PHASE", name});
+    expect_read(ADDR_FREQ + 16'(carrier), 32'h0, {"FREQ", name});
+  endtask
+
+  task automatic check_combines_without_reference();
+    int          lags;
+    int          turning = 3;
+    int          alone = 4;
+    int          paired = 5;
+    int          signal_lag;
+    samples_t    in_phase_i;
+    samples_t    in_phase_q;
+    samples_t    quadrature_i;
+    samples_t    quadrature_q;
+    lag_values_t acc_i;
+    lag_values_t acc_q;
+    logic [31:0] value;
+    longint      below;
+    longint      above;
+    longint      floor_value;
+
+    read_lag_count(lags);
+    write_code(turning, 32'h0);
+    write_code(alone, 32'h9E3779B9);
+    write_code(paired, 32'h7F4A7C15);
+
+    // Carrier 3 turns a quarter cycle between two close snippets. The second takes the first as its
+    // reference and is turned back by a quarter cycle.
+    make_signal(turning, 0, 400, 0, in_phase_i, in_phase_q);
+    make_signal(turning, 0, 0, 400, quadrature_i, quadrature_q);
+    send_signal(turning, 128, in_phase_i, in_phase_q);
+    send_signal(turning, 128, quadrature_i, quadrature_q);
+    stream_idle(600);
+    read_register(ADDR_PEAK + 16'(turning), "PEAK[3]", value);
+    if (value[15:8] !== 8'd2)
+      fail($sformatf("PEAK[3] reads %h: the two snippets of carrier 3 were not both combined", value));
+    // A quarter turn is a mean8 of 2^22, which the phase gain of 1 takes to 8192
+    read_register(ADDR_PHASE + 16'(turning), "PHASE[3]", value);
+    if (value < 32'd7168 || value > 32'd9216)
+      fail($sformatf("PHASE[3] reads %h: the second snippet of carrier 3 took no reference", value));
+
+    // Carrier 3 again, with its reference, and right behind it the first snippet of carrier 4
+    send_signal(turning, 128, in_phase_i, in_phase_q);
+    make_signal(alone, lags / 2, 300, -250, in_phase_i, in_phase_q);
+    send_signal(alone, 128, in_phase_i, in_phase_q);
+    stream_idle(600);
+    combine_without_reference(alone, 128, in_phase_i, in_phase_q, lags, 1'b1, acc_i, acc_q);
+    expect_combined(alone, lags, 1, acc_i, acc_q, "the first snippet of a fresh carrier");
+
+    // Carrier 5's second snippet follows its first closely, so its reference lag is still 0, where
+    // the first left less than FLOOR. It has no reference, although the first peaked above FLOOR.
+    signal_lag = lags - 5 > 0 ? lags - 5 : lags - 1;
+    make_signal(paired, signal_lag, 400, 0, in_phase_i, in_phase_q);
+    make_signal(paired, signal_lag, 0, 400, quadrature_i, quadrature_q);
+    combine_without_reference(paired, 128, in_phase_i, in_phase_q, lags, 1'b1, acc_i, acc_q);
+    below = magnitude(acc_i[0], acc_q[0]);
+    above = magnitude(acc_i[signal_lag], acc_q[signal_lag]);
+    floor_value = (below + above + 1) / 2;
+    if (signal_lag == 0 || floor_value <= below || floor_value > above)
+      fail($sformatf("carrier 5's signal gives no FLOOR between lag 0 (%0d) and lag %0d (%0d)",
+                     below, signal_lag, above));
+    write_register(ADDR_FLOOR, 32'(floor_value), "FLOOR");
+    send_signal(paired, 128, in_phase_i, in_phase_q);
+    send_signal(paired, 128, quadrature_i, quadrature_q);
+    stream_idle(600);
+    combine_without_reference(paired, 128, quadrature_i, quadrature_q, lags, 1'b0, acc_i, acc_q);
+    expect_combined(paired, lags, 2, acc_i, acc_q, "two close snippets whose reference is below FLOOR");
+    write_register(ADDR_FLOOR, 32'h00000100, "FLOOR");
+  endtask
+
+  task automatic compare_twins(logic [15:0] address, logic [15:0] twin_address, inout int mismatches);
+    logic [31:0] value;
+    logic [31:0] twin_value;
+    read_register(address, "a late reference", value);
+    read_register(twin_address, "its twin", twin_value);
+    if (value !== twin_value) begin
+      mismatches++;
+      fail($sformatf("a late reference: 0x%04h reads %h, its twin 0x%04h %h", address, value, twin_address, twin_value));
+    end
+  endtask
+
+  // A snippet right behind a 129-sample one of its carrier, which ends in a one-sample segment and so
+  // leaves the reference late, against the same two snippets on a twin carrier with a wide gap between them
+  task automatic check_late_reference();
+    int          lags;
+    int          close_carrier = 8;
+    int          wide_carrier = 9;
+    int          mismatches = 0;
+    samples_t    first_i;
+    samples_t    first_q;
+    samples_t    second_i;
+    samples_t    second_q;
+    lag_values_t acc_i;
+    lag_values_t acc_q;
+    longint      peak_magnitude;
+    logic [31:0] wide_value;
+    logic [15:0] words [4] = '{ADDR_PEAK, ADDR_PEAKMAG, ADDR_PHASE, ADDR_FREQ};
+
+    read_lag_count(lags);
+    write_code(close_carrier, 32'h2545F491);
+    write_code(wide_carrier, 32'h2545F491);
+    make_signal(close_carrier, 0, 400, 0, first_i, first_q);
+    make_signal(close_carrier, 0, 280, 280, second_i, second_q);
+
+    send_signal(wide_carrier, 129, first_i, first_q);
+    stream_idle(600);
+    combine_without_reference(wide_carrier, 129, first_i, first_q, lags, 1'b1, acc_i, acc_q);
+    if (peak_lag(acc_i, acc_q, lags, peak_magnitude) != 0)
+      fail("carrier 9's first snippet does not peak at lag 0");
+    expect_combined(wide_carrier, lags, 1, acc_i, acc_q, "a 129-sample snippet");
+    send_signal(wide_carrier, 128, second_i, second_q);
+    stream_idle(600);
+    // An eighth of a turn is a mean8 of 2^21, which the phase gain of 1 takes to 4096
+    read_register(ADDR_PHASE + 16'(wide_carrier), "PHASE[9]", wide_value);
+    if (wide_value < 32'd3072 || wide_value > 32'd5120)
+      fail($sformatf("PHASE[9] reads %h: the second snippet of carrier 9 took no reference", wide_value));
+
+    send_signal(close_carrier, 129, first_i, first_q);
+    send_signal(close_carrier, 128, second_i, second_q);
+    stream_idle(600);
+    for (int lag = 0; lag < lags; lag++) begin
+      compare_twins(ADDR_ACC_I + 16'(32 * close_carrier + lag), ADDR_ACC_I + 16'(32 * wide_carrier + lag), mismatches);
+      compare_twins(ADDR_ACC_Q + 16'(32 * close_carrier + lag), ADDR_ACC_Q + 16'(32 * wide_carrier + lag), mismatches);
+    end
+    foreach (words[k])
+      compare_twins(words[k] + 16'(close_carrier), words[k] + 16'(wide_carrier), mismatches);
+    if (mismatches == 0)
+      $display("%s: carriers 8 and 9 agree in ACC_I, ACC_Q, PEAK, PEAKMAG, PHASE and FREQ after a late reference",
+               run_name);
+  endtask
+
+  // Ring reset during a read of ACC_I that waits for the combiner
+  bit traffic_on = 0;
+
+  task automatic timed_read(logic [15:0] address, logic [31:0] expected, string label, output int delay);
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          answered;
+    delay = -1;
+    ring_access(1'b0, address, 32'h0, status, data, answered);
+    if (!answered)
+      return;
+    delay = ring_answer_delay;
+    if (status !== STATUS_DONE)
+      fail($sformatf("%s: read of 0x%04h answered status %0d", label, address, status));
+    else if (data !== expected)
+      fail($sformatf("%s: read of 0x%04h expected %h, got %h", label, address, expected, data));
   endtask
 
   task automatic race_ring_reset_slow_access();
-    // Code of carrier 0
-    for (int w = 0; w < 16; w++)
-      expect_write(ADDR_CODE + 16'(w), 32'h9E3779B9 * 32'(w + 1), STATUS_DONE, $sformatf("CODE[%0d]", w));
+    int          lags;
+    int          target = 3;
+    int          target_lag;
+    logic [15:0] target_address;
+    samples_t    signal_i;
+    samples_t    signal_q;
+    lag_values_t acc_i;
+    lag_values_t acc_q;
+    logic [31:0] expected;
+    int          idle_delay;
+    int          best_delay = -1;
+    int          best_offset = 0;
+    int          required;
+    int          met = 0;
+    string       delays = "";
+
+    read_lag_count(lags);
+    target_lag = lags / 2;
+    target_address = ADDR_ACC_I + 16'(32 * target + target_lag);
+    for (int c = 0; c < 4; c++)
+      write_code(c, 32'h9E3779B9 + 32'(2 * c));
     expect_write(ADDR_THRESH + 16'd9, 32'h11111111, STATUS_DONE, "THRESH[9]");
 
+    // An accumulator that the traffic below leaves alone
+    make_signal(target, target_lag, 350, 150, signal_i, signal_q);
+    send_signal(target, 128, signal_i, signal_q);
+    stream_idle(600);
+    combine_without_reference(target, 128, signal_i, signal_q, lags, 1'b1, acc_i, acc_q);
+    expected = 32'(acc_i[target_lag]);
+    timed_read(target_address, expected, "ACC_I while idle", idle_delay);
+
+    traffic_on = 1;
     fork
       begin
-        for (int s = 0; s < 9; s++)
-          send_snippet(0, 512, 12'sd300, -12'sd200);
+        for (int k = 0; traffic_on; k++)
+          send_snippet(k % 3, 128, 12'(300 - 150 * (k % 3)), 12'(-200 + 120 * (k % 3)));
         stream_idle(1);
       end
       begin
-        // Answer delay of a read during a combine, without a reset
-        wait (snippets_sent > 0);
-        repeat (60) @(negedge clk);
-        expect_read_status(ADDR_ACC_I + 16'd3, STATUS_DONE, "ACC_I[3] during a combine");
-        $display("ring_races: the answer to a read of ACC_I during a combine starts %0d ring cycles after the last byte",
-                 ring_answer_delay);
+        // A two-segment combine keeps the combiner memories busy for 2 * LAGS cycles of the 128
+        // between snippets. The read is sent at 16 offsets from a snippet's last sample.
+        for (int step = 0; step < 16; step++) begin
+          int delay;
+          int ended = snippets_ended;
+          wait (snippets_ended > ended);
+          repeat (8 * step) @(negedge clk);
+          timed_read(target_address, expected, "ACC_I during two-segment combines", delay);
+          delays = $sformatf("%s %0d", delays, delay);
+          if (delay > best_delay) begin
+            best_delay = delay;
+            best_offset = 8 * step;
+          end
+        end
+        required = int'($ceil(real'(lags) * clk_period_ns / RING_PERIOD_NS));
+        $display("ring_races: answer delays of ACC_I reads during two-segment combines, in ring cycles:%s (idle %0d)",
+                 delays, idle_delay);
+        $display("ring_races: a read %0d cycles after a snippet's last sample waited %0d ring cycles longer than an idle read",
+                 best_offset, best_delay - idle_delay);
+        if (best_delay - idle_delay < required)
+          fail($sformatf("no read of ACC_I waited for a combine: at most %0d ring cycles more than an idle read, not %0d",
+                         best_delay - idle_delay, required));
 
-        for (int i = 1; i < 9; i++) begin
-          logic [31:0] value = 32'hA5000000 + 32'(i);
-          logic [15:0] address = ADDR_ACC_I + 16'(7 * i);
+        // Ring reset while the read waits, then a write that must be done and answered with its own data
+        for (int trial = 0; trial < 3; trial++) begin
+          int          hold = trial * (best_delay > 5 ? best_delay - 5 : 0) / 2;
+          int          ended = snippets_ended;
+          int          cut = ring_packets_cut;
+          logic [31:0] value = 32'hA5000000 + 32'(trial);
           logic [1:0]  status;
           logic [31:0] data;
           bit          answered;
 
-          wait (snippets_sent > i);
-          repeat (20 + 30 * (i - 1)) @(negedge clk);
-          ring_send(ring_packet(1'b0, 1'b0, 2'd0, 4'd0, address, 32'h0), 7);
-          repeat (i - 1) @(negedge ring_clk);
-          ring_flush("answer before the ring reset");
+          wait (snippets_ended > ended);
+          repeat (best_offset) @(negedge clk);
+          ring_send(ring_packet(1'b0, 1'b0, 2'd0, 4'd0, target_address, 32'h0), 7);
+          repeat (hold) @(negedge ring_clk);
           ring_reset_pulse(4);
           repeat (3) @(negedge ring_clk);
-          ring_flush("answer cut by the ring reset");
+          if (ring_received.size() > 0 || ring_packets_cut > cut) begin
+            $display("ring_races: the read's answer began before a ring reset %0d.5 ring cycles after its last byte",
+                     hold + 1);
+            ring_flush("answer before the ring reset");
+          end else begin
+            met++;
+          end
 
           ring_access(1'b1, ADDR_THRESH + 16'd9, value, status, data, answered);
           if (answered && status !== STATUS_DONE)
-            fail($sformatf("write after a ring reset during a read of 0x%04h answered status %0d",
-                           address, status));
+            fail($sformatf("write after a ring reset during a waiting read answered status %0d", status));
           else if (answered)
-            $display("ring_races: ring reset falling %0d.5 ring cycles after the last byte of a read of 0x%04h; the next write answers status 0 with its own data",
-                     i, address);
-          expect_read(ADDR_THRESH + 16'd9, value, "THRESH[9] written after a ring reset during a slow read");
+            $display("ring_races: ring reset falling %0d.5 ring cycles after the last byte of a waiting read; the next write answers status 0 with its own data after %0d ring cycles",
+                     hold + 1, ring_answer_delay);
+          expect_read(ADDR_THRESH + 16'd9, value, "THRESH[9] written after a ring reset during a waiting read");
         end
+        if (met < 2)
+          fail($sformatf("the ring reset met a waiting read of ACC_I in only %0d of 3 trials", met));
+        traffic_on = 0;
       end
     join
   endtask
