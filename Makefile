@@ -1,0 +1,118 @@
+# cid_top implementation
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := cid_top
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+PYTHON ?= python3
+OPENROAD := openroad -no_splash -exit
+RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CELL_AREA ?=
+PLACE_TIMING_DRIVEN ?=
+
+PDK_LIB := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIBERTY := $(PDK_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LEF := $(PDK_LIB)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+export BUILD_DIR := $(BUILD)
+export THREADS
+export CELL_AREA
+export PLACE_TIMING_DRIVEN
+export RTL_FILES := $(RTL)
+
+CELLS := $(BUILD)/cells/approved.txt $(BUILD)/cells/banned.txt
+MACROS := $(BUILD)/macros/limited_pins.txt
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(CELLS) $(MACROS)
+LOG = $(BUILD)/logs
+
+.PHONY: cells synth floorplan tapcell pdn scan global_place detail_place place \
+	check-cells check-cells-detects check-floorplan check-floorplan-detects clean-flow FORCE
+
+cells: $(CELLS)
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+tapcell: $(BUILD)/3_tapcell.odb
+pdn: $(BUILD)/4_pdn.odb
+scan: $(BUILD)/5_scan.odb
+global_place: $(BUILD)/6_global_place.odb
+detail_place: $(BUILD)/7_detail_place.odb
+place: detail_place
+
+# A stage reruns only when the checksum of its inputs changes, because its .sum file is rewritten only then.
+$(BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ echo "$($*_settings)"; sha1sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Approved cells and run-time SRAM views
+$(BUILD)/cells.sum: checks/approved_cells.py $(SLOW_LIBERTY) $(CELL_LEF)
+$(CELLS) &: $(BUILD)/cells.sum
+	$(PYTHON) checks/approved_cells.py lists --liberty $(SLOW_LIBERTY) --lef $(CELL_LEF) \
+	  $(addprefix --macro ,$(SRAMS)) --out $(BUILD)/cells
+
+$(BUILD)/macros.sum: flow/macro_views.py
+$(MACROS): $(BUILD)/macros.sum
+	$(PYTHON) flow/macro_views.py --sram-dir $(PDK_LIB)/sky130_sram_macros --out $(BUILD)/macros $(SRAMS)
+
+# Flow stages
+$(BUILD)/synth.sum: $(RTL) flow/synth.tcl flow/abc_delay.script flow/config.tcl $(CELLS) $(MACROS)
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
+
+floorplan_settings = CELL_AREA=$(CELL_AREA)
+$(BUILD)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl constraints/cid_top.func.sdc $(FLOW_COMMON)
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG)/floorplan.log
+
+$(BUILD)/tapcell.sum: $(BUILD)/2_floorplan.odb flow/tapcell.tcl $(FLOW_COMMON)
+$(BUILD)/3_tapcell.odb: $(BUILD)/tapcell.sum
+	$(OPENROAD) flow/tapcell.tcl 2>&1 | tee $(LOG)/tapcell.log
+
+$(BUILD)/pdn.sum: $(BUILD)/3_tapcell.odb flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/4_pdn.odb: $(BUILD)/pdn.sum
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG)/pdn.log
+
+$(BUILD)/scan.sum: $(BUILD)/4_pdn.odb flow/scan.tcl $(FLOW_COMMON)
+$(BUILD)/5_scan.odb: $(BUILD)/scan.sum
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG)/scan.log
+
+global_place_settings = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+$(BUILD)/global_place.sum: $(BUILD)/5_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD)/6_global_place.odb: $(BUILD)/global_place.sum
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/global_place.log
+
+$(BUILD)/detail_place.sum: $(BUILD)/6_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(BUILD)/7_detail_place.odb: $(BUILD)/detail_place.sum
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG)/detail_place.log
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
+
+# Project checks
+check-cells: $(BUILD)/1_synth.v $(BUILD)/7_detail_place.odb
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(BUILD)/1_synth.v
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(BUILD)/7_detail_place.odb
+
+check-cells-detects: $(CELLS)
+	@if $(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt tests/cases/banned_cells.v; then \
+	  echo "FAIL: the cell check passed a netlist with banned cells"; exit 1; \
+	else echo "PASS: the cell check rejected tests/cases/banned_cells.v"; fi
+
+check-floorplan: $(BUILD)/7_detail_place.odb
+	$(OPENROAD) checks/floorplan_check.tcl 2>&1 | tee $(LOG)/floorplan_check.log
+
+check-floorplan-detects: $(BUILD)/7_detail_place.odb
+	sed 's/^set utilization .*/set utilization 0.50/' flow/config.tcl > $(BUILD)/config_patched.tcl
+	@if FLOW_CONFIG=$(BUILD)/config_patched.tcl $(OPENROAD) checks/floorplan_check.tcl > $(LOG)/floorplan_check_patched.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a patched utilization setting"; exit 1; \
+	else grep -m3 FAIL $(LOG)/floorplan_check_patched.log; echo "PASS: the floorplan check rejected a patched setting"; fi
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
+
+include test.mk

@@ -1,0 +1,188 @@
+# Shared set-up for the OpenROAD stages
+source [file join [file dirname [info script]] config.tcl]
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+set func_sdc $project_dir/constraints/cid_top.func.sdc
+
+proc read_physical_views {} {
+  global tech_lef cell_lef sram_masters build
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $build/macros/$master.lef
+  }
+}
+
+proc read_timing_views {} {
+  global slow_liberty sram_masters build
+  read_liberty $slow_liberty
+  foreach master $sram_masters {
+    read_liberty $build/macros/$master.lib
+  }
+}
+
+# The approved cell list and wire estimates, for every stage once the design is linked
+proc apply_stage_rules {} {
+  global build approved
+  set listing [open $build/cells/approved.txt]
+  foreach name [split [string trim [read $listing]] \n] {
+    set approved($name) 1
+  }
+  close $listing
+
+  set banned {}
+  set listing [open $build/cells/banned.txt]
+  foreach line [split [string trim [read $listing]] \n] {
+    lappend banned [lindex $line 0]
+  }
+  close $listing
+  set_dont_use [get_lib_cells $banned]
+
+  set_wire_estimates
+}
+
+proc is_approved {master} {
+  global approved
+  return [info exists approved($master)]
+}
+
+# Wire R and C from the kit's slow extraction rules, for a minimum-width wire over the layer below it with
+# a neighbour on the next track on one side and for half its length on the other.
+proc set_wire_estimates {} {
+  global extraction_rules
+  set rules [read [set handle [open $extraction_rules]]]
+  close $handle
+  set tech [[ord::get_db] getTech]
+  set level 2
+  foreach layer {met1 met2 met3 met4 met5} {
+    set tech_layer [$tech findLayer $layer]
+    set width [ord::dbu_to_microns [$tech_layer getWidth]]
+    set spacing [expr {[ord::dbu_to_microns [$tech_layer getPitch]] - $width}]
+    set pattern "Metal $level OVER [expr {$level - 1}]\nDIST count \\d+ width \\S+\n(.*?)END DIST"
+    regexp $pattern $rules -> table
+    set rows [split [string trim $table] \n]
+    set previous [lindex $rows 0]
+    foreach row $rows {
+      if {[lindex $row 0] >= $spacing} break
+      set previous $row
+    }
+    lassign $previous near_distance near_coupling near_fringe resistance
+    lassign $row far_distance far_coupling far_fringe
+    set fraction [expr {$far_distance > $near_distance ? ($spacing - $near_distance) / ($far_distance - $near_distance) : 0.0}]
+    set coupling [expr {$near_coupling + $fraction * ($far_coupling - $near_coupling)}]
+    set fringe [expr {$near_fringe + $fraction * ($far_fringe - $near_fringe)}]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.5 * $coupling + $fringe}]
+    incr level
+  }
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
+}
+
+# Reads the SDC and stops on any warning, which is how a name that matches nothing shows.
+proc read_constraints {sdc} {
+  tee -quiet -variable log [list read_sdc $sdc]
+  set warnings [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) STA-.*$} $log]
+  if {[llength $warnings]} {
+    error "constraints $sdc:\n[join $warnings \n]"
+  }
+}
+
+# Stops on an unconstrained endpoint, an unclocked register, a port without a delay or a combinational loop.
+proc check_constraints {stage} {
+  global reports
+  check_setup -verbose > $reports/${stage}_check_setup.txt
+  set handle [open $reports/${stage}_check_setup.txt]
+  set findings [string trim [read $handle]]
+  close $handle
+  if {$findings ne ""} {
+    error "check_setup:\n[string range $findings 0 2000]"
+  }
+}
+
+# Connects every supply pin and stops on one that stays open.
+proc connect_supplies {} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins without a net, for example [lrange $open 0 9]"
+  }
+}
+
+# Every macro must be placed inside the core, on the manufacturing grid and clear of the others by its halo.
+proc check_macros {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+      error "macro [$inst getName] is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$inst getName] lies outside the core"
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    if {$origin_x % $grid || $origin_y % $grid} {
+      error "macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] + $halo && [$other_box xMin] < [$box xMax] + $halo &&
+          [$box yMin] < [$other_box yMax] + $halo && [$other_box yMin] < [$box yMax] + $halo} {
+        error "macros [$inst getName] and [$other getName] overlap or come closer than the halo"
+      }
+    }
+    lappend macros $inst
+  }
+  return $macros
+}
+
+# Slow-corner timing: worst slack and top paths of each clock, and the design's electrical misses
+proc report_stage_timing {stage} {
+  global reports
+  set file $reports/${stage}_timing.txt
+  set handle [open $file w]
+  foreach clock {clk ring_clk pt_clk} {
+    set path [lindex [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1 -sort_by_slack] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+    set line [format "%-8s worst setup slack %8s ns" $clock $slack]
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+  report_tns >> $file
+  foreach clock {clk ring_clk pt_clk} {
+    report_checks -path_delay max -to [get_clocks $clock] -group_path_count 10 -format end >> $file
+    report_checks -path_delay max -to [get_clocks $clock] -fields {slew capacitance fanout} -digits 3 >> $file
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
+}
+
+proc open_stage {name} {
+  global build func_sdc
+  read_db $build/$name.odb
+  read_timing_views
+  apply_stage_rules
+  read_constraints $func_sdc
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
