@@ -18,7 +18,9 @@ module cid_sram_256x32 (
     .addr0(address),
     .din0(write_data),
     .dout0(read_data),
-    .clk1(1'b0),
+    // Port 1 stays deselected. Its clock follows port 0's, because a clock pin tied low leaves the macro
+    // with an unclocked register pin in timing.
+    .clk1(clk),
     .csb1(1'b1),
     .addr1(8'd0),
     .dout1(unused_read_data1)
