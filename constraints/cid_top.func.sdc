@@ -69,16 +69,14 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -t
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Scan ports
-# The scan ports carry data only while scan_en is high, and the shift constraints time them there. Here they get
-# their chains' clocks to be complete, and false paths.
+# The scan ports carry data only while scan_en is high, and the shift constraints give them their budgets. Here
+# they get their chains' clocks and no budget, so that nothing is left unconstrained.
 set_input_delay {*}$core_clock 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$ring_clock 0.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$pass_clock 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$core_clock 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$ring_clock 0.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$pass_clock 0.0 [get_ports {scan_out[8]}]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 # Crossings between the ring and the core
 # Requests and acknowledges pass through synchronizers, and the address and data holding registers are stable

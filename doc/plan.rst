@@ -151,3 +151,76 @@ synchronizer stages themselves have no reset and stay out of the scan chains.
 
 Clock gates are ``sdlclkp`` cells behind ``cid_clock_gate``, with ``SCE`` on
 ``scan_en``, so that every gated register shifts in scan mode.
+
+Size
+----
+
+The first flat synthesis of the complete RTL at 32 lags gave 72,909 cells
+(558,821 um2), twice the planned 36,000. The realignment (15,500 cells alone)
+and the rotator (5,000) carry most of the excess over the first estimates,
+because the conjugate product, the line fit and the rotation are exact, and
+the delay-mapped netlist adds buffers and prefix adders. The lag count is
+therefore 24, the legal value nearest the planned size, and the search window
+is 24 lags. At 24 lags the synthesis gives 67,436 cells (520,925 um2) on
+commit ``c58a4cf``. The records of both runs are in ``runs/``.
+
+Floorplan
+---------
+
+The macros sit in two rows along the north and south core edges, and the
+logic lies in the band between them, with the data flowing west to east.
+
+============  ===================================================================
+Row           West to east (orientation)
+============  ===================================================================
+north         ``u_sample0`` (MX), ``u_partial0`` (R0), ``u_code`` (R0),
+              ``u_combiner_i`` (R0)
+south         ``u_sample1`` (R0), ``u_partial1`` (MX, below ``u_partial0``),
+              open, ``u_combiner_q`` (MX, below ``u_combiner_i``)
+============  ===================================================================
+
+OpenROAD's MX is the plan's FS. The sample memories face the band with their
+read port and keep a 40 um channel to the die edge and 60 um on their west
+side for their write pins. The other macros keep 20 um to the core edge. The
+north row's channels are what is left of the core width after the macros and
+the edge channels, 128 um at 24 lags, well above the 60 um minimum.
+
+The outline follows from the starting utilization of 46%, defined as the
+synthesized cells and the macros over the core area before taps, scan and
+repair. With ``A`` the cell and macro area, ``m`` the 10 um margin rounded to
+whole sites and rows, and the die 1.6 times as wide as it is tall, the core is
+``(1.6 h - 2 m) (h - 2 m) = A / 0.46``, solved for the die height ``h`` and
+rounded to whole rows and sites. At 24 lags this gives:
+
+=====================  ===============================
+Figure                 Value (commit ``c58a4cf``)
+=====================  ===============================
+cells and macros       520,925 + 1,710,292 um2
+die                    2,811.52 x 1,757.12 um (1.600)
+core                   2,791.28 x 1,735.36 um
+starting utilization   46.06%
+logic band             y = 472.8 to 1,284.3 um (811 um)
+pass-through corridor  y = 475.0 to 670.8 um
+=====================  ===============================
+
+The ingress sits at the band's west end between the sample memories, then the
+derotator, the correlator under the code memory, the realignment and the
+rotator east of the centre over the open south area, and the combiner and
+detector at the east end between the combiner memories. The ring, clock,
+reset and scan pins come down the channels of the north row. The pass-through
+bus runs in a corridor along the band's south side, its first stage within
+30 um of the west edge and its second within 30 um of the east edge, with
+``pt_in`` and ``pt_out`` at matching heights. Each edge segment then has
+10 - 4.0 - 0.3 = 5.7 ns for a few tens of um, and the middle segment 9.7 ns for
+about 2.7 mm of buffered wire.
+
+Power grid
+----------
+
+The supplies are ``vccd1`` and ``vssd1``. The grid has met1 rails, met4
+vertical straps over the standard cells and met5 horizontal straps over the
+whole block. The macros join met5 through their own met4 supply pins. The
+block's supply pins are the met5 straps, and signals stay on met1 to met4.
+The grid is to be fed only at the strap ends on the west and east edges,
+which is the case the static IR-drop limit is judged in. No drop analysis has
+been run yet, because the layout is not routed.

@@ -16,6 +16,46 @@ sdc = ["constraints/cid_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cid_top.shift.sdc"]
 
+# Port budgets in the other mode. In shift the functional ports keep their functional budgets, and in func
+# the scan ports get their chains' clocks with no delay, so that every port is constrained in both modes.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "pt_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "pt_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # SRAMs, with the antenna values that the kit's LEF lacks
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
