@@ -4,7 +4,7 @@ CI_BUILD ?= build/ci
 SIGNOFF_JOBS ?= 6
 CHECKS_BUILD := build/checks
 
-.PHONY: test test-model test-function test-latency test-latency-detects test-flow cases
+.PHONY: test test-model test-function test-latency test-latency-detects test-flow cases picture
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -45,3 +45,9 @@ test-flow:
 	signoff run signoff/cid_top.toml --early $(CI_BUILD)/6_global_place.odb -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early 2>&1 | tee build/signoff/early.log
 	@tail -1 build/signoff/early.log | grep -q "^SIGNOFF PARTIAL"
+
+# Layout picture of a placed or routed database, for the README
+PICTURE_DB ?= $(BUILD)/7_detail_place.odb
+picture:
+	DB=$(PICTURE_DB) BOXES=$(BUILD)/picture_boxes.txt $(OPENROAD) flow/instance_boxes.tcl
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture_boxes.txt runs/layout.png
