@@ -4,7 +4,7 @@ CI_BUILD ?= build/ci
 SIGNOFF_JOBS ?= 6
 CHECKS_BUILD := build/checks
 
-.PHONY: test test-model test-function test-latency test-latency-detects test-flow cases picture
+.PHONY: test test-model test-function test-latency test-latency-detects test-flow cases picture signoff
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -51,3 +51,11 @@ PICTURE_DB ?= $(BUILD)/7_detail_place.odb
 picture:
 	DB=$(PICTURE_DB) BOXES=$(BUILD)/picture_boxes.txt $(OPENROAD) flow/instance_boxes.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture_boxes.txt runs/layout.png
+
+# Whole sign-off. The flow ends at detailed placement for now, so the layout checks fail and stand in
+# signoff/pending until the routing stages exist.
+signoff:
+	$(MAKE) place synth
+	mkdir -p build/signoff
+	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/cid_top.log
+	$(MAKE) test-latency
