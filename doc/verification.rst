@@ -145,3 +145,26 @@ ring_races      directed ring and core resets against ring accesses;      a pack
                                                                           cycles at 24 phases of a ``THRESH`` write, the answer and
                                                                           the register agree and ``STATUS.core_reset`` is set
 ==============  ========================================================  ==========================================================
+
+Surviving mutants
+-----------------
+
+The last mutant run (``make test``, 30 of 30 caught in the draw over all
+modules and 17 of 20 in control logic) left three survivors. The stimulus
+reached none of the states that would tell them apart, and no test was found
+that does, so they stand as known weaknesses of the bench.
+
+=======================================  ==================================================================
+Mutant                                   Why no test catches it
+=======================================  ==================================================================
+``cid_realign`` ``seg_accept``, the      It matters only if a segment of a snippet already known to have no
+no-reference term stuck at 0             reference arrives while the segment queue holds a token, and the
+                                         queue holds a token only while the previous snippet of the same
+                                         carrier, whose segments have all arrived, waits for its combine.
+``cid_realign`` ``end_block`` never      It matters only if a token reaches the head of the queue within
+set                                      about 22 cycles of the last token of a snippet with a reference,
+                                         and the next snippet's first segment needs 64 samples.
+``cid_correlator`` ``entering_first``    The register it changes is read only for the code-refill address,
+stuck at 1                               at moments where it already equals the value the mutant copies.
+                                         The equivalence proof did not finish within its time limit.
+=======================================  ==================================================================
