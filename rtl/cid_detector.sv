@@ -35,29 +35,55 @@ module cid_detector (
     logic [31:0] magnitude;
   } event_t;
 
-  logic [SLOTS-1:0]  slot_valid;
-  event_t            slot [SLOTS];
-  logic [7:0]        event_number;
-
+  logic [15:0]       carrier_select;
+  logic [7:0]        count_copy;
+  logic [31:0]       threshold;
+  logic [7:0]        integration_setting;
   logic [7:0]        integration_length;
   logic              integration_end;
   logic              event_needed;
   logic              pop;
   logic              decide;
   logic              push;
+  logic              head_load;
   event_t            new_event;
-  logic [SLOTS-1:0]  shifted_valid;
-  logic [SLOTS-1:0]  append;
-  event_t            shifted [SLOTS];
+  logic [7:0]        event_number;
+
+  // queue as a ring of entries; the head entry is also held in its own register, which drives the port
+  event_t            entry [SLOTS];
+  event_t            head;
+  event_t            following;
+  logic [SLOTS-1:0]  occupied;
+  logic [SLOTS-1:0]  write_select;
+  logic [SLOTS-1:0]  follow_select;
+
+  // The combiner holds end_carrier and end_count from the start of a combine until its end is accepted, and
+  // raises end_valid no earlier than the second cycle of the combine, so these copies, a cycle old, are exact
+  // whenever end_valid is high.
+  always_ff @(posedge clk) begin
+    carrier_select <= 16'd1 << end_carrier;
+    count_copy <= end_count;
+  end
+
+  // settings of the carrier
+  always_comb begin
+    threshold = '0;
+    integration_setting = '0;
+    for (int carrier = 0; carrier < 16; carrier++) begin
+      threshold = threshold | (thresh[carrier] & {32{carrier_select[carrier]}});
+      integration_setting = integration_setting | (integ[carrier] & {8{carrier_select[carrier]}});
+    end
+  end
 
   // decision on the end of a combine
   always_comb begin
-    integration_length = integ[end_carrier] == 8'd0 ? 8'd1 : integ[end_carrier];
-    integration_end = end_count >= integration_length;
-    event_needed = !end_clear && integration_end && end_mag >= thresh[end_carrier];
-    pop = slot_valid[0] && evt_ready;
-    decide = end_valid && !end_accept && (!event_needed || !queue_full || pop);
+    integration_length = integration_setting == 8'd0 ? 8'd1 : integration_setting;
+    integration_end = count_copy >= integration_length;
+    event_needed = !end_clear && integration_end && end_mag >= threshold;
+    pop = occupied[0] && evt_ready;
+    decide = end_valid && !end_accept && (!event_needed || !occupied[SLOTS-1] || pop);
     push = decide && event_needed;
+    head_load = push && !(pop ? occupied[1] : occupied[0]);
 
     new_event.carrier = end_carrier;
     new_event.lag = end_lag;
@@ -74,43 +100,57 @@ module cid_detector (
     end else begin
       end_accept <= decide;
       count_event <= push;
-      if (push) begin
+      // a push is followed by a cycle of end_accept without one, so the number is counted up a cycle late
+      if (count_event) begin
         event_number <= event_number + 8'd1;
       end
     end
     end_integration <= integration_end;
   end
 
-  // queue, head in slot 0
+  // queue
   always_comb begin
+    following = '0;
     for (int index = 0; index < SLOTS; index++) begin
-      if (pop) begin
-        shifted_valid[index] = index < SLOTS - 1 ? slot_valid[(index + 1) % SLOTS] : 1'b0;
-        shifted[index] = slot[(index + 1) % SLOTS];
-      end else begin
-        shifted_valid[index] = slot_valid[index];
-        shifted[index] = slot[index];
-      end
-    end
-    append[0] = push && !shifted_valid[0];
-    for (int index = 1; index < SLOTS; index++) begin
-      append[index] = push && !shifted_valid[index] && shifted_valid[index - 1];
+      following = following | (entry[index] & {$bits(event_t){follow_select[index]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid <= '0;
+      occupied <= '0;
+      write_select <= SLOTS'(1);
+      follow_select <= SLOTS'(2);
     end else begin
-      slot_valid <= shifted_valid | append;
-    end
-    for (int index = 0; index < SLOTS; index++) begin
-      slot[index] <= append[index] ? new_event : shifted[index];
+      if (push && !pop) begin
+        occupied <= {occupied[SLOTS-2:0], 1'b1};
+      end else if (pop && !push) begin
+        occupied <= {1'b0, occupied[SLOTS-1:1]};
+      end
+      if (push) begin
+        write_select <= {write_select[SLOTS-2:0], write_select[SLOTS-1]};
+      end
+      if (pop) begin
+        follow_select <= {follow_select[SLOTS-2:0], follow_select[SLOTS-1]};
+      end
     end
   end
 
-  assign queue_full = slot_valid[SLOTS-1];
-  assign evt_valid = slot_valid[0];
-  assign evt_data = {slot[0].carrier, 4'd0, 3'd0, slot[0].lag, slot[0].snippets, slot[0].number, slot[0].magnitude};
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (push && write_select[index]) begin
+        entry[index] <= new_event;
+      end
+    end
+    if (head_load) begin
+      head <= new_event;
+    end else if (pop) begin
+      head <= following;
+    end
+  end
+
+  assign queue_full = occupied[SLOTS-1];
+  assign evt_valid = occupied[0];
+  assign evt_data = {head.carrier, 4'd0, 3'd0, head.lag, head.snippets, head.number, head.magnitude};
 
 endmodule

@@ -545,23 +545,31 @@ module cid_realign (
 
     assign direction[iteration] = !iteration_y[iteration][X_WIDTH-1];
 
-    // one adder each: the subtraction inverts the addend and carries in through an extra low bit
+    // Both outcomes are added up before the direction is known, so that the direction, the sign of the
+    // previous iteration's result, only drives the selects and stays off the adder chain. The selects are
+    // written as AND-OR because synthesis would otherwise share one adder behind a multiplexer.
     if (iteration < 14) begin : g_rotate_y
       logic [WIDTH-1:0] x_shifted;
-      logic [WIDTH-1:0] y_next;
+      logic [WIDTH-1:0] y_decreased;
+      logic [WIDTH-1:0] y_increased;
 
       assign x_shifted = WIDTH'(iteration_x[iteration] >>> iteration);
-      assign y_next = WIDTH'(({iteration_y[iteration][WIDTH-1:0], 1'b1}
-                              + {x_shifted ^ {WIDTH{direction[iteration]}}, direction[iteration]}) >> 1);
-      assign result_y[iteration] = X_WIDTH'(signed'(y_next));
+      assign y_decreased = iteration_y[iteration][WIDTH-1:0] - x_shifted;
+      assign y_increased = iteration_y[iteration][WIDTH-1:0] + x_shifted;
+      assign result_y[iteration] = X_WIDTH'(signed'((y_decreased & {WIDTH{direction[iteration]}})
+                                                    | (y_increased & {WIDTH{!direction[iteration]}})));
     end
 
     if (iteration < 13) begin : g_rotate_x
       logic [X_WIDTH-1:0] y_shifted;
+      logic [X_WIDTH-1:0] x_increased;
+      logic [X_WIDTH-1:0] x_decreased;
 
       assign y_shifted = iteration_y[iteration] >>> iteration;
-      assign result_x[iteration] = X_WIDTH'(({iteration_x[iteration], 1'b1}
-                                             + {y_shifted ^ {X_WIDTH{!direction[iteration]}}, !direction[iteration]}) >> 1);
+      assign x_increased = iteration_x[iteration] + y_shifted;
+      assign x_decreased = iteration_x[iteration] - y_shifted;
+      assign result_x[iteration] = (x_increased & {X_WIDTH{direction[iteration]}})
+                                   | (x_decreased & {X_WIDTH{!direction[iteration]}});
     end
   end
 
