@@ -161,8 +161,8 @@ and the rotator (5,000) carry most of the excess over the first estimates,
 because the conjugate product, the line fit and the rotation are exact, and
 the delay-mapped netlist adds buffers and prefix adders. The lag count is
 therefore 24, the legal value nearest the planned size, and the search window
-is 24 lags. At 24 lags the synthesis gives 67,436 cells (520,925 um2) on
-commit ``c58a4cf``. The records of both runs are in ``runs/``.
+is 24 lags. At 24 lags the synthesis gives 68,385 cells (527,481 um2) on
+commit ``2d074c0``. The records of both runs are in ``runs/``.
 
 Floorplan
 ---------
@@ -183,7 +183,7 @@ OpenROAD's MX is the plan's FS. The sample memories face the band with their
 read port and keep a 40 um channel to the die edge and 60 um on their west
 side for their write pins. The other macros keep 20 um to the core edge. The
 north row's channels are what is left of the core width after the macros and
-the edge channels, 128 um at 24 lags, well above the 60 um minimum.
+the edge channels, about 128 um at 24 lags, well above the 60 um minimum.
 
 The outline follows from the starting utilization of 46%, defined as the
 synthesized cells and the macros over the core area before taps, scan and
@@ -193,13 +193,13 @@ whole sites and rows, and the die 1.6 times as wide as it is tall, the core is
 rounded to whole rows and sites. At 24 lags this gives:
 
 =====================  ===============================
-Figure                 Value (commit ``c58a4cf``)
+Figure                 Value (commit ``2d074c0``)
 =====================  ===============================
-cells and macros       520,925 + 1,710,292 um2
-die                    2,811.52 x 1,757.12 um (1.600)
-core                   2,791.28 x 1,735.36 um
+cells and macros       527,481 + 1,710,292 um2
+die                    2,815.66 x 1,759.84 um (1.600)
+core                   2,795.42 x 1,738.08 um
 starting utilization   46.06%
-logic band             y = 472.8 to 1,284.3 um (811 um)
+logic band             y = 472.8 to 1,287.0 um (814 um)
 pass-through corridor  y = 475.0 to 670.8 um
 =====================  ===============================
 

@@ -13,29 +13,29 @@ is flat, in sky130hd at 80 MHz, with seven SRAM macros.
 
 ![Placed cid_top, cells coloured by unit (green correlator, red realignment, grey logic whose names synthesis merged, dark grey SRAMs)](runs/layout.png)
 
-The picture is the first detailed placement, at 32 lags
-(runs/2026-12-22_first_placement.rst).
+The picture is the detailed placement of commit `2d074c0`
+(runs/2026-12-22_placement_cordic.rst).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | setup WNS -1.38 ns at detailed placement, ideal clocks | runs/2026-12-22_first_placement.rst (32 lags) |
+| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | setup WNS -0.588 ns, TNS -4.27 ns at detailed placement, ideal clocks, not routed | runs/2026-12-22_placement_cordic.rst, commit 2d074c0 |
 | Hold at ff | met | not analysed (no clock tree) | |
-| Ring clock | 25 MHz | +10.36 ns setup slack at placement | same run |
-| Pass-through clock | 100 MHz | +3.04 ns setup slack at placement | same run |
+| Ring clock | 25 MHz | +10.24 ns setup slack at placement | same run |
+| Pass-through clock | 100 MHz | +4.68 ns setup slack at placement | same run |
 | Uncertainty | setup 3% of each period, hold 50 ps | in both SDCs; early sign-off `sdc` passes | CI, commit fd07262 |
 | Port delays | 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs, through `at_mean_arrival`; early sign-off passes | CI, commit fd07262 |
 | Modes | func, and shift at 25 MHz on 8 + 1 chains | both SDCs; flops scan-replaced, chains not stitched | |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2,811.52 x 1,757.12 um (1.6001), 46.06% | CI floorplan, commit c58a4cf |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2,815.66 x 1,759.84 um (1.6000), 46.06% | placement run, commit 2d074c0 |
 | Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes | CI, commit c58a4cf |
 | Layers | signals met1 to met4, met5 power only | flow settings and floorplan check pass; nothing routed yet | CI, commit c58a4cf |
 | Static IR drop | within 3% per rail | not analysed | |
 | Realignment latency | at most 21 cycles | 20 cycles (worst over 81 snippets) | `checks/latency_check.py`, commit 2c86282 |
 | Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | `signoff --only bench`, commit f88d802 |
 | Sustained rate | one snippet every 640 cycles | one every 512 cycles (`bench_snippet_cycles`) | same run |
-| Approved cells | zero banned instances | 0 of 67,436 in the synthesized netlist; final netlist not built | CI, commit c58a4cf |
-| Size | about 36,000 cells | 67,436 cells, 520,925 um2 at 24 lags | CI synthesis, commit c58a4cf |
+| Approved cells | zero banned instances | 0 of 68,385 in the synthesized netlist, 0 in the placed database; final netlist not built | placement run, commit 2d074c0 |
+| Size | about 36,000 cells | 68,385 cells, 527,481 um2 at 24 lags | placement run, commit 2d074c0 |
 
 The locked limits give `cells = 72000`, twice the requirements' planned
 36,000; `signoff/pending` lists this as `lock_cells`.
@@ -43,10 +43,11 @@ The locked limits give `cells = 72000`, twice the requirements' planned
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the bench and
-the flow through detailed placement are in place; the clock tree, routing,
-GDS and a whole sign-off run are not. Every check that a whole run would fail
+the flow through detailed placement are in place, and placed setup slack is
+within 0.63 ns of the period. The clock tree, routing, GDS and a whole
+sign-off run are not. Every check that a whole run would fail
 today is listed in `signoff/pending` with its figure or reason. The figures
-below come from commit `aff25d6` unless a row names another run.
+below name the run and commit that gave each.
 
 | Item | State |
 |---|---|
@@ -57,11 +58,11 @@ below come from commit `aff25d6` unless a row names another run.
 | Approved cell list and its check | closed on the synthesized netlist |
 | Constraints for func and shift | closed for the early sign-off; the full run needs a layout |
 | Flow through detailed placement, floorplan check | closed |
-| Setup slack at placement within 0.63 ns | **open**: -1.38 ns at detailed placement (32 lags) |
+| Setup slack at placement within 0.63 ns | closed: -0.588 ns at detailed placement |
 | Scan stitching, clock trees, routing, GDS, hand-off views | **open**: not built |
 | Whole sign-off run, IR drop, DRC, LVS | **open**: not run |
 | Scan shift and four-state simulations | **open**: not written |
-| Cell count near 36,000 | **open**: 67,436 at 24 lags, the lowest legal lag count |
+| Cell count near 36,000 | **open**: 68,385 at 24 lags, the lowest legal lag count |
 
 ## Documents
 
