@@ -9,6 +9,10 @@ only, so the chip top may route over the block on met5 alone.
 Hand-off views
 --------------
 
+The views below are to come from the flow's last stages. The flow ends at
+detailed placement for now, so none of them has been built yet, and the
+table gives the tool that is planned for each.
+
 ==========================  =================================================
 View                        Made by
 ==========================  =================================================
