@@ -31,8 +31,8 @@ The picture is the detailed placement of commit `2d074c0`
 | Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes | CI, commit c58a4cf |
 | Layers | signals met1 to met4, met5 power only | flow settings and floorplan check pass; nothing routed yet | CI, commit c58a4cf |
 | Static IR drop | within 3% per rail | not analysed | |
-| Realignment latency | at most 21 cycles | 20 cycles (worst over 81 snippets) | `checks/latency_check.py`, commit 2c86282 |
-| Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | `signoff --only bench`, commit f88d802 |
+| Realignment latency | at most 21 cycles | 20 cycles (worst over 85 snippets) | `checks/latency_check.py` in the CI run of commit c94f647 |
+| Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | `signoff --only bench` in the CI run of commit c94f647 |
 | Sustained rate | one snippet every 640 cycles | one every 512 cycles (`bench_snippet_cycles`) | same run |
 | Approved cells | zero banned instances | 0 of 68,385 in the synthesized netlist, 0 in the placed database; final netlist not built | placement run, commit 2d074c0 |
 | Size | about 36,000 cells | 68,385 cells, 527,481 um2 at 24 lags | placement run, commit 2d074c0 |
