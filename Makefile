@@ -101,8 +101,9 @@ check-cells-detects: $(CELLS)
 	  echo "FAIL: the cell check passed a netlist with banned cells"; exit 1; \
 	else echo "PASS: the cell check rejected tests/cases/banned_cells.v"; fi
 
-check-floorplan: $(BUILD)/7_detail_place.odb
-	$(OPENROAD) checks/floorplan_check.tcl 2>&1 | tee $(LOG)/floorplan_check.log
+FLOORPLAN_DB ?= $(BUILD)/7_detail_place.odb
+check-floorplan: $(FLOORPLAN_DB)
+	CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD) checks/floorplan_check.tcl 2>&1 | tee $(LOG)/floorplan_check.log
 
 check-floorplan-detects: $(BUILD)/7_detail_place.odb
 	sed 's/^set utilization .*/set utilization 0.50/' flow/config.tcl > $(BUILD)/config_patched.tcl

@@ -34,13 +34,11 @@ test-latency-detects:
 	else echo "PASS: the latency check rejected tests/cases/latency_bad.log"; fi
 
 # The flow through global placement (placement not timing driven, to keep CI short), its checks and the
-# early sign-off of the placed database
+# early sign-off of the placed database. The synthesis stage itself holds the netlist to the approved cells.
 test-flow:
 	$(MAKE) global_place BUILD=$(CI_BUILD) PLACE_TIMING_DRIVEN=0
 	$(MAKE) check-cells-detects BUILD=$(CI_BUILD)
-	$(PYTHON) checks/approved_cells.py check --approved $(CI_BUILD)/cells/approved.txt $(CI_BUILD)/1_synth.v
-	CHECK_DB=$(CI_BUILD)/6_global_place.odb BUILD_DIR=$(CI_BUILD) $(OPENROAD) checks/floorplan_check.tcl \
-	  2>&1 | tee $(CI_BUILD)/logs/floorplan_check.log
+	$(MAKE) check-floorplan BUILD=$(CI_BUILD) FLOORPLAN_DB=$(CI_BUILD)/6_global_place.odb
 	@! grep -q "^FAIL" $(CI_BUILD)/logs/floorplan_check.log
 	signoff run signoff/cid_top.toml --early $(CI_BUILD)/6_global_place.odb -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early 2>&1 | tee build/signoff/early.log
