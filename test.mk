@@ -35,10 +35,11 @@ test-latency-detects:
 
 # The flow through global placement (placement not timing driven, to keep CI short), its checks and the
 # early sign-off of the placed database. The synthesis stage itself holds the netlist to the approved cells.
+CI_FLOW := BUILD=$(CI_BUILD) PLACE_TIMING_DRIVEN=0
 test-flow:
-	$(MAKE) global_place BUILD=$(CI_BUILD) PLACE_TIMING_DRIVEN=0
-	$(MAKE) check-cells-detects BUILD=$(CI_BUILD)
-	$(MAKE) check-floorplan BUILD=$(CI_BUILD) FLOORPLAN_DB=$(CI_BUILD)/6_global_place.odb
+	$(MAKE) global_place $(CI_FLOW)
+	$(MAKE) check-cells-detects $(CI_FLOW)
+	$(MAKE) check-floorplan $(CI_FLOW) FLOORPLAN_DB=$(CI_BUILD)/6_global_place.odb
 	@! grep -q "^FAIL" $(CI_BUILD)/logs/floorplan_check.log
 	signoff run signoff/cid_top.toml --early $(CI_BUILD)/6_global_place.odb -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early 2>&1 | tee build/signoff/early.log
