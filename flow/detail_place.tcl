@@ -9,7 +9,16 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
+# Tie cells
+# Synthesis leaves one tie cell for each value, wired across the core, so every tied pin gets its own beside it.
+repair_tie_fanout -separation 1 [lindex $tie_cell 0]/[lindex $tie_cell 1]
+repair_tie_fanout -separation 1 [lindex $tie_cell 0]/[lindex $tie_cell 2]
+
+# Electrical repair
+# repair_design leaves a net held by case analysis alone, so scan_en is released for the repair and held again.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+set_case_analysis 0 [get_ports scan_en]
 connect_supplies
 
 # conb_1 beside some cells breaks a well rule in the GDS, so it keeps one site clear on each side.

@@ -93,6 +93,40 @@ module cid_realign (
 
   localparam step_table_t ANGLE_STEP = make_angle_steps();
 
+  // Radix-4 Booth product: eight rows instead of sixteen. Each row is taken as an unsigned number 2^19 above
+  // its signed value, so that no sign extension is summed, and the offsets come back as one constant.
+  function automatic logic signed [33:0] booth_product(logic signed [15:0] multiplier,
+                                                     logic signed [17:0] multiplicand);
+    logic [16:0] digits;
+    logic [19:0] single;
+    logic [19:0] double;
+    logic [33:0] sum;
+
+    digits = {multiplier, 1'b0};
+    single = 20'(multiplicand);
+    double = single << 1;
+    sum = '0;
+    for (int row = 0; row < 8; row++) begin
+      sum = sum - (34'd1 << (19 + 2 * row));
+    end
+    for (int row = 0; row < 8; row++) begin
+      logic [2:0] group;
+      logic [19:0] selected;
+
+      group = digits[2 * row +: 3];
+      case (group)
+        3'b001, 3'b010, 3'b101, 3'b110: selected = single;
+        3'b011, 3'b100: selected = double;
+        default: selected = '0;
+      endcase
+      if (group[2]) begin
+        selected = ~selected;
+      end
+      sum = sum + (34'({!selected[19], selected[18:0]}) << (2 * row)) + (34'(group[2]) << (2 * row));
+    end
+    return signed'(sum);
+  endfunction
+
   // fit constants by full-segment count F (index F - 1)
   localparam logic [17:0] RF [8] = '{
     18'd65536, 18'd32768, 18'd21845, 18'd16384, 18'd13107, 18'd10923, 18'd9362, 18'd8192
@@ -513,8 +547,8 @@ module cid_realign (
       multiplier_b1 <= RQ[fit_index + 3'd1];
       multiplier_b2 <= RQ[fit_index + 3'd1];
     end
-    product_first <= multiplier_a1 * multiplier_b1;
-    product_second <= multiplier_a2 * multiplier_b2;
+    product_first <= booth_product(multiplier_a1, multiplier_b1);
+    product_second <= booth_product(multiplier_a2, multiplier_b2);
   end
 
   // prerotation into the right half plane: minus y is formed before the shift by 13, so that it equals the
