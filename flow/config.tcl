@@ -8,6 +8,7 @@ set sram_dir $pdk_dir/libs.ref/sky130_sram_macros
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
 set slow_liberty $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_liberty $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set extraction_rules $pdk_dir/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set site unithd
@@ -15,7 +16,11 @@ set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
 set port_buffer sky130_fd_sc_hd__buf_4
 
 # Synthesis
-set core_period_ps 12500
+# ABC times only the logic between flops, so its target is the 12.5 ns period less the scan flop's clock-to-output
+# and setup (0.6 and 0.5 ns), the 0.375 ns uncertainty, the 6.1 ns that the realignment products gained from
+# synthesis to a repaired placement, and the 1.0 ns more that global routing reads. Looser targets save cells
+# but lost 0.7 ns of placed slack at 8 ns.
+set abc_delay_ps 4000
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 10
 set adder_map kogge-stone.v
@@ -87,3 +92,19 @@ set place_density 0.60
 set place_timing_driven 1
 set pass_through_inset 30.0
 set repair_margin 10
+
+# Clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
+set setup_margin 0.05
+set hold_margin 0.05
+set hold_buffer_percent 20
+
+# Routing
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_end_iteration 64
+
+# Fill
+set filler_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -33,8 +33,17 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
-abc -script [file join [file dirname [info script]] abc_delay.script] -liberty $slow_liberty {*}$banned \
-  -constr $build/abc.constr -D $core_period_ps
+
+# ABC script with the delay target
+# Yosys fills in {D} only in its built-in scripts and passes a script file on unchanged, so we write a copy with the
+# target in place of every {D}.
+set source [open [file join [file dirname [info script]] abc_delay.script]]
+set script [string map [list "{D}" "-D $abc_delay_ps"] [read $source]]
+close $source
+set copy [open $build/abc_delay.script w]
+puts -nonewline $copy $script
+close $copy
+abc -script $build/abc_delay.script -liberty $slow_liberty {*}$banned -constr $build/abc.constr
 setundef -zero
 splitnets -ports
 opt_clean -purge
