@@ -2,7 +2,7 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set settings [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "$project_dir/flow/config.tcl"}]
 set build $::env(BUILD_DIR)
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/7_detail_place.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/8_detail_place.odb"}]
 source $settings
 
 # Targets
@@ -340,65 +340,7 @@ verdict [expr {[llength $scan_flops] > 0 && [llength $unscanned] == 0}] "[llengt
 verdict [expr {[llength $wrong_enable] == 0}] "scan_en on every scan flop's SCE ([llength $wrong_enable] differ)"
 verdict [expr {[llength $kept_stages] >= 2 && [llength $kept_stages] % 2 == 0}] "[llength $kept_stages] synchronizer flops outside the chains"
 
-# Chains, once stitched
-# From a net, the next scan flop whose SCD it feeds, or the scan output it reaches, through buffers only.
-proc chain_step {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set buffer {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        return [list flop $inst]
-      }
-      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
-        set buffer $inst
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return [list port [$bterm getName]]
-      }
-    }
-    if {$buffer eq ""} {
-      return {}
-    }
-    set net [[$buffer findITerm X] getNet]
-  }
-  return {}
-}
-# Before stitching, each SCD takes its own flop's Q.
-set stitched 0
-foreach inst $scan_flops {
-  if {[driver_past_buffers [[$inst findITerm SCD] getNet]] ne $inst} {
-    incr stitched
-  }
-}
-if {$stitched == 0} {
-  puts "NOTE scan chains are not stitched yet"
-} else {
-  set visited {}
-  for {set chain 0} {$chain < 9} {incr chain} {
-    set net [[$block findBTerm "scan_in\\\[$chain\\\]"] getNet]
-    set domains {}
-    set length 0
-    set end {}
-    while {$length <= [llength $scan_flops]} {
-      lassign [chain_step $net] kind item
-      if {$kind ne "flop"} {
-        set end $item
-        break
-      }
-      lappend visited [$item getName]
-      dict set domains [clock_root [[$item findITerm CLK] getNet]] 1
-      incr length
-      set net [[$item findITerm Q] getNet]
-    }
-    set ended [expr {[base_name $end] eq "scan_out" && [regexp "\\\\?\\\[$chain\\\\?\\\]\$" $end]}]
-    verdict [expr {$ended && [dict size $domains] == 1}] "chain $chain: $length flops from scan_in\[$chain\] to $end, clocks [dict keys $domains]"
-  }
-  verdict [expr {[llength $visited] == [llength [lsort -unique $visited]] && [llength $visited] == [llength $scan_flops]}] \
-    "[llength [lsort -unique $visited]] of [llength $scan_flops] scan flops in exactly one chain"
-}
+# The chains themselves are traced by the scan chain check.
 
 # Pass-through stages
 proc flop_behind_port {name direction} {
