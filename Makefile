@@ -8,6 +8,7 @@ DESIGN := cid_top
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -exit
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_AREA ?=
@@ -29,7 +30,8 @@ MACROS := $(BUILD)/macros/limited_pins.txt
 FLOW_COMMON := flow/config.tcl flow/common.tcl $(CELLS) $(MACROS)
 LOG = $(BUILD)/logs
 
-.PHONY: cells synth floorplan tapcell pdn scan global_place detail_place place \
+.PHONY: cells synth floorplan tapcell pdn scan global_place scan_chains detail_place place clock_tree \
+	global_route detail_route finish gds route \
 	check-cells check-cells-detects check-floorplan check-floorplan-detects clean-flow FORCE
 
 cells: $(CELLS)
@@ -39,8 +41,15 @@ tapcell: $(BUILD)/3_tapcell.odb
 pdn: $(BUILD)/4_pdn.odb
 scan: $(BUILD)/5_scan.odb
 global_place: $(BUILD)/6_global_place.odb
-detail_place: $(BUILD)/7_detail_place.odb
+scan_chains: $(BUILD)/7_scan_chains.odb
+detail_place: $(BUILD)/8_detail_place.odb
 place: detail_place
+clock_tree: $(BUILD)/9_clock_tree.odb
+global_route: $(BUILD)/10_global_route.odb
+detail_route: $(BUILD)/11_detail_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+route: gds
 
 # A stage reruns only when the checksum of its inputs changes, because its .sum file is rewritten only then.
 $(BUILD)/%.sum: FORCE
@@ -86,26 +95,53 @@ $(BUILD)/global_place.sum: $(BUILD)/5_scan.odb flow/global_place.tcl $(FLOW_COMM
 $(BUILD)/6_global_place.odb: $(BUILD)/global_place.sum
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/global_place.log
 
-$(BUILD)/detail_place.sum: $(BUILD)/6_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
-$(BUILD)/7_detail_place.odb: $(BUILD)/detail_place.sum
+$(BUILD)/detail_place.sum: $(BUILD)/7_scan_chains.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(BUILD)/8_detail_place.odb: $(BUILD)/detail_place.sum
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG)/detail_place.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
+$(BUILD)/clock_tree.sum: $(BUILD)/8_detail_place.odb flow/clock_tree.tcl $(FLOW_COMMON)
+$(BUILD)/9_clock_tree.odb: $(BUILD)/clock_tree.sum
+	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
+
+$(BUILD)/global_route.sum: $(BUILD)/9_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON)
+$(BUILD)/10_global_route.odb: $(BUILD)/global_route.sum
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/global_route.log
+
+$(BUILD)/detail_route.sum: $(BUILD)/10_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(BUILD)/11_detail_route.odb: $(BUILD)/detail_route.sum
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG)/detail_route.log
+
+$(BUILD)/finish.sum: $(BUILD)/11_detail_route.odb flow/finish.tcl $(FLOW_COMMON)
+$(BUILD)/final.odb: $(BUILD)/finish.sum
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/finish.log
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
+
+SRAM_GDS := $(foreach master,$(SRAMS),$(PDK_LIB)/sky130_sram_macros/gds/$(master).gds)
+$(BUILD)/gds.sum: $(BUILD)/final.odb flow/stream_gds.py
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/final.def --top $(DESIGN) --out $@ \
+	  --layer-map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	  --lef $(PDK_LIB)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(CELL_LEF) \
+	  $(foreach master,$(SRAMS),--lef $(BUILD)/macros/$(master).lef) \
+	  --gds $(PDK_LIB)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(addprefix --gds ,$(SRAM_GDS)) 2>&1 | tee $(LOG)/gds.log
+
 # Project checks
-check-cells: $(BUILD)/1_synth.v $(BUILD)/7_detail_place.odb
+check-cells: $(BUILD)/1_synth.v $(BUILD)/8_detail_place.odb
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(BUILD)/1_synth.v
-	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(BUILD)/7_detail_place.odb
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(BUILD)/8_detail_place.odb
 
 check-cells-detects: $(CELLS)
 	@if $(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt tests/cases/banned_cells.v; then \
 	  echo "FAIL: the cell check passed a netlist with banned cells"; exit 1; \
 	else echo "PASS: the cell check rejected tests/cases/banned_cells.v"; fi
 
-FLOORPLAN_DB ?= $(BUILD)/7_detail_place.odb
+FLOORPLAN_DB ?= $(BUILD)/8_detail_place.odb
 check-floorplan: $(FLOORPLAN_DB)
 	CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD) checks/floorplan_check.tcl 2>&1 | tee $(LOG)/floorplan_check.log
 
-check-floorplan-detects: $(BUILD)/7_detail_place.odb
+check-floorplan-detects: $(BUILD)/8_detail_place.odb
 	sed 's/^set utilization .*/set utilization 0.50/' flow/config.tcl > $(BUILD)/config_patched.tcl
 	@if FLOW_CONFIG=$(BUILD)/config_patched.tcl $(OPENROAD) checks/floorplan_check.tcl > $(LOG)/floorplan_check_patched.log 2>&1; then \
 	  echo "FAIL: the floorplan check passed a patched utilization setting"; exit 1; \
@@ -116,4 +152,6 @@ clean-flow:
 
 FORCE:
 
+include scan.mk
+include sim.mk
 include test.mk

@@ -4,7 +4,7 @@ CI_BUILD ?= build/ci
 SIGNOFF_JOBS ?= 6
 CHECKS_BUILD := build/checks
 
-.PHONY: test test-model test-function test-latency test-latency-detects test-flow cases picture signoff
+.PHONY: test test-model test-function test-latency test-latency-detects test-flow cases picture signoff check-final-cells
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -33,28 +33,38 @@ test-latency-detects:
 	  echo "FAIL: the latency check passed tests/cases/latency_bad.log"; exit 1; \
 	else echo "PASS: the latency check rejected tests/cases/latency_bad.log"; fi
 
-# The flow through global placement (placement not timing driven, to keep CI short), its checks and the
-# early sign-off of the placed database. The synthesis stage itself holds the netlist to the approved cells.
+# The flow through global placement and scan stitching (placement not timing driven, to keep CI short), its
+# checks and the early sign-off of the placed database. The synthesis stage itself holds the netlist to the
+# approved cells.
 CI_FLOW := BUILD=$(CI_BUILD) PLACE_TIMING_DRIVEN=0
 test-flow:
-	$(MAKE) global_place $(CI_FLOW)
+	$(MAKE) scan_chains $(CI_FLOW)
 	$(MAKE) check-cells-detects $(CI_FLOW)
-	$(MAKE) check-floorplan $(CI_FLOW) FLOORPLAN_DB=$(CI_BUILD)/6_global_place.odb
+	$(MAKE) check-floorplan $(CI_FLOW) FLOORPLAN_DB=$(CI_BUILD)/7_scan_chains.odb
 	@! grep -q "^FAIL" $(CI_BUILD)/logs/floorplan_check.log
-	signoff run signoff/cid_top.toml --early $(CI_BUILD)/6_global_place.odb -j $(SIGNOFF_JOBS) \
+	$(MAKE) check-scan check-scan-detects $(CI_FLOW) CHECK_DB=$(CI_BUILD)/7_scan_chains.odb
+	signoff run signoff/cid_top.toml --early $(CI_BUILD)/7_scan_chains.odb -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early 2>&1 | tee build/signoff/early.log
 	@tail -1 build/signoff/early.log | grep -q "^SIGNOFF PARTIAL"
 
 # Layout picture of a placed or routed database, for the README
-PICTURE_DB ?= $(BUILD)/7_detail_place.odb
+PICTURE_DB ?= $(BUILD)/final.odb
 picture:
 	DB=$(PICTURE_DB) BOXES=$(BUILD)/picture_boxes.txt $(OPENROAD) flow/instance_boxes.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture_boxes.txt runs/layout.png
 
-# Whole sign-off. The flow ends at detailed placement for now, so the layout checks fail and stand in
-# signoff/pending until the routing stages exist.
+# Whole sign-off: the command on the routed and streamed layout, then the project's own checks on the final
+# netlist and database. Every check runs, and make fails at the end if the command failed or any check did.
+SIGNOFF_FLAGS ?=
+FINAL_CHECKS := check-final-cells check-floorplan check-scan four-state scan-shift test-latency
 signoff:
-	$(MAKE) place synth
+	$(MAKE) gds synth
 	mkdir -p build/signoff
-	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/cid_top.log
-	$(MAKE) test-latency
+	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/cid_top.log || true
+	$(MAKE) -k $(FINAL_CHECKS) FLOORPLAN_DB=$(BUILD)/final.odb CHECK_DB=$(BUILD)/final.odb \
+	  NETLIST=$(BUILD)/final.v CHAINS=$(BUILD)/scan_chains.txt 2>&1 | tee build/signoff/own_checks.log
+	@grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff/cid_top.log
+
+check-final-cells: $(BUILD)/final.odb
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(BUILD)/final.odb
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(BUILD)/final.v

@@ -25,6 +25,18 @@ proc read_timing_views {} {
   }
 }
 
+# Slow and fast corners, from the clock tree on. The SRAMs have a typical view only, which serves both.
+proc read_corner_views {} {
+  global slow_liberty fast_liberty sram_masters build
+  define_corners slow fast
+  read_liberty -corner slow $slow_liberty
+  read_liberty -corner fast $fast_liberty
+  foreach master $sram_masters {
+    read_liberty -corner slow $build/macros/$master.lib
+    read_liberty -corner fast $build/macros/$master.lib
+  }
+}
+
 # The approved cell list and wire estimates, for every stage once the design is linked
 proc apply_stage_rules {} {
   global build approved
@@ -158,14 +170,17 @@ proc report_stage_timing {stage} {
   set file $reports/${stage}_timing.txt
   set handle [open $file w]
   foreach clock {clk ring_clk pt_clk} {
-    set path [lindex [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1 -sort_by_slack] 0]
-    set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
-    set line [format "%-8s worst setup slack %8s ns" $clock $slack]
-    puts $line
-    puts $handle $line
+    foreach {check kind} {max setup min hold} {
+      set path [lindex [find_timing_paths -path_delay $check -to [get_clocks $clock] -group_path_count 1 -sort_by_slack] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+      set line [format "%-8s worst %s slack %8s ns" $clock $kind $slack]
+      puts $line
+      puts $handle $line
+    }
   }
   close $handle
   report_tns >> $file
+  report_tns -min >> $file
   foreach clock {clk ring_clk pt_clk} {
     report_checks -path_delay max -to [get_clocks $clock] -group_path_count 10 -format end >> $file
     report_checks -path_delay max -to [get_clocks $clock] -fields {slew capacitance fanout} -digits 3 >> $file
@@ -174,10 +189,14 @@ proc report_stage_timing {stage} {
   report_design_area >> $file
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners slow}} {
   global build func_sdc
   read_db $build/$name.odb
-  read_timing_views
+  if {$corners eq "slow"} {
+    read_timing_views
+  } else {
+    read_corner_views
+  }
   apply_stage_rules
   read_constraints $func_sdc
 }

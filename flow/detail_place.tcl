@@ -1,6 +1,6 @@
 # Port buffers, electrical repair and detailed placement
 source [file join [file dirname [info script]] common.tcl]
-open_stage 6_global_place
+open_stage 7_scan_chains
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
@@ -35,4 +35,4 @@ check_macros
 estimate_parasitics -placement
 check_constraints detail_place
 report_stage_timing detail_place
-save_stage 7_detail_place
+save_stage 8_detail_place

@@ -1,0 +1,27 @@
+# Global routing and antenna repair
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_stage 9_clock_tree corners
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The router fills met1 and met2 around the cell pins first, so those layers keep the most room free.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+
+# Long nets of critical paths go to the upper, less resistive layers.
+global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt -verbose \
+  -resistance_aware
+
+# Antennas
+# The SRAM pins carry the gate area that their LEF lacks (see the run-time views), so nets into them count too.
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+check_antennas -report_file $reports/global_route_antennas.txt
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -global_routing
+check_constraints global_route
+report_stage_timing global_route
+save_stage 10_global_route
