@@ -69,14 +69,23 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -t
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Scan ports
-# The scan ports carry data only while scan_en is high, and the shift constraints give them their budgets. Here
-# they get their chains' clocks and no budget, so that nothing is left unconstrained.
-set_input_delay {*}$core_clock 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$ring_clock 0.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$pass_clock 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core_clock 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$ring_clock 0.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$pass_clock 0.0 [get_ports {scan_out[8]}]
+# The scan ports carry data only while scan_en is high, and the shift constraints give them their budgets. The
+# chain's first SCD and last Q are still timed here, so each port gets the budget of a functional port of its
+# clock: 5.0 ns for the core chains, 16 ns for the ring chain and 4.0 ns for the pass-through chain.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_input_delay {*}$core_clock -max 5.0 $core_scan_in
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_output_delay {*}$core_clock -max 5.0 $core_scan_out
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -max 16.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -max 16.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$pass_clock -min 0.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$pass_clock -max 4.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$pass_clock -min 0.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$pass_clock -max 4.0 [get_ports {scan_out[8]}]
 
 # Crossings between the ring and the core
 # Requests and acknowledges pass through synchronizers, and the address and data holding registers are stable

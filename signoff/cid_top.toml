@@ -17,7 +17,7 @@ name = "shift"
 sdc = ["constraints/cid_top.shift.sdc"]
 
 # Port budgets in the other mode. In shift the functional ports keep their functional budgets, and in func
-# the scan ports get their chains' clocks with no delay, so that every port is constrained in both modes.
+# the scan ports get at least the budget of a functional port of their chain's clock.
 [[timing.port]]
 name = "smp_*"
 modes = ["shift"]
@@ -53,8 +53,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # SRAM address and mask pins
 # Their Liberty limit of 0.04 ns is below what any cell can drive, so they are held to the 0.75 ns of the SDC's
