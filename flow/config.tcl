@@ -101,7 +101,6 @@ set hold_margin 0.05
 set hold_buffer_percent 20
 
 # Routing
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_end_iteration 64
