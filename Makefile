@@ -154,4 +154,5 @@ FORCE:
 
 include scan.mk
 include sim.mk
+include views.mk
 include test.mk

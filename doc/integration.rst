@@ -3,28 +3,123 @@ Integration notes
 
 ``cid_top`` is a flat hard block with seven SRAM macros inside. The chip top
 connects its ports as the interface specification gives them and powers it
-through the ``vccd1`` and ``vssd1`` straps on met5. Signals use met1 to met4
-only, so the chip top may route over the block on met5 alone.
+through the ``vccd1`` and ``vssd1`` straps on met5. Signals inside the block
+use met1 to met4 only, but the abstract obstructs met5 as well (see below), so
+the chip top routes to the block's edges and not over it.
 
 Hand-off views
 --------------
 
-The views below are to come from the flow's last stages. The flow ends at
-detailed placement for now, so none of them has been built yet, and the
-table gives the tool that is planned for each.
+Every view is made from the final stage's database by make. Paths are
+relative to the build folder (``build/cid_top`` by default), and the
+constraints are in the repository.
+
+==================================  ===========  ==============================================
+File                                Make target  Use
+==================================  ===========  ==============================================
+``final.gds``                       ``gds``      layout, merged into the chip GDS
+``views/cid_top.lef``               ``views``    abstract for the chip floorplan and routing
+``views/cid_top_<corner>.lib``      ``views``    timing model of the block for chip-level STA
+``final.v``                         ``finish``   scan netlist, for chip-level simulation, LVS
+                                                 and flat STA
+``views/cid_top_<corner>.spef``     ``views``    parasitics of the block for flat STA with
+                                                 ``final.v``
+``final.spef``                      ``finish``   slow-corner parasitics, the same extraction
+                                                 rules as ``views/cid_top_slow.spef``
+``final.odb``                       ``finish``   routed OpenROAD database, for ECOs
+``constraints/cid_top.func.sdc``    (source)     functional constraints of the block
+``constraints/cid_top.shift.sdc``   (source)     scan shift constraints of the block
+==================================  ===========  ==============================================
+
+There are three corners. Each model and SPEF is written in an OpenROAD
+session of its own, with only that corner's Liberty loaded, because a session
+with several corners gives the fast model the slow corner's clock-to-output
+and would hide hold misses at the chip top.
+
+=========  ==========================  ==================
+Corner     Standard cell Liberty       Extraction rules
+=========  ==========================  ==================
+slow       ``ss_100C_1v60``            ``max``
+typical    ``tt_025C_1v80``            ``nom``
+fast       ``ff_n40C_1v95``            ``min``
+=========  ==========================  ==================
+
+The SRAMs have only a typical Liberty, and all three corners use it. Timing
+through an SRAM (the sample, code, partial and accumulator memories) is
+therefore an estimate at the slow and fast corners. The block's own sign-off
+gives the SRAMs twice the cells' derate for that reason, but the models carry
+no derate (see below).
+
+``make views`` checks what it has written, and ``make check-views`` repeats
+that check alone. It requires that:
+
+* every signal port of the database is in the abstract and in each model,
+  with its direction,
+* the abstract is exactly the size of the die, with every pin on the layer
+  where it was placed,
+* every input has setup and hold arcs and every output a clock-to-output arc
+  to its own clock, except for the ports listed under `Timing models`_,
+* clock-to-output and clock insertion grow from fast to typical to slow,
+* every model reads back together with the abstract without a warning,
+* nearly every net in each SPEF has resistors, and the total capacitance
+  grows from fast to typical to slow.
+
+``make views-detects`` damages copies of the views (a port taken out of the
+slow model, a wrong abstract size, the slow model passed off as the fast one)
+and expects the check to fail on each.
+
+No detailed route of the block has been completed yet, so no SPEF has been
+extracted from it. The abstract and the models have so far been written only
+from the globally routed database, with placement estimates in place of
+extraction, and their figures are not yet those of the hand-off.
+
+Abstract
+--------
+
+The abstract is the die outline, 2,815.66 x 1,759.84 um, with its origin at
+the die's lower left corner. It obstructs every layer from li1 to met5 over the
+whole die, as ``write_abstract_lef -bloat_occupied_layers`` writes it. Signal
+pins are on met2 on the north edge and on met3 on the west and east edges.
+The supply pins are the met5 straps, 3.2 um wide at a 68 um pitch for each
+net, which run from the west to the east edge, where the chip grid joins
+them. Four shorter met5 pieces next to the north and south edges, over the
+SRAM rows, belong to the same pins but do not reach the die edge.
+
+Timing models
+-------------
+
+Each model is a single cell ``cid_top`` in a library named after its corner
+(``cid_top_slow``, ``cid_top_typical``, ``cid_top_fast``), so the three can be
+loaded together. Bus ports appear one bit at a time, named as in the netlist
+(``evt_data[0]``, in Verilog ``\evt_data[0]``), and the chip netlist connects
+them bit by bit. The supplies are ``pg_pin`` entries at the corner's voltage.
+
+The models are written from the functional constraints with ``scan_en`` held
+low, without the SDC's driving cell, port delays and derates. The chip top
+therefore applies its own drivers, budgets and derates. Each clock port
+carries the block's clock insertion as minimum and maximum clock tree path
+arcs, and the clock-to-output and setup and hold values count from the clock
+port. Time the chip with propagated clocks. With ideal clocks OpenSTA takes
+the insertion off the clock-to-output arcs, which then read short by the
+block's whole clock insertion. Note that each clock-to-output arc holds the
+late value only, so a hold check at the chip top on the block's outputs is
+optimistic by the block's early-to-late spread, and the chip top should keep
+a hold margin there.
+
+A few ports have no arc on purpose:
 
 ==========================  =================================================
-View                        Made by
+Port                        Reason
 ==========================  =================================================
-GDS                         the flow's final stage, streamed by KLayout
-LEF abstract                OpenROAD ``write_abstract_lef`` on the final database
-Liberty, per corner         OpenROAD ``write_timing_model``, one session a corner
-Scan netlist                OpenROAD ``write_verilog`` after stitching
-SPEF, per corner            OpenROAD extraction with the kit's rules
-SDC                         ``constraints/cid_top.func.sdc`` and
-                            ``constraints/cid_top.shift.sdc``
-Routed database             ``build/cid_top/final.odb``
+``scan_en``                 held low in the functional models
+``smp_data[47:46]``         reserved, not read
+``evt_data[59:53]``         constant 0 (bits 55:53 of the peak lag are 0 at
+                            24 lags)
 ==========================  =================================================
+
+The scan ports keep arcs to their chains' clocks, but only the flat netlist
+with the shift constraints times the shift itself. The resets have setup arcs
+and no hold arcs, as in the block's constraints.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,68 @@
+# Hand-off views of the routed block, included by the Makefile
+
+VIEWS := $(BUILD)/views
+VIEWS_DB ?= $(BUILD)/final.odb
+VIEW_CORNERS := slow typical fast
+VIEW_LIBERTY := $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib
+VIEW_KIT := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(PDK_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
+  $(foreach rc,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
+
+.PHONY: views check-views views-detects
+
+VIEWS_CHECK = $(PYTHON) checks/views_check.py --db $(VIEWS_DB) --tech-lef $(PDK_LIB)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+views: $(VIEW_LIBERTY) $(VIEWS)/$(DESIGN).lef
+	$(VIEWS_CHECK) --views $(VIEWS) --out $(VIEWS)/check 2>&1 | tee $(LOG)/views_check.log
+
+# write_timing_model counts the driving cell of a clock port into every arc of the model, and the chip top adds
+# its own drivers, so the views are written from a copy of the functional SDC without set_driving_cell.
+$(VIEWS)/$(DESIGN).model.sdc: constraints/cid_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# One session for each corner, and the slow one writes the abstract too
+$(foreach corner,$(VIEW_CORNERS),$(eval $(BUILD)/views_$(corner).sum: $(VIEWS_DB) flow/views.tcl $(VIEWS)/$(DESIGN).model.sdc \
+  $(VIEW_KIT) flow/config.tcl flow/common.tcl $(MACROS)))
+
+view_session = CORNER=$(1) VIEWS_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$(1).log
+
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN).lef &: $(BUILD)/views_slow.sum
+	$(call view_session,slow)
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views_%.sum
+	$(call view_session,$*)
+
+# The written views as they stand, without building them
+check-views:
+	@mkdir -p $(LOG)
+	$(VIEWS_CHECK) --views $(VIEWS) --out $(VIEWS)/check 2>&1 | tee $(LOG)/views_check.log
+
+# Each damaged copy of the views must fail, on the verdict that its damage calls for.
+views-detects:
+	@mkdir -p $(LOG)
+	@for case in "port:^FAIL liberty slow: port evt_valid" "outline:^FAIL lef: size" "corner:^FAIL order: "; do \
+	  damage=$${case%%:*}; expected=$${case#*:}; copy=$(VIEWS)/damaged/$$damage; log=$(LOG)/views_check_$$damage.log; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  for file in $(VIEWS)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef); do \
+	    if [ -e $$file ]; then ln -s $$(realpath $$file) $$copy/; fi; \
+	  done; \
+	  case $$damage in \
+	    port) rm $$copy/$(DESIGN)_slow.lib; \
+	      sed '/^ *pin("evt_valid")/,/^    }$$/d' $(VIEWS)/$(DESIGN)_slow.lib > $$copy/$(DESIGN)_slow.lib;; \
+	    outline) rm $$copy/$(DESIGN).lef; \
+	      sed 's/^\( *SIZE \)[0-9.]*/\12000.000/' $(VIEWS)/$(DESIGN).lef > $$copy/$(DESIGN).lef;; \
+	    corner) rm $$copy/$(DESIGN)_fast.lib; \
+	      sed 's/$(DESIGN)_slow/$(DESIGN)_fast/' $(VIEWS)/$(DESIGN)_slow.lib > $$copy/$(DESIGN)_fast.lib;; \
+	  esac; \
+	  if cmp -s $$copy/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef && cmp -s $$copy/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.lib \
+	    && cmp -s $$copy/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.lib; then \
+	    echo "FAIL: the $$damage damage changed nothing"; exit 1; \
+	  fi; \
+	  if $(VIEWS_CHECK) --views $$copy --out $$copy/check > $$log 2>&1; then \
+	    echo "FAIL: the views check passed the $$damage damage"; exit 1; \
+	  fi; \
+	  if ! grep -q "$$expected" $$log; then \
+	    echo "FAIL: the views check did not report the $$damage damage, see $$log"; exit 1; \
+	  fi; \
+	  grep -m3 "^FAIL" $$log; echo "PASS: the views check rejected the $$damage damage"; \
+	done
