@@ -225,12 +225,16 @@ verdict [expr {[dict size $heights] == 144 && $unmatched == 0}] "pt_in and pt_ou
 
 # Routing layers
 set high_wires {}
+set top_level [[$tech findLayer $target_top_signal_layer] getRoutingLevel]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer $target_top_signal_layer] getRoutingLevel]} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       lappend high_wires [$net getName]
       break
     }
