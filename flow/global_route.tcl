@@ -5,10 +5,10 @@ open_stage 9_clock_tree corners
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Capacity kept free for the detailed router
-# With 45% of met1 kept free, the guides put 185,000 regions on met1 against 20,000 on met3, and detailed routing
-# still had 15,800 met1 shorts after two passes. met1 also carries the pin access, so it keeps 70% free, and the
-# routes move up to met3 and met4, which global routing had left 70% and 90% empty.
-set layer_adjustments {met1 0.7 met2 0.45 met3 0.2 met4 0.15}
+# met1 also carries the pin access, so it keeps the most room. Keeping 70% of met1 free cut the first detailed
+# pass from 44,000 to 33,000 violations, but lengthened the wires by 13% and cost 0.34 ns at global routing,
+# while these values came down to 3,600 violations by the fourth pass.
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
