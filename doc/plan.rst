@@ -126,13 +126,13 @@ holding registers when it first sees the synchronized level high.
 Clocks and resets
 -----------------
 
-=============  ==========  ==============  ===============  =====================================
-Clock          Port        Period (func)   Period (shift)   Registers
-=============  ==========  ==============  ===============  =====================================
-``clk``        ``clk``     12.5 ns         40 ns            everything but the ring node and bus
-``ring_clk``   ``ring_clk`` 40 ns          40 ns            ring node
-``pt_clk``     ``pt_clk``  10 ns           40 ns            pass-through stages
-=============  ==========  ==============  ===============  =====================================
+=============  ============  ==============  ===============  =====================================
+Clock          Port          Period (func)   Period (shift)   Registers
+=============  ============  ==============  ===============  =====================================
+``clk``        ``clk``       12.5 ns         40 ns            everything but the ring node and bus
+``ring_clk``   ``ring_clk``  40 ns           40 ns            ring node
+``pt_clk``     ``pt_clk``    10 ns           40 ns            pass-through stages
+=============  ============  ==============  ===============  =====================================
 
 The three clocks are mutually asynchronous. Only the ring node and the
 registers exchange signals across clocks, by a four-phase handshake on
@@ -161,8 +161,12 @@ and the rotator (5,000) carry most of the excess over the first estimates,
 because the conjugate product, the line fit and the rotation are exact, and
 the delay-mapped netlist adds buffers and prefix adders. The lag count is
 therefore 24, the legal value nearest the planned size, and the search window
-is 24 lags. At 24 lags the synthesis gives 68,385 cells (527,481 um2) on
-commit ``2d074c0``. The records of both runs are in ``runs/``.
+is 24 lags. At 24 lags the synthesis gave 68,385 cells (527,481 um2) on
+commit ``2d074c0``. The realignment's products then became radix-4 Booth
+multipliers, and ABC got its delay target of 4.0 ns, which it had not seen
+before. The frozen RTL synthesizes to 67,175 cells with 525,719 um2 of cell
+area (commit ``ece9015``), still 1.9 times the planned size. The records are
+in ``runs/``.
 
 Floorplan
 ---------
@@ -193,12 +197,13 @@ whole sites and rows, and the die 1.6 times as wide as it is tall, the core is
 rounded to whole rows and sites. At 24 lags this gives:
 
 =====================  ===============================
-Figure                 Value (commit ``2d074c0``)
+Figure                 Value (commit ``ece9015``)
 =====================  ===============================
-cells and macros       527,481 + 1,710,292 um2
+cells and macros       525,719 + 1,710,292 um2
 die                    2,815.66 x 1,759.84 um (1.600)
+die area               4.955 mm2
 core                   2,795.42 x 1,738.08 um
-starting utilization   46.06%
+starting utilization   46.02%
 logic band             y = 472.8 to 1,287.0 um (814 um)
 pass-through corridor  y = 475.0 to 670.8 um
 =====================  ===============================
@@ -224,3 +229,59 @@ block's supply pins are the met5 straps, and signals stay on met1 to met4.
 The grid is to be fed only at the strap ends on the west and east edges,
 which is the case the static IR-drop limit is judged in. No drop analysis has
 been run yet, because the layout is not routed.
+
+Scan chains
+-----------
+
+The flow stitches nine chains after global placement, each in one clock
+domain, because the approved list has no lock-up latch. The ``clk``
+registers are cut by x position into seven regions of equal count, and each
+region's chain runs as a serpentine through its registers, tidied by a
+windowed 2-opt pass. Chain 7 holds the ring node's 85 registers and chain 8
+the 288 pass-through registers. A link that would add more than 50 um of wire
+to a functional output gets a ``buf_2`` beside its driving flop, and the old
+tie-low buffer of each ``scan_out`` takes the chain's last Q, so that the long
+wire to the north edge loads no functional net.
+
+=======  ============  ==============
+Chain    Clock         Flops
+=======  ============  ==============
+0 to 6   ``clk``       1,347 or 1,348
+7        ``ring_clk``  85
+8        ``pt_clk``    288
+=======  ============  ==============
+
+``flow/scan_chains.tcl`` writes the chain list ``scan_chains.txt`` beside the
+database, which the scan shift simulation reads.
+
+Clock trees
+-----------
+
+Each clock gets its own tree of ``clkbuf_2``, ``clkbuf_4`` and ``clkbuf_8``.
+The tree builder would give the SRAMs a macro tree of their own and clock them
+well ahead of the registers, so their clock pins are taken off the net for the
+build. Each SRAM's port 0 clock is then hung on the register tree's leaf net
+nearest to it. Port 1 is deselected, and its clock pin sits on the far side of
+the macro, so it gets a ``clkbuf_8`` of its own beside the pin, fed from the
+same leaf.
+
+After the tree the functional constraints are read again with
+``::clock_tree_built`` set, so the clocks are propagated and the port budgets
+count from the built tree's mean arrival. Setup and hold are repaired at the
+slow and fast corners with ``scan_en`` released, so that the shift paths get
+hold buffers too. Repair on global-routing parasitics reroutes after every
+move and did not finish a pass in ten minutes, so setup is repaired on
+placement parasitics with a 1.0 ns allowance, the amount by which the worst
+path read worse after global routing on the same database.
+
+Routing
+-------
+
+Signals route on met1 to met4 and the clock trees on met3 and met4. The
+global router keeps 45%, 35%, 20% and 10% of met1 to met4 free for the
+detailed router, and routes long nets of critical paths on the upper layers.
+Antennas are repaired with ``diode_2`` at a 30% ratio margin after global
+routing. The SRAM LEFs carry no antenna data, so the run-time LEF copies give
+every SRAM input 0.06 um2 of gate area, and nets into the macros are repaired
+too. Fill is ``decap`` and ``fill`` cells, and KLayout streams the GDS from the
+final DEF with the kit's cell and SRAM layouts.

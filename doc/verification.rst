@@ -146,6 +146,40 @@ ring_races      directed ring and core resets against ring accesses;      a pack
                                                                           the register agree and ``STATUS.core_reset`` is set
 ==============  ========================================================  ==========================================================
 
+Netlist and layout checks
+-------------------------
+
+The sign-off command runs the testbench on the synthesized and final
+netlists and judges timing, crossings, the layout and the decks. The project's
+own scripts cover the rest, and ``make signoff`` runs them on the final
+database and netlist after the command. Each one fails on a damaged copy of its
+input, through the target named in the last column.
+
+==========================  ===================================================  =========================
+Check                       What it holds                                        Fails on
+==========================  ===================================================  =========================
+``check-scan``              nine chains from ``scan_in[i]`` to ``scan_out[i]``,  ``check-scan-detects``
+                            one clock each, every scan flop in exactly one,
+                            no synchronizer stage, ``SCE`` on ``scan_en``,
+                            chains 0 to 6 within 10% of each other in length
+``scan-shift``              Icarus on the scan netlist with the kit's cell       ``scan-shift-detects``
+                            models: a random pattern and its complement
+                            shifted through all nine chains at once, every
+                            flop's Q and every bit at ``scan_out`` compared
+``four-state``              Icarus from an all-unknown start: ``smp_ready``,     ``four-state-detects``
+                            ``evt_valid`` and ``ring_out_valid`` known from
+                            the third edge of their clock after reset, through
+                            stray samples, a short snippet and ring reads
+``check-floorplan``         utilization, outline, macro rows and orientation,    ``check-floorplan-detects``
+                            channels, pin edges, pass-through reach, layers
+``check-final-cells``       no banned cell in the final database or netlist      ``check-cells-detects``
+``test-latency``            realignment latency at most 21 cycles                ``test-latency-detects``
+==========================  ===================================================  =========================
+
+CI runs the scan chain check and the floorplan check on the database that it
+stitches after global placement. The shift and four-state simulations take
+minutes on the full netlist, so they run only in ``make signoff``.
+
 Surviving mutants
 -----------------
 
