@@ -2,17 +2,24 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Slack is at the
-slow corner (ss, 1.60 V, 100 C) with 5% derates and the setup uncertainty,
-clocks ideal, wires estimated from placement. Hold, overflow and DRC need a
-clock tree and routing, which no run has reached yet.
+slow corner (ss, 1.60 V, 100 C) with 5% derates and the setup uncertainty.
+Up to detailed placement the clocks are ideal and wires estimated from
+placement; from the clock tree on the clocks are propagated, and the routed
+row gives the sign-off's extracted figure. Hold is the worst over the corners
+that the stage timed. DRC is the detailed router's violation count.
 
-==========  ======  ========  ===============  ============  ========  ======  ========  =====  ===============================  ==============================
-Date        Commit  Lags      Stage reached    WNS clk (ns)  TNS (ns)  Hold    Overflow  DRC    Area (cells um2 / util.)         Record
-==========  ======  ========  ===============  ============  ========  ======  ========  =====  ===============================  ==============================
-2026-12-22  2c86282  32       synthesis        --            --        --      --        --     558,821 (72,909 cells)           2026-12-22_synthesis_lags32
-2026-12-22  2c86282  32       global place     -1.62         -167      --      --        --     50% after placement              2026-12-22_first_placement
-2026-12-22  2c86282  32       detailed place   -1.38         --        --      --        --     50% after placement              2026-12-22_first_placement
-2026-12-22  c58a4cf  24       floorplan        --            --        --      --        --     520,925 (67,436 cells), 46.06%   CI run of make test
-2026-12-22  2d074c0  24       global place     -0.648        -3.37     --      --        --     527,481 (68,385 cells), 46.06%   2026-12-22_placement_cordic
-2026-12-22  2d074c0  24       detailed place   -0.588        -4.27     --      --        --     50% after placement              2026-12-22_placement_cordic
-==========  ======  ========  ===============  ============  ========  ======  ========  =====  ===============================  ==============================
+==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================
+Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overflow  DRC     Area (cells um2 / util.)        Record
+==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================
+2026-12-22  2c86282  32    synthesis       --            --        --      --        --      558,821 (72,909 cells)          2026-12-22_synthesis_lags32
+2026-12-22  2c86282  32    global place    -1.62         -167      --      --        --      50% after placement             2026-12-22_first_placement
+2026-12-22  2c86282  32    detailed place  -1.38         --        --      --        --      50% after placement             2026-12-22_first_placement
+2026-12-22  c58a4cf  24    floorplan       --            --        --      --        --      520,925 (67,436 cells), 46.06%  CI run of make test
+2026-12-22  2d074c0  24    global place    -0.648        -3.37     --      --        --      527,481 (68,385 cells), 46.06%  2026-12-22_placement_cordic
+2026-12-22  2d074c0  24    detailed place  -0.588        -4.27     --      --        --      50% after placement             2026-12-22_placement_cordic
+2026-12-23  ece9015  24    global place    -0.09         -0.15     --      --        --      525,719 (67,175 cells), 46.02%  2026-12-23_first_full_pass
+2026-12-23  ece9015  24    clock tree      +0.756        0         +0.037  --        --      51% after the tree              2026-12-23_first_full_pass
+2026-12-23  ece9015  24    global route    -0.385        -4.67     +0.016  0         --      --                              2026-12-23_first_full_pass
+2026-12-23  ece9015  24    routed, GDS     +0.065        0         met     0         3,588   4 router passes                 2026-12-23_first_full_pass
+2026-12-23  9d1413f  24    global route    -0.721        -36.5     -0.008  0         33,121  met1 70% free, stopped          2026-12-23_first_full_pass
+==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

@@ -11,58 +11,74 @@ thresholds and loop gains arrive over a byte-wide register ring, and a
 144-bit pass-through bus crosses the block in two register stages. The block
 is flat, in sky130hd at 80 MHz, with seven SRAM macros.
 
-![Placed cid_top, cells coloured by unit (green correlator, red realignment, grey logic whose names synthesis merged, dark grey SRAMs)](runs/layout.png)
+![Routed cid_top, cells coloured by unit (green correlator, red realignment, grey logic whose names synthesis merged, dark grey SRAMs)](runs/layout.png)
 
-The picture is the detailed placement of commit `2d074c0`
-(runs/2026-12-22_placement_cordic.rst).
+The picture is the routed database of the first full pass
+(runs/2026-12-23_first_full_pass.rst), built from commit `ece9015`'s flow.
 
 ## Targets and results
 
+Figures come from the first full pass unless the row says otherwise: the flow
+of commit `ece9015` with detailed routing stopped after four passes, and a
+whole `signoff run` on that layout.
+
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | setup WNS -0.588 ns, TNS -4.27 ns at detailed placement, ideal clocks, not routed | runs/2026-12-22_placement_cordic.rst, commit 2d074c0 |
-| Hold at ff | met | not analysed (no clock tree) | |
-| Ring clock | 25 MHz | +10.24 ns setup slack at placement | same run |
-| Pass-through clock | 100 MHz | +4.68 ns setup slack at placement | same run |
-| Uncertainty | setup 3% of each period, hold 50 ps | in both SDCs; early sign-off `sdc` passes | CI, commit fd07262 |
-| Port delays | 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs, through `at_mean_arrival`; early sign-off passes | CI, commit fd07262 |
-| Modes | func, and shift at 25 MHz on 8 + 1 chains | both SDCs; flops scan-replaced, chains not stitched | |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2,815.66 x 1,759.84 um (1.6000), 46.06% | placement run, commit 2d074c0 |
-| Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes | CI, commit c58a4cf |
-| Layers | signals met1 to met4, met5 power only | flow settings and floorplan check pass; nothing routed yet | CI, commit c58a4cf |
-| Static IR drop | within 3% per rail | not analysed | |
-| Realignment latency | at most 21 cycles | 20 cycles (worst over 85 snippets) | `checks/latency_check.py` in the CI run of commit c94f647 |
-| Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | `signoff --only bench` in the CI run of commit c94f647 |
-| Sustained rate | one snippet every 640 cycles | one every 512 cycles (`bench_snippet_cycles`) | same run |
-| Approved cells | zero banned instances | 0 of 68,385 in the synthesized netlist, 0 in the placed database; final netlist not built | placement run, commit 2d074c0 |
-| Size | about 36,000 cells | 68,385 cells, 527,481 um2 at 24 lags | placement run, commit 2d074c0 |
+| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | setup +0.065 ns, extracted by sign-off, propagated clocks, both modes | first full pass |
+| Hold | met at every corner | met at ss, tt and ff in func and shift | first full pass |
+| Ring clock | 25 MHz | met with more than 9 ns to spare | first full pass |
+| Pass-through clock | 100 MHz | met with more than 3 ns to spare | first full pass |
+| Uncertainty | setup 3% of each period, hold 50 ps | in both SDCs; sign-off `sdc` passes | first full pass |
+| Port delays | 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs, through `at_mean_arrival`; `sdc` and `constrained` pass | first full pass |
+| Port skew | port registers near the mean clock arrival | 2 of 466 port registers 0.64 ns off against 0.5 ns (`clocks`) | first full pass |
+| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains stitched; scan chain check and scan shift simulation pass | first full pass |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2,815.66 x 1,759.84 um (1.6000), 46.02% | floorplan of commit `ece9015` |
+| Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes on the routed database | first full pass |
+| Layers | signals met1 to met4, met5 power only | floorplan check passes on the routed wires | first full pass |
+| Routing and DRC | clean | 3,588 router violations after four passes; antenna 67 nets; DRC and LVS not finished | first full pass |
+| Static IR drop | within 3% per rail | not analysed (the power run cannot bind the per-bit ports) | |
+| Realignment latency | at most 21 cycles | 20 cycles | `make test-latency` on the frozen RTL (commit `2c5288c`) |
+| Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | sign-off bench, first full pass |
+| Sustained rate | one snippet every 640 cycles | one every 512 cycles (`bench_snippet_cycles`) | same |
+| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | first full pass |
+| Size | about 36,000 cells | 67,175 cells, 525,719 um2 at 24 lags | synthesis of commit `ece9015` |
 
 The locked limits give `cells = 72000`, twice the requirements' planned
 36,000; `signoff/pending` lists this as `lock_cells`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the bench and
-the flow through detailed placement are in place, and placed setup slack is
-within 0.63 ns of the period. The clock tree, routing, GDS and a whole
-sign-off run are not. Every check that a whole run would fail
-today is listed in `signoff/pending` with its figure or reason. The figures
-below name the run and commit that gave each.
+The design is **not signed off**. The RTL is frozen (below). The flow runs
+from RTL to a streamed GDS, and the first full pass met setup and hold with
+extracted parasitics in both modes at every corner, but its detailed routing
+was stopped early and the layout still has router violations. Every check
+that the whole run failed is in `signoff/pending` with its figure.
 
 | Item | State |
 |---|---|
 | Specification, reference model, case generator | closed |
-| RTL of every unit, 24 lags, seven SRAMs | closed |
-| Top-level bench: 9 runs, coverage, mutants | closed (bench, coverage and mutants pass) |
+| RTL of every unit, 24 lags, seven SRAMs | closed, frozen |
+| Top-level bench: 9 runs, coverage (in CI), mutants | closed |
 | Realignment latency check | closed (20 cycles against 21) |
-| Approved cell list and its check | closed on the synthesized netlist |
-| Constraints for func and shift | closed for the early sign-off; the full run needs a layout |
-| Flow through detailed placement, floorplan check | closed |
-| Setup slack at placement within 0.63 ns | closed: -0.588 ns at detailed placement |
-| Scan stitching, clock trees, routing, GDS, hand-off views | **open**: not built |
-| Whole sign-off run, IR drop, DRC, LVS | **open**: not run |
-| Scan shift and four-state simulations | **open**: not written |
-| Cell count near 36,000 | **open**: 68,385 at 24 lags, the lowest legal lag count |
+| Scan chains, chain check, scan shift simulation | closed |
+| Four-state simulation | closed (passes on the final netlist) |
+| Clock trees, setup and hold repair | closed for timing; clock-pin slew and two port registers' skew open |
+| Global routing with no overflow, antenna repair | closed at global routing; 67 antenna nets open after detailed routing |
+| Detailed routing clean | **open**: 3,588 violations after four passes |
+| GDS, DRC, LVS | GDS streamed; DRC and LVS **open** |
+| Gate-level bench, power, IR drop | **open**: the netlists have per-bit ports, so the bench and workload cannot bind them |
+| Slew and load limits | **open**: 702 slew and 33 load misses at ss |
+| Hand-off views | scripts and checks in place (`make views`); not yet run on a routed `cid_top` |
+| Cell count near 36,000 | **open**: 67,175 at 24 lags, the lowest legal lag count |
+
+### RTL freeze
+
+The RTL is frozen at commit `ece9015` (no RTL change since `2c5288c`). It
+synthesizes to 67,175 cells with 525,719 um2 of cell area. With the seven
+SRAMs (1,710,292 um2), 46% starting utilization and a 1.6:1 die with a 10 um
+margin give a die of 2,815.66 x 1,759.84 um (4.955 mm2) and a core of
+2,795.42 x 1,738.08 um, at 46.02% measured. This is the outline that can join
+the limits.
 
 ## Documents
 
@@ -88,14 +104,18 @@ The test command is
 
 It runs the model's unit tests, checks that the committed case files equal a
 fresh generation, runs `signoff run signoff/cid_top.toml --only
-lock,design,bench,coverage,mutants`, the realignment latency check, the flow
-through global placement, `signoff run --early` on the placed database, the
-approved-cell check and the floorplan check. `.ci/run` installs what is
-missing and calls it.
+lock,design,bench,coverage,mutants`, the realignment latency check and its
+failing case, the flow through scan stitching (global placement not timing
+driven), the approved-cell, floorplan and scan chain checks with their failing
+cases, and `signoff run --early` on the stitched database. `.ci/run` installs
+what is missing and calls it.
 
-Other targets: `make cases` (regenerate tests/cases from the model), `make
-synth`, `make floorplan`, `make place` (each flow stage writes a checkpoint
-under `build/cid_top/`, and is redone only when the checksum of its inputs
-changes), `make picture` and `make signoff`. The flow ends at detailed
-placement, so `make signoff` runs the whole sign-off on a design without a
-routed layout; its layout checks fail and stand in `signoff/pending`.
+Other targets: `make cases` (regenerate tests/cases from the model), each flow
+stage by name (`synth`, `floorplan`, `place`, `scan_chains`, `clock_tree`,
+`global_route`, `detail_route`, `finish`, `gds`; each writes a checkpoint under
+`build/cid_top/` and is redone only when the checksum of its inputs changes),
+`make views` (hand-off views), `make picture`, and `make signoff`, which builds
+the GDS, runs the whole sign-off and then the project's own checks on the final
+database and netlist (approved cells, floorplan, scan chains, four-state and
+scan shift simulations, latency). A full rebuild takes about three hours on
+8 threads, most of it in timing-driven placement and detailed routing.
