@@ -74,10 +74,18 @@ The open ones and their causes:
   of long nets (3.1 ns), and 33 load misses (102 fF on a buffer output), plus
   the unused SRAM port-1 outputs' load at the typical corner.
 
-The remaining checks (routing, drc, lvs, clocks, sdc, constrained,
-exceptions and the project checks of the command) are recorded in
-``signoff/pending`` as they ended, or as not finished where the run was still
-going when this record was written.
+* clocks: clock-pin slew of 423 ps at the typical corner on 1,112 of 9,816
+  pins (limit 150 ps), and two port registers, the last flops of scan chains,
+  0.64 ns from the mean arrival against 0.5 ns.
+* routing: the router's remaining violations, 1,256 of them met1 spacing.
+* lvs: 308 shorts, among them supply to signal, where the router's shorts
+  stand. Opens, ports and devices pass.
+* rtl: 978 of 9,706 registers' next states differ from the RTL, and 177
+  final-netlist registers with synthesis names find no RTL partner. ``equiv``
+  passes, and this is not analysed yet.
+* drc had not ended when this record was written.
+
+The verdict lines are in ``2026-12-23_first_full_pass_signoff.txt``.
 
 Project checks
 --------------
