@@ -83,7 +83,9 @@ The open ones and their causes:
 * rtl: 978 of 9,706 registers' next states differ from the RTL, and 177
   final-netlist registers with synthesis names find no RTL partner. ``equiv``
   passes, and this is not analysed yet.
-* drc had not ended when this record was written.
+* drc: the kit's deck fails 10 of 13 items where the router's violations
+  stand, most of them m1.2 spacing. The whole run ended SIGNOFF FAIL with
+  setup_slack_ns 0.0647 and hold_slack_ns 0.0116.
 
 The verdict lines are in ``2026-12-23_first_full_pass_signoff.txt``.
 

@@ -25,7 +25,7 @@ whole `signoff run` on that layout.
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | setup +0.065 ns, extracted by sign-off, propagated clocks, both modes | first full pass |
-| Hold | met at every corner | met at ss, tt and ff in func and shift | first full pass |
+| Hold | met at every corner | +0.012 ns worst, met at ss, tt and ff in func and shift | first full pass |
 | Ring clock | 25 MHz | met with more than 9 ns to spare | first full pass |
 | Pass-through clock | 100 MHz | met with more than 3 ns to spare | first full pass |
 | Uncertainty | setup 3% of each period, hold 50 ps | in both SDCs; sign-off `sdc` passes | first full pass |
@@ -35,7 +35,7 @@ whole `signoff run` on that layout.
 | Outline | rectangle 1.6:1, 46% starting utilization | 2,815.66 x 1,759.84 um (1.6000), 46.02% | floorplan of commit `ece9015` |
 | Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes on the routed database | first full pass |
 | Layers | signals met1 to met4, met5 power only | floorplan check passes on the routed wires | first full pass |
-| Routing, DRC, LVS | clean | 3,588 router violations after four passes; antenna 67 nets; LVS 308 shorts (opens, ports, devices pass); DRC not finished | first full pass |
+| Routing, DRC, LVS | clean | 3,588 router violations after four passes; antenna 67 nets; LVS 308 shorts (opens, ports, devices pass); DRC 10 of 13 items fail, mostly m1.2 spacing | first full pass |
 | Static IR drop | within 3% per rail | not analysed (the power run cannot bind the per-bit ports) | |
 | Realignment latency | at most 21 cycles | 20 cycles | `make test-latency` on the frozen RTL (commit `2c5288c`) |
 | Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | sign-off bench, first full pass |
@@ -65,7 +65,7 @@ that the whole run failed is in `signoff/pending` with its figure.
 | Clock trees, setup and hold repair | closed for timing; clock-pin slew and two port registers' skew open |
 | Global routing with no overflow, antenna repair | closed at global routing; 67 antenna nets open after detailed routing |
 | Detailed routing clean | **open**: 3,588 violations after four passes |
-| GDS, DRC, LVS | GDS streamed; LVS **open** (308 shorts), DRC **open** (run not finished) |
+| GDS, DRC, LVS | GDS streamed; LVS **open** (308 shorts), DRC **open** (router violations) |
 | Gate-level bench, power, IR drop | **open**: the netlists have per-bit ports, so the bench and workload cannot bind them |
 | Slew and load limits | **open**: 702 slew and 33 load misses at ss |
 | Hand-off views | scripts and checks in place (`make views`); not yet run on a routed `cid_top` |
