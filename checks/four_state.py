@@ -180,32 +180,28 @@ def port_connections(netlist, values=None):
     return declarations, connections
 
 
+def timed_run(command, timeout, cwd=None):
+    started = time.time()
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=cwd)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{command[0]} did not finish within {timeout} s")
+    except FileNotFoundError:
+        raise CheckError(f"{command[0]} not found")
+    return result, time.time() - started
+
+
 def compile_and_run(sources, top, out, compile_timeout, run_timeout):
     simulation = os.path.abspath(os.path.join(out, "sim.vvp"))
     command = ["iverilog", "-g2012", "-s", top, "-o", simulation] + DEFINES + sources
-    started = time.time()
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=compile_timeout)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"iverilog did not finish within {compile_timeout} s")
-    except FileNotFoundError:
-        raise CheckError("iverilog not found")
-    compile_seconds = time.time() - started
+    result, compile_seconds = timed_run(command, compile_timeout)
     with open(os.path.join(out, "compile.log"), "w") as handle:
         handle.write(" ".join(command) + "\n" + result.stdout + result.stderr)
     if result.returncode != 0:
         errors = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()][:5]
         raise CheckError("iverilog failed: " + " | ".join(errors))
 
-    started = time.time()
-    try:
-        result = subprocess.run(["vvp", "-n", simulation], capture_output=True, text=True,
-                                timeout=run_timeout, cwd=out)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"vvp did not finish within {run_timeout} s")
-    except FileNotFoundError:
-        raise CheckError("vvp not found")
-    run_seconds = time.time() - started
+    result, run_seconds = timed_run(["vvp", "-n", simulation], run_timeout, cwd=out)
     with open(os.path.join(out, "sim.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
     if result.returncode != 0:
