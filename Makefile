@@ -11,7 +11,9 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -exit
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CELL_AREA ?=
+# The outline is frozen: the floorplan is sized from the cell area of the RTL freeze's netlist, whatever later
+# synthesis changes give.
+CELL_AREA ?= 525719.2064
 PLACE_TIMING_DRIVEN ?=
 
 PDK_LIB := $(PDK_ROOT)/sky130A/libs.ref
@@ -31,7 +33,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl $(CELLS) $(MACROS)
 LOG = $(BUILD)/logs
 
 .PHONY: cells synth floorplan tapcell pdn scan global_place scan_chains detail_place place clock_tree \
-	global_route detail_route finish gds route \
+	global_route detail_route route_repair finish gds route \
 	check-cells check-cells-detects check-floorplan check-floorplan-detects clean-flow FORCE
 
 cells: $(CELLS)
@@ -47,6 +49,7 @@ place: detail_place
 clock_tree: $(BUILD)/9_clock_tree.odb
 global_route: $(BUILD)/10_global_route.odb
 detail_route: $(BUILD)/11_detail_route.odb
+route_repair: $(BUILD)/12_route_repair.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 route: gds
@@ -113,7 +116,14 @@ $(BUILD)/detail_route.sum: $(BUILD)/10_global_route.odb flow/detail_route.tcl $(
 $(BUILD)/11_detail_route.odb: $(BUILD)/detail_route.sum
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG)/detail_route.log
 
-$(BUILD)/finish.sum: $(BUILD)/11_detail_route.odb flow/finish.tcl $(FLOW_COMMON)
+$(BUILD)/route_repair.sum: $(BUILD)/11_detail_route.odb flow/extract_spef.tcl flow/route_repair.tcl $(FLOW_COMMON)
+$(BUILD)/12_route_repair.odb: $(BUILD)/route_repair.sum
+	SPEF_STAGE=11_detail_route SPEF_FILE=$(BUILD)/route_repair.spef $(OPENROAD) flow/extract_spef.tcl 2>&1 \
+	  | tee $(LOG)/route_repair_extract.log
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG)/route_repair.log
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
+
+$(BUILD)/finish.sum: $(BUILD)/12_route_repair.odb flow/finish.tcl $(FLOW_COMMON)
 $(BUILD)/final.odb: $(BUILD)/finish.sum
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/finish.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@

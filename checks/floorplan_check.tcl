@@ -371,8 +371,8 @@ set far_first 0
 set far_second 0
 set die_right [microns [$die xMax]]
 for {set bit 0} {$bit < 144} {incr bit} {
-  set first [flop_behind_port "pt_in\\\[$bit\\\]" in]
-  set second [flop_behind_port "pt_out\\\[$bit\\\]" out]
+  set first [flop_behind_port "pt_in\[$bit\]" in]
+  set second [flop_behind_port "pt_out\[$bit\]" out]
   if {$first eq "NULL" || [microns [[$first getBBox] xMax]] > $target_pass_through_reach} {
     incr far_first
   }

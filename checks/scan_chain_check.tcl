@@ -24,8 +24,9 @@ proc verdict {ok what} {
 
 read_db $database
 set block [ord::get_db_block]
+# Ports are buses, so a port bit's database name is written as in the RTL, e.g. scan_in[3].
 proc database_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
+  return $name
 }
 proc examples {names} {
   if {[llength $names] == 0} {

@@ -8,7 +8,7 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
 # SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. We take
-# their clock pins off the net for the build and hang each on the register tree's leaf net nearest to it.
+# their clock pins off the net for the build and then feed each from the register tree (below).
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -39,15 +39,22 @@ proc buffered_nets_of {root_name} {
   return $found
 }
 
-# Port 1 of each SRAM is deselected, and its clock pin sits on the far side of the macro. It takes a buffer of its
-# own beside the pin, fed from port 0's leaf, so that the long wire loads no register's leaf.
-set port_clock_buffers 0
+# Each SRAM clock pin takes a clock buffer of its own beside it. Both are fed by a relay buffer placed beside the
+# driver of the register leaf nearest to port 0's pin, on that driver's input net, so that the SRAM sits one
+# buffer below a leaf's depth and the long wire to the macro (up to 700 um for the sample memories) loads neither
+# a register's leaf nor the net above it. Hung on the leaf itself, the wire gave its registers 0.69 ns of clock
+# slew; hung on the net above, it clocked that net's registers 0.7 ns late. Port 1 is deselected; its pin sits on
+# the far side of the macro.
+set sram_clock_buffers 0
 foreach {iterm root_name} $sram_clock_pins {
   if {[[$iterm getMTerm] getName] ne "clk0"} continue
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
-  foreach net [buffered_nets_of $root_name] {
+  if {![info exists tree_nets($root_name)]} {
+    set tree_nets($root_name) [buffered_nets_of $root_name]
+  }
+  foreach net $tree_nets($root_name) {
     foreach sink [$net getITerms] {
       if {![string match *sdf* [[[$sink getInst] getMaster] getName]]} continue
       lassign [[$sink getInst] getLocation] x y
@@ -62,28 +69,255 @@ foreach {iterm root_name} $sram_clock_pins {
     error "no register leaf of $root_name near [[$iterm getInst] getName]/clk0"
   }
   set sram [$iterm getInst]
-  $iterm connect $best
-  puts "[$sram getName]/clk0 on [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um from its nearest register"
-
-  set port1 [$sram findITerm clk1]
-  lassign [$port1 getAvgXY] found pin_x pin_y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$sram getName]_clk1_buffer]
-  set net [odb::dbNet_create $block [$sram getName]_clk1]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $net
-  $port1 connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr port_clock_buffers
+  set leaf_driver ""
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal] && [string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+      set leaf_driver [$driver getInst]
+    }
+  }
+  if {$leaf_driver eq ""} {
+    error "the register leaf [$best getName] nearest to [$sram getName]/clk0 has no clock buffer driving it"
+  }
+  set relay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$sram getName]_clock_relay]
+  set feed [odb::dbNet_create $block [$sram getName]_clock_feed]
+  $feed setSigType CLOCK
+  [$relay findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$relay findITerm X] connect $feed
+  lassign [$leaf_driver getLocation] relay_x relay_y
+  $relay setLocation $relay_x $relay_y
+  $relay setPlacementStatus PLACED
+  incr sram_clock_buffers
+  foreach pin_name {clk0 clk1} {
+    set pin [$sram findITerm $pin_name]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$sram getName]_${pin_name}_buffer]
+    set net [odb::dbNet_create $block [$sram getName]_${pin_name}]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr sram_clock_buffers
+  }
+  puts "[$sram getName] clock relay beside [$leaf_driver getName]; nearest register [format %.0f [ord::dbu_to_microns $best_distance]] um from clk0"
 }
-puts "SRAM port 1 clock buffers: $port_clock_buffers"
+puts "SRAM clock buffers: $sram_clock_buffers"
+
+# Wide leaf nets
+# The tree builder leaves some leaf nets spread over a few hundred microns (small trees under clock gates, the ring
+# clock's 85 registers, a few register leaves), and their clock pins then miss the clock slew limit. The sinks
+# (flops, clock gates and SRAM clock pins) of each net whose driver and loads span more than split_span um (half
+# perimeter) are cut in two along the longer side until each group spans at most group_span um. Each group gets a
+# copy of the net's driver (clock buffer, inverter or clock gate) at its centre, with the driver's own inputs, so
+# the sinks stay at their depth in the tree; the original driver goes once it drives nothing. A buffer level under
+# each split gate kept the slews too but clocked those registers 0.5 to 1.2 ns after the others.
+proc sink_span {sinks} {
+  set xs {}; set ys {}
+  foreach sink $sinks { lappend xs [lindex $sink 1]; lappend ys [lindex $sink 2] }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc split_groups {sinks limit} {
+  lassign [sink_span $sinks] width height
+  if {[llength $sinks] < 2 || ($width + $height) <= $limit} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]]
+}
+proc is_clock_driver {master} {
+  return [regexp {__(clkbuf|clkinv)_\d+$|dlclkp} $master]
+}
+proc split_wide_leaves {split_span group_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_driver [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      set net [$out getNet]
+      set sinks {}
+      set points {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set point [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        lappend points $point
+        if {$iterm eq $out || ![$iterm isInputSignal]} continue
+        if {[regexp {__(clkbuf|clkinv)_\d+$} [[[$iterm getInst] getMaster] getName]]} continue
+        lappend sinks $point
+      }
+      if {[llength $sinks] == 0} continue
+      lassign [sink_span $points] width height
+      if {$width + $height > $split_span} {
+        lappend leaves $net $sinks
+      }
+    }
+  }
+  set count 0
+  set nets 0
+  set removed 0
+  foreach {net sinks} $leaves {
+    incr nets
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set driver_inst [$driver getInst]
+    set driver_master [$driver_inst getMaster]
+    foreach group [split_groups $sinks $group_span] {
+      set sx 0.0; set sy 0.0
+      foreach sink $group { set sx [expr {$sx + [lindex $sink 1]}]; set sy [expr {$sy + [lindex $sink 2]}] }
+      set n [llength $group]
+      set copy [odb::dbInst_create $block $driver_master clock_split_$count]
+      set leaf_net [odb::dbNet_create $block clock_split_net_$count]
+      $leaf_net setSigType CLOCK
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+        set pin [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+          $pin connect $leaf_net
+        } elseif {[$iterm getNet] ne "NULL"} {
+          $pin connect [$iterm getNet]
+        }
+      }
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      $copy setLocation [expr {round($sx / $n * $dbu)}] [expr {round($sy / $n * $dbu)}]
+      $copy setPlacementStatus PLACED
+      incr count
+    }
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "wide clock leaves split: $nets nets, $count driver copies added, $removed drivers left without load removed"
+}
+split_wide_leaves 120.0 80.0
 connect_supplies
 
 # Constraints again, on the built tree
 # Port delays count from the mean arrival at the registers, which the SDC measures on the propagated tree.
 set ::clock_tree_built 1
 read_constraints $func_sdc
+estimate_parasitics -placement
+
+# Registers on port paths
+# Port budgets count from the mean clock arrival at the registers, so registers that take or give port data should
+# be clocked near it. The registers at the ends of the scan chains sit where the tree is deepest and came 0.5 ns
+# after the mean at this stage (0.64 ns once routed). Each register of clk on a port path whose clock arrives more
+# than port_skew_limit ns from the mean of those registers moves to the register leaf within
+# port_leaf_distance um whose driver's arrival brings it nearest to the mean.
+set port_skew_limit 0.3
+set port_leaf_distance 150.0
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+proc port_path_registers {clock_name} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk ring_clk pt_clk rst_n ring_rst_n scan_en}} {
+      lappend inputs $port
+    }
+  }
+  # Paths from inputs end at registers (or ports); paths to outputs start at registers' clock pins (or ports).
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    catch {lappend registers [get_cells -of_objects [get_property $path endpoint]]}
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    catch {lappend registers [get_cells -of_objects [get_property $path startpoint]]}
+  }
+  set found {}
+  foreach cell $registers {
+    set name [get_full_name $cell]
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq "" || [dict exists $found $name]} continue
+    if {[get_full_name [lindex [get_property $pin clocks] 0]] eq $clock_name} {
+      dict set found $name [list $pin [sta::sta_to_db_inst $cell]]
+    }
+  }
+  return $found
+}
+proc balance_port_registers {clock_name limit distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [port_path_registers $clock_name]
+  set total 0.0
+  dict for {name entry} $registers {
+    set total [expr {$total + [pin_arrival [lindex $entry 0]]}]
+  }
+  set mean [expr {$total / [dict size $registers]}]
+  # register leaves: clock buffer outputs that drive flops
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[string match *df* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $net $x $y [pin_arrival [get_pins [$inst getName]/X]]]
+        break
+      }
+    }
+  }
+  set moved 0
+  set left 0
+  dict for {name entry} $registers {
+    lassign $entry pin inst
+    set offset [expr {[pin_arrival $pin] - $mean}]
+    if {abs($offset) <= $limit} continue
+    set clock_iterm [$inst findITerm CLK]
+    set current [$clock_iterm getNet]
+    set driver_arrival ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_arrival [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    if {$driver_arrival eq ""} continue
+    set wire [expr {[pin_arrival $pin] - $driver_arrival}]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_error [expr {abs($offset)}]
+    foreach leaf $leaves {
+      lassign $leaf net lx ly arrival
+      if {(abs($lx - $x) + abs($ly - $y)) / double($dbu) > $distance} continue
+      set error [expr {abs($arrival + $wire - $mean)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq "" || $best_error > $limit} {
+      incr left
+      puts [format "port register %s: clock %+.3f ns from the mean, no leaf within %.0f um brings it within %.2f" \
+        $name $offset $distance $limit]
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    incr moved
+    puts [format "port register %s: clock %+.3f ns from the mean, moved to %s (about %.3f ns from it)" $name \
+      $offset [$best getName] $best_error]
+  }
+  puts [format "port registers of %s: %d, mean clock arrival %.3f ns, %d moved, %d left outside %.2f ns" \
+    $clock_name [dict size $registers] $mean $moved $left $limit]
+}
+balance_port_registers clk $port_skew_limit $port_leaf_distance
 estimate_parasitics -placement
 report_clock_skew > $reports/clock_tree_skew.txt
 report_clock_latency > $reports/clock_tree_latency.txt
@@ -95,6 +329,15 @@ report_stage_timing clock_tree_built
 # the margin covers that. scan_en is released so that the shift paths into SCD get hold repair too.
 set routing_allowance 1.0
 unset_case_analysis [get_ports scan_en]
+
+# Electrical repair on the built tree
+# The tree builder moves each clock gate to the middle of its registers, up to 270 um from the logic that drives
+# its enable, and leaves those nets as they were: 1.6 ns of slew at the slow corner after this stage in the first
+# full pass, and 3.1 ns once routed with antenna diodes. The margins leave room for routed wire and for the diodes
+# that antenna repair adds after global routing (the first full pass had 702 slew misses at the slow corner and
+# SRAM outputs over their load limit once routed, after a repair with 10%).
+repair_design -slew_margin 40 -cap_margin 30
+
 repair_timing -setup -setup_margin [expr {$setup_margin + $routing_allowance}] -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]

@@ -1,7 +1,7 @@
 # Fill, the final database and the hand-off netlist, DEF and parasitics
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-open_stage 11_detail_route corners
+open_stage 12_route_repair corners
 
 filler_placement $filler_cells
 check_placement -verbose

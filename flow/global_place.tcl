@@ -8,8 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Stage 1 flops take pt_in and stage 2 flops drive pt_out, perhaps through buffers. The placer would leave them
 # anywhere along the wire between the pins and honours no region here, so after placement we put each flop beside
 # its pin. Until then their nets are held, so that timing-driven placement buffers none of them.
+# Ports are buses, so a port bit's database name is written as in the RTL, e.g. scan_in[3].
 proc database_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
+  return $name
 }
 proc flop_behind {net direction} {
   for {set depth 0} {$depth < 10} {incr depth} {

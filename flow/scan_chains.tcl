@@ -9,8 +9,9 @@ set core_chains 7
 set scan_buffer sky130_fd_sc_hd__buf_2
 set scan_detour_limit 50.0
 
+# Ports are buses, so a port bit's database name is written as in the RTL, e.g. scan_in[3].
 proc database_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
+  return $name
 }
 proc verilog_name {name} {
   return [regsub -all {\\(.)} $name {\1}]

@@ -20,7 +20,16 @@ read_slang --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Generic synthesis, flat, with prefix adders
-synth -top $design -flatten -noabc -extra-map +/choices/$adder_map
+# Arrays become registers one word at a time (no wide ports) and state machines keep the RTL's encoding, so that
+# every register keeps its RTL name and meaning and can be paired with the RTL's: with wide ports, the 24-entry
+# dump arrays became three 152-bit words whose bit names no longer followed the entries.
+yosys proc
+flatten
+opt_clean
+memory -nomap -nowiden
+memory_map
+opt_clean
+synth -top $design -flatten -nofsm -noabc -extra-map +/choices/$adder_map
 opt -purge
 
 # Flops, named after the registers they hold, then logic mapped for delay
@@ -45,7 +54,8 @@ puts -nonewline $copy $script
 close $copy
 abc -script $build/abc_delay.script -liberty $slow_liberty {*}$banned -constr $build/abc.constr
 setundef -zero
-splitnets -ports
+# Internal buses are split into bits; ports stay buses, as the RTL declares them.
+splitnets
 opt_clean -purge
 
 # Ties and feed-throughs
