@@ -260,14 +260,33 @@ Clock trees
 Each clock gets its own tree of ``clkbuf_2``, ``clkbuf_4`` and ``clkbuf_8``.
 The tree builder would give the SRAMs a macro tree of their own and clock them
 well ahead of the registers, so their clock pins are taken off the net for the
-build. Each SRAM's port 0 clock is then hung on the register tree's leaf net
-nearest to it. Port 1 is deselected, and its clock pin sits on the far side of
-the macro, so it gets a ``clkbuf_8`` of its own beside the pin, fed from the
-same leaf.
+build. Afterwards each SRAM clock pin (port 0 and the deselected port 1) gets a
+``clkbuf_8`` beside it, and both are fed by a relay ``clkbuf_8`` placed beside
+the driver of the register leaf nearest to port 0's pin, on that driver's input
+net. The long wire to the macro (up to 700 um for the sample memories) then
+loads neither a register leaf nor the net above it: hung on the leaf, it gave
+the leaf's registers 0.69 ns of clock slew in the first full pass; hung on the
+net above, it clocked that net's registers 0.7 ns late in a trial.
+
+The tree builder leaves some leaf nets spread over a few hundred microns:
+the small trees under clock gates, the ring clock's leaves and a few register
+leaves. Each net whose driver and loads span more than 120 um (half perimeter)
+has its sinks cut in two along the longer side until each group spans at most
+80 um, and each group gets a copy of the net's driver at its centre, with the
+driver's inputs, so the sinks stay at their depth in the tree.
+
+Port budgets count from the mean clock arrival at the registers on port paths,
+so those registers are kept near it: each register of ``clk`` on a port path
+whose clock arrives more than 0.3 ns from their mean moves to the register leaf
+within 150 um whose arrival brings it nearest to the mean. The ends of the scan
+chains, which sit where the tree is deepest, are the usual cases.
 
 After the tree the functional constraints are read again with
 ``::clock_tree_built`` set, so the clocks are propagated and the port budgets
-count from the built tree's mean arrival. Setup and hold are repaired at the
+count from the built tree's mean arrival. The tree builder moves each clock
+gate to the middle of its registers, up to 270 um from the logic that drives
+its enable, so slew and load are repaired again (margins 40% and 30%, for the
+routed wire and the antenna diodes to come) before timing repair. Setup and hold are repaired at the
 slow and fast corners with ``scan_en`` released, so that the shift paths get
 hold buffers too. Repair on global-routing parasitics reroutes after every
 move and did not finish a pass in ten minutes, so setup is repaired on
@@ -281,7 +300,13 @@ Signals route on met1 to met4 and the clock trees on met3 and met4. The
 global router keeps 45%, 35%, 20% and 10% of met1 to met4 free for the
 detailed router, and routes long nets of critical paths on the upper layers.
 Antennas are repaired with ``diode_2`` at a 30% ratio margin after global
-routing. The SRAM LEFs carry no antenna data, so the run-time LEF copies give
+routing, and again on the routed wires for up to three rounds of repair and
+detailed routing. The SRAM LEFs carry no antenna data, so the run-time LEF copies give
 every SRAM input 0.06 um2 of gate area, and nets into the macros are repaired
-too. Fill is ``decap`` and ``fill`` cells, and KLayout streams the GDS from the
-final DEF with the kit's cell and SRAM layouts.
+too. After detailed routing a repair stage reads parasitics extracted from the
+routed database (in a session of its own, since extraction alters the routed
+wires), repairs slew and load, delays the clock of failing capture registers
+whose launches and hold have room (a ``clkbuf_2`` beside them on their leaf),
+repairs setup and hold, legalises only new and changed cells, and routes again
+the nets whose pins changed. Fill is ``decap`` and ``fill`` cells, and KLayout
+streams the GDS from the final DEF with the kit's cell and SRAM layouts.

@@ -29,8 +29,155 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock moves for failing paths
+# The tree clocks some registers up to 0.7 ns before others (gated against free branches), and the worst setup
+# paths run from late registers to early ones. For each failing path, the capture register moves to a register
+# leaf within move_distance um whose clock comes later, or else the launch register to one whose clock comes
+# earlier, by no more than the register's other paths can give: its own launches and the hold at its inputs for a
+# later clock, its own captures and the hold after its outputs for an earlier one. A capture register that finds
+# no such leaf goes behind a clock2 buffer of its own beside it (about a quarter of a nanosecond later) where its
+# launches and hold allow that.
+proc pin_slack {pins kind} {
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin $kind])}]
+  }
+  return $worst
+}
+proc register_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[string match *df* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $net $x $y [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+        break
+      }
+    }
+  }
+  return $leaves
+}
+# The leaf near the register whose arrival, plus the register's own wire, lands nearest to the target and within
+# the allowed range (low to high, in ns, relative to the register's clock now); "" if none.
+proc nearest_leaf {inst leaves target low high distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  set now [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set driver_arrival ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  if {$driver_arrival eq ""} {
+    return ""
+  }
+  set wire [expr {$now - $driver_arrival}]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_error 1e9
+  foreach leaf $leaves {
+    lassign $leaf leaf_net lx ly arrival
+    if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > $distance} continue
+    set change [expr {$arrival + $wire - $now}]
+    if {$change < $low || $change > $high} continue
+    set error [expr {abs($now + $change - $target)}]
+    if {$error < $best_error} {
+      set best $leaf_net
+      set best_error $error
+    }
+  }
+  return $best
+}
+proc move_clocks_for_failing_paths {buffer_master distance margin} {
+  set block [ord::get_db_block]
+  set leaves [register_leaves]
+  # Path ends first: a later timing query frees them.
+  set pairs {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend pairs [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+  set moved_capture 0
+  set moved_launch 0
+  set buffered 0
+  set count 0
+  set touched {}
+  foreach pair $pairs {
+    lassign $pair start_name end_name slack
+    set end_pin [get_pins -quiet $end_name]
+    set start_pin [get_pins -quiet $start_name]
+    if {$end_pin eq "" || $start_pin eq ""} continue
+    if {[catch {set end_cell [get_cells -of_objects $end_pin]}] || [catch {set start_cell [get_cells -of_objects $start_pin]}]} continue
+    set end_clock [get_pins -quiet [get_full_name $end_cell]/CLK]
+    set start_clock [get_pins -quiet [get_full_name $start_cell]/CLK]
+    if {$end_clock eq "" || $start_clock eq ""} continue
+    set end_inst [sta::sta_to_db_inst $end_cell]
+    set start_inst [sta::sta_to_db_inst $start_cell]
+    if {[dict exists $touched [$end_inst getName]] || [dict exists $touched [$start_inst getName]]} continue
+    set need [expr {-$slack + $margin}]
+    set end_arrival [get_property $end_clock arrival_max_rise]
+    set start_arrival [get_property $start_clock arrival_max_rise]
+    # capture later
+    set room [expr {min([pin_slack [get_pins -quiet [get_full_name $end_cell]/Q*] slack_max], \
+      [get_property $end_pin slack_min]) - $margin}]
+    if {$room > 0.05} {
+      set leaf [nearest_leaf $end_inst $leaves [expr {$end_arrival + $need}] 0.05 $room $distance]
+      if {$leaf ne ""} {
+        set iterm [$end_inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $leaf
+        dict set touched [$end_inst getName] 1
+        incr moved_capture
+        continue
+      }
+    }
+    # launch earlier
+    set captures [get_pins -quiet [get_full_name $start_cell]/D]
+    set launch_room [expr {min([pin_slack $captures slack_max], \
+      [pin_slack [get_pins -quiet [get_full_name $start_cell]/Q*] slack_min]) - $margin}]
+    if {$launch_room > 0.05} {
+      set leaf [nearest_leaf $start_inst $leaves [expr {$start_arrival - $need}] [expr {-$launch_room}] -0.05 $distance]
+      if {$leaf ne ""} {
+        set iterm [$start_inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $leaf
+        dict set touched [$start_inst getName] 1
+        incr moved_launch
+        continue
+      }
+    }
+    # capture behind a buffer of its own
+    if {$room > 0.35} {
+      set iterm [$end_inst findITerm CLK]
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] capture_delay_$count]
+      set leaf [odb::dbNet_create $block capture_delay_net_$count]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      lassign [$end_inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set touched [$end_inst getName] 1
+      incr count
+      incr buffered
+    }
+  }
+  puts "clock moves: [llength $pairs] failing paths; $moved_capture captures and $moved_launch launches moved to\
+    another leaf, $buffered captures behind a buffer of their own"
+}
+
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+move_clocks_for_failing_paths sky130_fd_sc_hd__clkbuf_2 150.0 0.1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -100,7 +247,8 @@ global_route -end_incremental
 connect_supplies
 
 detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_repair_drc.rpt -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
+# One round here: detailed routing has already repaired the antennas of its own wires.
+for {set round 1} {$round <= 1} {incr round} {
   set violations [check_antennas]
   puts "antenna check after route repair, round $round: $violations"
   if {!$violations} {
