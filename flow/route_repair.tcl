@@ -182,6 +182,8 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
+# Extracted parasitics on the nets that the repair left alone, the resizer's estimates on the others
+report_stage_timing route_repair_after
 
 # Only new and resized cells move in legalisation.
 set changed {}
