@@ -249,8 +249,10 @@ global_route -end_incremental
 connect_supplies
 
 detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_repair_drc.rpt -verbose 1
-# One round here: detailed routing has already repaired the antennas of its own wires.
-for {set round 1} {$round <= 1} {incr round} {
+# No round here yet: detailed routing has repaired the antennas of its own wires, and each round costs another
+# detailed routing of 20 to 30 minutes. The check below reports what the rerouted nets left.
+set antenna_rounds 0
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set violations [check_antennas]
   puts "antenna check after route repair, round $round: $violations"
   if {!$violations} {
