@@ -123,9 +123,14 @@ $(BUILD)/12_route_repair.odb: $(BUILD)/route_repair.sum
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG)/route_repair.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
-$(BUILD)/finish.sum: $(BUILD)/12_route_repair.odb flow/finish.tcl $(FLOW_COMMON)
+# The repair stage is off unless ROUTE_REPAIR=1: in the second full pass it took setup from -0.30 ns (extracted
+# before it) to -0.78 ns (extracted after it), on a path whose nets it had changed and routed again.
+ROUTE_REPAIR ?= 0
+FINISH_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),12_route_repair,11_detail_route)
+finish_settings = FINISH_FROM=$(FINISH_FROM)
+$(BUILD)/finish.sum: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON)
 $(BUILD)/final.odb: $(BUILD)/finish.sum
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/finish.log
+	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/finish.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
 SRAM_GDS := $(foreach master,$(SRAMS),$(PDK_LIB)/sky130_sram_macros/gds/$(master).gds)

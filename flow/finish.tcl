@@ -1,7 +1,8 @@
 # Fill, the final database and the hand-off netlist, DEF and parasitics
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-open_stage 12_route_repair corners
+# The routed stage to finish, 11_detail_route or 12_route_repair, comes from FINISH_FROM (set by the Makefile).
+open_stage $::env(FINISH_FROM) corners
 
 filler_placement $filler_cells
 check_placement -verbose
