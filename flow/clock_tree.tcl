@@ -217,8 +217,10 @@ estimate_parasitics -placement
 # Port budgets count from the mean clock arrival at the registers, so registers that take or give port data should
 # be clocked near it. The registers at the ends of the scan chains sit where the tree is deepest and came 0.5 ns
 # after the mean at this stage (0.64 ns once routed). Each register of clk on a port path whose clock arrives more
-# than port_skew_limit ns from the mean of those registers moves to the register leaf within
-# port_leaf_distance um whose driver's arrival brings it nearest to the mean.
+# than port_skew_limit ns from the mean of those registers moves to the register leaf of the same clock root
+# within port_leaf_distance um whose driver's arrival brings it nearest to the mean. (Without the root test, the
+# second full pass moved thresh[252]_reg onto a leaf below another carrier's clock gate, and equiv and the
+# gate-level bench caught it.)
 set port_skew_limit 0.3
 set port_leaf_distance 150.0
 proc pin_arrival {pin} {
@@ -251,6 +253,39 @@ proc port_path_registers {clock_name} {
   }
   return $found
 }
+# What clocks a leaf net: the first driver above it that is not a clock buffer or inverter (a clock gate, or
+# a port), by its master and input nets, and the number of inverters on the way. A register may move only to a
+# leaf of the same root: a leaf below another clock gate has another enable.
+proc clock_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list port [$net getName] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__clkinv_\d+$} $master]} {
+      incr inversions
+    }
+    if {![regexp {__(clkbuf|clkinv)_\d+$} $master]} {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+        }
+      }
+      return [list $master [lsort $inputs] $inversions]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no clock root found above [$net getName]"
+}
 proc balance_port_registers {clock_name limit distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -269,7 +304,7 @@ proc balance_port_registers {clock_name limit distance} {
     foreach iterm [$net getITerms] {
       if {[string match *df* [[[$iterm getInst] getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend leaves [list $net $x $y [pin_arrival [get_pins [$inst getName]/X]]]
+        lappend leaves [list $net $x $y [pin_arrival [get_pins [$inst getName]/X]] [clock_root $net]]
         break
       }
     }
@@ -290,11 +325,13 @@ proc balance_port_registers {clock_name limit distance} {
     }
     if {$driver_arrival eq ""} continue
     set wire [expr {[pin_arrival $pin] - $driver_arrival}]
+    set root [clock_root $current]
     lassign [$inst getLocation] x y
     set best ""
     set best_error [expr {abs($offset)}]
     foreach leaf $leaves {
-      lassign $leaf net lx ly arrival
+      lassign $leaf net lx ly arrival leaf_root
+      if {$leaf_root ne $root} continue
       if {(abs($lx - $x) + abs($ly - $y)) / double($dbu) > $distance} continue
       set error [expr {abs($arrival + $wire - $mean)}]
       if {$error < $best_error} {

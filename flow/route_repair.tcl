@@ -44,6 +44,39 @@ proc pin_slack {pins kind} {
   }
   return $worst
 }
+# What clocks a leaf net: the first driver above it that is not a clock buffer or inverter (a clock gate, or
+# a port), by its master and input nets, and the number of inverters on the way. A register may move only to a
+# leaf of the same root: a leaf below another clock gate has another enable.
+proc clock_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list port [$net getName] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__clkinv_\d+$} $master]} {
+      incr inversions
+    }
+    if {![regexp {__(clkbuf|clkinv)_\d+$} $master]} {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+        }
+      }
+      return [list $master [lsort $inputs] $inversions]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no clock root found above [$net getName]"
+}
 proc register_leaves {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -54,7 +87,7 @@ proc register_leaves {} {
     foreach iterm [$net getITerms] {
       if {[string match *df* [[[$iterm getInst] getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend leaves [list $net $x $y [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+        lappend leaves [list $net $x $y [get_property [get_pins [$inst getName]/X] arrival_max_rise] [clock_root $net]]
         break
       }
     }
@@ -78,11 +111,13 @@ proc nearest_leaf {inst leaves target low high distance} {
     return ""
   }
   set wire [expr {$now - $driver_arrival}]
+  set root [clock_root $net]
   lassign [$inst getLocation] x y
   set best ""
   set best_error 1e9
   foreach leaf $leaves {
-    lassign $leaf leaf_net lx ly arrival
+    lassign $leaf leaf_net lx ly arrival leaf_root
+    if {$leaf_root ne $root} continue
     if {$leaf_net eq $net || (abs($lx - $x) + abs($ly - $y)) / double($dbu) > $distance} continue
     set change [expr {$arrival + $wire - $now}]
     if {$change < $low || $change > $high} continue

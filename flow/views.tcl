@@ -42,14 +42,16 @@ set model $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
 # Model repairs
-# The Liberty writer keeps the network's escapes in pin names, so evt_data[0] is written as evt_data\[0\] and
-# matches neither the LEF nor the netlist once read back. It also writes the supplies as plain inputs and leaves
-# the area attribute open. We edit the text, and stop if an edit finds nothing, which would mean that the writer
-# has changed.
+# The Liberty writer writes the supplies as plain inputs and leaves the area attribute open. We edit the text,
+# and stop if an edit finds nothing, which would mean that the writer has changed. The ports are buses, so pin
+# names carry no escapes; an escaped bracket (evt_data\[0\], as per-bit ports were written) stops the run.
 set handle [open $model]
 set text [read $handle]
 close $handle
-set repairs [list escapes [regsub -all {\\([][])} $text {\1} text]]
+if {[regexp {\\[][]} $text]} {
+  error "escaped brackets in the pin names of $model"
+}
+set repairs {}
 lappend repairs area [regsub {(\n *area : [0-9.]+) *\n} $text "\\1;\n" text]
 regexp {\n *nom_voltage *: *([0-9.]+);} $text -> voltage
 foreach {net type level} [list $power_net primary_power $voltage $ground_net primary_ground 0.0] {
