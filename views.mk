@@ -40,7 +40,8 @@ check-views:
 # Each damaged copy of the views must fail, on the verdict that its damage calls for.
 views-detects:
 	@mkdir -p $(LOG)
-	@for case in "port:^FAIL liberty slow: port evt_valid" "outline:^FAIL lef: size" "corner:^FAIL order: "; do \
+	@for case in "port:^FAIL liberty slow: port evt_valid" "busbit:^FAIL liberty slow: port evt_data.3. is missing" \
+	  "outline:^FAIL lef: size" "corner:^FAIL order: "; do \
 	  damage=$${case%%:*}; expected=$${case#*:}; copy=$(VIEWS)/damaged/$$damage; log=$(LOG)/views_check_$$damage.log; \
 	  rm -rf $$copy; mkdir -p $$copy; \
 	  for file in $(VIEWS)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef); do \
@@ -49,6 +50,8 @@ views-detects:
 	  case $$damage in \
 	    port) rm $$copy/$(DESIGN)_slow.lib; \
 	      sed '/^ *pin("evt_valid")/,/^    }$$/d' $(VIEWS)/$(DESIGN)_slow.lib > $$copy/$(DESIGN)_slow.lib;; \
+	    busbit) rm $$copy/$(DESIGN)_slow.lib; \
+	      sed '/^ *pin("evt_data\[3\]")/,/^    }$$/d' $(VIEWS)/$(DESIGN)_slow.lib > $$copy/$(DESIGN)_slow.lib;; \
 	    outline) rm $$copy/$(DESIGN).lef; \
 	      sed 's/^\( *SIZE \)[0-9.]*/\12000.000/' $(VIEWS)/$(DESIGN).lef > $$copy/$(DESIGN).lef;; \
 	    corner) rm $$copy/$(DESIGN)_fast.lib; \

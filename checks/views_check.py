@@ -245,6 +245,9 @@ def check_liberty(corner, path, ports, findings):
     cell = cells[0]
 
     pins = {group.arguments[0]: group for group in cell.find("pin")}
+    # Bus ports are written as bus groups around their bits' pin groups.
+    for bus in cell.find("bus"):
+        pins.update({group.arguments[0]: group for group in bus.find("pin")})
     supplies = {group.arguments[0]: group for group in cell.find("pg_pin")}
     voltages = {arguments[0] for arguments in library.attributes.get("voltage_map", [])}
     signals = {name: port for name, port in ports.items() if port["use"] == "signal"}
@@ -475,9 +478,13 @@ def main():
             findings.fail("read back", f"openroad could not read the abstract and models (exit {status})")
         for line in complaints[:10]:
             findings.fail("read back", line)
+        # OpenSTA lists a bus port as well as its bits.
+        bits = [name for name, port in ports.items() if port["use"] == "signal"]
+        buses = {name.split("[")[0] for name in bits if "[" in name}
         for library, count in read:
-            if int(count) != sum(1 for port in ports.values() if port["use"] == "signal"):
-                findings.fail("read back", f"{library} reads back with {count} pins")
+            if int(count) != len(bits) + len(buses):
+                findings.fail("read back", f"{library} reads back with {count} pins, not {len(bits)} bits and "
+                              f"{len(buses)} buses")
         if not complaints and not status:
             findings.note("read back", "the abstract and the three models read together without a warning")
     else:
