@@ -64,14 +64,17 @@ that check alone. It requires that:
 * nearly every net in each SPEF has resistors, and the total capacitance
   grows from fast to typical to slow.
 
-``make views-detects`` damages copies of the views (a port taken out of the
-slow model, a wrong abstract size, the slow model passed off as the fast one)
-and expects the check to fail on each.
+``make views-detects`` damages copies of the views (a port and one bit of a
+bus port taken out of the slow model, a wrong abstract size, the slow model
+passed off as the fast one) and expects the check to fail on each.
 
-No detailed route of the block has been completed yet, so no SPEF has been
-extracted from it. The abstract and the models have so far been written only
-from the globally routed database, with placement estimates in place of
-extraction, and their figures are not yet those of the hand-off.
+The ports are buses, as the RTL declares them, and the models write each as a
+``bus`` group around its bits' pins. The views of the second full pass's final
+database (runs/2026-12-23_second_full_pass.rst) pass the check, with SPEF
+extracted from the routed layout (757.1, 698.6 and 622.1 pF in all at slow,
+typical and fast). That layout is not signed off: it misses setup by 0.30 ns
+and has one register on the wrong clock-gate leaf, so these views are for
+integration trials, not the hand-off.
 
 Abstract
 --------
