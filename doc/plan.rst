@@ -303,10 +303,15 @@ Antennas are repaired with ``diode_2`` at a 30% ratio margin after global
 routing, and again on the routed wires for up to three rounds of repair and
 detailed routing. The SRAM LEFs carry no antenna data, so the run-time LEF copies give
 every SRAM input 0.06 um2 of gate area, and nets into the macros are repaired
-too. After detailed routing a repair stage reads parasitics extracted from the
-routed database (in a session of its own, since extraction alters the routed
+too. After detailed routing an optional repair stage (``make ROUTE_REPAIR=1``;
+off by default, see below) reads parasitics extracted from the routed
+database (in a session of its own, since extraction alters the routed
 wires), repairs slew and load, delays the clock of failing capture registers
 whose launches and hold have room (a ``clkbuf_2`` beside them on their leaf),
 repairs setup and hold, legalises only new and changed cells, and routes again
-the nets whose pins changed. Fill is ``decap`` and ``fill`` cells, and KLayout
+the nets whose pins changed. In the second full pass it took setup from
+-0.30 ns, extracted before it, to -0.78 ns extracted after it, on a path
+whose nets it had changed and routed again, and left three antenna nets; so
+the finish stage takes the detailed routing's database unless
+``ROUTE_REPAIR=1``. Fill is ``decap`` and ``fill`` cells, and KLayout
 streams the GDS from the final DEF with the kit's cell and SRAM layouts.

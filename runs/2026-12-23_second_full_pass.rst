@@ -6,12 +6,15 @@ What was run
 
 A rebuild of ``cid_top`` from synthesis in ``build/cid_top`` (emptied first),
 8 threads to detailed placement, 8 for the clock tree and global routing, 12
-from detailed routing on, in four make invocations: ``make detail_place``,
-``make global_route``, ``make route_repair``, then ``make signoff``. The flow
+from detailed routing on, in make invocations: ``make detail_place``, ``make global_route``,
+``make route_repair``, ``make signoff`` (stopped after the repair stage's
+result read worse), then ``make signoff`` again on the detailed routing's
+database. The flow
 is that of commit ``9afd191`` up to detailed routing (the stage checksums'
-script inputs equal that commit's files); the repair stage and everything
-after it ran from commit ``890c46d``, which changes only
-``flow/route_repair.tcl`` and ``doc/plan.rst``.
+script inputs equal that commit's files). The repair stage ran from commit
+``a62f3b3``; its result was finished, streamed and signed off once and then
+set aside (below), and the layout signed off is the detailed routing's,
+finished by commit ``717cf35``.
 The RTL is unchanged since ``2c5288c``.
 
 Changes since the first full pass
@@ -72,3 +75,91 @@ operands and in the sequencer. The synthesized netlist is not the cause by
 itself: timed without wires, it reads +2.11 ns worst (first full pass
 +1.60 ns). Whether the bus ports, the changed netlist or the placer's
 sensitivity moved the placement was not analysed.
+
+Detailed routing
+----------------
+
+``flow/detail_route.tcl`` at 12 threads, 1 h 42 min in all (04:35 to 06:17):
+
+========================  =============================================
+Pass                      Router violations
+========================  =============================================
+0, 1, 2, 3                44,856; 25,290; 23,403; 3,674
+then to pass 16           13, 10, 3 ... 0
+antenna round 1           55 nets over the ratio; 168 diodes; routed again to 0
+antenna round 2           3 nets; 15 diodes; routed again to 0
+antenna round 3           0 nets
+========================  =============================================
+
+Parasitics extracted from this database (maximum rules, for both corners in
+the repair stage's session) read setup -0.299 ns, worst at
+``u_realign.multiplier_a1[13]_reg`` (from the CORDIC stage 3 direction bit),
+and hold -0.033 ns with the maximum rules at the fast corner.
+
+The repair stage, set aside
+---------------------------
+
+``make route_repair`` (commit ``a62f3b3``): 40 failing paths; 7 capture and 2
+launch registers moved to another leaf; 70 slew and 46 setup endpoints, 53
+hold endpoints (48 hold buffers); 95 new, resized or moved cells and 247 nets
+routed again (to 0 router violations; 3 antenna nets left, since the stage
+ran no antenna round). Its own estimate after the repair read setup -0.077 ns
+and hold +0.051 ns, but the finish stage's extraction of the result read
+setup -0.784 ns, worst from ``smp_valid`` to ``count_short_reg`` (-0.16 ns
+before the repair, -0.05 ns in the repair's estimate): an ``and3_4`` on that
+path drove 0.147 pF with 0.69 ns of slew once routed. The cause (the
+resizer's placement estimate on the nets it changed, or the routes that the
+router gave them) was not analysed. The Makefile now finishes from the
+detailed routing's database unless ``ROUTE_REPAIR=1``.
+
+The finish stage on the detailed routing's database (scratch run in
+``build/route_norepair``, then the same in ``make signoff``) reads setup
+-0.299 ns and hold -0.033 ns (the fast corner timed with the maximum rules' parasitics).
+
+Sign-off
+--------
+
+``make signoff`` (``signoff run signoff/cid_top.toml -j 12 --record``) on the
+detailed routing's database, finished and streamed by commit ``717cf35``.
+The verdict lines, as printed, are in
+``runs/2026-12-23_second_full_pass_signoff.txt``. What failed:
+
+- ``slack``: setup -0.299 ns in func at ss, 23 of 20,005 endpoints, 1.584 ns
+  in all; hold and shift meet at every corner.
+- ``equiv``: ``thresh[252]_reg``'s next state differs from the synthesized
+  netlist, and ``gatesim`` fails on the final netlist (latency, ring_reset
+  and registers, from every start: THRESH[7] bit 28 reads 0). The
+  clock-tree stage's port-register balancing had moved the register onto a
+  leaf below another carrier's clock gate. Commit ``f447a12`` limits the
+  moves to leaves of the register's own clock root; the stage rerun with it
+  on this run's detailed placement passes ``equiv`` (``signoff run --only
+  equiv`` on that clock-tree database: 6 of 6 items). The layout was not
+  rebuilt with it.
+- ``rtl``: 404 of 9,847 registers unequal (first full pass: 978), through
+  56 RTL and 21 netlist registers without a partner.
+- ``electrical``: 572 slew misses at ss, worst on SRAM inputs (1.257 ns at
+  ``u_combiner_i.u_sram/addr0[1]`` against the SDC's 0.75 ns); no load miss.
+- ``clocks``: 27 of 9,808 clock pins over 150 ps at tt (worst 189.65 ps);
+  port registers within their limit.
+
+``drc``, ``lvs``, ``routing`` and ``antenna`` pass (the first pass's pending rows
+for them now fail as stale, as do those of ``power``, ``ir`` and ``record``,
+which pass too): the kit's DRC deck finds nothing (3,642 s; SRAMs as black
+boxes, density not checked), and every pin and port of the extracted GDS is on
+its database net. ``--record`` wrote ``runs/signoff.csv``. The whole run ended
+SIGNOFF FAIL with setup -0.299 ns and hold +0.0005 ns.
+
+What passed: lock, design, size, bench, structure, coverage, crossings,
+grid, macros, parasitics, mutants, placement, corners, exceptions,
+constrained, sdc, and, with their first-pass pending rows now stale, antenna,
+routing, power, ir and lvs. Power 0.119 W on the workload; static drop
+0.41% on vccd1 and 0.37% on vssd1.
+
+The project's own checks on the final database and netlist were run by
+hand while sign-off ran (``make signoff`` would have run them after it, but
+was stopped there, since make would first have rebuilt the layout for the
+clock-tree change of commit ``f447a12``): approved cells (0 of 349,402
+instances outside the list, database and netlist), floorplan check and scan
+chain check (69 PASS lines, no FAIL; 9 chains of 1,346 or 1,347, 85 and 288
+flops), four-state simulation (PASS) and scan shift simulation (PASS, every
+bit of every chain). The latency check runs in CI on the RTL.

@@ -22,4 +22,11 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-23  ece9015  24    global route    -0.385        -4.67     +0.016  0         --      --                              2026-12-23_first_full_pass
 2026-12-23  ece9015  24    routed, GDS     +0.065        0         met     0         3,588   4 router passes                 2026-12-23_first_full_pass
 2026-12-23  9d1413f  24    global route    -0.721        -36.5     -0.008  0         33,121  met1 70% free, stopped          2026-12-23_first_full_pass
+2026-12-23  9afd191  24    global place    -1.084        -23.9     --      --        --      523,159 (67,403 cells), 45.97%  2026-12-23_second_full_pass
+2026-12-23  9afd191  24    detailed place  -0.869        -24.2     --      --        --      50% after placement             2026-12-23_second_full_pass
+2026-12-23  9afd191  24    clock tree      +0.159        0         +0.025  --        --      leaves split, port regs moved   2026-12-23_second_full_pass
+2026-12-23  9afd191  24    global route    -0.971        -37.3     +0.019  0         --      52% after antenna repair        2026-12-23_second_full_pass
+2026-12-23  9afd191  24    detailed route  -0.299        --        -0.033  0         0       16 passes, 3 antenna rounds     2026-12-23_second_full_pass
+2026-12-23  a62f3b3  24    route repair    -0.784        --        --      0         0       set aside, extracted at finish  2026-12-23_second_full_pass
+2026-12-23  717cf35  24    routed, GDS     -0.299        -1.58     +0.001  0         0       sign-off; DRC and LVS pass      2026-12-23_second_full_pass
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

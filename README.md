@@ -19,15 +19,16 @@ The picture is the final database of the second full pass
 ## Targets and results
 
 Figures come from the second full pass unless the row says otherwise: a
-rebuild from synthesis with the flow of commit `9afd191` up to detailed
-routing and of commit `a62f3b3` for the repair stage after it, and a whole
-`make signoff` (`signoff run` with every check, then the project's own checks)
-on that layout.
+rebuild from synthesis with the flow of commit `9afd191` through detailed
+routing, finished and streamed by commit `717cf35` (without the repair stage
+after routing, which made setup worse and was set aside), and a whole
+`signoff run` with every check on that layout (`make signoff`, whose own
+checks were then run by hand; see the record).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | **missed**: setup -0.299 ns in func at ss (23 of 20,005 endpoints, 1.584 ns in all), CORDIC stage 3 into the multiplier operands; shift meets. Extracted by sign-off, propagated clocks | second full pass |
-| Hold | met at every corner | met at ss, tt and ff in func and shift (`slack`) | second full pass |
+| Hold | met at every corner | +0.0005 ns worst; met at ss, tt and ff in func and shift (`slack`) | second full pass |
 | Ring clock | 25 MHz | met with more than 9 ns to spare | second full pass |
 | Pass-through clock | 100 MHz | met with more than 3 ns to spare | second full pass |
 | Uncertainty | setup 3% of each period, hold 50 ps | in both SDCs; sign-off `sdc` passes | second full pass |
@@ -37,7 +38,7 @@ on that layout.
 | Outline | rectangle 1.6:1, 46% starting utilization | 2,815.66 x 1,759.84 um (1.6000), frozen; 45.97% with this synthesis | floorplan of the second full pass |
 | Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes on the final database | second full pass |
 | Layers | signals met1 to met4, met5 power only | floorplan check passes on the routed wires | second full pass |
-| Routing, DRC, LVS | clean | @ROUTING@ | second full pass |
+| Routing, DRC, LVS | clean | 0 router violations after 16 passes and three antenna rounds; `routing`, `antenna`, `drc` (the kit's deck, SRAMs as black boxes, density not checked) and `lvs` pass | second full pass |
 | Static IR drop | within 3% per rail | 0.41% (vccd1) and 0.37% (vssd1) worst static drop at the workload's 0.119 W (`ir`, `power` pass) | second full pass |
 | Realignment latency | at most 21 cycles | 20 cycles | `make test-latency` on the frozen RTL (commit `2c5288c`) |
 | Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | sign-off bench |
@@ -50,8 +51,14 @@ The locked limits give `cells = 72000`, twice the requirements' planned
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (below). The flow runs from RTL to a streamed GDS; in the second full pass detailed routing converged to no violations and no antenna breaks, and LVS, power and IR drop pass, but setup misses by 0.30 ns at ss, and one register sits on the wrong clock gate's leaf (equiv and the gate-level bench on the final netlist fail), a flaw of the clock-tree stage that is fixed in the flow but not yet rebuilt. Every
-check that the whole run failed is in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen (below). The flow runs
+from RTL to a streamed GDS. In the second full pass detailed routing
+converged to no violations and no antenna breaks, and DRC, LVS, power and IR
+drop pass, but setup misses by 0.30 ns at ss, and one register sits on the
+wrong clock gate's leaf, so equiv and the gate-level bench on the final
+netlist fail: a flaw of the clock-tree stage that is fixed in the flow
+(commit `f447a12`) but not yet rebuilt. Every check that the whole run failed
+is in `signoff/pending` with its figure.
 
 | Item | State |
 |---|---|
@@ -63,7 +70,7 @@ check that the whole run failed is in `signoff/pending` with its figure.
 | Four-state simulation | closed (passes on the final netlist) |
 | Clock trees, setup and hold repair | **open**: setup -0.299 ns at ss in func; hold met; clock-pin slew 27 pins over at tt; port skew met |
 | Global and detailed routing, antenna repair | closed: no overflow, no router violations after 16 passes and three antenna rounds, `antenna` passes; the repair stage after routing is off by default (it worsened setup) |
-| GDS, DRC, LVS | @DECKROW@ |
+| GDS, DRC, LVS | closed for this layout: GDS streamed by KLayout; `drc` and `lvs` pass |
 | Gate-level bench, power, IR drop | **open**: bench passes on the synthesized netlist and fails on the final one (thresh[252]_reg on another gate's clock leaf, fixed in the flow, not rebuilt); `power` and `ir` pass |
 | Slew and load limits | **open**: 572 slew misses at ss, worst on SRAM inputs (1.26 ns against the SDC's 0.75 ns); no load misses |
 | RTL-to-netlist comparison (`rtl`) | **open**: 404 of 9,847 registers unequal, through merged registers that find no partner (first full pass: 978) |
