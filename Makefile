@@ -103,7 +103,7 @@ $(BUILD)/8_detail_place.odb: $(BUILD)/detail_place.sum
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG)/detail_place.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
-$(BUILD)/clock_tree.sum: $(BUILD)/8_detail_place.odb flow/clock_tree.tcl $(FLOW_COMMON)
+$(BUILD)/clock_tree.sum: $(BUILD)/8_detail_place.odb flow/clock_tree.tcl flow/clock_leaves.tcl $(FLOW_COMMON)
 $(BUILD)/9_clock_tree.odb: $(BUILD)/clock_tree.sum
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
@@ -116,7 +116,8 @@ $(BUILD)/detail_route.sum: $(BUILD)/10_global_route.odb flow/detail_route.tcl $(
 $(BUILD)/11_detail_route.odb: $(BUILD)/detail_route.sum
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG)/detail_route.log
 
-$(BUILD)/route_repair.sum: $(BUILD)/11_detail_route.odb flow/extract_spef.tcl flow/route_repair.tcl $(FLOW_COMMON)
+$(BUILD)/route_repair.sum: $(BUILD)/11_detail_route.odb flow/extract_spef.tcl flow/route_repair.tcl \
+  flow/clock_leaves.tcl $(FLOW_COMMON)
 $(BUILD)/12_route_repair.odb: $(BUILD)/route_repair.sum
 	SPEF_STAGE=11_detail_route SPEF_FILE=$(BUILD)/route_repair.spef $(OPENROAD) flow/extract_spef.tcl 2>&1 \
 	  | tee $(LOG)/route_repair_extract.log

@@ -1,5 +1,6 @@
 # Clock trees, then setup and hold repair on the built trees
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 open_stage 8_detail_place corners
 set block [ord::get_db_block]
 
@@ -253,39 +254,6 @@ proc port_path_registers {clock_name} {
   }
   return $found
 }
-# What clocks a leaf net: the first driver above it that is not a clock buffer or inverter (a clock gate, or
-# a port), by its master and input nets, and the number of inverters on the way. A register may move only to a
-# leaf of the same root: a leaf below another clock gate has another enable.
-proc clock_root {net} {
-  set inversions 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return [list port [$net getName] $inversions]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {__clkinv_\d+$} $master]} {
-      incr inversions
-    }
-    if {![regexp {__(clkbuf|clkinv)_\d+$} $master]} {
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend inputs "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
-        }
-      }
-      return [list $master [lsort $inputs] $inversions]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "no clock root found above [$net getName]"
-}
 proc balance_port_registers {clock_name limit distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -295,20 +263,7 @@ proc balance_port_registers {clock_name limit distance} {
     set total [expr {$total + [pin_arrival [lindex $entry 0]]}]
   }
   set mean [expr {$total / [dict size $registers]}]
-  # register leaves: clock buffer outputs that drive flops
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[string match *df* [[[$iterm getInst] getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $net $x $y [pin_arrival [get_pins [$inst getName]/X]] [clock_root $net]]
-        break
-      }
-    }
-  }
+  set leaves [register_leaves]
   set moved 0
   set left 0
   dict for {name entry} $registers {

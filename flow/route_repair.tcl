@@ -2,6 +2,7 @@
 # Electrical and timing repair on extracted parasitics, then the changed nets are routed again. Cells that the
 # repair does not touch keep their place; their wires are kept unless a pin on the net changed.
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 set ::clock_tree_built 1
 open_stage 11_detail_route corners
 set block [ord::get_db_block]
@@ -43,56 +44,6 @@ proc pin_slack {pins kind} {
     set worst [expr {min($worst, [get_property $pin $kind])}]
   }
   return $worst
-}
-# What clocks a leaf net: the first driver above it that is not a clock buffer or inverter (a clock gate, or
-# a port), by its master and input nets, and the number of inverters on the way. A register may move only to a
-# leaf of the same root: a leaf below another clock gate has another enable.
-proc clock_root {net} {
-  set inversions 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return [list port [$net getName] $inversions]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {__clkinv_\d+$} $master]} {
-      incr inversions
-    }
-    if {![regexp {__(clkbuf|clkinv)_\d+$} $master]} {
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend inputs "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
-        }
-      }
-      return [list $master [lsort $inputs] $inversions]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "no clock root found above [$net getName]"
-}
-proc register_leaves {} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[string match *df* [[[$iterm getInst] getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $net $x $y [get_property [get_pins [$inst getName]/X] arrival_max_rise] [clock_root $net]]
-        break
-      }
-    }
-  }
-  return $leaves
 }
 # The leaf near the register whose arrival, plus the register's own wire, lands nearest to the target and within
 # the allowed range (low to high, in ns, relative to the register's clock now); "" if none.
