@@ -104,3 +104,15 @@ min = 2
 [[goal]]
 figure = "bench_max_pt_latency_cycles"
 max = 2
+
+# Outline at RTL freeze: 46% starting utilization in a 1.6:1 die, 2,815.66 x 1,759.84 um
+[[goal]]
+figure = "die_area_um2"
+min = 4955000
+max = 4955200
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.599
+max = 1.601
