@@ -154,6 +154,18 @@ chain that joins two of them needs its own lock-up stage, which the block does
 not have. The clock gates are ``sdlclkp`` cells whose ``SCE`` pin follows
 ``scan_en``.
 
+Spare cells
+-----------
+
+For metal-only ECOs inside the block, 336 spare cells (``spare_*``) stand in
+24 clusters through the logic band, 312 gates and a ``conb_1`` for each
+cluster. The gates' inputs are tied low and their outputs are open, so they
+have no function and the timing models do not see them. They are in
+``final.v`` and ``final.gds`` like any other cell, and chip-level LVS and
+simulation take them as such. Together they take 1,922 um2, which raises the
+placed utilization of the core from 50.13% to 50.17%. The design plan, section
+"Spare cells", gives their kinds and places and how an ECO uses them.
+
 IR drop
 -------
 

@@ -254,6 +254,78 @@ Chain    Clock         Flops
 ``flow/scan_chains.tcl`` writes the chain list ``scan_chains.txt`` beside the
 database, which the scan shift simulation reads.
 
+Spare cells
+-----------
+
+The block carries 336 spare cells for metal-only ECOs, made at the end of
+global placement in 24 clusters. Each cluster holds thirteen gates and a
+``conb_1`` of its own. The gates' inputs are all tied to that cell's low
+output, their outputs stay open, and the cells and tie nets are dont_touch,
+so that repair and tie fanout repair leave them alone. A cluster's cells are
+named ``spare_NN_K`` and ``spare_NN_tie``, its tie net ``spare_NN_low``, and
+the stage writes their planned positions to ``reports/spare_cells.txt``.
+
+=====================  ===========  =====  ==========
+Cell                   Per cluster  Total  Area (um2)
+=====================  ===========  =====  ==========
+``inv_2``              2            48     180.2
+``inv_4``              1            24     150.1
+``buf_2``              1            24     120.1
+``buf_4``              1            24     180.2
+``nand2_1``            1            24     90.1
+``nand2_2``            1            24     150.1
+``nor2_1``             1            24     90.1
+``nor2_2``             1            24     150.1
+``a21oi_1``            1            24     120.1
+``o21ai_1``            1            24     120.1
+``xor2_1``             1            24     210.2
+``mux2_1``             1            24     270.3
+``conb_1`` (tie)       1            24     90.1
+total                  14           336    1,921.8
+=====================  ===========  =====  ==========
+
+The clusters stay in the logic band, 15 um clear of the macros (the 5 um halo
+and 10 um more) and of the core's west and east edges, so none lands in a
+macro channel. Sixteen follow the registers of the realignment, the combiner
+and the detector. Those registers are cut across the wider side of their
+spread, again and again, into sixteen groups of equal count, and each cluster
+goes to its group's mean position. The other eight follow the rest of the
+band's registers in the same way, with the pass-through stages left out. On
+the third full pass's global placement the first sixteen lie between x =
+1,296 and 2,718 um and the other eight between x = 503 and 2,482 um. A
+cluster is three rows tall and about 12 um wide, with a free site between
+neighbours. The cells go in at their chosen spots with status ``PLACED``, and
+the detailed placer legalizes them with the rest. There they moved 2.5 um on
+average and 9.2 um at most. Repair resized and buffered as many cells as it
+did without the spares, tie fanout repair added as many tie cells, and the
+worst slack of each clock after detailed placement stayed the same.
+
+The set has no flip-flops. A dont_touch spare flop stops the clock tree
+builder, and the chain stitching stops on any scan flop whose clock does not
+trace back to a clock port, as a tied one would not. An ECO that needs a new
+register therefore changes the base layers.
+
+==========================================  ==============  ===========
+After detailed placement                    Without spares  With spares
+==========================================  ==============  ===========
+cell area, taps included                    725,308 um2     727,230 um2
+cells and macros over the core              50.13%          50.17%
+cells over the core outside the macros      23.04%          23.10%
+==========================================  ==============  ===========
+
+The starting utilization of 46.02% counts the synthesized netlist and does
+not change.
+
+A metal-only ECO takes the spares it needs from the nearest cluster. In the
+ECO round we clear dont_touch on the chosen cells and on their cluster's tie
+net, move their inputs from the tie net to the new signals and hang their
+outputs on the nets they are to drive. The wires of every net whose pins
+changed are then destroyed and routed again between ``global_route
+-start_incremental`` and ``-end_incremental``, followed by ``detailed_route``.
+No cell moves, so only the metal and via layers change, and sign-off's
+frozen check can confirm it by keeping ``base_layers``. The cluster's unused
+spares stay on the tie net.
+
 Clock trees
 -----------
 
