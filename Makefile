@@ -94,7 +94,7 @@ $(BUILD)/5_scan.odb: $(BUILD)/scan.sum
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG)/scan.log
 
 global_place_settings = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
-$(BUILD)/global_place.sum: $(BUILD)/5_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD)/global_place.sum: $(BUILD)/5_scan.odb flow/global_place.tcl flow/spare_cells.tcl $(FLOW_COMMON)
 $(BUILD)/6_global_place.odb: $(BUILD)/global_place.sum
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/global_place.log
 
