@@ -190,8 +190,9 @@ module cid_realign (
   logic                  norm_cancel;
   logic                  norm_bank;
   logic                  norm_combined;
-  logic signed [31:0]    norm_value_i;
-  logic signed [31:0]    norm_value_q;
+  // bits 31:1; a value's bit 0 is its magnitude's
+  logic signed [31:1]    norm_value_i;
+  logic signed [31:1]    norm_value_q;
   logic [31:0]           norm_abs_i;
   logic [31:0]           norm_abs_q;
   logic [31:0]           norm_bits;
@@ -412,8 +413,8 @@ module cid_realign (
 
   always_ff @(posedge clk) begin
     if (ref_data_valid) begin
-      norm_value_i <= ref_data_i;
-      norm_value_q <= ref_data_q;
+      norm_value_i <= ref_data_i[31:1];
+      norm_value_q <= ref_data_q[31:1];
       norm_abs_i <= ref_data_i[31] ? 32'(-ref_data_i) : ref_data_i;
       norm_abs_q <= ref_data_q[31] ? 32'(-ref_data_q) : ref_data_q;
     end
@@ -1023,8 +1024,8 @@ module cid_realign (
 
   always_ff @(posedge clk) begin
     if (norm_valid && !norm_cancel) begin
-      context_ref_i[norm_bank] <= 16'(norm_value_i >>> norm_shift);
-      context_ref_q[norm_bank] <= 16'(norm_value_q >>> norm_shift);
+      context_ref_i[norm_bank] <= 16'(signed'({norm_value_i, norm_abs_i[0]}) >>> norm_shift);
+      context_ref_q[norm_bank] <= 16'(signed'({norm_value_q, norm_abs_q[0]}) >>> norm_shift);
     end
   end
 
