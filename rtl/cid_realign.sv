@@ -237,8 +237,13 @@ module cid_realign (
   // CORDIC
   token_t                cordic_token [5];
   logic signed [X_WIDTH-1:0] cordic_x [5];
-  logic signed [X_WIDTH-1:0] cordic_y [5];
-  logic [15:0]           cordic_z [5];
+  logic signed [X_WIDTH-1:0] cordic_y [5];  // each stage's y, sign-extended from the bits that the stage keeps
+  // Up to stage 2 the angle is the prerotation's sign in bit 15, plus at stage 2 one of the eight steps of stage 0's
+  // directions, so those stages keep the sign and the directions, and only stages 3 and 4 keep the angle.
+  logic                  cordic_sign [3];
+  logic [2:0]            cordic_first_direction;
+  logic [15:0]           cordic_angle_2;
+  logic [15:0]           cordic_z [3:4];
   logic [2:0]            cordic_direction [4];
   logic signed [X_WIDTH-1:0] iteration_x [14];
   logic signed [X_WIDTH-1:0] iteration_y [15];
@@ -643,17 +648,38 @@ module cid_realign (
 
   always_ff @(posedge clk) begin
     cordic_x[0] <= conj_x[19] ? X_WIDTH'(-conj_x) : X_WIDTH'(conj_x);
-    cordic_y[0] <= X_WIDTH'(conj_y_sum >>> 13);
-    cordic_z[0] <= {conj_x[19], 15'd0};
+    cordic_sign[0] <= conj_x[19];
     for (int stage = 1; stage < 5; stage++) begin
       cordic_x[stage] <= result_x[3 * stage - 1];
-      cordic_y[stage] <= result_y[3 * stage - 1];
       cordic_direction[stage - 1] <= direction[3 * stage - 1 -: 3];
     end
-    cordic_z[1] <= cordic_z[0];
-    for (int stage = 2; stage < 5; stage++) begin
-      cordic_z[stage] <= cordic_z[stage - 1] + ANGLE_STEP[stage - 2][cordic_direction[stage - 2]];
+    cordic_sign[1] <= cordic_sign[0];
+    cordic_sign[2] <= cordic_sign[1];
+    cordic_first_direction <= cordic_direction[0];
+    cordic_z[3] <= cordic_angle_2 + ANGLE_STEP[1][cordic_direction[1]];
+    cordic_z[4] <= cordic_z[3] + ANGLE_STEP[2][cordic_direction[2]];
+  end
+
+  assign cordic_angle_2 = {cordic_sign[2], 15'd0} + ANGLE_STEP[0][cordic_first_direction];
+
+  // Each stage keeps the bits of y that the iteration before it formed (Y_WIDTH), since the bits above always equal
+  // its top bit, and is sign-extended where it is read.
+  for (genvar stage = 0; stage < 5; stage++) begin : g_cordic_y
+    localparam int KEPT = stage == 0 ? X_WIDTH : Y_WIDTH[3 * stage - 1];
+
+    logic signed [KEPT-1:0] kept;
+
+    if (stage == 0) begin : g_prerotated
+      always_ff @(posedge clk) begin
+        kept <= KEPT'(conj_y_sum >>> 13);
+      end
+    end else begin : g_iterated
+      always_ff @(posedge clk) begin
+        kept <= result_y[3 * stage - 1][KEPT-1:0];
+      end
     end
+
+    assign cordic_y[stage] = X_WIDTH'(kept);
   end
 
   // phase step of each full segment
