@@ -54,8 +54,9 @@ module cid_derotator (
 
   logic [1:0][23:0]   tree_sum;
   logic [1:0][23:0]   tree_carry;
-  logic [1:0][23:0]   product_sum;
-  logic [1:0][23:0]   product_carry;
+  // bits 23:2 of the tree's sum and carry: the carry's two low bits are always 0, so the sum's never carry
+  logic [1:0][23:2]   product_sum;
+  logic [1:0][23:2]   product_carry;
   logic               product_valid;
   logic               product_first;
   logic               product_last;
@@ -226,8 +227,10 @@ module cid_derotator (
   end
 
   always_ff @(posedge clk) begin
-    product_sum <= tree_sum;
-    product_carry <= tree_carry;
+    for (int output_index = 0; output_index < 2; output_index++) begin
+      product_sum[output_index] <= tree_sum[output_index][23:2];
+      product_carry[output_index] <= tree_carry[output_index][23:2];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -243,8 +246,8 @@ module cid_derotator (
   end
 
   // Carry-propagate add, rounding and saturation, zero between samples so that the accumulators hold
-  assign rounded_i = 13'((product_sum[0] + product_carry[0]) >> 11);
-  assign rounded_q = 13'((product_sum[1] + product_carry[1]) >> 11);
+  assign rounded_i = 13'((product_sum[0] + product_carry[0]) >> 9);
+  assign rounded_q = 13'((product_sum[1] + product_carry[1]) >> 9);
 
   always_ff @(posedge clk) begin
     sample_i <= product_valid ? saturate12(rounded_i) : 12'sd0;
