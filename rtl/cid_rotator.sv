@@ -67,7 +67,6 @@ module cid_rotator #(
   word_t                 split_word;
   word_t                 product_word;
   word_t                 rotate_word;
-  logic                  read_bank;
   logic                  wait_bank;
   logic                  capture_bank;
   logic [7:0]            read_index;
@@ -184,8 +183,7 @@ module cid_rotator #(
 
   always_ff @(posedge clk) begin
     partial_raddr <= {issue_segment, issue_lag};
-    read_bank <= issue_bank;
-    wait_bank <= read_bank;
+    wait_bank <= bank;  // bank holds the bank of the word being read: issue_bank of the cycle before
     capture_bank <= wait_bank;
     read_index <= combine_index[issue_segment];
     wait_index <= read_index;
