@@ -347,6 +347,9 @@ module cid_combiner #(
                 || (magnitude == best_magnitude && magnitude_lag[1] < best_lag);
   end
 
+  // COUNT_COMB counts combines, the pulses of combine_done
+  assign count_comb = combine_done;
+
   // combine progress
   always_comb begin
     in_combine = combine_start || (running && !end_accept);
@@ -377,11 +380,9 @@ module cid_combiner #(
       best_valid <= 1'b0;
       lag_written <= '0;
       combine_done <= 1'b0;
-      count_comb <= 1'b0;
       clear_hold <= '0;
     end else begin
       combine_done <= end_accept;
-      count_comb <= end_accept;
 
       if (write_due || first_write) begin
         write_count <= write_count + 6'd1;
