@@ -92,6 +92,10 @@ set place_density 0.60
 set place_timing_driven 1
 set pass_through_inset 30.0
 set repair_margin 10
+set write_pins {din0 addr0 wmask0 csb0 web0}
+set write_pin_buffer sky130_fd_sc_hd__buf_4
+set write_pin_buffer_prefix write_pin_buffer
+set write_pin_reach 12.0
 
 # Clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
