@@ -239,6 +239,7 @@ foreach {first second} $synchronizers {
   }
 }
 close $report
+
 connect_supplies
 foreach net [list $power_net $ground_net] {
   check_power_grid -net $net -error_file $reports/place_${net}_errors.txt
