@@ -16,6 +16,7 @@ set target_channel_edge 20.0
 set target_channel_write_edge 40.0
 set target_channel_write_west 60.0
 set target_pass_through_reach 150.0
+set target_write_pin_reach 12.0
 set target_west {smp_valid smp_ready smp_data pt_in}
 set target_east {evt_valid evt_ready evt_data pt_out}
 set target_top_signal_layer met4
@@ -143,15 +144,23 @@ lassign [sram_box u_partial1] partial_left
 verdict [expr {$partial_left - $sample_right >= $target_channel_between}] [format "channel %.2f um between u_sample1 and u_partial1" [expr {$partial_left - $sample_right}]]
 
 # Keep-out channels
-# Only taps, tie cells and repair buffers may stand in the channels between the macros and the core edge.
+# Only taps, tie cells and repair buffers may stand in the channels between the macros and the core edge. A
+# sample memory's edge channel may also hold a buffer of its own for each write pin, beside that pin.
 set channels {}
+set write_channels {}
 foreach {wrapper orientation} $target_north {
   lassign [sram_box $wrapper] left bottom right top
   lappend channels [list $left $top $right $core_top]
+  if {$wrapper in $sample_memories} {
+    dict set write_channels $wrapper [list $left $top $right $core_top]
+  }
 }
 foreach {wrapper orientation above} $target_south {
   lassign [sram_box $wrapper] left bottom right top
   lappend channels [list $left $core_bottom $right $bottom]
+  if {$wrapper in $sample_memories} {
+    dict set write_channels $wrapper [list $left $core_bottom $right $bottom]
+  }
 }
 foreach {west east} {u_sample0 u_partial0 u_code u_combiner_i u_sample1 u_partial1} {
   lassign [sram_box $west] - bottom right top
@@ -174,6 +183,53 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {[llength $intruders] == 0}] "[llength $intruders] logic cells in the macro channels [lrange $intruders 0 4]"
+
+# A write pin buffer drives one write pin of a sample memory, stands in that memory's edge channel and has its
+# output within reach of the pin.
+proc write_pin_load {buffer} {
+  global sample_memories write_pins
+  set output [$buffer findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  set load [lindex $loads 0]
+  set wrapper [regsub {\.u_sram$} [[$load getInst] getName] ""]
+  if {$wrapper ni $sample_memories || [regsub {\[\d+\]$} [[$load getMTerm] getName] ""] ni $write_pins} {
+    return {}
+  }
+  return [list $wrapper $load]
+}
+set pin_buffers 0
+set astray {}
+foreach inst [$block getInsts] {
+  if {![string match ${write_pin_buffer_prefix}_* [$inst getName]]} continue
+  incr pin_buffers
+  lassign [write_pin_load $inst] wrapper load
+  if {![regexp {__buf_\d+$} [[$inst getMaster] getName]] || $wrapper eq ""} {
+    lappend astray [$inst getName]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [dict get $write_channels $wrapper] x1 y1 x2 y2
+  set pin_box [$load getBBox]
+  set output_box [[$inst findITerm X] getBBox]
+  set reach [microns [expr {abs([$pin_box xMin] + [$pin_box xMax] - [$output_box xMin] - [$output_box xMax]) / 2 +
+    abs([$pin_box yMin] + [$pin_box yMax] - [$output_box yMin] - [$output_box yMax]) / 2}]]
+  if {[microns $x] < $x1 || [microns $x] >= $x2 || [microns $y] < $y1 || [microns $y] >= $y2 || $reach > $target_write_pin_reach} {
+    lappend astray [$inst getName]
+  }
+}
+verdict [expr {[llength $astray] == 0}] "[expr {$pin_buffers - [llength $astray]}] write pin buffers within\
+  $target_write_pin_reach um of their pins in the sample memories' edge channels, [llength $astray] not [lrange $astray 0 4]"
 
 # Pin sides
 proc pin_side {bterm} {
@@ -268,20 +324,11 @@ foreach net [$block getNets] {
 verdict [expr {[lsort -unique $top_special] eq [lsort [list $power_net $ground_net]]}] "$target_top_supply_layer carries only [lsort -unique $top_special]"
 
 # Scan flops
-# The instance that drives a net, past any buffers and the delay cells of hold repair (in the third full pass the
-# route repair put a dlygate4sd3 between the core reset synchronizer's two stages)
-proc driver_past_buffers {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    if {$driver eq "" || ![regexp {__(buf|clkbuf|dlygate4sd[123]|dlymetal6s[246]s)_\d+$} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
   }
   return {}
 }
@@ -334,7 +381,7 @@ foreach inst $plain {
     lappend kept_stages $name
     continue
   }
-  set source [driver_past_buffers [[$inst findITerm D] getNet]]
+  set source [driver_of [[$inst findITerm D] getNet]]
   if {$source ne "" && [string match $synchronizer_first_stage [$source getName]]} {
     lappend kept_stages $name
   } else {
@@ -344,6 +391,27 @@ foreach inst $plain {
 verdict [expr {[llength $scan_flops] > 0 && [llength $unscanned] == 0}] "[llength $scan_flops] scan flops, [llength $unscanned] plain flops outside the synchronizers [lrange $unscanned 0 4]"
 verdict [expr {[llength $wrong_enable] == 0}] "scan_en on every scan flop's SCE ([llength $wrong_enable] differ)"
 verdict [expr {[llength $kept_stages] >= 2 && [llength $kept_stages] % 2 == 0}] "[llength $kept_stages] synchronizer flops outside the chains"
+
+# Synchronizers
+# The first stage drives the second stage's D and nothing else, with no buffer or delay cell between them.
+set joined 0
+set broken {}
+foreach inst $plain {
+  if {![string match $synchronizer_first_stage [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set load [lindex $loads 0]
+  if {[llength $loads] == 1 && [[$load getMTerm] getName] eq "D" && [regexp {__df\w+_\d+$} [[[$load getInst] getMaster] getName]]} {
+    incr joined
+  } else {
+    lappend broken [$inst getName]
+  }
+}
+verdict [expr {$joined > 0 && [llength $broken] == 0}] "$joined synchronizers with nothing between their stages, [llength $broken] with cells between [lrange $broken 0 4]"
 
 # The chains themselves are traced by the scan chain check.
 
