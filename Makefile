@@ -159,11 +159,23 @@ FLOORPLAN_DB ?= $(BUILD)/8_detail_place.odb
 check-floorplan: $(FLOORPLAN_DB)
 	CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD) checks/floorplan_check.tcl 2>&1 | tee $(LOG)/floorplan_check.log
 
+# Each faulty copy of the placed database must fail the check, and on the verdict named beside it.
+FLOORPLAN_MUTANTS := sync_buffer:nothing.between stray_pin_buffer:write.pin.buffers channel_logic:logic.cells.in
 check-floorplan-detects: $(BUILD)/8_detail_place.odb
 	sed 's/^set utilization .*/set utilization 0.50/' flow/config.tcl > $(BUILD)/config_patched.tcl
 	@if FLOW_CONFIG=$(BUILD)/config_patched.tcl $(OPENROAD) checks/floorplan_check.tcl > $(LOG)/floorplan_check_patched.log 2>&1; then \
 	  echo "FAIL: the floorplan check passed a patched utilization setting"; exit 1; \
 	else grep -m3 FAIL $(LOG)/floorplan_check_patched.log; echo "PASS: the floorplan check rejected a patched setting"; fi
+	@for mutant in $(FLOORPLAN_MUTANTS); do \
+	  name=$${mutant%%:*}; verdict=$${mutant#*:}; copy=$(BUILD)/floorplan_$$name.odb; \
+	  MUTANT=$$name MUTANT_DB=$$copy CHECK_DB=$< $(OPENROAD) checks/floorplan_mutant.tcl > $(LOG)/floorplan_mutant_$$name.log 2>&1 \
+	    || { echo "FAIL: no $$name copy, see $(LOG)/floorplan_mutant_$$name.log"; exit 1; }; \
+	  if CHECK_DB=$$copy $(OPENROAD) checks/floorplan_check.tcl > $(LOG)/floorplan_check_$$name.log 2>&1; then \
+	    echo "FAIL: the floorplan check passed the $$name copy"; exit 1; fi; \
+	  grep -E "^FAIL .*$$verdict" $(LOG)/floorplan_check_$$name.log \
+	    || { echo "FAIL: the floorplan check rejected the $$name copy, but not on its $$verdict verdict"; exit 1; }; \
+	  rm -f $$copy; echo "PASS: the floorplan check rejected the $$name copy"; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD)
