@@ -149,6 +149,12 @@ synchronous input, so the design has no asynchronous set or reset flops, and
 scan replaces every register with the approved scan flop ``sdfxtp``. The
 synchronizer stages themselves have no reset and stay out of the scan chains.
 
+The two stages of each synchronizer stand side by side, on adjacent sites of
+one row, and nothing stands in the wire between them. Detailed placement
+removes any buffer that timing-driven global placement put on that wire,
+places the second stage beside the first, fixes both and holds the wire, so
+that no later repair, hold fixing or legalization separates them.
+
 Clock gates are ``sdlclkp`` cells behind ``cid_clock_gate``, with ``SCE`` on
 ``scan_en``, so that every gated register shifts in scan mode.
 
@@ -188,6 +194,16 @@ read port and keep a 40 um channel to the die edge and 60 um on their west
 side for their write pins. The other macros keep 20 um to the core edge. The
 north row's channels are what is left of the core width after the macros and
 the edge channels, about 128 um at 24 lags, well above the 60 um minimum.
+
+The channels between the macros and the core edge and between neighbouring
+macros hold no logic, only taps, tie cells and repair buffers. The sample
+memories' edge channels differ in one respect. The write registers stand in
+the band on the far side of each sample memory, so every write pin on the
+edge that logic drives gets a buffer of its own in the channel, with its
+output within 12 um of the pin. The pin then sees a few microns of wire, and
+the long stretch to the band lies on the buffer's input. Pins tied to a
+constant get no buffer. At 24 lags these are ``din0[0]`` to ``din0[23]``,
+``addr0[0]`` and ``addr0[1]`` of each sample memory, 52 buffers in all.
 
 The outline follows from the starting utilization of 46%, defined as the
 synthesized cells and the macros over the core area before taps, scan and
