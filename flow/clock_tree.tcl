@@ -105,6 +105,108 @@ foreach {iterm root_name} $sram_clock_pins {
 }
 puts "SRAM clock buffers: $sram_clock_buffers"
 
+# Pass-through clock trunk
+# The pass-through registers stand in two columns by the west and east edges. The tree builder put the top of their
+# tree in the middle of the die and hung each column on one buffer there, so the third full pass had nets of
+# 1,200 um with 0.88 ns of slew at the slow corner. We keep its leaves and build the levels above them again: a
+# buffer at the north pin, a repeater chain down to the die's centre, and from there a chain of the same length to
+# a buffer at each column's centre, so that both columns see the same delay.
+set trunk_segment 600.0
+set trunk_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set trunk_count 0
+proc trunk_buffer_at {x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block $::trunk_buffer pt_clock_trunk_$::trunk_count]
+  set net [odb::dbNet_create $block pt_clock_trunk_net_$::trunk_count]
+  incr ::trunk_count
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+# Repeaters that cut a straight run into equal steps; returns the net at its end.
+proc trunk_run {net x0 y0 x1 y1 steps} {
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set net [trunk_buffer_at [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $net]
+  }
+  return $net
+}
+set dbu [$block getDbUnitsPerMicron]
+set pt_leaves {}
+set pt_upper {}
+foreach net [buffered_nets_of pt_clk] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set leaf 1
+    }
+  }
+  if {$leaf} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pt_leaves [$iterm getInst]
+      }
+    }
+  } elseif {[$net getName] ne "pt_clk"} {
+    lappend pt_upper $net
+  }
+}
+foreach net $pt_upper {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+}
+foreach net $pt_upper {
+  odb::dbNet_destroy $net
+}
+set pt_port [$block findNet pt_clk]
+foreach iterm [$pt_port getITerms] {
+  $iterm disconnect
+}
+set pin_box [[$block findBTerm pt_clk] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$core yMax] / double($dbu) - 5.0}]
+set die_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+foreach side {west east} {
+  set column($side) {}
+}
+foreach leaf $pt_leaves {
+  lassign [$leaf getLocation] x y
+  lappend column([expr {$x / double($dbu) < $die_middle ? "west" : "east"}]) [list $leaf [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set centre_y 0.0
+foreach side {west east} {
+  set sx 0.0; set sy 0.0
+  foreach entry $column($side) { set sx [expr {$sx + [lindex $entry 1]}]; set sy [expr {$sy + [lindex $entry 2]}] }
+  set column_x($side) [expr {$sx / [llength $column($side)]}]
+  set column_y($side) [expr {$sy / [llength $column($side)]}]
+  set centre_y [expr {$centre_y + $column_y($side) / 2.0}]
+}
+set net [trunk_buffer_at $root_x $root_y $pt_port]
+set net [trunk_run $net $root_x $root_y $root_x $centre_y [expr {int(ceil(($root_y - $centre_y) / $trunk_segment))}]]
+set centre [trunk_buffer_at $root_x $centre_y $net]
+# Both arms get as many repeaters as the longer one needs.
+set arm [expr {max(abs($column_x(west) - $root_x), abs($column_x(east) - $root_x))}]
+set arm_steps [expr {int(ceil($arm / $trunk_segment))}]
+foreach side {west east} {
+  set net [trunk_buffer_at $root_x $centre_y $centre]
+  set net [trunk_run $net $root_x $centre_y $column_x($side) $centre_y $arm_steps]
+  set net [trunk_buffer_at $column_x($side) $column_y($side) $net]
+  foreach entry $column($side) {
+    [[lindex $entry 0] findITerm A] connect $net
+  }
+  puts [format "pass-through clock, %s column: %d leaves at x %.0f um, %d repeaters on the arm" $side \
+    [llength $column($side)] $column_x($side) [expr {$arm_steps - 1}]]
+}
+puts "pass-through clock trunk: $trunk_count buffers, [llength $pt_upper] nets of the tree builder replaced"
+
 # Wide leaf nets
 # The tree builder leaves some leaf nets spread over a few hundred microns (small trees under clock gates, the ring
 # clock's 85 registers, a few register leaves), and their clock pins then miss the clock slew limit. The sinks
@@ -129,92 +231,6 @@ proc split_groups {sinks limit} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]]
 }
-proc is_clock_driver {master} {
-  return [regexp {__(clkbuf|clkinv)_\d+$|dlclkp} $master]
-}
-proc split_wide_leaves {split_span group_span} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![is_clock_driver [[$inst getMaster] getName]]} continue
-    foreach out [$inst getITerms] {
-      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-      set net [$out getNet]
-      set sinks {}
-      set points {}
-      foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-        set point [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        lappend points $point
-        if {$iterm eq $out || ![$iterm isInputSignal]} continue
-        if {[regexp {__(clkbuf|clkinv)_\d+$} [[[$iterm getInst] getMaster] getName]]} continue
-        lappend sinks $point
-      }
-      # Only clock leaves: the resizer also uses clock buffers on data nets, which are not split.
-      set clock_sinks 0
-      foreach sink $sinks {
-        if {[[[lindex $sink 0] getMTerm] getName] eq "CLK"} {
-          incr clock_sinks
-        }
-      }
-      if {$clock_sinks == 0} continue
-      lassign [sink_span $points] width height
-      if {$width + $height > $split_span} {
-        lappend leaves $net $sinks
-      }
-    }
-  }
-  set count 0
-  set nets 0
-  set removed 0
-  foreach {net sinks} $leaves {
-    incr nets
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    set driver_inst [$driver getInst]
-    set driver_master [$driver_inst getMaster]
-    foreach group [split_groups $sinks $group_span] {
-      set sx 0.0; set sy 0.0
-      foreach sink $group { set sx [expr {$sx + [lindex $sink 1]}]; set sy [expr {$sy + [lindex $sink 2]}] }
-      set n [llength $group]
-      set copy [odb::dbInst_create $block $driver_master clock_split_$count]
-      set leaf_net [odb::dbNet_create $block clock_split_net_$count]
-      $leaf_net setSigType CLOCK
-      foreach iterm [$driver_inst getITerms] {
-        if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
-        set pin [$copy findITerm [[$iterm getMTerm] getName]]
-        if {[$iterm isOutputSignal]} {
-          $pin connect $leaf_net
-        } elseif {[$iterm getNet] ne "NULL"} {
-          $pin connect [$iterm getNet]
-          if {[[$iterm getMTerm] getName] in {A CLK}} {
-            set ::split_feed_nets([[$iterm getNet] getName]) 1
-          }
-        }
-      }
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $leaf_net
-      }
-      $copy setLocation [expr {round($sx / $n * $dbu)}] [expr {round($sy / $n * $dbu)}]
-      $copy setPlacementStatus PLACED
-      incr count
-    }
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $driver_inst
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
-  puts "wide clock leaves split: $nets nets, $count driver copies added, $removed drivers left without load removed"
-}
 
 # Nets that feed the copies
 # The copies hang on the net that fed the split driver. Below a clock gate the tree builder gave its 32 registers,
@@ -224,17 +240,6 @@ proc split_wide_leaves {split_span group_span} {
 # buffer at its centre, and each group's net is cut again until it drives at most fanout_limit loads within
 # span_limit um (width plus height); a group of one load stays on the net. Registers on such a net stay where the
 # tree put them; only the buffers and clock gates on it are regrouped.
-proc load_points {net} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A" && ![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-    lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-  return $points
-}
 proc bisect {points} {
   if {[llength $points] < 2} {
     return [list $points {}]
@@ -276,26 +281,142 @@ proc buffer_wide_net {net points master span_limit fanout_limit} {
   }
 }
 
-array unset ::split_feed_nets
-split_wide_leaves 120.0 80.0
+set split_span 120.0
+set group_span 80.0
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {__(clkbuf|clkinv)_\d+$|dlclkp} [[$inst getMaster] getName]]} continue
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    set sinks {}
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      set point [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      lappend points $point
+      if {$iterm eq $out || ![$iterm isInputSignal]} continue
+      if {[regexp {__(clkbuf|clkinv)_\d+$} [[[$iterm getInst] getMaster] getName]]} continue
+      lappend sinks $point
+    }
+    # Only clock leaves: the resizer also uses clock buffers on data nets, which are not split.
+    set clock_sinks 0
+    foreach sink $sinks {
+      if {[[[lindex $sink 0] getMTerm] getName] eq "CLK"} {
+        incr clock_sinks
+      }
+    }
+    if {$clock_sinks == 0} continue
+    lassign [sink_span $points] width height
+    if {$width + $height > $split_span} {
+      lappend leaves $net $sinks
+    }
+  }
+}
+set count 0
+set nets 0
+set removed 0
+foreach {net sinks} $leaves {
+  incr nets
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set driver_inst [$driver getInst]
+  set driver_master [$driver_inst getMaster]
+  foreach group [split_groups $sinks $group_span] {
+    set sx 0.0; set sy 0.0
+    foreach sink $group { set sx [expr {$sx + [lindex $sink 1]}]; set sy [expr {$sy + [lindex $sink 2]}] }
+    set n [llength $group]
+    set copy [odb::dbInst_create $block $driver_master clock_split_$count]
+    set leaf_net [odb::dbNet_create $block clock_split_net_$count]
+    $leaf_net setSigType CLOCK
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [$copy findITerm [[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        $pin connect $leaf_net
+      } elseif {[$iterm getNet] ne "NULL"} {
+        $pin connect [$iterm getNet]
+        if {[[$iterm getMTerm] getName] in {A CLK}} {
+          set split_feed_nets([[$iterm getNet] getName]) 1
+        }
+      }
+    }
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $copy setLocation [expr {round($sx / $n * $dbu)}] [expr {round($sy / $n * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr count
+  }
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "wide clock leaves split: $nets nets, $count driver copies added, $removed drivers left without load removed"
+
 set wide_feeds 0
-foreach name [lsort [array names ::split_feed_nets]] {
+foreach name [lsort [array names split_feed_nets]] {
   set net [$block findNet $name]
-  set points [load_points $net]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A" && ![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
   lassign [sink_span $points] width height
   if {[llength $points] > 8 || $width + $height > 400.0} {
     incr wide_feeds
     buffer_wide_net $net $points $clock_root_buffer 400.0 8
   }
 }
-puts "nets feeding driver copies: [array size ::split_feed_nets], $wide_feeds cut with $::fanout_buffers clock buffers"
+puts "nets feeding driver copies: [array size split_feed_nets], $wide_feeds cut with $::fanout_buffers clock buffers"
+
+# Synchronizer stages
+# Each second stage moves to its first stage's leaf, so that the pair needs no hold repair, and the net between
+# them is kept from every repair.
+set synchronizers 0
+foreach inst [$block getInsts] {
+  if {![string match $synchronizer_first_stage [$inst getName]]} continue
+  set between [[$inst findITerm Q] getNet]
+  set second ""
+  foreach iterm [$between getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      set second [$iterm getInst]
+    }
+  }
+  # The floorplan check fails on a cell between the stages; the tree leaves such a pair alone.
+  if {$second eq "" || [llength [$between getITerms]] != 2} {
+    puts "synchronizer [$inst getName]: no second stage on its output net, left alone"
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  set clock_pin [$second findITerm CLK]
+  if {[$clock_pin getNet] ne $leaf} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+  }
+  $between setDoNotTouch 1
+  incr synchronizers
+}
+puts "synchronizers: $synchronizers pairs on one leaf each"
 connect_supplies
 
 # Constraints again, on the built tree
-# Port delays count from the mean arrival at the registers, which the SDC measures on the propagated tree.
+# Port delays count from the mean arrival at the registers, which the SDC measures on the propagated tree. The
+# SDC picks its reference register on the timing it finds, so it is read once the parasitics are estimated.
 set ::clock_tree_built 1
-read_constraints $func_sdc
 estimate_parasitics -placement
+read_constraints $func_sdc
 
 # Registers on port paths
 # Port budgets count from the mean clock arrival at the registers, so registers that take or give port data should
@@ -307,92 +428,82 @@ estimate_parasitics -placement
 # gate-level bench caught it.)
 set port_skew_limit 0.3
 set port_leaf_distance 150.0
-proc pin_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk ring_clk pt_clk rst_n ring_rst_n scan_en}} {
+    lappend inputs $port
+  }
 }
-proc port_path_registers {clock_name} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk ring_clk pt_clk rst_n ring_rst_n scan_en}} {
-      lappend inputs $port
-    }
-  }
-  # Paths from inputs end at registers (or ports); paths to outputs start at registers' clock pins (or ports).
-  set registers {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    catch {lappend registers [get_cells -of_objects [get_property $path endpoint]]}
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
-    catch {lappend registers [get_cells -of_objects [get_property $path startpoint]]}
-  }
-  set found {}
-  foreach cell $registers {
-    set name [get_full_name $cell]
-    set pin [get_pins -quiet $name/CLK]
-    if {$pin eq "" || [dict exists $found $name]} continue
-    if {[get_full_name [lindex [get_property $pin clocks] 0]] eq $clock_name} {
-      dict set found $name [list $pin [sta::sta_to_db_inst $cell]]
-    }
-  }
-  return $found
+# Paths from inputs end at registers (or ports); paths to outputs start at registers' clock pins (or ports).
+set port_cells {}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  catch {lappend port_cells [get_cells -of_objects [get_property $path endpoint]]}
 }
-proc balance_port_registers {clock_name limit distance} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set registers [port_path_registers $clock_name]
-  set total 0.0
-  dict for {name entry} $registers {
-    set total [expr {$total + [pin_arrival [lindex $entry 0]]}]
-  }
-  set mean [expr {$total / [dict size $registers]}]
-  set leaves [register_leaves]
-  set moved 0
-  set left 0
-  dict for {name entry} $registers {
-    lassign $entry pin inst
-    set offset [expr {[pin_arrival $pin] - $mean}]
-    if {abs($offset) <= $limit} continue
-    set clock_iterm [$inst findITerm CLK]
-    set current [$clock_iterm getNet]
-    set driver_arrival ""
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver_arrival [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-      }
-    }
-    if {$driver_arrival eq ""} continue
-    set wire [expr {[pin_arrival $pin] - $driver_arrival}]
-    set root [clock_root $current]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_error [expr {abs($offset)}]
-    foreach leaf $leaves {
-      lassign $leaf net lx ly arrival leaf_root
-      if {$leaf_root ne $root} continue
-      if {(abs($lx - $x) + abs($ly - $y)) / double($dbu) > $distance} continue
-      set error [expr {abs($arrival + $wire - $mean)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq "" || $best_error > $limit} {
-      incr left
-      puts [format "port register %s: clock %+.3f ns from the mean, no leaf within %.0f um brings it within %.2f" \
-        $name $offset $distance $limit]
-      continue
-    }
-    $clock_iterm disconnect
-    $clock_iterm connect $best
-    incr moved
-    puts [format "port register %s: clock %+.3f ns from the mean, moved to %s (about %.3f ns from it)" $name \
-      $offset [$best getName] $best_error]
-  }
-  puts [format "port registers of %s: %d, mean clock arrival %.3f ns, %d moved, %d left outside %.2f ns" \
-    $clock_name [dict size $registers] $mean $moved $left $limit]
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+  catch {lappend port_cells [get_cells -of_objects [get_property $path startpoint]]}
 }
-balance_port_registers clk $port_skew_limit $port_leaf_distance
+set port_registers {}
+foreach cell $port_cells {
+  set name [get_full_name $cell]
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq "" || [dict exists $port_registers $name]} continue
+  if {[get_full_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    dict set port_registers $name [list $pin [sta::sta_to_db_inst $cell]]
+  }
+}
+
+set total 0.0
+dict for {name entry} $port_registers {
+  set total [expr {$total + [get_property [lindex $entry 0] arrival_max_rise]}]
+}
+set mean [expr {$total / [dict size $port_registers]}]
+set leaves [register_leaves]
+set moved 0
+set left 0
+dict for {name entry} $port_registers {
+  lassign $entry pin inst
+  set arrival_now [get_property $pin arrival_max_rise]
+  set offset [expr {$arrival_now - $mean}]
+  if {abs($offset) <= $port_skew_limit} continue
+  set clock_iterm [$inst findITerm CLK]
+  set current [$clock_iterm getNet]
+  set driver_arrival ""
+  foreach iterm [$current getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  if {$driver_arrival eq ""} continue
+  set wire [expr {$arrival_now - $driver_arrival}]
+  set root [clock_root $current]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_error [expr {abs($offset)}]
+  foreach leaf $leaves {
+    lassign $leaf net lx ly arrival leaf_root
+    if {$leaf_root ne $root} continue
+    if {(abs($lx - $x) + abs($ly - $y)) / double($dbu) > $port_leaf_distance} continue
+    set error [expr {abs($arrival + $wire - $mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq "" || $best_error > $port_skew_limit} {
+    incr left
+    puts [format "port register %s: clock %+.3f ns from the mean, no leaf within %.0f um brings it within %.2f" \
+      $name $offset $port_leaf_distance $port_skew_limit]
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  incr moved
+  puts [format "port register %s: clock %+.3f ns from the mean, moved to %s (about %.3f ns from it)" $name \
+    $offset [$best getName] $best_error]
+}
+puts [format "port registers of clk: %d, mean clock arrival %.3f ns, %d moved, %d left outside %.2f ns" \
+  [dict size $port_registers] $mean $moved $left $port_skew_limit]
 estimate_parasitics -placement
 report_clock_skew > $reports/clock_tree_skew.txt
 report_clock_latency > $reports/clock_tree_latency.txt
