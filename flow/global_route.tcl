@@ -14,9 +14,38 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
+# The tree builder's non-default rules come off the clock nets: with them, the incremental routing in the repair
+# below stopped on a clock net with GRT-0183 (heap underflow).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Long nets of critical paths go to the upper, less resistive layers.
 global_route -congestion_iterations 100 -congestion_report_file $reports/global_route_congestion.rpt -verbose \
   -resistance_aware
+
+# Repair on global routes
+# Slew and load are repaired here, on the global routes' parasitics, so that the detailed router routes the new
+# buffers; the repair after detailed routing only finishes the job. The SDC picks its port reference register on
+# the timing it finds, so it is read again once the routes are estimated. scan_en is released, so that its tree
+# is repaired for shift too. The wider margin leaves room for the detailed routes and for the antenna diodes
+# added below.
+estimate_parasitics -global_routing
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports scan_en]
 
 # Antennas
 # The SRAM pins carry the gate area that their LEF lacks (see the run-time views), so nets into them count too.

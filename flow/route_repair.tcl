@@ -11,6 +11,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Parasitics extracted with the maximum rules by flow/extract_spef.tcl in a session of its own serve both corners.
 read_spef -corner slow $build/route_repair.spef
 read_spef -corner fast $build/route_repair.spef
+# The SDC picks its port reference register on the timing it finds, so it is read again on the extracted wires.
+# Read before them, it chose a register 0.11 ns later than sign-off's in the third full pass.
+read_constraints $func_sdc
 report_stage_timing route_repair_before
 
 # Placement and connections before the repair
@@ -80,7 +83,7 @@ proc nearest_leaf {inst leaves target low high distance} {
   }
   return $best
 }
-proc move_clocks_for_failing_paths {buffer_master distance margin {moved_before {}}} {
+proc move_clocks_for_failing_paths {buffer_master distance margin} {
   set block [ord::get_db_block]
   set leaves [register_leaves]
   # Path ends first: a later timing query frees them.
@@ -94,9 +97,6 @@ proc move_clocks_for_failing_paths {buffer_master distance margin {moved_before 
   set buffered 0
   set count 0
   set touched {}
-  foreach name $moved_before {
-    dict set touched $name 1
-  }
   foreach pair $pairs {
     lassign $pair start_name end_name slack
     set end_pin [get_pins -quiet $end_name]
@@ -164,71 +164,18 @@ proc move_clocks_for_failing_paths {buffer_master distance margin {moved_before 
     another leaf, $buffered captures behind a buffer of their own"
 }
 
-# Port capture registers
-# Input budgets of clk count from the clock at the SDC's reference register, near the mean arrival. A register
-# that captures from an input port and is clocked early loses that skew on every input path, and the moves above
-# pass over paths from ports, which have no launch clock. In the third full pass u_sequencer.ended[1]_reg was
-# clocked 0.45 ns before the reference once routed, and its path from smp_valid met by 0.04 ns before the repair and
-# missed by 0.014 ns after it. So each capture register of clk on an input path with less than the rerouting
-# allowance of slack moves to a leaf within distance um whose clock comes later by what brings that slack to the
-# allowance, no later than port_limit ns after the reference (the tree stage keeps port registers within 0.3 ns of
-# the mean), and by no more than the register's own launches and the hold at its inputs allow.
-proc move_port_captures {distance margin allowance port_limit} {
-  set reference [lindex $::core_clock [expr {[lsearch -exact $::core_clock -reference_pin] + 1}]]
-  set mean [get_property $reference arrival_max_rise]
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk ring_clk pt_clk rst_n ring_rst_n scan_en}} {
-      lappend inputs $port
-    }
-  }
-  set ends {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max $allowance] {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  set leaves [register_leaves]
-  set moved {}
-  set early 0
-  foreach entry $ends {
-    lassign $entry end_name slack
-    set end_pin [get_pins -quiet $end_name]
-    if {$end_pin eq "" || [catch {set end_cell [get_cells -of_objects $end_pin]}]} continue
-    set end_clock [get_pins -quiet [get_full_name $end_cell]/CLK]
-    if {$end_clock eq "" || [get_full_name [lindex [get_property $end_clock clocks] 0]] ne "clk"} continue
-    set end_inst [sta::sta_to_db_inst $end_cell]
-    if {[$end_inst getName] in $moved} continue
-    set end_arrival [get_property $end_clock arrival_max_rise]
-    if {$end_arrival < $mean} {
-      incr early
-    }
-    set room [expr {min([pin_slack [get_pins -quiet [get_full_name $end_cell]/Q*] slack_max], \
-      [pin_slack [get_pins -quiet [list [get_full_name $end_cell]/D [get_full_name $end_cell]/SCD]] slack_min], $mean + $port_limit - $end_arrival) - $margin}]
-    if {$room <= 0.05} continue
-    set leaf [nearest_leaf $end_inst $leaves [expr {$end_arrival + $allowance - $slack}] 0.05 $room $distance]
-    if {$leaf eq ""} continue
-    set iterm [$end_inst findITerm CLK]
-    $iterm disconnect
-    $iterm connect $leaf
-    lappend moved [$end_inst getName]
-  }
-  puts [format "port captures: %d registers of clk on input paths under %.2f ns of slack (%d clocked before the\
-    reference), %d moved to a later leaf" [llength $ends] $allowance $early [llength $moved]]
-  return $moved
-}
-
 set reroute_allowance 0.2
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-set port_captures [move_port_captures 150.0 0.1 $reroute_allowance 0.3]
-move_clocks_for_failing_paths sky130_fd_sc_hd__clkbuf_2 150.0 0.1 $port_captures
+move_clocks_for_failing_paths sky130_fd_sc_hd__clkbuf_2 150.0 0.1
 repair_design -slew_margin 10 -cap_margin 10
 # Moves: no gate cloning and no load splitting. In the second full pass a clone landed 600 um from its driver's gate,
 # so that an and3_4 on the path from smp_valid drove 0.147 pF once routed and the path lost 0.66 ns against the
 # repair's own estimate; and a split moved a register's six antenna diodes, 630 um away, behind a buf_1 at the
 # driver (2.9 ns of slew at the slow corner in a trial on that database).
-# Nets that the repair changes are timed on placement estimates here and are routed afterwards; in that trial the
-# repair's estimate read -0.05 ns and the extraction of the result -0.26 ns, so the margin carries that difference.
+# Nets that the repair changes lose their extracted parasitics (the tool warns EST-0027) and are routed afterwards.
+# In that trial the repair's own figure read -0.05 ns and the extraction of the result -0.26 ns, so the margin
+# carries that difference.
 repair_timing -setup -setup_margin [expr {$setup_margin + $reroute_allowance}] -repair_tns 100 \
   -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
