@@ -183,22 +183,56 @@ minutes on the full netlist, so they run only in ``make signoff``.
 Surviving mutants
 -----------------
 
-The last mutant run (``make test``, 30 of 30 caught in the draw over all
-modules and 17 of 20 in control logic) left three survivors. The stimulus
-reached none of the states that would tell them apart, and no test was found
-that does, so they stand as known weaknesses of the bench.
+The mutant run of the sign-off command (``signoff run signoff/cid_top.toml
+--only lock,design,bench,coverage,mutants -j 2``) catches 30 of 30 mutants in
+the draw over all modules and 17 of 20 in control logic. The three survivors
+change nothing that reaches a port under any input sequence, so no test can
+catch them. The prover leaves them undecided because each argument spans a
+whole snippet or more. We give the arguments here instead.
 
 =======================================  ==================================================================
-Mutant                                   Why no test catches it
+Mutant                                   Why no input sequence tells it apart
 =======================================  ==================================================================
-``cid_realign`` ``seg_accept``, the      It matters only if a segment of a snippet already known to have no
-no-reference term stuck at 0             reference arrives while the segment queue holds a token, and the
-                                         queue holds a token only while the previous snippet of the same
-                                         carrier, whose segments have all arrived, waits for its combine.
-``cid_realign`` ``end_block`` never      It matters only if a token reaches the head of the queue within
-set                                      about 22 cycles of the last token of a snippet with a reference,
-                                         and the next snippet's first segment needs 64 samples.
-``cid_correlator`` ``entering_first``    The register it changes is read only for the code-refill address,
-stuck at 1                               at moments where it already equals the value the mutant copies.
-                                         The equivalence proof did not finish within its time limit.
+``cid_realign`` ``seg_accept``, the      The mutant also queues a segment of a snippet already known to have
+no-reference term stuck at 0             no reference. With the queue empty, the same cycle drops it, as in
+                                         the design. Otherwise it waits behind tokens of an older snippet,
+                                         since segments arrive in the order in which snippets started. That
+                                         snippet's combine cannot start before all of its tokens have left
+                                         the queue, and the combine of the token's own snippet comes after
+                                         it. So the token reaches the head while its snippet still owns the
+                                         bank, and is dropped there without issuing. Only further segments
+                                         of the same snippet can queue behind it, because a newer snippet
+                                         needs a bank that those combines free. The queue holds eight, and
+                                         the older snippet leaves at most four tokens in it (see the next
+                                         row), so it never overflows.
+``cid_realign`` ``end_block`` never      ``end_block`` holds the head from the last token of a snippet with
+set                                      a reference until its rotation indices are done, 16 to 20 cycles.
+                                         The next token belongs to a newer snippet, whose first segment
+                                         closes about 70 cycles after it starts. It can meet the block only
+                                         if the last token waited in the queue for its reference, that is,
+                                         for the combine of the carrier's previous snippet to write the
+                                         reference lag. That write comes late only when a clear falls
+                                         between the start of the waiting snippet and the start of that
+                                         combine, so that the combine writes lag 0 first and lag 23 last.
+                                         The combine then ends at most about 265 cycles after the waiting
+                                         snippet started, so at most four full segments are queued, and they
+                                         leave 14 cycles apart. The newer snippet can start only after that
+                                         combine has ended and freed its bank. A directed simulation of this
+                                         worst case, with the previous snippet 449 samples long and the
+                                         waiting one 256 to 320, put the next token at the head at least 13
+                                         cycles after the block had ended.
+``cid_correlator`` ``entering_first``    The mutant loads ``active_carrier`` with ``start_delay_carrier[4]``
+stuck at 1                               in every cycle, not only at a snippet's first sample. The register
+                                         is read only for the code-refill address at a boundary, sample
+                                         ``32k`` with ``k`` at least 1, since the first sample's refill takes
+                                         its carrier from the start pipeline. At a boundary the mutant holds
+                                         the sequencer's ``start_carrier`` of five cycles earlier, which is
+                                         the header carrier of the sample memory being read one cycle before
+                                         that. The sequencer reads sample ``32k`` four cycles before the
+                                         boundary and turns to the other memory only after the snippet's
+                                         last read, and a memory's header changes only when a new snippet
+                                         takes the memory after that read. The value is therefore the
+                                         carrier that the design latched at the first sample. A core reset
+                                         also resets the read and derotator valids, so every boundary
+                                         follows a first sample.
 =======================================  ==================================================================
