@@ -220,7 +220,9 @@ set                                      a reference until its rotation indices 
                                          combine has ended and freed its bank. A directed simulation of this
                                          worst case, with the previous snippet 449 samples long and the
                                          waiting one 256 to 320, put the next token at the head at least 13
-                                         cycles after the block had ended.
+                                         cycles after the block had ended. With either realignment mutant
+                                         applied, it read back the same ``PHASE``, ``FREQ``, ``PEAK`` and
+                                         accumulators as the design.
 ``cid_correlator`` ``entering_first``    The mutant loads ``active_carrier`` with ``start_delay_carrier[4]``
 stuck at 1                               in every cycle, not only at a snippet's first sample. The register
                                          is read only for the code-refill address at a boundary, sample
