@@ -187,8 +187,7 @@ The mutant run of the sign-off command (``signoff run signoff/cid_top.toml
 --only lock,design,bench,coverage,mutants -j 2``) catches 30 of 30 mutants in
 the draw over all modules and 17 of 20 in control logic. The three survivors
 change nothing that reaches a port under any input sequence, so no test can
-catch them. The prover leaves them undecided because each argument spans a
-whole snippet or more. We give the arguments here instead.
+catch them. The arguments follow.
 
 =======================================  ==================================================================
 Mutant                                   Why no input sequence tells it apart
