@@ -47,11 +47,14 @@ test-flow:
 	  --out build/signoff/early 2>&1 | tee build/signoff/early.log
 	@tail -1 build/signoff/early.log | grep -q "^SIGNOFF PARTIAL"
 
-# Layout picture of a placed or routed database, for the README
+# Layout picture of a placed or routed database, for the README. The boxes go under build/, so that a
+# database in a read-only build can be drawn too.
 PICTURE_DB ?= $(BUILD)/final.odb
+PICTURE_BOXES := build/picture_boxes.txt
 picture:
-	DB=$(PICTURE_DB) BOXES=$(BUILD)/picture_boxes.txt $(OPENROAD) flow/instance_boxes.tcl
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture_boxes.txt runs/layout.png
+	mkdir -p build
+	DB=$(PICTURE_DB) BOXES=$(PICTURE_BOXES) $(OPENROAD) flow/instance_boxes.tcl
+	$(PYTHON_EXE) flow/picture.py $(PICTURE_BOXES) runs/layout.png $(RTL)
 
 # Whole sign-off: the command on the routed and streamed layout, then the project's own checks on the final
 # netlist and database. Every check runs, and make fails at the end if the command failed or any check did.
