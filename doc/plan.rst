@@ -123,6 +123,29 @@ the core's internal reset is asserted. The holding registers have no reset.
 Each receiving side synchronizes the level with ``cid_sync`` and captures the
 holding registers when it first sees the synchronized level high.
 
+Port paths
+----------
+
+Every output is driven straight from a register: ``smp_ready``, ``evt_valid``
+and ``evt_data`` (bits 59:53 are constant 0), ``ring_out_*``. ``ring_in_*`` go
+straight into registers. The sample stream has no register stage of its own in
+front of the ingress: a sample is released to the sequencer in the cycle the
+next one is accepted, which is what lets the sequencer start a snippet two
+cycles after the port accepted its first sample and keeps the loop update 20
+cycles after the last one (21 allowed). A port register there would add a
+cycle to both, and with a ready a cycle late ``smp_ready`` would fall after
+the next snippet's first sample instead of before it. So the ingress and the
+sequencer work out their decisions (the ingress's memory take, wait and next
+``smp_ready``; the sequencer's read, start and last read) for each of the
+three cases of the port's accept and first flag (no sample, a sample, a first
+sample) from registers, keep them (and their counters one up) as nets, and let
+the port signals pick one at the end, a few gates before the registers.
+``smp_data`` goes into the ingress register and the header registers through a
+multiplexer. The detector keeps ``evt_ready`` to its queue's control and head
+register: the head's next value is worked out for both values of the pop, and
+an offered event is written to its entry whether or not it is taken (when the
+queue is full that entry is the head's, whose event the head register holds).
+
 Clocks and resets
 -----------------
 

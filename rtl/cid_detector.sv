@@ -45,7 +45,9 @@ module cid_detector (
   logic              pop;
   logic              decide;
   logic              push;
-  logic              head_load;
+  logic              offer;
+  logic              head_load_popped;
+  logic              head_load_kept;
   event_t            new_event;
   logic [7:0]        event_number;
 
@@ -83,7 +85,14 @@ module cid_detector (
     pop = occupied[0] && evt_ready;
     decide = end_valid && !end_accept && (!event_needed || !occupied[SLOTS-1] || pop);
     push = decide && event_needed;
-    head_load = push && !(pop ? occupied[1] : occupied[0]);
+    // An event on offer is written to the entry at write_select whether or not it is taken. When the queue is
+    // full, that entry is the head's, whose event the head register holds, so a write that is not taken
+    // overwrites nothing that is read. Keeping the pop out of the entry writes keeps evt_ready out of them.
+    offer = end_valid && !end_accept && event_needed;
+    // The event goes straight to the head register when the queue is empty after the pop, if any. It is worked
+    // out for both values of pop, which only picks one at the head register.
+    head_load_popped = offer && !occupied[1];
+    head_load_kept = offer && !occupied[SLOTS-1] && !occupied[0];
 
     new_event.carrier = end_carrier;
     new_event.lag = end_lag;
@@ -138,14 +147,14 @@ module cid_detector (
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < SLOTS; index++) begin
-      if (push && write_select[index]) begin
+      if (offer && write_select[index]) begin
         entry[index] <= new_event;
       end
     end
-    if (head_load) begin
+    if (pop) begin
+      head <= head_load_popped ? new_event : following;
+    end else if (head_load_kept) begin
       head <= new_event;
-    end else if (pop) begin
-      head <= following;
     end
   end
 

@@ -41,6 +41,9 @@ module cid_ingress (
   logic [8:0]  next_index;
   logic        next_memory;
   logic        next_free;
+  logic        last_index;
+  (* keep *) logic [8:0] next_index_plus;
+  logic [1:0]  busy_kept;
   logic [1:0]  busy;
   logic        waiting;
   logic        take_memory;
@@ -55,6 +58,10 @@ module cid_ingress (
   logic        waiting_next;
   logic        next_memory_next;
   logic [1:0]  busy_next;
+  logic        ready_next;
+  (* keep *) logic [2:0]  case_take;
+  (* keep *) logic [2:0]  case_waiting;
+  (* keep *) logic [2:0]  case_ready;
 
   // Port decode
   assign accept = smp_valid & smp_ready;
@@ -63,12 +70,14 @@ module cid_ingress (
   assign opening = accept & sample_first;
   assign continuing = accept & ~sample_first & open;
   assign stray = accept & ~sample_first & ~open;
-  assign sample_ends = sample_last | (~sample_first & (next_index == 9'd511));
+  assign last_index = next_index == 9'd511;
+  // kept as a net, so that the port's accept only picks it rather than being added in as a carry
+  assign next_index_plus = next_index + 9'd1;
+  assign sample_ends = sample_last | (~sample_first & last_index);
   assign unused_reserved = smp_data[47:46];
 
   // Memory for the next snippet
   assign next_free = ~busy[next_memory];
-  assign take_memory = (opening | waiting) & next_free;
 
   // Sample memory write
   assign write_valid = |write_enable;
@@ -84,18 +93,51 @@ module cid_ingress (
 
   // Next state
   assign open_next = accept ? (~stray & ~sample_ends) : open;
-  assign waiting_next = (opening | waiting) & ~next_free;
+
+  always_comb begin
+    for (int memory = 0; memory < 2; memory++) begin
+      busy_kept[memory] = busy[memory] & ~(free_valid && free_memory == 1'(memory));
+    end
+  end
+
+  // The memory decisions and the next smp_ready for each kind of cycle
+  // accept and the first flag come from the port in the same cycle, so the decisions are worked out for each of
+  // their three cases from registers (and the last flag), and the two only pick one at the end: the port's cone into
+  // the registers stays a few gates deep. Case 0: no sample; 1: a sample without the first flag; 2: a first sample.
+  // The case decisions are kept as nets, so that synthesis cannot fold the port signals back into their logic.
+  for (genvar c = 0; c < 3; c++) begin : g_case
+    localparam logic CASE_ACCEPT = c != 0;
+    localparam logic CASE_FIRST = c == 2;
+
+    logic       case_opening;
+    logic       case_memory_next;
+    logic [1:0] case_busy_next;
+
+    assign case_opening = CASE_ACCEPT & CASE_FIRST;
+    assign case_take[c] = (case_opening | waiting) & next_free;
+    assign case_waiting[c] = (case_opening | waiting) & ~next_free;
+    assign case_memory_next = next_memory ^ case_take[c];
+
+    always_comb begin
+      for (int memory = 0; memory < 2; memory++) begin
+        case_busy_next[memory] = busy_kept[memory] | (case_take[c] && next_memory == 1'(memory));
+      end
+    end
+
+    // the snippet still open after this cycle (written out, since case 0's would only be another name for open)
+    assign case_ready[c] = ~case_waiting[c]
+                         & ((CASE_FIRST ? ~sample_last : CASE_ACCEPT ? open & ~sample_last & ~last_index : open)
+                            | ~case_busy_next[case_memory_next]);
+  end
+
+  assign take_memory = accept ? (sample_first ? case_take[2] : case_take[1]) : case_take[0];
+  assign waiting_next = accept ? (sample_first ? case_waiting[2] : case_waiting[1]) : case_waiting[0];
+  assign ready_next = accept ? (sample_first ? case_ready[2] : case_ready[1]) : case_ready[0];
   assign next_memory_next = next_memory ^ take_memory;
 
   always_comb begin
     for (int memory = 0; memory < 2; memory++) begin
-      busy_next[memory] = busy[memory];
-      if (free_valid && free_memory == 1'(memory)) begin
-        busy_next[memory] = 1'b0;
-      end
-      if (take_memory && next_memory == 1'(memory)) begin
-        busy_next[memory] = 1'b1;
-      end
+      busy_next[memory] = busy_kept[memory] | (take_memory && next_memory == 1'(memory));
     end
   end
 
@@ -112,7 +154,7 @@ module cid_ingress (
       count_trunc <= 1'b0;
       count_stray <= 1'b0;
     end else begin
-      smp_ready <= ~waiting_next & (open_next | ~busy_next[next_memory_next]);
+      smp_ready <= ready_next;
       if (take_memory) begin
         write_enable <= next_memory ? 2'b10 : 2'b01;
       end else if (continuing) begin
@@ -124,7 +166,7 @@ module cid_ingress (
       waiting <= waiting_next;
       next_memory <= next_memory_next;
       busy <= busy_next;
-      count_long <= continuing & (next_index == 9'd511) & ~sample_last;
+      count_long <= continuing & last_index & ~sample_last;
       count_trunc <= opening & open;
       count_stray <= stray;
     end
@@ -141,7 +183,7 @@ module cid_ingress (
       header_stash <= smp_data[43:24];
       next_index <= 9'd1;
     end else if (continuing) begin
-      next_index <= next_index + 9'd1;
+      next_index <= next_index_plus;
     end
     if (take_memory) begin
       open_memory <= next_memory;
