@@ -34,7 +34,7 @@ LOG = $(BUILD)/logs
 
 .PHONY: cells synth floorplan tapcell pdn scan global_place scan_chains detail_place place clock_tree \
 	global_route detail_route route_repair finish gds route \
-	check-cells check-cells-detects check-floorplan check-floorplan-detects clean-flow FORCE
+	check-cells check-cells-detects check-floorplan check-floorplan-detects unit-sizes clean-flow FORCE
 
 cells: $(CELLS)
 synth: $(BUILD)/1_synth.v
@@ -176,6 +176,13 @@ check-floorplan-detects: $(BUILD)/8_detail_place.odb
 	    || { echo "FAIL: the floorplan check rejected the $$name copy, but not on its $$verdict verdict"; exit 1; }; \
 	  rm -f $$copy; echo "PASS: the floorplan check rejected the $$name copy"; \
 	done
+
+# Cell count of each unit, for the plan's size table. Synthesis here keeps the hierarchy and maps with ABC's own
+# delay script, so its total stays below the flat netlist's.
+unit-sizes: $(CELLS) $(MACROS)
+	yosys -q -l $(LOG)/unit_sizes.log -c flow/unit_sizes.tcl
+	@grep -A1 -m1 "Count including submodules" $(BUILD)/reports/unit_sizes.txt >/dev/null
+	@awk '/design hierarchy/ {on = 1} on && /[0-9] cid_[a-z_]+\$$cid_top\.u_[a-z_]+$$/' $(BUILD)/reports/unit_sizes.txt
 
 clean-flow:
 	rm -rf $(BUILD)

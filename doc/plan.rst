@@ -184,18 +184,45 @@ Clock gates are ``sdlclkp`` cells behind ``cid_clock_gate``, with ``SCE`` on
 Size
 ----
 
+The requirements estimated the block at about 36,000 standard cells. The
+measured size is 65,212 cells with 517,873 um2 of cell area, from the flat
+synthesis of the closure rebuild (commit ``267c54f``, 24 lags), so the
+estimate was low by a factor of 1.8. The locked limits give ``cells =
+72000``, and sign-off's size check lets the synthesized netlist hold up to 1.5
+times that, which the design meets.
+
 The first flat synthesis of the complete RTL at 32 lags gave 72,909 cells
-(558,821 um2), twice the planned 36,000. The realignment (15,500 cells alone)
-and the rotator (5,000) carry most of the excess over the first estimates,
-because the conjugate product, the line fit and the rotation are exact, and
-the delay-mapped netlist adds buffers and prefix adders. The lag count is
-therefore 24, the legal value nearest the planned size, and the search window
-is 24 lags. At 24 lags the synthesis gave 68,385 cells (527,481 um2) on
-commit ``2d074c0``. The realignment's products then became radix-4 Booth
-multipliers, and ABC got its delay target of 4.0 ns, which it had not seen
-before. The frozen RTL synthesizes to 67,175 cells with 525,719 um2 of cell
-area (commit ``ece9015``), still 1.9 times the planned size. The records are
-in ``runs/``.
+(558,821 um2). The realignment and the rotator carry most of the excess over
+the first estimates, because the conjugate product, the line fit and the
+rotation are exact, and the delay-mapped netlist adds buffers and prefix
+adders. The lag count is therefore 24, the lowest legal value, and the search
+window is 24 lags. At the RTL freeze the synthesis gave 67,175 cells (525,719
+um2, commit ``ece9015``), and the outline is sized from that area. Later
+changes took out registers that always equalled another one and reworked the
+port decisions, which gave the figure above.
+
+The flat netlist does not keep the units apart, so ``make unit-sizes`` runs
+the same synthesis with the hierarchy kept and ABC's own delay script. It
+gives 45,484 cells in all. The delay-mapped flat netlist has 1.43 times as
+many, and how that excess splits among the units was not measured.
+
+==================  ======  =====
+Unit                Cells   Share
+==================  ======  =====
+``u_realign``       16,057  35.3%
+``u_correlator``    11,297  24.8%
+``u_rotator``       4,666   10.3%
+``u_combiner``      3,682   8.1%
+``u_derotator``     3,517   7.7%
+``u_registers``     3,117   6.9%
+``u_detector``      1,140   2.5%
+``u_sequencer``     445     1.0%
+``u_passthrough``   288     0.6%
+``u_ring_node``     275     0.6%
+``u_ingress``       241     0.5%
+top level           759     1.7%
+total               45,484
+==================  ======  =====
 
 Floorplan
 ---------
