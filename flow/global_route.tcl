@@ -35,16 +35,29 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/global_
 estimate_parasitics -global_routing
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
+# The write pin buffers are dont_touch and FIRM so that no repair removes or moves them, but that also stops the
+# repair from buffering the long nets into them (RSZ-3006 in a trial). They are released for the repair, which may
+# size them, and the setup repair does not unbuffer; the floorplan check holds them to their pins afterwards.
+set write_pin_cells [get_cells ${write_pin_buffer_prefix}*]
+set write_pin_insts [lmap cell $write_pin_cells {sta::sta_to_db_inst $cell}]
+unset_dont_touch $write_pin_cells
+foreach inst $write_pin_insts {
+  $inst setPlacementStatus PLACED
+}
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+set_dont_touch $write_pin_cells
+foreach inst $write_pin_insts {
+  $inst setPlacementStatus FIRM
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Antennas

@@ -168,6 +168,14 @@ set reroute_allowance 0.2
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 move_clocks_for_failing_paths sky130_fd_sc_hd__clkbuf_2 150.0 0.1
+# The write pin buffers are released as in the global-route repair (RSZ-3006 otherwise) and may be sized; the
+# setup repair does not unbuffer, so that they stay.
+set write_pin_cells [get_cells ${write_pin_buffer_prefix}*]
+set write_pin_insts [lmap cell $write_pin_cells {sta::sta_to_db_inst $cell}]
+unset_dont_touch $write_pin_cells
+foreach inst $write_pin_insts {
+  $inst setPlacementStatus PLACED
+}
 repair_design -slew_margin 10 -cap_margin 10
 # Moves: no gate cloning and no load splitting. In the second full pass a clone landed 600 um from its driver's gate,
 # so that an and3_4 on the path from smp_valid drove 0.147 pF once routed and the path lost 0.66 ns against the
@@ -177,8 +185,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # In that trial the repair's own figure read -0.05 ns and the extraction of the result -0.26 ns, so the margin
 # carries that difference.
 repair_timing -setup -setup_margin [expr {$setup_margin + $reroute_allowance}] -repair_tns 100 \
-  -sequence "unbuffer,sizeup,swap,buffer"
+  -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_touch $write_pin_cells
 set_case_analysis 0 [get_ports scan_en]
 # Extracted parasitics on the nets that the repair left alone, the resizer's estimates on the others
 report_stage_timing route_repair_after
@@ -201,6 +210,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $write_pin_insts {
+  $inst setPlacementStatus FIRM
+}
+puts "write pins: [llength $write_pin_insts] buffers after the repair"
 
 # Wires of every net with a pin on a new, resized or moved cell, or whose pins changed (a removed buffer joins two
 # nets into one), are routed again.
