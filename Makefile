@@ -34,7 +34,8 @@ LOG = $(BUILD)/logs
 
 .PHONY: cells synth floorplan tapcell pdn scan global_place scan_chains detail_place place clock_tree \
 	global_route detail_route route_repair finish gds route \
-	check-cells check-cells-detects check-floorplan check-floorplan-detects unit-sizes clean-flow FORCE
+	check-cells check-cells-detects check-floorplan check-floorplan-detects \
+	check-port-paths check-port-paths-detects unit-sizes clean-flow FORCE
 
 cells: $(CELLS)
 synth: $(BUILD)/1_synth.v
@@ -176,6 +177,21 @@ check-floorplan-detects: $(BUILD)/8_detail_place.odb
 	    || { echo "FAIL: the floorplan check rejected the $$name copy, but not on its $$verdict verdict"; exit 1; }; \
 	  rm -f $$copy; echo "PASS: the floorplan check rejected the $$name copy"; \
 	done
+
+# Port paths on the placed database, ideal clocks. The failing case moves the sample inputs' budget 3 ns later.
+PORT_DB ?= $(BUILD)/8_detail_place.odb
+check-port-paths: $(PORT_DB)
+	@mkdir -p $(LOG)
+	CHECK_DB=$(PORT_DB) $(OPENROAD) checks/port_paths.tcl 2>&1 | tee $(LOG)/port_paths.log
+
+check-port-paths-detects: $(PORT_DB)
+	@mkdir -p $(LOG)
+	sed '/smp_valid smp_data/s/-max 5.6/-max 8.6/' constraints/cid_top.func.sdc > $(BUILD)/port_paths_late.sdc
+	@if PORT_SDC=$(BUILD)/port_paths_late.sdc CHECK_DB=$(PORT_DB) $(OPENROAD) checks/port_paths.tcl > $(LOG)/port_paths_late.log 2>&1; then \
+	  echo "FAIL: the port path check passed a sample budget 3 ns later"; exit 1; fi
+	@grep "^FAIL smp_in " $(LOG)/port_paths_late.log \
+	  || { echo "FAIL: the port path check failed, but not on smp_in"; exit 1; }
+	@echo "PASS: the port path check rejected a sample budget 3 ns later"
 
 # Cell count of each unit, for the plan's size table. Synthesis here keeps the hierarchy and maps with ABC's own
 # delay script, so its total stays below the flat netlist's.

@@ -59,7 +59,7 @@ picture:
 # Whole sign-off: the command on the routed and streamed layout, then the project's own checks on the final
 # netlist and database. Every check runs, and make fails at the end if the command failed or any check did.
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-scan four-state scan-shift test-latency
+FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-port-paths check-port-paths-detects check-scan four-state scan-shift test-latency
 signoff:
 	$(MAKE) gds synth
 	mkdir -p build/signoff
