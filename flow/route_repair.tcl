@@ -176,7 +176,9 @@ unset_dont_touch $write_pin_cells
 foreach inst $write_pin_insts {
   $inst setPlacementStatus PLACED
 }
-repair_design -slew_margin 10 -cap_margin 10
+# No margin here: the repair sees no wire on the nets it makes. In the first closure build a 10% margin had it
+# buffer a scan enable net at 0.70 ns (under the limit), and the new net, 780 um long once routed, read 0.94 ns.
+repair_design -slew_margin 0 -cap_margin 0
 # Moves: no gate cloning and no load splitting. In the second full pass a clone landed 600 um from its driver's gate,
 # so that an and3_4 on the path from smp_valid drove 0.147 pF once routed and the path lost 0.66 ns against the
 # repair's own estimate; and a split moved a register's six antenna diodes, 630 um away, behind a buf_1 at the

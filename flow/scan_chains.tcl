@@ -57,6 +57,30 @@ proc clock_port {net} {
   return $port
 }
 
+# Whether a flop's clock passes a clock gate on its way from the port
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {__s?dlclkp_\d+$} $master]} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Scan flops and synchronizer stages
 # Only synchronizer stages may stay plain flops: the first stage by its name, the second fed by a first stage.
 set scan_flops {}
@@ -308,6 +332,23 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set start [pin_point $scan_in]
   set end [pin_point $scan_out]
   set order [chain_order $members($chain) $start $end]
+
+  # Chain ends on ungated flops
+  # The first and last flops of a chain are port registers in the functional mode, held within 0.5 ns of the mean
+  # clock arrival at the port registers. Flops behind a clock gate are clocked later than the rest (three chain ends
+  # on the register file's gates came 0.7 ns after the mean at ss in the first closure build), so each end takes
+  # the nearest ungated flop in the order.
+  set free [lsearch -exact [lmap inst $order {behind_gate $inst}] 0]
+  if {$free < 0} {
+    error "chain $chain has no flop outside the clock gates"
+  }
+  set order [linsert [lreplace $order $free $free] 0 [lindex $order $free]]
+  set flags [lmap inst $order {behind_gate $inst}]
+  set free [expr {[llength $order] - 1 - [lsearch -exact [lreverse $flags] 0]}]
+  if {$free == 0 && [llength $order] > 1} {
+    error "chain $chain has one flop outside the clock gates"
+  }
+  set order [concat [lreplace $order $free $free] [list [lindex $order $free]]]
 
   set net [$scan_in getNet]
   set from $start
