@@ -4,7 +4,8 @@ CI_BUILD ?= build/ci
 SIGNOFF_JOBS ?= 6
 CHECKS_BUILD := build/checks
 
-.PHONY: test test-model test-function test-latency test-latency-detects test-flow cases picture signoff check-final-cells
+.PHONY: test test-model test-function test-latency test-latency-detects test-short-snippets \
+	test-short-snippets-detects test-flow cases picture signoff check-final-cells
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -12,6 +13,7 @@ cases:
 test: test-model test-latency-detects
 	$(MAKE) -j2 test-function test-flow
 	$(MAKE) test-latency
+	$(MAKE) test-short-snippets test-short-snippets-detects
 	@echo "make test: every check passed"
 
 # Model unit tests, and the committed cases equal to a fresh generation
@@ -32,6 +34,41 @@ test-latency-detects:
 	@if $(PYTHON) checks/latency_check.py --log tests/cases/latency_bad.log; then \
 	  echo "FAIL: the latency check passed tests/cases/latency_bad.log"; exit 1; \
 	else echo "PASS: the latency check rejected tests/cases/latency_bad.log"; fi
+
+# The bench's short_snippets run, which design.json does not list, so sign-off does not run it
+SHORT_BUILD := $(CHECKS_BUILD)/short_snippets
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 --top-module cid_tb
+CLOCK_GATE_MODEL := checks/models/sky130_fd_sc_hd__sdlclkp_4.v
+BENCH_PASSED = grep -qx "BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1)
+
+test-short-snippets:
+	rm -rf $(SHORT_BUILD)/design && mkdir -p $(SHORT_BUILD)
+	$(VERILATE) -Mdir $(SHORT_BUILD)/design $(RTL) $(BENCH_FILES) $(CLOCK_GATE_MODEL) > $(SHORT_BUILD)/design_build.log 2>&1
+	$(SHORT_BUILD)/design/Vcid_tb +test=short_snippets +period_ns=12.5 > $(SHORT_BUILD)/design.log 2>&1 || true
+	@grep "^short_snippets: third\|^BENCH" $(SHORT_BUILD)/design.log
+	@$(call BENCH_PASSED,$(SHORT_BUILD)/design.log)
+
+# The same run on a copy of the RTL in which the sequencer cannot start a snippet in a cycle that releases a
+# snippet's last sample (sign-off's surviving mutant of case_start), which must fail on its read-back limit
+SHORT_MUTANT := $(SHORT_BUILD)/start_mutant
+test-short-snippets-detects:
+	rm -rf $(SHORT_MUTANT) && mkdir -p $(SHORT_MUTANT)/rtl
+	cp $(RTL) $(SHORT_MUTANT)/rtl/
+	sed -i 's/assign case_start\[c\] = start_base & case_available;/assign case_start[c] = (CASE_ENDS ? 1'"'"'b0 : start_base) \& case_available;/' \
+	  $(SHORT_MUTANT)/rtl/cid_sequencer.sv
+	@! diff -q rtl/cid_sequencer.sv $(SHORT_MUTANT)/rtl/cid_sequencer.sv > /dev/null \
+	  || { echo "FAIL: the mutant could not be applied to cid_sequencer.sv"; exit 1; }
+	$(VERILATE) -Mdir $(SHORT_MUTANT)/obj $(patsubst rtl/%,$(SHORT_MUTANT)/rtl/%,$(RTL)) $(BENCH_FILES) \
+	  $(CLOCK_GATE_MODEL) > $(SHORT_MUTANT)/build.log 2>&1
+	$(SHORT_MUTANT)/obj/Vcid_tb +test=short_snippets +period_ns=12.5 > $(SHORT_MUTANT)/run.log 2>&1 || true
+	@if $(call BENCH_PASSED,$(SHORT_MUTANT)/run.log); then \
+	  echo "FAIL: the short_snippets run passed with the sequencer's start mutant"; exit 1; \
+	elif grep -q "^BENCH FAIL.*a one-sample snippet behind a 1-sample one.*not within 4" $(SHORT_MUTANT)/run.log; then \
+	  grep "^BENCH FAIL\|^short_snippets: third" $(SHORT_MUTANT)/run.log; \
+	  echo "PASS: the short_snippets run rejected the sequencer's start mutant"; \
+	else grep "^BENCH" $(SHORT_MUTANT)/run.log; \
+	  echo "FAIL: the short_snippets run failed the mutant for another reason"; exit 1; fi
 
 # The flow through global placement and scan stitching (placement not timing driven, to keep CI short), its
 # checks and the early sign-off of the placed database. The synthesis stage itself holds the netlist to the

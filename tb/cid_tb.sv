@@ -1235,6 +1235,54 @@ module cid_tb;
     race_core_reset_during_writes();
   endtask
 
+  // Short snippets at the sample port
+  // A snippet's memory is free once its last sample has been read, two edges after the port took it, and
+  // smp_ready, a register, may follow an edge later. A third snippet offered at once behind two others is
+  // therefore taken at most four edges after the first one's last sample, whatever that snippet's length.
+  localparam int READ_BACK_LIMIT = 4;
+
+  task automatic run_short_snippets();
+    int          lengths [5] = '{1, 1, 2, 63, 1};
+    bit          truncated [5] = '{0, 1, 0, 0, 0};
+    int          truncations = 0;
+    string       delays = "";
+
+    for (int trial = 0; trial < 5; trial++) begin
+      int     first_carrier = 3 * trial;
+      int     length = lengths[trial];
+      string  ending = truncated[trial] ? " ended by a first flag" : "";
+      longint first_end;
+      longint third_start;
+
+      // First snippet, its last sample with the last flag unless the next first flag ends it
+      for (int n = 0; n < length; n++)
+        send_sample({2'b00, n == length - 1 && !truncated[trial], n == 0, 4'(first_carrier), 16'h0,
+                     12'(7 * n - 100), 12'(50 - 3 * n)});
+      first_end = last_transfer_cycle;
+      truncations += truncated[trial];
+
+      // Two one-sample snippets right behind it
+      send_sample(sample_word(first_carrier + 1, 0, 1, 12'h123, 12'hF21, 16'h0));
+      send_sample(sample_word(first_carrier + 2, 0, 1, 12'h0A5, 12'h35A, 16'h0));
+      third_start = last_transfer_cycle;
+      delays = $sformatf("%s %0d", delays, third_start - first_end);
+      if (third_start - first_end > READ_BACK_LIMIT)
+        fail($sformatf("a one-sample snippet behind a %0d-sample one%s was taken %0d edges after its last sample, not within %0d",
+                       length, ending, third_start - first_end, READ_BACK_LIMIT));
+      stream_idle(200);
+    end
+    $display("short_snippets: third snippet taken%s edges after the first one's last sample (limit %0d)",
+             delays, READ_BACK_LIMIT);
+
+    // Every snippet was short, so none was combined
+    expect_read(ADDR_COUNT, 32'd15, "COUNT_SHORT");
+    expect_read(ADDR_COUNT + 16'd2, 32'(truncations), "COUNT_TRUNC");
+    expect_read(ADDR_COUNT + 16'd3, 32'd0, "COUNT_STRAY");
+    expect_read(ADDR_COUNT + 16'd4, 32'd0, "COUNT_COMB");
+    for (int c = 0; c < 15; c += 7)
+      expect_read(ADDR_PEAK + 16'(c), PEAK_RESET, $sformatf("PEAK[%0d]", c));
+  endtask
+
   // Case files
   logic [79:0] commands [MAX_COMMANDS];
   logic [63:0] event_file [MAX_EVENTS + 1];
@@ -1448,7 +1496,7 @@ module cid_tb;
       case_directory = "tests/cases";
     $display("run %s, clk period %0.3f ns", run_name, clk_period_ns);
 
-    if (run_name != "registers" && run_name != "ring_races") begin
+    if (run_name != "registers" && run_name != "ring_races" && run_name != "short_snippets") begin
       loaded = load_case(case_directory, run_name);
       if (loaded)
         watchdog_ns = 2.0 * real'(case_cycle_estimate()) * clk_period_ns
@@ -1469,6 +1517,8 @@ module cid_tb;
       run_registers();
     end else if (run_name == "ring_races") begin
       run_ring_races();
+    end else if (run_name == "short_snippets") begin
+      run_short_snippets();
     end else begin
       run_case(run_name);
       wait_for_events(expected_event_count, "end of run");
