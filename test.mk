@@ -5,7 +5,8 @@ SIGNOFF_JOBS ?= 6
 CHECKS_BUILD := build/checks
 
 .PHONY: test test-model test-function test-latency test-latency-detects test-short-snippets \
-	test-short-snippets-detects test-flow cases picture signoff check-final-cells
+	test-short-snippets-detects check-survivors check-survivors-detects test-flow cases picture signoff \
+	check-final-cells
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -14,6 +15,7 @@ test: test-model test-latency-detects
 	$(MAKE) -j2 test-function test-flow
 	$(MAKE) test-latency
 	$(MAKE) test-short-snippets test-short-snippets-detects
+	$(MAKE) check-survivors check-survivors-detects
 	@echo "make test: every check passed"
 
 # Model unit tests, and the committed cases equal to a fresh generation
@@ -69,6 +71,41 @@ test-short-snippets-detects:
 	  echo "PASS: the short_snippets run rejected the sequencer's start mutant"; \
 	else grep "^BENCH" $(SHORT_MUTANT)/run.log; \
 	  echo "FAIL: the short_snippets run failed the mutant for another reason"; exit 1; fi
+
+# Sign-off's surviving mutants of the realignment queue and the correlator, followed beside the design in every
+# bench run and in the backlog run
+SURVIVOR_BUILD := $(CHECKS_BUILD)/survivors
+check-survivors:
+	$(PYTHON) checks/survivor_check.py --out $(SURVIVOR_BUILD)/design
+
+# Two faulty copies of the RTL, which the probes must report: in the first the block after a snippet's last
+# segment lasts until a combine ends and full segments leave 13 cycles apart, in the second the code refill
+# takes the wrong carrier
+SURVIVOR_FAULTS := $(SURVIVOR_BUILD)/faults
+check-survivors-detects:
+	rm -rf $(SURVIVOR_FAULTS) && mkdir -p $(SURVIVOR_FAULTS)/queue $(SURVIVOR_FAULTS)/carrier
+	cp $(RTL) $(SURVIVOR_FAULTS)/queue/
+	cp $(RTL) $(SURVIVOR_FAULTS)/carrier/
+	sed -i -e "s/      end else if (index_product_valid && index_last) begin/      end else if (combine_done) begin/" \
+	  -e "s/(!head_token.full || spacing_count == '0);/(!head_token.full || spacing_count <= 4'd1);/" \
+	  $(SURVIVOR_FAULTS)/queue/cid_realign.sv
+	sed -i "s/      active_carrier <= start_delay_carrier\[4\];/      active_carrier <= start_delay_carrier[4] ^ 4'd1;/" \
+	  $(SURVIVOR_FAULTS)/carrier/cid_correlator.sv
+	@test $$(diff rtl/cid_realign.sv $(SURVIVOR_FAULTS)/queue/cid_realign.sv | grep -c "^>") -eq 2 \
+	  && test $$(diff rtl/cid_correlator.sv $(SURVIVOR_FAULTS)/carrier/cid_correlator.sv | grep -c "^>") -eq 1 \
+	  || { echo "FAIL: the faults could not be applied to the copies"; exit 1; }
+	@for fault in queue carrier; do \
+	  if $(PYTHON) checks/survivor_check.py --rtl $(SURVIVOR_FAULTS)/$$fault --runs +test=realign_backlog \
+	    --out $(SURVIVOR_FAULTS)/$$fault/obj > $(SURVIVOR_FAULTS)/$$fault.log 2>&1; then \
+	    cat $(SURVIVOR_FAULTS)/$$fault.log; echo "FAIL: the survivor check passed the $$fault copy"; exit 1; fi; \
+	done
+	@grep -q "^FAIL .*queue_mutant differs" $(SURVIVOR_FAULTS)/queue.log \
+	  && grep -q "^FAIL .*block_mutant differs" $(SURVIVOR_FAULTS)/queue.log \
+	  && grep -q "^FAIL .*carrier_mutant differs" $(SURVIVOR_FAULTS)/carrier.log \
+	  || { cat $(SURVIVOR_FAULTS)/queue.log $(SURVIVOR_FAULTS)/carrier.log; \
+	       echo "FAIL: the survivor check failed the copies, but not on their probes"; exit 1; }
+	@grep -h "^FAIL" $(SURVIVOR_FAULTS)/queue.log $(SURVIVOR_FAULTS)/carrier.log
+	@echo "PASS: the survivor check reported both faulty copies"
 
 # The flow through global placement and scan stitching (placement not timing driven, to keep CI short), its
 # checks and the early sign-off of the placed database. The synthesis stage itself holds the netlist to the

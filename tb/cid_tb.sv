@@ -1283,6 +1283,91 @@ module cid_tb;
       expect_read(ADDR_PEAK + 16'(c), PEAK_RESET, $sformatf("PEAK[%0d]", c));
   endtask
 
+  // Reference backlog in the realignment
+  // A clear that falls after a snippet has started and before the combine of its carrier's previous snippet has
+  // started makes that combine write lag 0 first and the snippet's reference lag, LAGS - 1, last. The snippet's
+  // segments then wait for their reference and leave 14 cycles apart, with a snippet of another carrier right
+  // behind them, held until the combine frees its bank. Each pass sweeps the clear across that window. FLOOR
+  // is set so that the previous snippet has no reference, which lets the waiting snippet start at once, and in
+  // the last pass so that the waiting snippet has none either.
+  localparam int BACKLOG_TRIALS = 12;
+  localparam int BACKLOG_PASSES = 3;
+
+  task automatic run_realign_backlog();
+    int          lags;
+    int          waiting = 6;
+    int          behind = 7;
+    int          previous_lengths [BACKLOG_PASSES] = '{449, 449, 450};
+    int          waiting_lengths [BACKLOG_PASSES] = '{257, 264, 320};
+    logic [31:0] floors [BACKLOG_PASSES] = '{32'd50000, 32'd50000, 32'd140000};
+    samples_t    peak_i;
+    samples_t    peak_q;
+    samples_t    turned_i;
+    samples_t    turned_q;
+    samples_t    behind_i;
+    samples_t    behind_q;
+
+    read_lag_count(lags);
+    write_code(waiting, 32'h6C8E9CF5);
+    write_code(behind, 32'h3C6EF372);
+    make_signal(waiting, lags - 1, 300, 0, peak_i, peak_q);
+    make_signal(waiting, lags - 1, 0, 300, turned_i, turned_q);
+    make_signal(behind, lags / 2, 350, -120, behind_i, behind_q);
+    repeat (2) begin
+      send_signal(behind, 128, behind_i, behind_q);
+      stream_idle(600);
+    end
+
+    for (int pass = 0; pass < BACKLOG_PASSES; pass++) begin
+      int    previous_length = previous_lengths[pass];
+      int    waiting_length = waiting_lengths[pass];
+      int    turns = 0;
+      string moves = "";
+
+      write_register(ADDR_FLOOR, floors[pass], "FLOOR");
+      for (int trial = 0; trial < BACKLOG_TRIALS; trial++) begin
+        int          offset = 2 * trial - 16;
+        logic [31:0] phase_before;
+        logic [31:0] phase_after;
+        logic [15:0] move;
+
+        // The first snippet after a clear puts the peak at lag LAGS - 1
+        write_register(ADDR_CLEAR, 32'(1 << waiting), "CLEAR");
+        send_signal(waiting, 128, peak_i, peak_q);
+        stream_idle(600);
+        read_register(ADDR_PHASE + 16'(waiting), "PHASE", phase_before);
+
+        // The previous snippet, the waiting one a quarter turn away, the other carrier, and the clear
+        fork
+          begin
+            send_signal(waiting, previous_length, peak_i, peak_q);
+            send_signal(waiting, waiting_length, turned_i, turned_q);
+            send_signal(behind, 128, behind_i, behind_q);
+          end
+          begin
+            longint first = snippet_first_cycle;
+            wait (snippet_first_cycle != first);
+            repeat (previous_length + offset) @(negedge clk);
+            write_register(ADDR_CLEAR, 32'(1 << waiting), "CLEAR");
+          end
+        join
+        stream_idle(1500);
+
+        // Without a reference PHASE stays, and with one it moves by a quarter turn
+        read_register(ADDR_PHASE + 16'(waiting), "PHASE", phase_after);
+        move = 16'(phase_after - phase_before);
+        moves = $sformatf("%s %0d", moves, move);
+        if (move > 16'd7168 && move < 16'd9216)
+          turns++;
+        else if (move != 16'd0)
+          fail($sformatf("realign_backlog: PHASE[%0d] moved by %0d, neither 0 nor a quarter turn", waiting, move));
+      end
+      $display("realign_backlog: %0d then %0d samples, FLOOR %0d: PHASE[%0d] moved by%s",
+               previous_length, waiting_length, floors[pass], waiting, moves);
+    end
+    write_register(ADDR_FLOOR, 32'h00000100, "FLOOR");
+  endtask
+
   // Case files
   logic [79:0] commands [MAX_COMMANDS];
   logic [63:0] event_file [MAX_EVENTS + 1];
@@ -1496,7 +1581,8 @@ module cid_tb;
       case_directory = "tests/cases";
     $display("run %s, clk period %0.3f ns", run_name, clk_period_ns);
 
-    if (run_name != "registers" && run_name != "ring_races" && run_name != "short_snippets") begin
+    if (run_name != "registers" && run_name != "ring_races" && run_name != "short_snippets"
+        && run_name != "realign_backlog") begin
       loaded = load_case(case_directory, run_name);
       if (loaded)
         watchdog_ns = 2.0 * real'(case_cycle_estimate()) * clk_period_ns
@@ -1519,6 +1605,9 @@ module cid_tb;
       run_ring_races();
     end else if (run_name == "short_snippets") begin
       run_short_snippets();
+    end else if (run_name == "realign_backlog") begin
+      watchdog_ns = 4.0e6;
+      run_realign_backlog();
     end else begin
       run_case(run_name);
       wait_for_events(expected_event_count, "end of run");
