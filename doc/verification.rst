@@ -146,6 +146,32 @@ ring_races      directed ring and core resets against ring accesses;      a pack
                                                                           the register agree and ``STATUS.core_reset`` is set
 ==============  ========================================================  ==========================================================
 
+Two more runs of the same bench are kept out of the bench list in
+``design.json``, so the sign-off command does not run them and its coverage
+and mutant figures do not count them. ``make test-short-snippets`` runs the
+first and ``make check-survivors`` runs both (see `Surviving mutants`_).
+Their ``-detects`` targets run them on faulty copies of the RTL, on which they
+must fail.
+
+================  ======================================================  ======================================================
+Run               Drives                                                  Checks
+================  ======================================================  ======================================================
+short_snippets    five trials, each from idle: a snippet of 1, 1 (ended   the third snippet's first sample is taken at most four
+                  by the next first flag), 2, 63 or 1 samples, then two   ``clk`` edges after the first snippet's last sample,
+                  one-sample snippets of other carriers offered at once   since that sample is read two edges after the port and
+                                                                          ``smp_ready`` is a register; ``COUNT_SHORT`` 15,
+                                                                          ``COUNT_TRUNC`` 1, ``COUNT_STRAY`` and ``COUNT_COMB``
+                                                                          0, ``PEAK`` at its reset value
+realign_backlog   three passes of 12 trials on carrier 6, each trial: a   ``PHASE[6]`` in each trial either unchanged or moved
+                  clear, 128 samples peaking at lag ``LAGS - 1``, then    by a quarter turn (8192) within 1024
+                  449 or 450 samples and 257, 264 or 320 samples a
+                  quarter turn later, 128 samples of carrier 7 right
+                  behind, and a second clear of carrier 6 at offsets
+                  of -16 to +6 cycles, two apart, from the end of the
+                  449- or 450-sample snippet; ``FLOOR`` 50,000 in the
+                  first two passes and 140,000 in the third
+================  ======================================================  ======================================================
+
 Netlist and layout checks
 -------------------------
 
@@ -155,9 +181,9 @@ own scripts cover the rest, and ``make signoff`` runs them on the final
 database and netlist after the command. Each one fails on a damaged copy of its
 input, through the target named in the last column.
 
-==========================  ===================================================  =========================
+==========================  ===================================================  =============================
 Check                       What it holds                                        Fails on
-==========================  ===================================================  =========================
+==========================  ===================================================  =============================
 ``check-scan``              nine chains from ``scan_in[i]`` to ``scan_out[i]``,  ``check-scan-detects``
                             one clock each, every scan flop in exactly one,
                             no synchronizer stage, ``SCE`` on ``scan_en``,
@@ -174,66 +200,134 @@ Check                       What it holds                                       
                             channels, pin edges, pass-through reach, layers
 ``check-final-cells``       no banned cell in the final database or netlist      ``check-cells-detects``
 ``test-latency``            realignment latency at most 21 cycles                ``test-latency-detects``
-==========================  ===================================================  =========================
+==========================  ===================================================  =============================
 
 CI runs the scan chain check and the floorplan check on the database that it
 stitches after global placement. The shift and four-state simulations take
 minutes on the full netlist, so they run only in ``make signoff``.
 
+Final runs
+----------
+
+The RTL-level figures below come from runs that we made on commit
+``d070603``. The function run is::
+
+    signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff_function
+
+It ended SIGNOFF PARTIAL, with ``design``, ``bench``, ``coverage`` and
+``mutants`` passing and ``lock`` not applicable. The checks on the synthesized
+and final netlists and on the layout are run by ``make signoff`` on the
+layout being closed, and their results are in the closure pass record.
+
+=======================  ===========================  ==============================  ===========================================
+Check                    Netlist or model             Run                             Result
+=======================  ===========================  ==============================  ===========================================
+``bench``, nine runs     RTL                          function run                    all pass; ``bench_snippet_cycles`` 512,
+                                                                                      ``bench_pt_latency_cycles`` 2
+``coverage``             RTL                          function run                    lines 98.4% (1,578 of 1,604), branches
+                                                                                      97.0% (689 of 710)
+``mutants``              RTL                          function run                    30 of 30 over all modules, 16 of 20 in
+                                                                                      control logic, four survivors
+short_snippets run       RTL                          ``make test-short-snippets``    passes, third snippet taken 3 edges after
+                                                                                      the first one's last sample in every trial
+                                                                                      (limit 4)
+survivor probes          RTL                          ``make check-survivors``        pass in all 11 runs, nearest token 13
+                                                                                      cycles after a block, deepest queue 4 of 8
+realignment latency      RTL with a probe             ``make test-latency``           passes, worst 20 cycles over 85 snippets
+                                                                                      in four runs (limit 21)
+model unit tests         model                        ``make test-model``             47 tests pass
+``gatesim``              synthesized and final        ``make signoff``                see the closure pass record
+``equiv``, ``rtl``       final against synthesized    ``make signoff``                see the closure pass record
+                         netlist and RTL
+``four-state``           final                        ``make signoff``                see the closure pass record
+``scan-shift``           final, with its chains       ``make signoff``                see the closure pass record
+``check-scan``,          final database               ``make signoff`` (CI: the       see the closure pass record
+``check-floorplan``                                   stitched database)
+``check-final-cells``    final database and netlist   ``make signoff``                see the closure pass record
+=======================  ===========================  ==============================  ===========================================
+
 Surviving mutants
 -----------------
 
-The mutant run of the sign-off command (``signoff run signoff/cid_top.toml
---only lock,design,bench,coverage,mutants -j 2``) catches 30 of 30 mutants in
-the draw over all modules and 17 of 20 in control logic. The three survivors
-change nothing that reaches a port under any input sequence, so no test can
-catch them. The arguments follow.
+The function run above draws 30 mutants over all modules and 20 more in
+control logic. It catches 30 of the 30 (one more was set aside by rule and
+redrawn, an enable of a combiner memory stuck at 1, which changes only idle
+pins) and 16 of the 20 (one more was proved equivalent and redrawn), against
+bars of 26 and 14. Four survive.
+
+The sequencer's survivor is caught by the short_snippets run, which the
+sign-off command does not run (see `Runs`_). The other three change nothing
+that reaches a port, and the rows below give the reasons. ``make
+check-survivors`` follows each of the three beside the design: its probes
+(``checks/survivors/cid_survivor_probes.sv``) model what the mutant would do
+in every cycle of every bench run and of realign_backlog, and fail at the
+first cycle in which it would act otherwise. None does. We also applied each
+of the three to a copy of the RTL, and realign_backlog passed with the same
+``PHASE`` moves in all 36 trials.
 
 =======================================  ==================================================================
-Mutant                                   Why no input sequence tells it apart
+Mutant (line)                            Outcome
 =======================================  ==================================================================
-``cid_realign`` ``seg_accept``, the      The mutant also queues a segment of a snippet already known to have
-no-reference term stuck at 0             no reference. With the queue empty, the same cycle drops it, as in
-                                         the design. Otherwise it waits behind tokens of an older snippet,
-                                         since segments arrive in the order in which snippets started. That
-                                         snippet's combine cannot start before all of its tokens have left
-                                         the queue, and the combine of the token's own snippet comes after
-                                         it. So the token reaches the head while its snippet still owns the
-                                         bank, and is dropped there without issuing. Only further segments
-                                         of the same snippet can queue behind it, because a newer snippet
-                                         needs a bank that those combines free. The queue holds eight, and
-                                         the older snippet leaves at most four tokens in it (see the next
-                                         row), so it never overflows.
-``cid_realign`` ``end_block`` never      ``end_block`` holds the head from the last token of a snippet with
-set                                      a reference until its rotation indices are done, 16 to 20 cycles.
-                                         The next token belongs to a newer snippet, whose first segment
-                                         closes about 70 cycles after it starts. It can meet the block only
-                                         if the last token waited in the queue for its reference, that is,
-                                         for the combine of the carrier's previous snippet to write the
-                                         reference lag. That write comes late only when a clear falls
-                                         between the start of the waiting snippet and the start of that
-                                         combine, so that the combine writes lag 0 first and lag 23 last.
-                                         The combine then ends at most about 265 cycles after the waiting
-                                         snippet started, so at most four full segments are queued, and they
-                                         leave 14 cycles apart. The newer snippet can start only after that
-                                         combine has ended and freed its bank. A directed simulation of this
-                                         worst case, with the previous snippet 449 samples long and the
-                                         waiting one 256 to 320, put the next token at the head at least 13
-                                         cycles after the block had ended. With either realignment mutant
-                                         applied, it read back the same ``PHASE``, ``FREQ``, ``PEAK`` and
-                                         accumulators as the design.
+``cid_sequencer`` ``start_base`` stuck   Caught by short_snippets. The mutant keeps the sequencer from
+at 0 in ``case_start`` for a release     starting a snippet in a cycle that releases a snippet's last
+that ends its snippet (93)               sample, so a one-sample snippet is read a cycle late, or later
+                                         when the next one-sample snippet follows at once. With the mutant
+                                         applied to a copy, the third snippet was taken 5 edges after the
+                                         first one's last sample in the three one-sample trials, against
+                                         the limit of 4 (``make test-short-snippets-detects``).
+``cid_realign`` ``seg_accept``, the      The mutant also queues a segment of a snippet X whose reference is
+no-reference term stuck at 0 (433)       already known to be absent. With the queue empty the same cycle
+                                         drops it, as in the design. Otherwise it joins the tail and is
+                                         dropped when it reaches the head, since ``head_drop`` needs
+                                         nothing more, so it can matter only if a token behind it is
+                                         delayed, if X's bank passes to a newer snippet first, or if the
+                                         queue overflows. When X's segment arrives, at least 69 cycles
+                                         after X started, no token of the older snippet O is left. O's
+                                         tokens wait for O's reference and then for the 14-cycle spacing
+                                         of full segments. O's reference waits only for the snippet in the
+                                         bank that X took, so it is known a few cycles after X starts, and
+                                         O's queued tokens, four at most (next row), leave within 43
+                                         cycles. The queue then holds only X's tokens, at most eight, and
+                                         they are dropped one a cycle. A newer snippet needs a bank,
+                                         which comes free only when O's or X's combine ends, at least
+                                         ``2 * LAGS`` cycles later. In realign_backlog's third pass the
+                                         mutant queued 12 such segments, each of them behind three of X's
+                                         and dropped within three cycles.
+``cid_realign`` ``end_block`` never      ``end_block`` holds the head from a snippet P's last token until
+set (487)                                P's last rotation index is written, 12 cycles and one more for
+                                         each segment, while the shared multipliers work out the indices.
+                                         A token issued then would take the multipliers. Only a token of a
+                                         newer snippet N can meet it. N's first segment closes 69 cycles
+                                         after N starts, and N starts after P's last read, in the bank of P's
+                                         predecessor Q once Q's combine has ended. If P's last token
+                                         issues as it arrives, 8 cycles after P's last sample, N's first
+                                         token comes at least 44 cycles after the block in every bench run.
+                                         P's tokens queue up only while P's reference waits for Q's combine
+                                         to write P's reference lag, which comes last when a clear falls
+                                         between P's start and Q's combine. Q holds its bank until that
+                                         combine ends, and in realign_backlog N started 4 cycles after P's
+                                         reference was known. The wait is longest with Q at eight
+                                         segments, the longest combine, and without a reference, so that P
+                                         starts at once. realign_backlog measured it at 262 cycles from P's
+                                         start, when four full segments of P had closed (69, 133, 197 and
+                                         261 cycles after its start). They left in 43 cycles, with a short
+                                         last segment, and the block lasted 17 more. N's first token came
+                                         13 cycles after the block at the nearest.
 ``cid_correlator`` ``entering_first``    The mutant loads ``active_carrier`` with ``start_delay_carrier[4]``
-stuck at 1                               in every cycle, not only at a snippet's first sample. The register
-                                         is read only for the code-refill address at a boundary, sample
-                                         ``32k`` with ``k`` at least 1, since the first sample's refill takes
-                                         its carrier from the start pipeline. At a boundary the mutant holds
-                                         the sequencer's ``start_carrier`` of five cycles earlier, which is
-                                         the header carrier of the sample memory being read one cycle before
-                                         that. The sequencer reads sample ``32k`` four cycles before the
-                                         boundary and turns to the other memory only after the snippet's
-                                         last read, and a memory's header changes only when a new snippet
-                                         takes the memory after that read. The value is therefore the
-                                         carrier that the design latched at the first sample. A core reset
-                                         also resets the read and derotator valids, so every boundary
-                                         follows a first sample.
+stuck at 1 as the enable of              in every cycle. The register is read only for the code refill at
+``active_carrier`` (234)                 a boundary, where sample ``32k`` (``k`` from 1 to 15) enters the
+                                         broadcast stage with no snippet started in that cycle or the three
+                                         before. If the
+                                         sequencer decides to read that sample in cycle ``e - 1``, the
+                                         sample enters in cycle ``e + 4`` through four registers without
+                                         enables, and the mutant then holds ``header_carrier[snippet_memory]``
+                                         of cycle ``e - 2``. The snippet's first read was decided at least
+                                         32 cycles before, ``snippet_memory`` changes only after a
+                                         snippet's last read, and a memory's header is rewritten only when
+                                         a new snippet takes the memory after that read. The value is
+                                         therefore the snippet's own carrier, which the design latched at
+                                         the first sample from the same source. A core reset clears the
+                                         sequencer's reading state and the valids, so every boundary follows
+                                         a first sample. The probe compared the two values at 3,651
+                                         refills over the 11 runs.
 =======================================  ==================================================================
