@@ -8,15 +8,24 @@ specification, and the bench run or flow run that covers it. Run names are
 those of the top-level bench (``+test=NAME``) unless a flow stage is named.
 A second reading of the plan added rows 17 to 22.
 
+The results of the bench runs and the latency check come from the runs in
+the Final runs section of the verification plan, made on commit
+``d070603``. These are the function run of the sign-off command (design,
+bench, coverage and mutants on the RTL), ``make test-latency`` and ``make
+test-model``. The rows
+that the layout sign-off covers (timing, slew, floorplan and the checks on
+the final database) take their results from the closure pass record.
+
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 18
+   :widths: 4 26 8 26 16 20
 
    * - No.
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Result
    * - 1
      - The 21-cycle realignment limit counts from the port, but a snippet was
        read only after it had fully landed, so the frequency word came about
@@ -25,13 +34,15 @@ A second reading of the plan added rows 17 to 22.
      - The sample memories are written on port 0 and read back on port 1 two
        cycles behind the port. T0 is the port's acceptance of the last sample.
      - ``latency`` (a carrier's next snippet 24 cycles later uses the updated
-       words); the latency check script
+       words); the latency check (``make test-latency``)
+     - ``latency`` passes; the latency check's worst snippet takes 20 cycles against 21
    * - 2
      - An 80-sample snippet closes segment 1 sixteen cycles after segment 0,
        while half of segment 0's partials are still to be written.
      - serious
      - Two dump register sets.
      - ``lengths`` (65, 80, 95, 127, 449 and 479 samples against the model)
+     - passes
    * - 3
      - A reused partial bank still holds a longer earlier snippet's segments,
        and after a core reset the banks hold undefined data.
@@ -40,6 +51,7 @@ A second reading of the plan added rows 17 to 22.
        segments.
      - ``lengths`` (512 samples, then 128 of another carrier in the same
        bank), ``core_reset`` (first snippet after the reset)
+     - both pass
    * - 4
      - A finished combine moves the peak lag after the next snippet has
        started, so a short snippet waits on a lag that is written late.
@@ -48,6 +60,7 @@ A second reading of the plan added rows 17 to 22.
        the peak lag as it stood at its start first, and each closed segment's
        reference-lag partial is held until the reference is there.
      - ``realign`` (peak lag moving between bursts, then a short snippet)
+     - passes
    * - 5
      - After a clear, a carrier's second burst starts before the first one's
        combine has set a peak lag, so it is combined at a random phase.
@@ -57,6 +70,7 @@ A second reading of the plan added rows 17 to 22.
        combine time.
      - ``realign`` (a clear followed by two bursts 24 cycles apart, and an
        integration end followed at once by the next burst)
+     - passes
    * - 6
      - A ring reset clears the request's address and data while the core
        still sees the request, so the core can write to a mixed address.
@@ -65,6 +79,7 @@ A second reading of the plan added rows 17 to 22.
        when it first sees the synchronized level, and after a reset the ring
        node raises no request until the acknowledge is low.
      - ``ring_races`` (ring reset in a waiting access), ``ring_reset``
+     - both pass
    * - 7
      - A short core reset during a ring write lets the core perform the write
        while the ring node reports an error, and a retry repeats it.
@@ -73,6 +88,7 @@ A second reading of the plan added rows 17 to 22.
        answer and is not performed. The node answers with an error by itself
        only for requests it has not raised.
      - ``ring_races`` (short core reset pulses at several phases)
+     - passes
    * - 8
      - The SRAM address and mask pins have a 0.04 ns slew limit that no cell
        meets at the slow corner.
@@ -81,12 +97,14 @@ A second reading of the plan added rows 17 to 22.
        to a maximum transition in the SDC, and listed as macro pins with that
        reason.
      - sign-off electrical check; floorplan check
+     - see the closure pass record
    * - 9
      - Three 48-bit CORDIC iterations do not fit in a 12.5 ns cycle.
      - serious
      - The reference is normalized to 16 bits when it is read, the product
        keeps 20 bits and the CORDIC 23.
-     - placed timing at the slow corner
+     - sign-off ``slack`` at the slow corner on the final layout
+     - see the closure pass record
    * - 10
      - An 80-sample snippet's segment centres are 40 samples apart, and a
        64-sample snippet gives a single point.
@@ -95,6 +113,7 @@ A second reading of the plan added rows 17 to 22.
        rotated by the fit at its centre, and one full segment updates the
        phase only.
      - ``lengths``, ``latency`` (64, 65 and 80 samples against the model)
+     - both pass
    * - 11
      - With ``evt_ready`` low, a stalled combine could leave a later snippet
        without its reference.
@@ -102,6 +121,7 @@ A second reading of the plan added rows 17 to 22.
      - A combine writes the peak lag first and holds only after its last
        write. The sequencer then holds for lack of a partial bank.
      - ``backpressure``
+     - passes
    * - 12
      - The reference grows from about 19 to 32 bits over an integration, and
        a zero reference has no phase.
@@ -109,12 +129,14 @@ A second reading of the plan added rows 17 to 22.
      - Normalization at the read, and a floor below which a snippet has no
        reference.
      - ``realign`` (weak carrier, long integration near saturation)
+     - passes
    * - 13
      - A core reset alone returns the registers to their reset values and the
        ring master is not told.
      - minor
      - A sticky ``STATUS.core_reset`` bit that a ring write clears.
      - ``core_reset``, ``ring_races``
+     - both pass
    * - 14
      - The sign-off utilization counts taps and scan, so it reads above the
        starting figure.
@@ -122,12 +144,14 @@ A second reading of the plan added rows 17 to 22.
      - The starting utilization is defined as synthesized cells plus macros
        over the core at the floorplan.
      - floorplan check
+     - see the closure pass record
    * - 15
      - The macro rows and channels did not fit the first core width, and the
        die was not 1.6:1.
      - minor
      - Core and die are solved together, with the channels in the sum.
      - floorplan check
+     - see the closure pass record
    * - 16
      - The port-0-only macros have ``clk1`` and two ``addr1`` pins on the
        edge that faces the core boundary.
@@ -135,6 +159,7 @@ A second reading of the plan added rows 17 to 22.
      - Port 1's inputs are tied and these macros keep a 20 um channel to the
        core edge.
      - floorplan check, sign-off structure and routing checks
+     - see the closure pass record
    * - 17
      - A ring reset during an access that waits for the combiner memory lets
        the old access's answer be taken for the next one, so a write is lost
@@ -145,6 +170,7 @@ A second reading of the plan added rows 17 to 22.
        access with fresh address and data.
      - ``ring_races`` (ring reset during a waiting ACC read, then a write and
        read-back)
+     - passes
    * - 18
      - After a hold, a carrier's next snippet reaches the derotator before the
        previous snippet's frequency word is written, so the correction is
@@ -153,6 +179,7 @@ A second reading of the plan added rows 17 to 22.
      - The sequencer starts no snippet while an earlier snippet of the same
        carrier still has its loop update to do.
      - ``backpressure``, ``latency``
+     - both pass
    * - 19
      - A ring node leaving reset in the middle of a packet takes a data byte
        for a header and can write an unintended register.
@@ -162,6 +189,7 @@ A second reading of the plan added rows 17 to 22.
        until valid has been low.
      - ``ring_races`` (ring reset in mid-packet), ``registers`` (6- and
        8-byte runs)
+     - both pass
    * - 20
      - A ring clear that meets a running combine of the same carrier is lost,
        or leaves a mix of old and new accumulators.
@@ -169,6 +197,7 @@ A second reading of the plan added rows 17 to 22.
      - A clear that meets a running combine is applied at the combine's end
        in place of its updates, and its event is suppressed.
      - ``realign`` (clear written during a running combine)
+     - passes
    * - 21
      - When the previous snippet ends with a one-sample segment, its combine
        starts about 64 cycles late, and the next short snippet's reference
@@ -178,7 +207,8 @@ A second reading of the plan added rows 17 to 22.
        the peak lag within a fixed number of cycles, which the latency check
        measures for this case.
      - ``latency`` (449 samples, then 64 samples 24 cycles later); the
-       latency check script
+       latency check (``make test-latency``)
+     - ``latency`` passes; the latency check's worst snippet takes 20 cycles against 21
    * - 22
      - The floor was compared with the normalized reference, so it accepted
        any non-zero reference.
@@ -187,3 +217,4 @@ A second reading of the plan added rows 17 to 22.
        normalization, in accumulator units.
      - ``realign`` (a carrier of tiny amplitude against ``FLOOR``); model unit
        test
+     - ``realign`` passes; the model's 47 unit tests pass
