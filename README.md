@@ -114,7 +114,9 @@ The test command is
 It runs the model's unit tests, checks that the committed case files equal a
 fresh generation, runs `signoff run signoff/cid_top.toml --only
 lock,design,bench,coverage,mutants`, the realignment latency check and its
-failing case, the flow through scan stitching (global placement not timing
+failing case, the bench's two runs that the sign-off list leaves out
+(short_snippets and realign_backlog, the latter under probes for three
+surviving mutants) with their failing cases, the flow through scan stitching (global placement not timing
 driven), the approved-cell, floorplan and scan chain checks with their failing
 cases, and `signoff run --early` on the stitched database. `.ci/run` installs
 what is missing and calls it.
