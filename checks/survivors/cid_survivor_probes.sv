@@ -1,12 +1,9 @@
-// Probes for sign-off's surviving mutants in the realignment queue and the correlator
-// Each probe runs beside the design and reports the first cycle in which the mutant would act differently
-// on the same inputs. Lines start with SURVIVOR and are judged by checks/survivor_check.py.
+// Probes beside the surviving mutants of the realignment queue and the correlator
 
-// The segment queue with seg_accept's no-reference term stuck at 0 (queue_mutant), and end_block never set
-// (block_mutant). The queue probe keeps its own copy of the mutant's queue, driven by the design's contexts,
-// and compares the token that it issues with the design's in every cycle. That is exact up to the first
-// difference, since the queue reaches the rest of the unit only through head_issue, head_token and the
-// head's reference partials.
+// Segment queue with seg_accept's no-reference term stuck at 0 (queue_mutant), and end_block never set
+// (block_mutant). We keep a copy of the mutant's queue, driven by the design's contexts, and compare its
+// issued token with the design's in every cycle. That is exact up to the first difference, since the queue
+// reaches the rest of the unit only through head_issue, head_token and the head's reference partials.
 module cid_queue_probe #(
   parameter int QUEUE_DEPTH = 8,
   parameter int TOKEN_BITS = 13
