@@ -46,7 +46,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=ring_races"
+      "+test=ring_races",
+    "+test=short_snippets",
+    "+test=realign_backlog"
     ]
   },
   "spec": "doc/interface.rst",
