@@ -146,12 +146,11 @@ ring_races      directed ring and core resets against ring accesses;      a pack
                                                                           the register agree and ``STATUS.core_reset`` is set
 ==============  ========================================================  ==========================================================
 
-Two more runs of the same bench are kept out of the bench list in
-``design.json``, so the sign-off command does not run them and its coverage
-and mutant figures do not count them. ``make test-short-snippets`` runs the
-first and ``make check-survivors`` runs both (see `Surviving mutants`_).
-Their ``-detects`` targets run them on faulty copies of the RTL, on which they
-must fail.
+Two more runs of the same bench, listed in ``design.json`` like the nine
+above, reach states that the others do not. ``make test-short-snippets``
+runs the first on its own and ``make check-survivors`` runs both under the
+survivor probes (see `Surviving mutants`_). Their ``-detects`` targets run
+them on faulty copies of the RTL, on which they must fail.
 
 ================  ======================================================  ======================================================
 Run               Drives                                                  Checks
@@ -200,6 +199,9 @@ Check                       What it holds                                       
                             channels, pin edges, pass-through reach, layers
 ``check-final-cells``       no banned cell in the final database or netlist      ``check-cells-detects``
 ``test-latency``            realignment latency at most 21 cycles                ``test-latency-detects``
+``check-port-paths``        each port group's setup slack on the placed          ``check-port-paths-detects``
+                            database with ideal clocks, at least 1 ns for
+                            ``smp_``, ``evt_`` and ``ring_``
 ==========================  ===================================================  =============================
 
 CI runs the scan chain check and the floorplan check on the database that it
@@ -209,25 +211,26 @@ minutes on the full netlist, so they run only in ``make signoff``.
 Final runs
 ----------
 
-The RTL-level figures below come from runs that we made on commit
-``d070603``. The function run is::
+The bench, coverage and mutant figures below come from two runs on commit
+``d92f7ba``, whose bench list holds the eleven runs::
 
-    signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff_function
+    signoff run signoff/cid_top.toml --only design,bench,mutants -j 3 --out build/signoff_mut
+    signoff run signoff/cid_top.toml --only coverage -j 3 --out build/signoff_cov
 
-It ended SIGNOFF PARTIAL, with ``design``, ``bench``, ``coverage`` and
-``mutants`` passing and ``lock`` not applicable. The checks on the synthesized
+The other RTL-level figures come from runs on commit ``d070603``, which has
+the same RTL and bench. Both ended SIGNOFF PARTIAL, with every check they ran passing. The checks on the synthesized
 and final netlists and on the layout are run by ``make signoff`` on the
 layout being closed, and their results are in the closure pass record.
 
 =======================  ===========================  ==============================  ===========================================
 Check                    Netlist or model             Run                             Result
 =======================  ===========================  ==============================  ===========================================
-``bench``, nine runs     RTL                          function run                    all pass; ``bench_snippet_cycles`` 512,
+``bench``, eleven runs   RTL                          function run                    all pass; ``bench_snippet_cycles`` 512,
                                                                                       ``bench_pt_latency_cycles`` 2
-``coverage``             RTL                          function run                    lines 98.4% (1,578 of 1,604), branches
-                                                                                      97.0% (689 of 710)
-``mutants``              RTL                          function run                    30 of 30 over all modules, 16 of 20 in
-                                                                                      control logic, four survivors
+``coverage``             RTL                          function run                    lines 98.6% (1,581 of 1,604), branches
+                                                                                      97.2% (690 of 710)
+``mutants``              RTL                          function run                    30 of 30 over all modules, 17 of 20 in
+                                                                                      control logic, three survivors
 short_snippets run       RTL                          ``make test-short-snippets``    passes, third snippet taken 3 edges after
                                                                                       the first one's last sample in every trial
                                                                                       (limit 4)
@@ -252,11 +255,11 @@ Surviving mutants
 The function run above draws 30 mutants over all modules and 20 more in
 control logic. It catches 30 of the 30 (one more was set aside by rule and
 redrawn, an enable of a combiner memory stuck at 1, which changes only idle
-pins) and 16 of the 20 (one more was proved equivalent and redrawn), against
-bars of 26 and 14. Four survive.
+pins) and 17 of the 20 (one more was proved equivalent and redrawn), against
+bars of 26 and 14. Three survive.
 
-The sequencer's survivor is caught by the short_snippets run, which the
-sign-off command does not run (see `Runs`_). The other three change nothing
+The sequencer's mutant below survived until the short_snippets run joined
+the bench list, and that run now catches it. The other three change nothing
 that reaches a port, and the rows below give the reasons. ``make
 check-survivors`` follows each of the three beside the design: its probes
 (``checks/survivors/cid_survivor_probes.sv``) model what the mutant would do

@@ -64,7 +64,7 @@ partner) and the locked cell count, which the design misses. These stand in
 |---|---|
 | Specification, reference model, case generator | closed |
 | RTL of every unit, 24 lags, seven SRAMs | closed, frozen |
-| Top-level bench: 9 runs, coverage (in CI), mutants | closed |
+| Top-level bench: 11 runs, coverage (in CI), mutants | closed |
 | Realignment latency check | closed (20 cycles against 21) |
 | Scan chains, chain check, scan shift simulation | closed (scan shift simulation passes on the final netlist) |
 | Four-state simulation | closed (passes on the final netlist) |
@@ -114,9 +114,8 @@ The test command is
 It runs the model's unit tests, checks that the committed case files equal a
 fresh generation, runs `signoff run signoff/cid_top.toml --only
 lock,design,bench,coverage,mutants`, the realignment latency check and its
-failing case, the bench's two runs that the sign-off list leaves out
-(short_snippets and realign_backlog, the latter under probes for three
-surviving mutants) with their failing cases, the flow through scan stitching (global placement not timing
+failing case, the short_snippets run and the survivor probes on the
+realign_backlog and bench runs with their failing cases, the flow through scan stitching (global placement not timing
 driven), the approved-cell, floorplan and scan chain checks with their failing
 cases, and `signoff run --early` on the stitched database. `.ci/run` installs
 what is missing and calls it.
