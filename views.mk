@@ -69,3 +69,19 @@ views-detects:
 	  fi; \
 	  grep -m3 "^FAIL" $$log; echo "PASS: the views check rejected the $$damage damage"; \
 	done
+
+# Tables of the integration notes. Each goes into the document between its ".. generated" comment lines. The
+# pins come from the floorplan, where they are placed, and the supply pins from the power grid stage.
+INTEGRATION_DOC := doc/integration.rst
+PINS_DB ?= $(BUILD)/2_floorplan.odb
+SUPPLY_DB ?= $(BUILD)/4_pdn.odb
+SPARES_DB ?= $(BUILD)/final.odb
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+
+.PHONY: integration-tables
+integration-tables:
+	DB=$(PINS_DB) SECTION=pins DOC=$(INTEGRATION_DOC) $(OPENROAD) doc/tools/layout_tables.tcl
+	DB=$(SUPPLY_DB) SECTION=supply DOC=$(INTEGRATION_DOC) $(OPENROAD) doc/tools/layout_tables.tcl
+	DB=$(SPARES_DB) SECTION=spares DOC=$(INTEGRATION_DOC) $(OPENROAD) doc/tools/layout_tables.tcl
+	$(PYTHON) doc/tools/signoff_tables.py --report $(SIGNOFF_REPORT) --chains $(SCAN_CHAINS) --doc $(INTEGRATION_DOC)
