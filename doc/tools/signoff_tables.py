@@ -6,10 +6,12 @@ import collections
 import json
 import re
 import sys
+import textwrap
 
 CORNERS = [("ss_100C_1v60", "ss"), ("tt_025C_1v80", "tt"), ("ff_n40C_1v95", "ff")]
 CLOCKS = ["clk", "ring_clk", "pt_clk"]
 MODES = ["func", "shift"]
+SHIFT_NS = 40.0
 NUMBER = r"(-?[\d.]+(?:e[-+]?\d+)?)"
 
 
@@ -84,30 +86,28 @@ def drop(report):
     if rows:
         text += "\n\n" + table(["Power", "mW"], rows)
     if match := re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total):
-        text += f"\n\nPower is that of the bench run ``{match[1]}`` in mode ``{match[2]}`` at ``{match[3]}``."
+        text += "\n\n" + textwrap.fill(f"Power is that of the bench run ``{match[1]}`` in mode ``{match[2]}`` at ``{match[3]}``.", 78)
     return text
 
 
 def chains(path):
-    flops, clocks, ends = collections.Counter(), {}, {}
+    flops, clocks = collections.Counter(), {}
     with open(path) as listing:
         for line in listing:
             if not line.strip() or line.startswith("#"):
                 continue
-            chain, position, instance, clock = line.split()
-            chain = int(chain)
-            flops[chain] += 1
-            clocks[chain] = clock
-            ends.setdefault(chain, {})[int(position)] = instance
+            chain, _, _, clock = line.split()
+            flops[int(chain)] += 1
+            clocks[int(chain)] = clock
     if not flops:
         sys.exit(f"{path} lists no chain")
-    rows = []
-    for chain in sorted(flops):
-        positions = ends[chain]
-        rows.append([chain, f"``{clocks[chain]}``", f"``scan_in[{chain}]``", f"``scan_out[{chain}]``", f"{flops[chain]:,}",
-                     f"``{positions[min(positions)]}``", f"``{positions[max(positions)]}``"])
-    rows.append(["all", "", "", "", f"{sum(flops.values()):,}", "", ""])
-    return table(["Chain", "Clock", "In", "Out", "Flops", "First flop", "Last flop"], rows)
+    rows = [[chain, f"``scan_in[{chain}]``", f"``scan_out[{chain}]``", f"``{clocks[chain]}``", f"{flops[chain]:,}"]
+            for chain in sorted(flops)]
+    rows.append(["all", "", "", "", f"{sum(flops.values()):,}"])
+    longest = max(flops.values())
+    return table(["Chain", "Input", "Output", "Clock", "Flops"], rows) + "\n\n" + textwrap.fill(
+        f"The longest chain has {longest:,} flops, so a full load takes {longest:,} shift cycles,"
+        f" {longest * SHIFT_NS / 1000:.2f} us at the shift period of {SHIFT_NS:g} ns.", 78)
 
 
 def splice(document, section, text):
