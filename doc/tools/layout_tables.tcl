@@ -205,14 +205,32 @@ proc supply_tables {} {
 proc spare_table {} {
   global block
   set clusters {}
+  set kinds {}
+  set area 0.0
   foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+    set master [$inst getMaster]
     set box [$inst getBBox]
-    dict lappend clusters [scan $cluster %d] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$inst getMaster] getName]]
+    dict lappend clusters [scan $cluster %d] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict incr kinds [regsub {^sky130_fd_sc_hd__} [$master getName] ""]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   if {![dict size $clusters]} {
     error "the database has no spare cells"
   }
+  set count [dict size $clusters]
+
+  set rows {}
+  set total 0
+  foreach kind [lsort [dict keys $kinds]] {
+    set cells [dict get $kinds $kind]
+    lappend rows [list "``$kind``" [format %g [expr {double($cells) / $count}]] $cells]
+    incr total $cells
+  }
+  lappend rows [list total [format %g [expr {double($total) / $count}]] $total]
+  set text [list [table [list Cell "Per cluster" Total] $rows] "" \
+    "The $total cells take [number $area] um2." ""]
+
   set rows {}
   foreach cluster [lsort -integer [dict keys $clusters]] {
     set cells [dict get $clusters $cluster]
@@ -224,7 +242,8 @@ proc spare_table {} {
       [number [microns [expr {($left + $right) / 2}]]] [number [microns [expr {($bottom + $top) / 2}]]] \
       [format "%.1f x %.1f" [microns [expr {$right - $left}]] [microns [expr {$top - $bottom}]]]]
   }
-  return [table [list Cluster Cells "Centre x (um)" "Centre y (um)" "Spread (um)"] $rows]
+  lappend text [table [list Cluster Cells "Centre x (um)" "Centre y (um)" "Spread (um)"] $rows]
+  return [join $text \n]
 }
 
 set maker [dict get {pins pin_tables supply supply_tables spares spare_table} $section]
