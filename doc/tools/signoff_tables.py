@@ -31,10 +31,12 @@ def insertion(report):
     figures = report["figures"]
     rows = []
     for clock in CLOCKS:
+        modes = {}
         for mode in MODES:
             values = [figures.get(f"clock_arrival_{clock}_{mode}_{corner}_ns") for corner, _ in CORNERS]
             if any(value is not None for value in values):
-                rows.append([f"``{clock}``", mode, *("--" if value is None else f"{value:.3f}" for value in values)])
+                modes.setdefault(tuple("--" if value is None else f"{value:.3f}" for value in values), []).append(mode)
+        rows += [[f"``{clock}``", ", ".join(names), *cells] for cells, names in modes.items()]
     if not rows:
         sys.exit("the report has no clock arrival figures")
     return table(["Clock", "Mode", *(f"{short} (ns)" for _, short in CORNERS)], rows)
@@ -54,8 +56,8 @@ def port_skew(report):
                 match = re.match(NUMBER + r" ns \(at most " + NUMBER + r"\), .*; (\d+) of (\d+) port registers over", item["text"])
                 if not match:
                     sys.exit(f"cannot read the item {item['name']}: {item['text']}")
-                cells.append(f"{float(match[1]):.3f}")
                 limit, count = float(match[2]), int(match[4])
+                cells.append(f"{float(match[1]):.3f}" + (f" ({match[3]} over)" if float(match[1]) > limit else ""))
             if limit is not None:
                 rows.append([f"``{clock}``", mode, count, f"{limit:g}", *cells])
     if not rows:
