@@ -83,7 +83,7 @@ def drop(report):
     figures = report["figures"]
     total = items(report, "power").get("total", {}).get("text", "")
     parts = [("total", "power_mw"), ("SRAMs", "macro_power_mw"), ("clock tree", "clock_power_mw"),
-             ("registers", "sequential_power_mw"), ("logic", "combinational_power_mw"), ("leakage", "leakage_power_mw")]
+             ("registers", "sequential_power_mw"), ("logic", "combinational_power_mw")]
     rows = [[part, f"{figures[key]:.2f}"] for part, key in parts if key in figures]
     if rows:
         text += "\n\n" + table(["Power", "mW"], rows)
