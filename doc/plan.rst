@@ -471,3 +471,41 @@ extraction and +0.099 ns by sign-off's (in the second full pass, with cloning an
 worse), and the finish stage takes its database unless ``ROUTE_REPAIR=0``.
 Fill is ``decap`` and ``fill`` cells, and KLayout
 streams the GDS from the final DEF with the kit's cell and SRAM layouts.
+
+Changes after sign-off
+----------------------
+
+Once the block is signed off, a change is made as an ECO on its routed
+database and the flow is not run again. The frozen RTL, the constraints and
+the flow scripts stay as they are. Each ECO has a folder of its own under
+``eco/`` with a patch of the sources it changes, its OpenROAD script and its
+sign-off configuration. The patch is applied to a copy of the project, so the
+committed sources and the signed-off build folder are only read, and the copy
+is built and signed off in a build folder of its own through make targets of
+its own.
+
+The ECO script starts from the signed-off ``final.odb`` and reads the
+parasitics that sign-off extracted at each corner. A metal-only change takes
+its gates from the nearest spare-cell cluster, as described under Spare
+cells, and moves no cell. A change that needs new cells places only those:
+the other cells are locked while the new ones are legalized and set back to
+placed afterwards. In both cases the wires of every net whose pins changed
+are removed and routed again between ``global_route -start_incremental`` and
+``-end_incremental`` and a detailed route, antennas are repaired on those
+nets, and fill and the supply connections are restored. The repair stage
+after routing (``flow/route_repair.tcl``) already does such a round as a
+scripted stage on the routed database, and an ECO script keeps its order of
+steps. A functional change also needs the resynthesized netlist, since no
+tool derives the patch: the changed registers' input cones are copied from
+it into the database and the gates left without loads are removed.
+
+The ECO's sign-off configuration includes the same locked limits as
+``signoff/cid_top.toml`` and has the same modes, corners and settings. Its
+``[frozen]`` table names the signed-off database as ``start`` and keeps the
+ports, pins, outline and clock tree, and for a metal-only change also
+``base_layers``, so that the frozen check shows that only metal and vias
+changed. Cells that the ECO removes or adds on purpose are listed under
+``except`` with the reason. After a functional change ``files.synth`` names
+the resynthesized netlist, against which the final netlist is proved. The
+hand-off package is then made again from the ECO's build folder and sign-off
+run.
