@@ -1,9 +1,13 @@
 # Hand-off views of the routed block, included by the Makefile
 
-VIEWS := $(BUILD)/views
+# flow/views.tcl writes the views to VIEWS_OUT. The checks judge VIEWS, which can name another folder of views
+# (such as the hand-off package) together with the database in VIEWS_DB.
+VIEWS_OUT := $(BUILD)/views
+VIEWS ?= $(VIEWS_OUT)
 VIEWS_DB ?= $(BUILD)/final.odb
+VIEWS_SCRATCH := $(BUILD)/views_check
 VIEW_CORNERS := slow typical fast
-VIEW_LIBERTY := $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib
+VIEW_LIBERTY := $(VIEW_CORNERS:%=$(VIEWS_OUT)/$(DESIGN)_%.lib)
 VIEW_KIT := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(PDK_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
   $(foreach rc,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
 
@@ -11,40 +15,41 @@ VIEW_KIT := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(PDK_LIB)/s
 
 VIEWS_CHECK = $(PYTHON) checks/views_check.py --db $(VIEWS_DB) --tech-lef $(PDK_LIB)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-views: $(VIEW_LIBERTY) $(VIEWS)/$(DESIGN).lef
-	$(VIEWS_CHECK) --views $(VIEWS) --out $(VIEWS)/check 2>&1 | tee $(LOG)/views_check.log
+views: $(VIEW_LIBERTY) $(VIEWS_OUT)/$(DESIGN).lef
+	$(VIEWS_CHECK) --views $(VIEWS_OUT) --out $(VIEWS_SCRATCH) 2>&1 | tee $(LOG)/views_check.log
 
 # write_timing_model counts the driving cell of a clock port into every arc of the model, and the chip top adds
 # its own drivers, so the views are written from a copy of the functional SDC without set_driving_cell.
-$(VIEWS)/$(DESIGN).model.sdc: constraints/cid_top.func.sdc
+$(VIEWS_OUT)/$(DESIGN).model.sdc: constraints/cid_top.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 # One session for each corner, and the slow one writes the abstract too
-$(foreach corner,$(VIEW_CORNERS),$(eval $(BUILD)/views_$(corner).sum: $(VIEWS_DB) flow/views.tcl $(VIEWS)/$(DESIGN).model.sdc \
+$(foreach corner,$(VIEW_CORNERS),$(eval $(BUILD)/views_$(corner).sum: $(VIEWS_DB) flow/views.tcl $(VIEWS_OUT)/$(DESIGN).model.sdc \
   $(VIEW_KIT) flow/config.tcl flow/common.tcl $(MACROS)))
 
 view_session = CORNER=$(1) VIEWS_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$(1).log
 
-$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN).lef &: $(BUILD)/views_slow.sum
+$(VIEWS_OUT)/$(DESIGN)_slow.lib $(VIEWS_OUT)/$(DESIGN)_slow.spef $(VIEWS_OUT)/$(DESIGN).lef &: $(BUILD)/views_slow.sum
 	$(call view_session,slow)
 
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views_%.sum
+$(VIEWS_OUT)/$(DESIGN)_%.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(BUILD)/views_%.sum
 	$(call view_session,$*)
 
-# The written views as they stand, without building them
+# The views in VIEWS as they stand, without building them
 check-views:
 	@mkdir -p $(LOG)
-	$(VIEWS_CHECK) --views $(VIEWS) --out $(VIEWS)/check 2>&1 | tee $(LOG)/views_check.log
+	$(VIEWS_CHECK) --views $(VIEWS) --out $(VIEWS_SCRATCH) 2>&1 | tee $(LOG)/views_check.log
 
-# Each damaged copy of the views must fail, on the verdict that its damage calls for.
+# Each damaged copy of the views in VIEWS must fail, on the verdict that its damage calls for. The copies stay in
+# the build folder, out of the views folder, which may be a package.
 views-detects:
 	@mkdir -p $(LOG)
 	@for case in "port:^FAIL liberty slow: port evt_valid" "busbit:^FAIL liberty slow: port evt_data.3. is missing" \
 	  "outline:^FAIL lef: size" "corner:^FAIL order: "; do \
-	  damage=$${case%%:*}; expected=$${case#*:}; copy=$(VIEWS)/damaged/$$damage; log=$(LOG)/views_check_$$damage.log; \
+	  damage=$${case%%:*}; expected=$${case#*:}; copy=$(VIEWS_SCRATCH)/damaged/$$damage; log=$(LOG)/views_check_$$damage.log; \
 	  rm -rf $$copy; mkdir -p $$copy; \
-	  for file in $(VIEWS)/$(DESIGN).lef $(VIEW_LIBERTY) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef); do \
+	  for file in $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef); do \
 	    if [ -e $$file ]; then ln -s $$(realpath $$file) $$copy/; fi; \
 	  done; \
 	  case $$damage in \
