@@ -192,4 +192,5 @@ FORCE:
 include scan.mk
 include sim.mk
 include views.mk
+include handoff.mk
 include test.mk

@@ -1,0 +1,45 @@
+# Corners of the hand-off package, for its OpenROAD sessions
+source [file join [file dirname [info script]] common.tcl]
+
+set package $::env(HANDOFF_DIR)
+set corners {
+  ss_100C_1v60 slow
+  tt_025C_1v80 typical
+  ff_n40C_1v95 fast
+}
+
+# Liberty of one corner. The SRAMs have a typical view only, which serves every corner, as in the views.
+proc read_corner_liberty {corner {named 0}} {
+  global cell_dir sram_masters build
+  set scope [expr {$named ? [list -corner $corner] : {}}]
+  read_liberty {*}$scope $cell_dir/lib/sky130_fd_sc_hd__$corner.lib
+  foreach master $sram_masters {
+    read_liberty {*}$scope $build/macros/$master.lib
+  }
+}
+
+proc read_corner_spef {corner {named 0}} {
+  global package design corners
+  set scope [expr {$named ? [list -corner $corner] : {}}]
+  read_spef {*}$scope $package/${design}_[dict get $corners $corner].spef
+}
+
+proc clock_names {} {
+  lsort [lmap clock [all_clocks] {get_name $clock}]
+}
+
+# Worst slack of the paths that a clock captures, for max (setup) or min (hold), at one corner or at all loaded
+proc worst_slack {check clock {corner ""}} {
+  set scope [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $check -to [get_clocks $clock] {*}$scope -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return [format %.4f $worst]
+}

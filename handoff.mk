@@ -1,0 +1,116 @@
+# Hand-off package of the signed-off block, included by the Makefile
+
+HANDOFF ?= build/handoff
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+SIGNOFF_LOG ?= build/signoff/$(DESIGN).log
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_RAILS := vccd1 vssd1
+HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF) $(OPENROAD)
+
+.PHONY: handoff
+
+handoff:
+	@case "$(abspath $(BUILD))/" in "$(abspath $(HANDOFF))/"*) echo "FAIL: HANDOFF=$(HANDOFF) holds the build folder"; exit 1;; esac
+	@mkdir -p $(LOG)
+	rm -rf $(HANDOFF)
+	$(MAKE) $(HANDOFF)/manifest.txt
+
+# Signed-off files
+# They are copied by name and are no prerequisites here, since the flow's rules would otherwise rebuild a stage
+# behind the sign-off's back. cp stops on a missing one. The database's copy, made first, is held to the files
+# that the sign-off run judged.
+$(HANDOFF)/$(DESIGN).odb:
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.odb $@
+	$(PYTHON) flow/handoff_package.py run --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) --signed $(BUILD)/final.odb=$@ \
+	  --signed $(BUILD)/final.gds $(HANDOFF_MODES:%=--signed constraints/$(DESIGN).%.sdc)
+
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/$(DESIGN).odb
+	cp $(BUILD)/final.gds $@
+
+$(HANDOFF)/scan_chains.txt:
+	@mkdir -p $(@D)
+	cp $(BUILD)/scan_chains.txt $@
+
+$(HANDOFF)/reports/signoff/%:
+	@mkdir -p $(@D)
+	cp $(SIGNOFF_RUN)/$* $@
+
+# Views
+# make views writes them from the package's database, one session for each corner. The views check and its
+# damage cases then run on the package's copies.
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(VIEW_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) \
+  $(VIEW_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
+
+$(HANDOFF_VIEWS) &: $(HANDOFF)/$(DESIGN).odb
+	$(MAKE) views VIEWS_DB=$(HANDOFF)/$(DESIGN).odb
+	cp $(patsubst $(HANDOFF)/%,$(VIEWS_OUT)/%,$(HANDOFF_VIEWS)) $(HANDOFF)/
+
+$(HANDOFF)/reports/views_check.txt: $(HANDOFF_VIEWS) checks/views_check.py
+	@mkdir -p $(@D) $(LOG)
+	$(MAKE) -s check-views views-detects VIEWS=$(HANDOFF) VIEWS_DB=$(HANDOFF)/$(DESIGN).odb 2>&1 | tee $@
+
+# Netlists and constraints
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(HANDOFF)/$(DESIGN).odb flow/handoff_netlist.tcl
+	@mkdir -p $(LOG)
+	$(HANDOFF_SESSION) flow/handoff_netlist.tcl 2>&1 | tee $(LOG)/handoff_netlist.log
+
+$(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(HANDOFF)/$(DESIGN).odb $(HANDOFF_VIEWS) \
+  flow/handoff_sdc.tcl flow/handoff_corners.tcl
+	@mkdir -p $(LOG)
+	MODE=$* $(HANDOFF_SESSION) flow/handoff_sdc.tcl 2>&1 | tee $(LOG)/handoff_sdc_$*.log
+	@test -s $@ || { echo "FAIL: $@ was not written"; exit 1; }
+	@if grep -n 'source\|mean_arrival\|clock_tree_built' $@; then \
+	  echo "FAIL: $@ still needs something from outside the package"; exit 1; fi
+
+# Each written SDC must give the same worst slack as the committed one, clock by clock at every corner, both read
+# in fresh sessions on the package's netlist.
+$(HANDOFF)/reports/sdc_%.txt: $(HANDOFF)/$(DESIGN).%.sdc $(HANDOFF)/$(DESIGN).v flow/handoff_readback.tcl
+	@mkdir -p $(@D) $(LOG)
+	SDC=constraints/$(DESIGN).$*.sdc $(HANDOFF_SESSION) flow/handoff_readback.tcl > $(LOG)/handoff_readback_$*_committed.log 2>&1
+	SDC=$< $(HANDOFF_SESSION) flow/handoff_readback.tcl > $(LOG)/handoff_readback_$*.log 2>&1
+	grep '^SLACK' $(LOG)/handoff_readback_$*_committed.log > $(LOG)/handoff_slack_$*_committed.txt
+	grep '^SLACK' $(LOG)/handoff_readback_$*.log > $(LOG)/handoff_slack_$*.txt
+	@if [ $$(wc -l < $(LOG)/handoff_slack_$*.txt) -ne 18 ] || grep -q ' none$$' $(LOG)/handoff_slack_$*.txt; then \
+	  echo "FAIL: the $* read-back does not time setup and hold of three clocks at three corners"; exit 1; fi
+	@diff $(LOG)/handoff_slack_$*_committed.txt $(LOG)/handoff_slack_$*.txt \
+	  || { echo "FAIL: $< gives other slack than constraints/$(DESIGN).$*.sdc"; exit 1; }
+	{ echo "Worst slack (ns) of $(DESIGN).$*.sdc on $(DESIGN).v, equal to the committed SDC's at every line"; echo; \
+	  sed 's/^SLACK //' $(LOG)/handoff_slack_$*.txt; } > $@
+
+# Timing
+# One session for each mode and corner, with the committed SDC and the package's SPEF
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/reports/timing/$(mode)/%/summary.txt))
+
+$(HANDOFF)/reports/timing/%/summary.txt: $(HANDOFF)/$(DESIGN).odb $(HANDOFF_VIEWS) flow/handoff_timing.tcl \
+  flow/handoff_corners.tcl
+	@mkdir -p $(LOG)
+	MODE=$(word 1,$(subst /, ,$*)) CORNER=$(word 2,$(subst /, ,$*)) $(HANDOFF_SESSION) flow/handoff_timing.tcl 2>&1 \
+	  | tee $(LOG)/handoff_timing_$(subst /,_,$*).log
+
+# Sign-off reports
+SIGNOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt)) $(HANDOFF_RAILS:%=ir/%.log) power/power.log
+
+$(HANDOFF)/reports/power.txt $(HANDOFF)/reports/ir_drop.txt $(HANDOFF)/reports/timing/summary.txt &: \
+  $(HANDOFF_TIMING) $(HANDOFF_MODES:%=$(HANDOFF)/reports/sdc_%.txt) \
+  flow/handoff_package.py
+	$(PYTHON) flow/handoff_package.py signoff --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) --config signoff/$(DESIGN).toml \
+	  $(HANDOFF_RAILS:%=--rail %) $(HANDOFF_TIMING:%=--timing %) \
+	  $(foreach mode,$(HANDOFF_MODES),--readback $(mode)=$(HANDOFF)/reports/sdc_$(mode).txt) --out $(HANDOFF)/reports
+
+$(HANDOFF)/reports/approved_cells.txt: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).v
+	@mkdir -p $(@D)
+	{ $(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(HANDOFF)/$(DESIGN).odb \
+	  && $(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(HANDOFF)/$(DESIGN).v; } \
+	  2>&1 | tee $@
+
+# Manifest
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/scan_chains.txt $(HANDOFF_VIEWS) \
+  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v $(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN).%.sdc) \
+  $(HANDOFF_MODES:%=$(HANDOFF)/reports/sdc_%.txt) $(HANDOFF_TIMING) $(SIGNOFF_REPORTS:%=$(HANDOFF)/reports/signoff/%) \
+  $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/approved_cells.txt $(HANDOFF)/reports/views_check.txt
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
+	$(PYTHON) flow/handoff_package.py manifest --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) --package $(HANDOFF) --out $@
