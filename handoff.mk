@@ -52,9 +52,12 @@ $(HANDOFF)/reports/views_check.txt: $(HANDOFF_VIEWS) checks/views_check.py
 	$(MAKE) -s check-views views-detects VIEWS=$(HANDOFF) VIEWS_DB=$(HANDOFF)/$(DESIGN).odb 2>&1 | tee $@
 
 # Netlists and constraints
+# The netlists must equal the finish stage's, on which make signoff ran the project's own checks.
 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(HANDOFF)/$(DESIGN).odb flow/handoff_netlist.tcl
 	@mkdir -p $(LOG)
 	$(HANDOFF_SESSION) flow/handoff_netlist.tcl 2>&1 | tee $(LOG)/handoff_netlist.log
+	cmp $(HANDOFF)/$(DESIGN).v $(BUILD)/final.v
+	cmp $(HANDOFF)/$(DESIGN).pg.v $(BUILD)/final_power.v
 
 $(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(HANDOFF)/$(DESIGN).odb $(HANDOFF_VIEWS) \
   flow/handoff_sdc.tcl flow/handoff_corners.tcl
