@@ -7,6 +7,72 @@ through the ``vccd1`` and ``vssd1`` straps on met5. Signals inside the block
 use met1 to met4 only, but the abstract obstructs met5 as well (see below), so
 the chip top routes to the block's edges and not over it.
 
+Hand-off package
+----------------
+
+The chip team receives the block as one folder, ``build/handoff``, made by
+``make handoff`` from the signed-off database and the reports of the whole
+sign-off run (``make signoff``). It is never committed. Paths below are
+relative to that folder.
+
+=================================================  ========================================================
+File                                               Contents
+=================================================  ========================================================
+``cid_top.gds``                                    layout, the flow's ``final.gds``
+``cid_top.lef``                                    abstract
+``cid_top_<corner>.lib``                           timing models at slow, typical and fast, functional mode
+``cid_top_<corner>.spef``                          parasitics at the three corners
+``cid_top.v``                                      final netlist with the scan chains, without supply pins
+``cid_top.pg.v``                                   the same netlist with ``vccd1`` and ``vssd1``
+``scan_chains.txt``                                the chains' flops in shift order
+``cid_top.func.sdc``, ``cid_top.shift.sdc``        constraints of each mode as plain commands
+``cid_top.odb``                                    routed OpenROAD database, the flow's ``final.odb``
+``reports/timing/<mode>/<corner>/``                setup and hold paths of each clock and each port group
+``reports/timing/summary.txt``                     worst slack of each mode, corner and check
+``reports/sdc_<mode>.txt``                         worst slack with the package's SDC on its netlist
+``reports/signoff/timing/``                        the sign-off run's own path reports
+``reports/ir_drop.txt``, ``reports/signoff/ir/``   static IR drop of each rail
+``reports/power.txt``, ``reports/signoff/power/``  power and the workload it was measured on
+``reports/approved_cells.txt``                     approved-list check of the netlist and database
+``reports/views_check.txt``                        views check and its damage cases, on the package
+``manifest.txt``                                   checksums, commit and sign-off run
+=================================================  ========================================================
+
+The port groups are the ports named ``smp_``, ``evt_``, ``ring_``, ``pt_``
+and ``scan_``, without the clock ports. Each timing report comes from an
+OpenROAD session with one corner loaded, the committed SDC and the package's
+SPEF, as sign-off times the block.
+
+The committed SDC gives each port delay against a register near the mean
+clock arrival, picked from the timing of the built tree. The package's SDC
+names those registers as pins, so it reads without the sign-off's
+procedures. It is written with all three corners loaded, which picks the
+register nearest the mean at every corner, whereas sign-off picks one at each
+corner on its own. The slack with the package's SDC can therefore differ
+slightly from sign-off's figure, and ``reports/timing/summary.txt`` shows
+both. ``make handoff`` fails unless each written SDC, read in a fresh session
+on ``cid_top.v`` with the three corners, gives the same worst slack of each
+clock at every corner as the committed SDC read the same way.
+
+``manifest.txt`` gives the commit of the working tree that made the package
+and whether the tree was clean, the sign-off run's verdict line and the time
+its ``report.json`` was written, and the SHA-256 checksum of every other
+file. The checksums can be verified in the package folder with
+``grep -E '^[0-9a-f]{64}  ' manifest.txt | sha256sum -c``.
+
+To rebuild the package, run ``make signoff`` and then ``make handoff``. The
+target copies ``final.odb``, ``final.gds`` and ``scan_chains.txt`` from the
+build folder and never rebuilds a flow stage. It fails on any missing
+database, view or report, when the run was partial or ended neither PASS nor
+OPEN, when the database, GDS or constraints differ from the files that the run
+judged, and when the netlists written from the package's database differ from
+the finish stage's ``final.v`` and ``final_power.v``. ``make views`` writes
+the abstract, the models and the SPEF from the package's database, and the
+views check and its damage cases then run on the package's copies (``make
+check-views views-detects VIEWS=build/handoff
+VIEWS_DB=build/handoff/cid_top.odb``). ``HANDOFF``, ``BUILD`` and
+``SIGNOFF_RUN`` name other folders.
+
 Hand-off views
 --------------
 
