@@ -6,6 +6,8 @@ SIGNOFF_LOG ?= build/signoff/$(DESIGN).log
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_RAILS := vccd1 vssd1
+# A package of a run that failed is for trials only, and its manifest says so.
+HANDOFF_VERDICTS ?= PASS OPEN
 HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF) $(OPENROAD)
 
 .PHONY: handoff
@@ -23,8 +25,8 @@ handoff:
 $(HANDOFF)/$(DESIGN).odb:
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.odb $@
-	$(PYTHON) flow/handoff_package.py run --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) --signed $(BUILD)/final.odb=$@ \
-	  --signed $(BUILD)/final.gds $(HANDOFF_MODES:%=--signed constraints/$(DESIGN).%.sdc)
+	$(PYTHON) flow/handoff_package.py run --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) $(HANDOFF_VERDICTS:%=--accept %) \
+	  --signed $(BUILD)/final.odb=$@ --signed $(BUILD)/final.gds $(HANDOFF_MODES:%=--signed constraints/$(DESIGN).%.sdc)
 
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/$(DESIGN).odb
 	cp $(BUILD)/final.gds $@

@@ -66,7 +66,9 @@ build folder and never rebuilds a flow stage. It fails on any missing
 database, view or report, when the run was partial or ended neither PASS nor
 OPEN, when the database, GDS or constraints differ from the files that the run
 judged, and when the netlists written from the package's database differ from
-the finish stage's ``final.v`` and ``final_power.v``. ``make views`` writes
+the finish stage's ``final.v`` and ``final_power.v``. A trial package of a run
+that failed is made with ``HANDOFF_VERDICTS="PASS OPEN FAIL"``, and its
+manifest gives the verdict. ``make views`` writes
 the abstract, the models and the SPEF from the package's database, and the
 views check and its damage cases then run on the package's copies (``make
 check-views views-detects VIEWS=build/handoff

@@ -10,7 +10,6 @@ import subprocess
 import sys
 import tomllib
 
-ACCEPTED = {"PASS", "OPEN"}
 POWER_FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
                  "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw",
                  "workload_ns", "workload_energy_nj"]
@@ -42,8 +41,6 @@ def read_run(run, log):
         sys.exit(f"{log} ends on '{verdict}', but {path} gives the verdict {report.get('verdict')}")
     if report.get("early") or report.get("not_run"):
         sys.exit(f"{path} is from a partial run (early or --only), not a whole sign-off")
-    if report["verdict"] not in ACCEPTED:
-        sys.exit(f"the sign-off run ended {report['verdict']}, and a package is made only after PASS or OPEN")
     date = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return report, verdict, date.strftime("%Y-%m-%d %H:%M UTC")
 
@@ -79,6 +76,8 @@ def slack_rows(path, fields):
 def run(args):
     # The package's files must be those that the run judged.
     report, verdict, date = read_run(args.run, args.log)
+    if report["verdict"] not in args.accept:
+        sys.exit(f"the sign-off run ended {report['verdict']}, and a package is made only after {' or '.join(args.accept)}")
     for pair in args.signed:
         judged, copy = pair.split("=") if "=" in pair else (pair, pair)
         if not os.path.isfile(copy):
@@ -99,7 +98,7 @@ def signoff(args):
     if "workload" not in power:
         sys.exit(f"{args.config} names no power workload")
     lines = [f"Power of cid_top in the sign-off run of {date}", "",
-             f"workload  bench run {power['workload']}, {power.get('mode', 'func')} mode", ""]
+             f"workload  bench run {power['workload']}, {power.get('mode', 'first')} mode", ""]
     lines += [f"{name:24} {figure(report, name):10.4g}" for name in POWER_FIGURES]
     lines += [""] + check_lines(report, "power")
     write(os.path.join(args.out, "power.txt"), lines)
@@ -181,8 +180,10 @@ def main():
         command = commands.add_parser(name)
         command.add_argument("--run", required=True, help="the sign-off run's folder, with report.json")
         command.add_argument("--log", required=True, help="the sign-off run's printed output, ending on its verdict")
-    commands.choices["run"].add_argument("--signed", action="append", required=True,
-                                         help="INPUT or INPUT=COPY: a file that the run judged, or it and its copy")
+    judged = commands.choices["run"]
+    judged.add_argument("--signed", action="append", required=True,
+                        help="INPUT or INPUT=COPY: a file that the run judged, or it and its copy")
+    judged.add_argument("--accept", action="append", required=True, help="a verdict that the run may have ended on")
     summaries = commands.choices["signoff"]
     summaries.add_argument("--config", required=True, help="the sign-off configuration, for the power workload")
     summaries.add_argument("--rail", action="append", required=True)
