@@ -96,7 +96,7 @@ $(HANDOFF)/reports/timing/%/summary.txt: $(HANDOFF)/$(DESIGN).odb $(HANDOFF_VIEW
 
 # Sign-off reports
 SIGNOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt)) $(HANDOFF_RAILS:%=ir/%.log) power/power.log
+  timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt)) $(HANDOFF_RAILS:%=ir/%.log)
 
 $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/ir_drop.txt $(HANDOFF)/reports/timing/summary.txt &: \
   $(HANDOFF_TIMING) $(HANDOFF_MODES:%=$(HANDOFF)/reports/sdc_%.txt) \

@@ -32,7 +32,7 @@ File                                               Contents
 ``reports/sdc_<mode>.txt``                         worst slack with the package's SDC on its netlist
 ``reports/signoff/timing/``                        the sign-off run's own path reports
 ``reports/ir_drop.txt``, ``reports/signoff/ir/``   static IR drop of each rail
-``reports/power.txt``, ``reports/signoff/power/``  power and the workload it was measured on
+``reports/power.txt``                              power and the workload it was measured on
 ``reports/approved_cells.txt``                     approved-list check of the netlist and database
 ``reports/views_check.txt``                        views check and its damage cases, on the package
 ``manifest.txt``                                   checksums, commit and sign-off run
