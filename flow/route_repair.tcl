@@ -165,6 +165,9 @@ proc move_clocks_for_failing_paths {buffer_master distance margin} {
 }
 
 set reroute_allowance 0.2
+set dbu [$block getDbUnitsPerMicron]
+set repeater_cell sky130_fd_sc_hd__buf_6
+set repeater_run 200.0
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 move_clocks_for_failing_paths sky130_fd_sc_hd__clkbuf_2 150.0 0.1
@@ -176,6 +179,47 @@ unset_dont_touch $write_pin_cells
 foreach inst $write_pin_insts {
   $inst setPlacementStatus PLACED
 }
+# Repeaters on long runs
+# repair_design passed over single-load runs of about 630 um from the logic band to the top sample memory's write
+# pin buffers, at up to 0.81 ns on the extracted wires (second closure build). For each net with a load over the
+# slew limit that far from its driver, a repeater goes halfway between them and drives those loads.
+tee -quiet -variable slew_report {report_check_types -max_slew -violators -digits 3}
+set far_loads {}
+foreach line [split $slew_report \n] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict lappend far_loads [$net getName] [lindex $line 0]
+}
+set repeaters 0
+dict for {net_name pins} $far_loads {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] - x y
+    set load_x [expr {$load_x + $x / double([llength $pins])}]
+    set load_y [expr {$load_y + $y / double([llength $pins])}]
+  }
+  set run [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+  if {$run < $repeater_run} continue
+  insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $pins] -buffer_name run_repeater_$repeaters \
+    -net_name run_repeater_net_$repeaters \
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  incr repeaters
+}
+puts "long runs: $repeaters repeaters on [dict size $far_loads] nets over the slew limit"
+
 # No margin here: the repair sees no wire on the nets it makes. In the first closure build a 10% margin had it
 # buffer a scan enable net at 0.70 ns (under the limit), and the new net, 780 um long once routed, read 0.94 ns.
 repair_design -slew_margin 0 -cap_margin 0
