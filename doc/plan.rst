@@ -307,7 +307,11 @@ windowed 2-opt pass. Chain 7 holds the ring node's 85 registers and chain 8
 the 288 pass-through registers. A link that would add more than 50 um of wire
 to a functional output gets a ``buf_2`` beside its driving flop, and the old
 tie-low buffer of each ``scan_out`` takes the chain's last Q, so that the long
-wire to the north edge loads no functional net.
+wire to the north edge loads no functional net. Each chain begins and ends on
+a flop outside the clock gates. In the functional mode its first and last
+flops are port registers, held within 0.5 ns of the mean clock arrival, and
+gated flops are clocked later than the rest (0.7 ns after the mean at ss for
+three register-file flops in a trial).
 
 =======  ============  ==============
 Chain    Clock         Flops

@@ -36,4 +36,10 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-23  330bcab  24    routed, GDS     -0.0143       -0.0143   +0.024  0         0       sign-off OPEN, replaced         2026-12-23_third_full_pass
 2026-12-23  9a84938  24    route repair    -0.013        -0.04     +0.039  0         0       stage's own extraction          2026-12-23_third_full_pass
 2026-12-23  9a84938  24    routed, GDS     +0.099        0         +0.022  0         0       sign-off OPEN; DRC, LVS pass    2026-12-23_third_full_pass
+2026-12-23  fb96a66  24    clock tree      +0.399        0         +0.042  --        --      50% after placement             2026-12-23_closure_pass
+2026-12-23  fb96a66  24    global route    +0.030        0         +0.036  0         --      repaired on global routes       2026-12-23_closure_pass
+2026-12-23  fb96a66  24    routed, GDS     +0.210        0         +0.030  0         0       sign-off FAIL: port skew, slew  2026-12-23_closure_pass
+2026-12-23  1400173  24    clock tree      +0.784        0         +0.038  --        --      50% after placement             2026-12-23_closure_pass
+2026-12-23  1400173  24    global route    +0.012        0         +0.037  0         --      repaired on global routes       2026-12-23_closure_pass
+2026-12-23  4975787  24    routed, GDS     +0.226        0         +0.042  0         0       SIGNOFF PASS; DRC, LVS pass     2026-12-23_closure_pass
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================
