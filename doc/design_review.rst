@@ -14,7 +14,8 @@ the Final runs section of the verification plan, made on commit
 bench, coverage and mutants on the RTL), ``make test-latency`` and ``make
 test-model``. The rows
 that the layout sign-off covers (timing, slew, floorplan and the checks on
-the final database) take their results from the closure pass record.
+the final database) take their results from the closure pass (``make
+signoff`` on the layout of commit ``4975787``, SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -97,14 +98,14 @@ the final database) take their results from the closure pass record.
        to a maximum transition in the SDC, and listed as macro pins with that
        reason.
      - sign-off electrical check; floorplan check
-     - see the closure pass record
+     - pass in the closure pass (worst slew at an SRAM pin 0.545 ns at ss against 0.75)
    * - 9
      - Three 48-bit CORDIC iterations do not fit in a 12.5 ns cycle.
      - serious
      - The reference is normalized to 16 bits when it is read, the product
        keeps 20 bits and the CORDIC 23.
      - sign-off ``slack`` at the slow corner on the final layout
-     - see the closure pass record
+     - passes in the closure pass (setup +0.226 ns at ss)
    * - 10
      - An 80-sample snippet's segment centres are 40 samples apart, and a
        64-sample snippet gives a single point.
@@ -144,14 +145,14 @@ the final database) take their results from the closure pass record.
      - The starting utilization is defined as synthesized cells plus macros
        over the core at the floorplan.
      - floorplan check
-     - see the closure pass record
+     - passes in the closure pass (45.86%)
    * - 15
      - The macro rows and channels did not fit the first core width, and the
        die was not 1.6:1.
      - minor
      - Core and die are solved together, with the channels in the sum.
      - floorplan check
-     - see the closure pass record
+     - passes in the closure pass (1.5999, channels as planned)
    * - 16
      - The port-0-only macros have ``clk1`` and two ``addr1`` pins on the
        edge that faces the core boundary.
@@ -159,7 +160,7 @@ the final database) take their results from the closure pass record.
      - Port 1's inputs are tied and these macros keep a 20 um channel to the
        core edge.
      - floorplan check, sign-off structure and routing checks
-     - see the closure pass record
+     - all pass in the closure pass
    * - 17
      - A ring reset during an access that waits for the combiner memory lets
        the old access's answer be taken for the next one, so a write is lost
