@@ -1,5 +1,5 @@
 Closure pass: each open class fixed at its cause, two rebuilds from synthesis
-===========================================================================
+=============================================================================
 
 What was run
 ------------
