@@ -42,4 +42,5 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-23  1400173  24    clock tree      +0.784        0         +0.038  --        --      50% after placement             2026-12-23_closure_pass
 2026-12-23  1400173  24    global route    +0.012        0         +0.037  0         --      repaired on global routes       2026-12-23_closure_pass
 2026-12-23  4975787  24    routed, GDS     +0.226        0         +0.042  0         0       SIGNOFF PASS; DRC, LVS pass     2026-12-23_closure_pass
+2026-12-23  1adedcb  24    release         +0.226        0         +0.042  0         0       --release PASS; package built   2026-12-23_release_1_0
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================
