@@ -137,4 +137,4 @@ latency). In the closure pass's second build synthesis to detailed routing
 took 64 min at 12 threads (detailed routing with its antenna rounds 29 min),
 the repair after routing, finish and streaming 8 min, and `make signoff`
 41 min (`SIGNOFF_JOBS=12`; the kit's DRC deck 32 min of it). CI's `make
-test` took 21 min at 3 threads.
+test` took 21 min at 3 threads and 20 min at 8.
