@@ -2,26 +2,14 @@
 """Realignment latency: every snippet's loop update at most LIMIT cycles after the port accepted its last sample."""
 
 import argparse
-import json
 import os
 import re
-import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from bench_probe import ROOT, bench_failed, build, run_logs
+
 LINE = re.compile(r"^LATENCY carrier (\d+) (?:cycles (\d+)|(held)|(none))$")
 RUNS = ["latency", "lengths", "workload", "realign"]
-
-
-def build(out):
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        design = json.load(handle)
-    sources = design["files"] + design["bench"]["files"]
-    sources += ["checks/models/sky130_fd_sc_hd__sdlclkp_4.v", "checks/latency/cid_latency_probe.sv"]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-j", "4", "--top-module", "cid_tb",
-               "-Mdir", out] + sources
-    subprocess.run(command, cwd=ROOT, check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-    return os.path.join(out, "Vcid_tb")
 
 
 def judge(text, limit, name):
@@ -50,7 +38,7 @@ def judge(text, limit, name):
         if cycles > limit:
             failures.append(f"{name}: carrier {match.group(1)} updated {cycles} cycles after its last sample")
     lines = [line.strip() for line in text.splitlines()]
-    if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+    if bench_failed(lines):
         failures.append(f"{name}: the bench run did not pass")
     if measured == 0:
         failures.append(f"{name}: no snippet was measured")
@@ -70,13 +58,8 @@ def main():
             logs[os.path.basename(args.log)] = handle.read()
     else:
         os.makedirs(args.out, exist_ok=True)
-        binary = build(args.out)
-        for run in RUNS:
-            result = subprocess.run([binary, f"+test={run}", "+period_ns=12.5"], cwd=ROOT,
-                                    capture_output=True, text=True, timeout=600)
-            logs[run] = result.stdout
-            with open(os.path.join(args.out, f"{run}.log"), "w") as handle:
-                handle.write(result.stdout + result.stderr)
+        binary, _ = build(args.out, "checks/latency/cid_latency_probe.sv", 4)
+        logs = run_logs(binary, [(run, [f"+test={run}"]) for run in RUNS], args.out)
 
     failed = False
     for name, text in logs.items():

@@ -2,33 +2,18 @@
 """Sign-off's surviving mutants of the realignment queue and the correlator: no bench run lets them act."""
 
 import argparse
-import json
 import os
 import re
-import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from bench_probe import ROOT, bench_failed, build, run_logs
+
 MUTANTS = ["queue_mutant", "block_mutant", "carrier_mutant"]
 DIRECTED = ["+test=short_snippets", "+test=realign_backlog"]
 MARGIN = re.compile(r"^SURVIVOR block_mutant (\d+) tokens after a block, the nearest (\d+) cycles after it ended$")
 DEPTH = re.compile(r"^SURVIVOR queue_mutant (\d+) tokens more than the design queued, deepest queue (\d+) of (\d+)$")
 BACKLOG_DEPTH = 4
 REFILLS = re.compile(r"^SURVIVOR carrier_mutant (\d+) refills at a boundary compared$")
-
-
-def build(out, rtl):
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        design = json.load(handle)
-    files = design["files"]
-    if rtl:
-        files = [os.path.join(rtl, os.path.relpath(name, "rtl")) for name in files]
-    sources = files + design["bench"]["files"]
-    sources += ["checks/models/sky130_fd_sc_hd__sdlclkp_4.v", "checks/survivors/cid_survivor_probes.sv"]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               "-j", "2", "--top-module", "cid_tb", "-Mdir", out] + sources
-    subprocess.run(command, cwd=ROOT, check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-    return os.path.join(out, "Vcid_tb"), design["bench"]["plusargs"]
 
 
 def judge(text, name):
@@ -58,7 +43,7 @@ def judge(text, name):
             failures.append(f"{name}: the queue held {figures.get('depth', 0)} tokens, not {BACKLOG_DEPTH}")
         if figures.get("extra", 0) == 0:
             failures.append(f"{name}: no segment of a snippet without a reference met a queued token")
-    if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+    if bench_failed(lines):
         failures.append(f"{name}: the bench run did not pass")
     return figures, failures
 
@@ -77,14 +62,9 @@ def main():
             logs[os.path.basename(args.log)] = handle.read()
     else:
         os.makedirs(args.out, exist_ok=True)
-        binary, runs = build(args.out, args.rtl)
-        for run in args.runs or runs + DIRECTED:
-            name = run.replace("+", "").replace(" ", ",")
-            result = subprocess.run([binary] + run.split() + ["+period_ns=12.5"], cwd=ROOT,
-                                    capture_output=True, text=True, timeout=600)
-            logs[name] = result.stdout
-            with open(os.path.join(args.out, f"{name}.log"), "w") as handle:
-                handle.write(result.stdout + result.stderr)
+        binary, runs = build(args.out, "checks/survivors/cid_survivor_probes.sv", 2, args.rtl)
+        chosen = args.runs or runs + [run for run in DIRECTED if run not in runs]
+        logs = run_logs(binary, [(run.replace("+", "").replace(" ", ","), run.split()) for run in chosen], args.out)
 
     failed = False
     margins = []

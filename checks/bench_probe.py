@@ -1,0 +1,37 @@
+"""The top-level bench built with Verilator beside a probe, and its runs' logs."""
+
+import json
+import os
+import subprocess
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def build(out, probe, jobs, rtl=None):
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    files = design["files"]
+    if rtl:
+        files = [os.path.join(rtl, os.path.relpath(name, "rtl")) for name in files]
+    sources = files + design["bench"]["files"]
+    sources += ["checks/models/sky130_fd_sc_hd__sdlclkp_4.v", probe]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+               "-j", str(jobs), "--top-module", "cid_tb", "-Mdir", out] + sources
+    subprocess.run(command, cwd=ROOT, check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    return os.path.join(out, "Vcid_tb"), design["bench"]["plusargs"]
+
+
+def run_logs(binary, runs, out):
+    """Runs each (name, plusargs) at the core clock's period and returns the standard output by name."""
+    logs = {}
+    for name, plusargs in runs:
+        result = subprocess.run([binary] + plusargs + ["+period_ns=12.5"], cwd=ROOT,
+                                capture_output=True, text=True, timeout=600)
+        logs[name] = result.stdout
+        with open(os.path.join(out, f"{name}.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+    return logs
+
+
+def bench_failed(lines):
+    return "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines)
