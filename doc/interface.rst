@@ -19,30 +19,30 @@ Ports
 Every output is driven straight from a register. Inputs are sampled on the
 rising edge of the clock given below.
 
-=================  ===  =====  ==========  ==========================================
-Port               Dir  Width  Clock       Function
-=================  ===  =====  ==========  ==========================================
-``clk``            in   1                  core clock, 80 MHz
-``rst_n``          in   1      async       core reset, active low
-``ring_clk``       in   1                  ring clock, 25 MHz
-``ring_rst_n``     in   1      async       ring node reset, active low
-``pt_clk``         in   1                  pass-through clock, 100 MHz
-``smp_valid``      in   1      ``clk``     sample stream valid
-``smp_ready``      out  1      ``clk``     sample stream ready
-``smp_data``       in   48     ``clk``     sample word, see `Sample stream`_
-``evt_valid``      out  1      ``clk``     event valid
-``evt_ready``      in   1      ``clk``     event ready
-``evt_data``       out  64     ``clk``     event word, see `Events`_
-``ring_in_valid``  in   1      ``ring_clk`` ring input byte valid
-``ring_in_data``   in   8      ``ring_clk`` ring input byte
-``ring_out_valid`` out  1      ``ring_clk`` ring output byte valid
-``ring_out_data``  out  8      ``ring_clk`` ring output byte
-``pt_in``          in   144    ``pt_clk``  pass-through bus in (west)
-``pt_out``         out  144    ``pt_clk``  pass-through bus out (east)
-``scan_en``        in   1      static      scan shift enable, 0 in functional use
-``scan_in``        in   9      per chain   scan chain inputs
-``scan_out``       out  9      per chain   scan chain outputs (0 in the RTL)
-=================  ===  =====  ==========  ==========================================
+==================  ===  =====  ============  ==========================================
+Port                Dir  Width  Clock         Function
+==================  ===  =====  ============  ==========================================
+``clk``             in   1                    core clock, 80 MHz
+``rst_n``           in   1      async         core reset, active low
+``ring_clk``        in   1                    ring clock, 25 MHz
+``ring_rst_n``      in   1      async         ring node reset, active low
+``pt_clk``          in   1                    pass-through clock, 100 MHz
+``smp_valid``       in   1      ``clk``       sample stream valid
+``smp_ready``       out  1      ``clk``       sample stream ready
+``smp_data``        in   48     ``clk``       sample word, see `Sample stream`_
+``evt_valid``       out  1      ``clk``       event valid
+``evt_ready``       in   1      ``clk``       event ready
+``evt_data``        out  64     ``clk``       event word, see `Events`_
+``ring_in_valid``   in   1      ``ring_clk``  ring input byte valid
+``ring_in_data``    in   8      ``ring_clk``  ring input byte
+``ring_out_valid``  out  1      ``ring_clk``  ring output byte valid
+``ring_out_data``   out  8      ``ring_clk``  ring output byte
+``pt_in``           in   144    ``pt_clk``    pass-through bus in (west)
+``pt_out``          out  144    ``pt_clk``    pass-through bus out (east)
+``scan_en``         in   1      static        scan shift enable, 0 in functional use
+``scan_in``         in   9      per chain     scan chain inputs
+``scan_out``        out  9      per chain     scan chain outputs (0 in the RTL)
+==================  ===  =====  ============  ==========================================
 
 A transfer on a valid/ready stream happens at a rising edge where valid and
 ready are both high. A source must hold valid and the data until the
@@ -89,18 +89,18 @@ A snippet is a run of 1 to 512 samples of one carrier. The first sample
 carries the header (carrier and coarse frequency). Every sample carries I and
 Q.
 
-=========  ======  =================================================
-Bits       Field   Meaning
-=========  ======  =================================================
-11:0       I       in-phase sample, signed
-23:12      Q       quadrature sample, signed
-39:24      freq    coarse frequency, signed, in units of 2^-16 cycle
-                   per sample; read on the first sample only
-43:40      carrier carrier index 0 to 15; read on the first sample only
-44         first   first sample of a snippet
-45         last    last sample of a snippet
-47:46      --      reserved, ignored
-=========  ======  =================================================
+=========  =======  =================================================
+Bits       Field    Meaning
+=========  =======  =================================================
+11:0       I        in-phase sample, signed
+23:12      Q        quadrature sample, signed
+39:24      freq     coarse frequency, signed, in units of 2^-16 cycle
+                    per sample; read on the first sample only
+43:40      carrier  carrier index 0 to 15; read on the first sample only
+44         first    first sample of a snippet
+45         last     last sample of a snippet
+47:46      --       reserved, ignored
+=========  =======  =================================================
 
 A snippet opens with a sample whose ``first`` is 1 and ends with the first of
 these:
@@ -389,35 +389,35 @@ Registers
 Registers are 32 bits wide. Unused bits read 0 and ignore writes. ``c`` is the
 carrier, 0 to 15. Reset values apply on a core reset.
 
-==============  =========  ====  =============  ==============================================
-Name            Address    Acc.  Reset          Contents
-==============  =========  ====  =============  ==============================================
-``ID``          0x0000     RO    0x43494431     block identifier
-``CONFIG``      0x0001     RO    ``LAGS``       bits 7:0 lag count
-``STATUS``      0x0002     RW1C  0x00000001     bit 0 ``core_reset`` (sticky, write 1 clears);
-                                                bit 1 event queue full (read only)
-``FLOOR``       0x0003     RW    0x00000100     reference floor, accumulator units
-``CLEAR``       0x0004     WO    --             bit ``c`` set clears carrier ``c``; reads 0
-                                                with status 0
-``COUNT_SHORT`` 0x0008     RO    0              snippets discarded as short, 16 bits, saturating
-``COUNT_LONG``  0x0009     RO    0              snippets ended at 512 samples, 16 bits, saturating
-``COUNT_TRUNC`` 0x000A     RO    0              snippets ended by a first flag, 16 bits, saturating
-``COUNT_STRAY`` 0x000B     RO    0              samples dropped outside a snippet, 16 bits, saturating
-``COUNT_COMB``  0x000C     RO    0              combines ended, 16 bits, wrapping
-``COUNT_EVENT`` 0x000D     RO    0              events queued, 16 bits, wrapping
-``THRESH[c]``   0x0010+c   RW    0xFFFFFFFF     event threshold, accumulator units
-``INTEG[c]``    0x0020+c   RW    8              bits 7:0 snippets per integration
-``GAINS[c]``    0x0030+c   RW    0x00000012     bits 3:0 ``freq`` (GF), bits 7:4 ``phase`` (GP)
-``FREQ[c]``     0x0040+c   RW    0              bits 23:0 frequency correction, signed,
-                                                2^-24 cycle per sample; reads sign-extended
-``PHASE[c]``    0x0050+c   RW    0              bits 15:0 phase, 2^-16 cycle
-``PEAK[c]``     0x0060+c   RO    0x00010000     bits 7:0 peak lag, bits 15:8 snippet count,
-                                                bit 16 fresh, bit 17 combined since clear
-``PEAKMAG[c]``  0x0070+c   RO    0              peak magnitude
-``CODE[w]``     0x0100+w   RW    --             code word ``w`` = 16c + m/32, 0 to 255
-``ACC_I[k]``    0x0200+k   RO    --             accumulator I, ``k`` = 32c + lag
-``ACC_Q[k]``    0x0400+k   RO    --             accumulator Q, ``k`` = 32c + lag
-==============  =========  ====  =============  ==============================================
+===============  =========  ====  =============  ==============================================
+Name             Address    Acc.  Reset          Contents
+===============  =========  ====  =============  ==============================================
+``ID``           0x0000     RO    0x43494431     block identifier
+``CONFIG``       0x0001     RO    ``LAGS``       bits 7:0 lag count
+``STATUS``       0x0002     RW1C  0x00000001     bit 0 ``core_reset`` (sticky, write 1 clears);
+                                                 bit 1 event queue full (read only)
+``FLOOR``        0x0003     RW    0x00000100     reference floor, accumulator units
+``CLEAR``        0x0004     WO    --             bit ``c`` set clears carrier ``c``; reads 0
+                                                 with status 0
+``COUNT_SHORT``  0x0008     RO    0              snippets discarded as short, 16 bits, saturating
+``COUNT_LONG``   0x0009     RO    0              snippets ended at 512 samples, 16 bits, saturating
+``COUNT_TRUNC``  0x000A     RO    0              snippets ended by a first flag, 16 bits, saturating
+``COUNT_STRAY``  0x000B     RO    0              samples dropped outside a snippet, 16 bits, saturating
+``COUNT_COMB``   0x000C     RO    0              combines ended, 16 bits, wrapping
+``COUNT_EVENT``  0x000D     RO    0              events queued, 16 bits, wrapping
+``THRESH[c]``    0x0010+c   RW    0xFFFFFFFF     event threshold, accumulator units
+``INTEG[c]``     0x0020+c   RW    8              bits 7:0 snippets per integration
+``GAINS[c]``     0x0030+c   RW    0x00000012     bits 3:0 ``freq`` (GF), bits 7:4 ``phase`` (GP)
+``FREQ[c]``      0x0040+c   RW    0              bits 23:0 frequency correction, signed,
+                                                 2^-24 cycle per sample; reads sign-extended
+``PHASE[c]``     0x0050+c   RW    0              bits 15:0 phase, 2^-16 cycle
+``PEAK[c]``      0x0060+c   RO    0x00010000     bits 7:0 peak lag, bits 15:8 snippet count,
+                                                 bit 16 fresh, bit 17 combined since clear
+``PEAKMAG[c]``   0x0070+c   RO    0              peak magnitude
+``CODE[w]``      0x0100+w   RW    --             code word ``w`` = 16c + m/32, 0 to 255
+``ACC_I[k]``     0x0200+k   RO    --             accumulator I, ``k`` = 32c + lag
+``ACC_Q[k]``     0x0400+k   RO    --             accumulator Q, ``k`` = 32c + lag
+===============  =========  ====  =============  ==============================================
 
 Every other address answers status 2. A write to a read-only register answers
 status 3. ``ACC_I`` and ``ACC_Q`` read the memories as they are, including

@@ -15,18 +15,18 @@ ABC mapped for delay, the approved cell list as ``dont_use``) on commit
 That is twice the planned 36,000 cells. Each unit was also synthesized alone
 (plain ABC mapping, no delay script) to see where the cells go:
 
-=================  ======  ======
-Unit               Cells   Flops
-=================  ======  ======
-``cid_correlator`` 14,653  4,161
-``cid_realign``    15,494  2,347
-``cid_rotator``     5,004    427
-``cid_derotator``   3,792    258
-``cid_registers``   3,379  1,033
-``cid_combiner``    3,171  1,438
-``cid_detector``    1,081    243
-others              1,180    566
-=================  ======  ======
+==================  ======  ======
+Unit                Cells   Flops
+==================  ======  ======
+``cid_correlator``  14,653  4,161
+``cid_realign``     15,494  2,347
+``cid_rotator``      5,004    427
+``cid_derotator``    3,792    258
+``cid_registers``    3,379  1,033
+``cid_combiner``     3,171  1,438
+``cid_detector``     1,081    243
+others               1,180    566
+==================  ======  ======
 
 The realignment and the rotator carry most of the excess over the plan's
 estimates, in the exact arithmetic of the conjugate product, the line fit and
