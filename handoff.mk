@@ -10,7 +10,7 @@ HANDOFF_RAILS := vccd1 vssd1
 HANDOFF_VERDICTS ?= PASS OPEN
 HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF) $(OPENROAD)
 
-.PHONY: handoff
+.PHONY: handoff handoff-sdc-detects
 
 handoff:
 	@case "$(abspath $(BUILD))/" in "$(abspath $(HANDOFF))/"*) echo "FAIL: HANDOFF=$(HANDOFF) holds the build folder"; exit 1;; esac
@@ -61,28 +61,60 @@ $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(HANDOFF)/$(DESIGN).odb flo
 	cmp $(HANDOFF)/$(DESIGN).v $(BUILD)/final.v
 	cmp $(HANDOFF)/$(DESIGN).pg.v $(BUILD)/final_power.v
 
-$(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(HANDOFF)/$(DESIGN).odb $(HANDOFF_VIEWS) \
+# One SDC for each mode and corner, each written in a session with that corner alone, as sign-off reads them
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN).$(mode).%.sdc))
+
+define handoff_sdc_rule
+$(HANDOFF)/$(DESIGN).$(1).$(2).sdc: constraints/$(DESIGN).$(1).sdc $(HANDOFF)/$(DESIGN).odb $(HANDOFF_VIEWS) \
   flow/handoff_sdc.tcl flow/handoff_corners.tcl
 	@mkdir -p $(LOG)
-	MODE=$* $(HANDOFF_SESSION) flow/handoff_sdc.tcl 2>&1 | tee $(LOG)/handoff_sdc_$*.log
-	@test -s $@ || { echo "FAIL: $@ was not written"; exit 1; }
-	@if grep -n 'source\|mean_arrival\|clock_tree_built' $@; then \
-	  echo "FAIL: $@ still needs something from outside the package"; exit 1; fi
+	MODE=$(1) CORNER=$(2) $(HANDOFF_SESSION) flow/handoff_sdc.tcl 2>&1 | tee $(LOG)/handoff_sdc_$(1)_$(2).log
+	@test -s $$@ || { echo "FAIL: $$@ was not written"; exit 1; }
+	@if grep -n 'source\|mean_arrival\|clock_tree_built' $$@; then \
+	  echo "FAIL: $$@ still needs something from outside the package"; exit 1; fi
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
-# Each written SDC must give the same worst slack as the committed one, clock by clock at every corner, both read
-# in fresh sessions on the package's netlist.
-$(HANDOFF)/reports/sdc_%.txt: $(HANDOFF)/$(DESIGN).%.sdc $(HANDOFF)/$(DESIGN).v flow/handoff_readback.tcl
+# Each written SDC must give the same worst slack as the committed one, clock by clock, both read at its corner in
+# fresh sessions on the package's netlist. The report of a mode holds its three corners.
+$(HANDOFF)/reports/sdc_%.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN).%.$(corner).sdc) $(HANDOFF)/$(DESIGN).v \
+  flow/handoff_readback.tcl
 	@mkdir -p $(@D) $(LOG)
-	SDC=constraints/$(DESIGN).$*.sdc $(HANDOFF_SESSION) flow/handoff_readback.tcl > $(LOG)/handoff_readback_$*_committed.log 2>&1
-	SDC=$< $(HANDOFF_SESSION) flow/handoff_readback.tcl > $(LOG)/handoff_readback_$*.log 2>&1
-	grep '^SLACK' $(LOG)/handoff_readback_$*_committed.log > $(LOG)/handoff_slack_$*_committed.txt
-	grep '^SLACK' $(LOG)/handoff_readback_$*.log > $(LOG)/handoff_slack_$*.txt
+	rm -f $(LOG)/handoff_slack_$*_committed.txt $(LOG)/handoff_slack_$*.txt
+	@for corner in $(HANDOFF_CORNERS); do \
+	  for source in committed package; do \
+	    if [ $$source = committed ]; then sdc=constraints/$(DESIGN).$*.sdc; log=$(LOG)/handoff_readback_$*_$${corner}_committed.log; \
+	    else sdc=$(HANDOFF)/$(DESIGN).$*.$$corner.sdc; log=$(LOG)/handoff_readback_$*_$$corner.log; fi; \
+	    echo "read-back of $$sdc at $$corner"; \
+	    SDC=$$sdc CORNER=$$corner $(HANDOFF_SESSION) flow/handoff_readback.tcl > $$log 2>&1 \
+	      || { echo "FAIL: the read-back of $$sdc at $$corner failed, see $$log"; exit 1; }; \
+	    suffix=$$([ $$source = committed ] && echo _committed); \
+	    grep '^SLACK' $$log >> $(LOG)/handoff_slack_$*$$suffix.txt || { echo "FAIL: $$log has no slack"; exit 1; }; \
+	  done; \
+	done
 	@if [ $$(wc -l < $(LOG)/handoff_slack_$*.txt) -ne 18 ] || grep -q ' none$$' $(LOG)/handoff_slack_$*.txt; then \
 	  echo "FAIL: the $* read-back does not time setup and hold of three clocks at three corners"; exit 1; fi
 	@diff $(LOG)/handoff_slack_$*_committed.txt $(LOG)/handoff_slack_$*.txt \
-	  || { echo "FAIL: $< gives other slack than constraints/$(DESIGN).$*.sdc"; exit 1; }
-	{ echo "Worst slack (ns) of $(DESIGN).$*.sdc on $(DESIGN).v, equal to the committed SDC's at every line"; echo; \
+	  || { echo "FAIL: the package's $* SDC gives other slack than constraints/$(DESIGN).$*.sdc"; exit 1; }
+	{ echo "Worst slack (ns) of each $(DESIGN).$*.<corner>.sdc on $(DESIGN).v at its corner, equal to the committed SDC's at every line"; echo; \
 	  sed 's/^SLACK //' $(LOG)/handoff_slack_$*.txt; } > $@
+
+# The read-back must see a damaged SDC: a copy of the package's functional SDC at ss with one more input delay of
+# 9 ns on smp_valid, which leaves its paths 3.5 ns for the 12.5 ns period, must give other slack than the
+# committed SDC.
+HANDOFF_DAMAGED_SDC := $(BUILD)/handoff_damage/$(DESIGN).func.ss_100C_1v60.sdc
+handoff-sdc-detects:
+	@mkdir -p $(dir $(HANDOFF_DAMAGED_SDC)) $(LOG)
+	{ cat $(HANDOFF)/$(DESIGN).func.ss_100C_1v60.sdc; \
+	  echo 'set_input_delay 9.0 -clock [get_clocks clk] -max -add_delay [get_ports smp_valid]'; } > $(HANDOFF_DAMAGED_SDC)
+	SDC=$(HANDOFF_DAMAGED_SDC) CORNER=ss_100C_1v60 $(HANDOFF_SESSION) flow/handoff_readback.tcl \
+	  > $(LOG)/handoff_readback_damaged.log 2>&1 || { echo "FAIL: the damaged read-back did not run"; exit 1; }
+	grep '^SLACK' $(LOG)/handoff_readback_damaged.log > $(LOG)/handoff_slack_damaged.txt
+	grep '^SLACK ss_100C_1v60' $(LOG)/handoff_slack_func_committed.txt > $(LOG)/handoff_slack_damaged_committed.txt
+	@if [ $$(wc -l < $(LOG)/handoff_slack_damaged.txt) -ne 6 ]; then echo "FAIL: the damaged read-back gives no 6 rows"; exit 1; fi
+	@if diff $(LOG)/handoff_slack_damaged_committed.txt $(LOG)/handoff_slack_damaged.txt; then \
+	  echo "FAIL: the read-back did not see the damaged SDC"; exit 1; fi
+	@echo "PASS: the read-back rejected the damaged SDC"
 
 # Timing
 # One session for each mode and corner, with the committed SDC and the package's SPEF
@@ -113,7 +145,7 @@ $(HANDOFF)/reports/approved_cells.txt: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DES
 
 # Manifest
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/scan_chains.txt $(HANDOFF_VIEWS) \
-  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v $(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN).%.sdc) \
+  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v $(HANDOFF_SDCS) \
   $(HANDOFF_MODES:%=$(HANDOFF)/reports/sdc_%.txt) $(HANDOFF_TIMING) $(SIGNOFF_REPORTS:%=$(HANDOFF)/reports/signoff/%) \
   $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/approved_cells.txt $(HANDOFF)/reports/views_check.txt
 

@@ -24,6 +24,28 @@ proc read_corner_spef {corner {named 0}} {
   read_spef {*}$scope $package/${design}_[dict get $corners $corner].spef
 }
 
+# The corner named by CORNER, the one corner of a session
+proc session_corner {} {
+  global corners
+  set corner $::env(CORNER)
+  if {![dict exists $corners $corner]} {
+    error "CORNER is '$corner', not one of [dict keys $corners]"
+  }
+  return $corner
+}
+
+# The package's database at one corner with the committed SDC of a mode. With the tree counted as built, the port
+# delays take the reference registers that sign-off takes at this corner: sign-off too times one corner at a
+# time, and with several corners in one session the clock arrivals mix the corners' delays.
+proc read_package_corner {corner mode} {
+  global package design project_dir
+  read_db $package/$design.odb
+  read_corner_liberty $corner
+  read_corner_spef $corner
+  set ::clock_tree_built 1
+  read_constraints $project_dir/constraints/$design.$mode.sdc
+}
+
 proc clock_names {} {
   lsort [lmap clock [all_clocks] {get_name $clock}]
 }

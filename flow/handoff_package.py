@@ -112,8 +112,8 @@ def signoff(args):
     lines += [""] + check_lines(report, "ir")
     write(os.path.join(args.out, "ir_drop.txt"), lines)
 
-    # Worst slack over the clocks: the committed SDC read at one corner a session, as in sign-off, the package's SDC
-    # read with all corners, and the run's own figure
+    # Worst slack over the clocks: the committed SDC and the package's SDC of each corner, each read with one corner
+    # in the session as in sign-off, and the run's own figure
     worst = {}
     for source, paths in (("committed", args.timing), ("package", args.readback)):
         for path in paths:

@@ -2,18 +2,8 @@
 source [file join [file dirname [info script]] handoff_corners.tcl]
 
 set mode $::env(MODE)
-set corner $::env(CORNER)
-if {![dict exists $corners $corner]} {
-  error "CORNER is '$corner', not one of [dict keys $corners]"
-}
-
-# One corner in the session, as in sign-off's timing, so the port delays take the reference registers that
-# sign-off took at this corner.
-read_db $package/$design.odb
-read_corner_liberty $corner
-read_corner_spef $corner
-set ::clock_tree_built 1
-read_constraints $project_dir/constraints/$design.$mode.sdc
+set corner [session_corner]
+read_package_corner $corner $mode
 
 set folder $package/reports/timing/$mode/$corner
 file mkdir $folder
