@@ -183,13 +183,26 @@ foreach inst $write_pin_insts {
 # repair_design passed over single-load runs of about 630 um from the logic band to the top sample memory's write
 # pin buffers, at up to 0.81 ns on the extracted wires (second closure build). For each net with a load over the
 # slew limit that far from its driver, a repeater goes halfway between them and drives those loads.
+# repair_design leaves clock nets alone, and the tree builder does not buffer the net from a clock port to its
+# root buffer. In the release build that net ran about 1,000 um from the clk pin on the north edge to the root
+# buffer and a delay buffer near the die's centre, and with its two antenna diodes it read 0.772 ns at the slow
+# corner (limit 0.75). A net driven by an input port gets its repeater beside the pin, just inside the core, so
+# that the port's driver sees a stub only, and drives all the net's loads; a clock net gets the tree's root
+# buffer cell.
 tee -quiet -variable slew_report {report_check_types -max_slew -violators -digits 3}
 set far_loads {}
 foreach line [split $slew_report \n] {
   if {![string match *VIOLATED* $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$pin ne ""} {
+    if {[get_property $pin direction] ne "input"} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  } else {
+    # an input port over the limit: its net
+    set port [get_ports -quiet [lindex $line 0]]
+    if {$port eq "" || [get_property $port direction] ne "input"} continue
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  }
   dict lappend far_loads [$net getName] [lindex $line 0]
 }
 set repeaters 0
@@ -201,8 +214,21 @@ dict for {net_name pins} $far_loads {
       set driver $iterm
     }
   }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] - driver_x driver_y
+  set at_port 0
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] - driver_x driver_y
+  } else {
+    set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]
+    if {[llength $ports] != 1} continue
+    set pin [[lindex $ports 0] getBBox]
+    set core [$block getCoreArea]
+    set inset [expr {round(5.0 * $dbu)}]
+    set driver_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set driver_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set at_port 1
+    # Every load goes behind the repeater, the antenna diodes too.
+    set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+  }
   set load_x 0.0
   set load_y 0.0
   foreach pin $pins {
@@ -213,9 +239,14 @@ dict for {net_name pins} $far_loads {
   }
   set run [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
   if {$run < $repeater_run} continue
-  insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $pins] -buffer_name run_repeater_$repeaters \
+  set cell [expr {[$net getSigType] eq "CLOCK" ? $clock_root_buffer : $repeater_cell}]
+  set share [expr {$at_port ? 0.0 : 0.5}]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name run_repeater_$repeaters \
     -net_name run_repeater_net_$repeaters \
-    -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+    -location [list [expr {($driver_x + $share * ($load_x - $driver_x)) / $dbu}] \
+      [expr {($driver_y + $share * ($load_y - $driver_y)) / $dbu}]]
+  puts [format "long run: %s, %.0f um, %d loads moved, %s at %s" $net_name [expr {$run}] [llength $pins] \
+    [lindex [split $cell _] end-1]_[lindex [split $cell _] end] [expr {$at_port ? "the port" : "halfway"}]]
   incr repeaters
 }
 puts "long runs: $repeaters repeaters on [dict size $far_loads] nets over the slew limit"
