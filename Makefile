@@ -33,7 +33,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl $(CELLS) $(MACROS)
 LOG = $(BUILD)/logs
 
 .PHONY: cells synth floorplan tapcell pdn scan global_place scan_chains detail_place place clock_tree \
-	global_route detail_route route_repair finish gds route \
+	global_route detail_route route_repair route_mopup finish gds route \
 	check-cells check-cells-detects check-floorplan check-floorplan-detects \
 	check-port-paths check-port-paths-detects unit-sizes clean-flow FORCE
 
@@ -51,6 +51,7 @@ clock_tree: $(BUILD)/9_clock_tree.odb
 global_route: $(BUILD)/10_global_route.odb
 detail_route: $(BUILD)/11_detail_route.odb
 route_repair: $(BUILD)/12_route_repair.odb
+route_mopup: $(BUILD)/13_route_mopup.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 route: gds
@@ -125,12 +126,20 @@ $(BUILD)/12_route_repair.odb: $(BUILD)/route_repair.sum
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG)/route_repair.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
-# The finish stage takes the repair stage's database unless ROUTE_REPAIR=0. In the third full pass the repair
+# The mop-up repairs slew, capacitance and fanout on the repaired layout's own extraction (flow/route_mopup.tcl).
+$(BUILD)/route_mopup.sum: $(BUILD)/12_route_repair.odb flow/extract_spef.tcl flow/route_mopup.tcl $(FLOW_COMMON)
+$(BUILD)/13_route_mopup.odb: $(BUILD)/route_mopup.sum
+	SPEF_STAGE=12_route_repair SPEF_FILE=$(BUILD)/route_mopup.spef $(OPENROAD) flow/extract_spef.tcl 2>&1 \
+	  | tee $(LOG)/route_mopup_extract.log
+	$(OPENROAD) flow/route_mopup.tcl 2>&1 | tee $(LOG)/route_mopup.log
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
+
+# The finish stage takes the repair stage's database, after its mop-up, unless ROUTE_REPAIR=0. In the third full pass the repair
 # (without gate cloning or load splitting, and with a margin for rerouting) took setup from -0.295 ns to -0.126 ns
 # and hold from -0.039 ns to +0.039 ns, both extracted. In the second full pass, with cloning and splitting, it
 # had made setup worse (-0.30 ns to -0.78 ns).
 ROUTE_REPAIR ?= 1
-FINISH_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),12_route_repair,11_detail_route)
+FINISH_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),13_route_mopup,11_detail_route)
 finish_settings = FINISH_FROM=$(FINISH_FROM)
 $(BUILD)/finish.sum: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON)
 $(BUILD)/final.odb: $(BUILD)/finish.sum

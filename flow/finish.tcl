@@ -1,7 +1,7 @@
 # Fill, the final database and the hand-off netlist, DEF and parasitics
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-# The routed stage to finish, 11_detail_route or 12_route_repair, comes from FINISH_FROM (set by the Makefile).
+# The routed stage to finish, 11_detail_route or 13_route_mopup, comes from FINISH_FROM (set by the Makefile).
 open_stage $::env(FINISH_FROM) corners
 
 filler_placement $filler_cells
