@@ -497,9 +497,10 @@ placed afterwards. In both cases the wires of every net whose pins changed
 are removed and routed again between ``global_route -start_incremental`` and
 ``-end_incremental`` and a detailed route, antennas are repaired on those
 nets, and fill and the supply connections are restored. The repair stage
-after routing (``flow/route_repair.tcl``) already does such a round as a
-scripted stage on the routed database, and an ECO script keeps its order of
-steps. A functional change also needs the resynthesized netlist, since no
+after routing (``flow/route_repair.tcl``) and its mop-up
+(``flow/route_mopup.tcl``, repair_design on the repaired layout's own
+extraction) already do such rounds as scripted stages on the routed
+database, and an ECO script keeps their order of steps. A functional change also needs the resynthesized netlist, since no
 tool derives the patch: the changed registers' input cones are copied from
 it into the database and the gates left without loads are removed.
 

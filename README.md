@@ -123,7 +123,7 @@ what is missing and calls it.
 
 Other targets: `make cases` (regenerate tests/cases from the model), each flow
 stage by name (`synth`, `floorplan`, `place`, `scan_chains`, `clock_tree`,
-`global_route`, `detail_route`, `route_repair`, `finish`, `gds`; each writes a
+`global_route`, `detail_route`, `route_repair`, `route_mopup`, `finish`, `gds`; each writes a
 checkpoint under `build/cid_top/` and is redone only when the checksum of its
 inputs changes),
 `make views` (hand-off views), `make handoff` (the hand-off package under
