@@ -14,8 +14,9 @@ the Final runs section of the verification plan, made on commit
 bench, coverage and mutants on the RTL), ``make test-latency`` and ``make
 test-model``. The rows
 that the layout sign-off covers (timing, slew, floorplan and the checks on
-the final database) take their results from the closure pass (``make
-signoff`` on the layout of commit ``4975787``, SIGNOFF PASS).
+the final database) take their results from the release build of release
+1.0 (``make signoff`` in a fresh clone on the flow of commit ``d0c7488``,
+SIGNOFF PASS; record "Release 1.0, release build" in the run table).
 
 .. list-table::
    :header-rows: 1
@@ -98,14 +99,14 @@ signoff`` on the layout of commit ``4975787``, SIGNOFF PASS).
        to a maximum transition in the SDC, and listed as macro pins with that
        reason.
      - sign-off electrical check; floorplan check
-     - pass in the closure pass (worst slew at an SRAM pin 0.545 ns at ss against 0.75)
+     - pass in the release build (worst slew at an SRAM pin 0.585 ns at ss against 0.75)
    * - 9
      - Three 48-bit CORDIC iterations do not fit in a 12.5 ns cycle.
      - serious
      - The reference is normalized to 16 bits when it is read, the product
        keeps 20 bits and the CORDIC 23.
      - sign-off ``slack`` at the slow corner on the final layout
-     - passes in the closure pass (setup +0.226 ns at ss)
+     - passes in the release build (setup +0.142 ns at ss)
    * - 10
      - An 80-sample snippet's segment centres are 40 samples apart, and a
        64-sample snippet gives a single point.
@@ -145,14 +146,14 @@ signoff`` on the layout of commit ``4975787``, SIGNOFF PASS).
      - The starting utilization is defined as synthesized cells plus macros
        over the core at the floorplan.
      - floorplan check
-     - passes in the closure pass (45.86%)
+     - passes in the release build (45.86%)
    * - 15
      - The macro rows and channels did not fit the first core width, and the
        die was not 1.6:1.
      - minor
      - Core and die are solved together, with the channels in the sum.
      - floorplan check
-     - passes in the closure pass (1.5999, channels as planned)
+     - passes in the release build (1.5999, channels as planned)
    * - 16
      - The port-0-only macros have ``clk1`` and two ``addr1`` pins on the
        edge that faces the core boundary.
@@ -160,7 +161,7 @@ signoff`` on the layout of commit ``4975787``, SIGNOFF PASS).
      - Port 1's inputs are tied and these macros keep a 20 um channel to the
        core edge.
      - floorplan check, sign-off structure and routing checks
-     - all pass in the closure pass
+     - all pass in the release build
    * - 17
      - A ring reset during an access that waits for the combiner memory lets
        the old access's answer be taken for the next one, so a write is lost

@@ -219,9 +219,9 @@ The bench, coverage and mutant figures below come from two runs on commit
 
 The other RTL-level figures come from runs on commit ``d070603``, which has
 the same RTL and bench. Both ended SIGNOFF PARTIAL, with every check they ran passing. The checks on the synthesized
-and final netlists and on the layout come from ``make signoff`` on the
-closure pass's layout (flow of commit ``4975787``), which ended SIGNOFF
-PASS.
+and final netlists and on the layout come from ``make signoff`` in the release
+build of release 1.0 (a fresh clone, flow of commit ``d0c7488``), which ended
+SIGNOFF PASS.
 
 =======================  ===========================  ==============================  ===========================================
 Check                    Netlist or model             Run                             Result
@@ -241,13 +241,13 @@ realignment latency      RTL with a probe             ``make test-latency``     
                                                                                       in four runs (limit 21)
 model unit tests         model                        ``make test-model``             47 tests pass
 ``gatesim``              synthesized and final        ``make signoff``                passes (22 of 22 items)
-``equiv``, ``rtl``       final against synthesized    ``make signoff``                both pass; ``rtl`` proves 9,750 of 9,808
+``equiv``, ``rtl``       final against synthesized    ``make signoff``                both pass; ``rtl`` proves 9,752 of 9,808
                          netlist and RTL                                              registers, the rest on random runs
 ``four-state``           final                        ``make signoff``                passes
 ``scan-shift``           final, with its chains       ``make signoff``                passes
 ``check-scan``,          final database               ``make signoff`` (CI: the       both pass
 ``check-floorplan``                                   stitched database)
-``check-final-cells``    final database and netlist   ``make signoff``                0 of 347,304 instances outside the list
+``check-final-cells``    final database and netlist   ``make signoff``                0 of 346,306 instances outside the list
 =======================  ===========================  ==============================  ===========================================
 
 Surviving mutants

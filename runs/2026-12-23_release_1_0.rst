@@ -1,6 +1,10 @@
 Release 1.0
 ===========
 
+This record's layout no longer stands as release 1.0: the machine that held
+it was replaced, and release 1.0 is now the release build
+(runs/2026-12-24_release_1_0.rst).
+
 Release 1.0 of ``cid_top`` is the layout of the closure pass
 (runs/2026-12-23_closure_pass.rst), signed off, with the hand-off package
 built from it. The release commit is the one that adds this record; it

@@ -43,4 +43,11 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-23  1400173  24    global route    +0.012        0         +0.037  0         --      repaired on global routes       2026-12-23_closure_pass
 2026-12-23  4975787  24    routed, GDS     +0.226        0         +0.042  0         0       SIGNOFF PASS; DRC, LVS pass     2026-12-23_closure_pass
 2026-12-23  1adedcb  24    release         +0.226        0         +0.042  0         0       --release PASS; package built   2026-12-23_release_1_0
+2026-12-23  c43dbd4  24    global place    -0.858        -4.71     --      --        --      fresh clone, empty folder       2026-12-24_release_1_0
+2026-12-23  c43dbd4  24    clock tree      +0.399        0         +0.042  --        --      50% after placement             2026-12-24_release_1_0
+2026-12-24  c43dbd4  24    global route    +0.045        0         +0.037  0         --      repaired on global routes       2026-12-24_release_1_0
+2026-12-24  c43dbd4  24    routed, GDS     +0.156        0         +0.028  0         0       sign-off FAIL: clk port slew    2026-12-24_release_1_0
+2026-12-24  da87c39  24    routed, GDS     --            --        --      0         0       sign-off FAIL: a22oi_1 slew     2026-12-24_release_1_0
+2026-12-24  d0c7488  24    routed, GDS     +0.142        0         +0.028  0         0       SIGNOFF PASS; DRC, LVS pass     2026-12-24_release_1_0
+2026-12-24  4a2cb5f  24    release         +0.142        0         +0.028  0         0       --release PASS; package built   2026-12-24_release_1_0
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

@@ -13,53 +13,59 @@ is flat, in sky130hd at 80 MHz, with seven SRAM macros.
 
 ![Routed cid_top, cells coloured by unit, with the clock tree, spare cells and SRAMs apart](runs/layout.png)
 
-The picture is the final database of the closure pass
-(runs/2026-12-23_closure_pass.rst), drawn by `make picture`.
+The picture is the final database of the release build
+(runs/2026-12-24_release_1_0.rst), drawn by `make picture`.
 
 ## Targets and results
 
-Figures come from the closure pass unless the row says otherwise: a rebuild
-from synthesis in an empty build folder of a fresh clone, whose layout is
-that of the flow of commit `4975787`, and `make signoff` on that layout,
-which ended **SIGNOFF PASS** with every check of the project's own passing.
-Release 1.0 is that layout (see Status).
+Figures come from the release build unless the row says otherwise: in a
+fresh clone with an empty build folder, `make signoff` built every stage
+from synthesis on the flow of commit `c43dbd4`, and, after two fixes to the
+repair after routing, the same call on the flow of commit `d0c7488` redid
+the stages from that repair on and ended **SIGNOFF PASS** with every check
+of the project's own passing (runs/2026-12-24_release_1_0.rst). Release 1.0
+is that layout (see Status).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.226 ns in func at ss, +6.95 ns in shift; extracted by sign-off, propagated clocks | closure pass |
-| Hold | met at every corner | +0.042 ns worst (ff, `combine_done_reg` to `peak_lag[1]_reg`); met at ss, tt and ff in func and shift (`slack`) | closure pass |
-| Ring clock | 25 MHz | met with more than 10 ns to spare | closure pass |
-| Pass-through clock | 100 MHz | met with more than 3 ns to spare | closure pass |
-| Uncertainty | setup 3% of each period, hold 50 ps | in both SDCs; sign-off `sdc` passes | closure pass |
-| Port delays | 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs, through `at_mean_arrival`; `sdc` and `constrained` pass; at placement with ideal clocks `smp_` inputs have 1.684 ns to spare (`check-port-paths`) | closure pass |
-| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | worst clock-pin slew at tt 113.3 ps; port registers of clk within 0.411 ns of their mean at ss (`clocks`) | closure pass |
-| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains stitched, each beginning and ending on an ungated flop; scan chain check and scan shift simulation pass on the final netlist | closure pass |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2,815.66 x 1,759.84 um (1.5999), frozen; 45.86% with this synthesis; die area and aspect goals pass | closure pass |
-| Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes on the final database | closure pass |
-| Layers | signals met1 to met4, met5 power only | floorplan check passes on the routed wires | closure pass |
-| Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` (the kit's deck, SRAMs as black boxes, density not checked) and `lvs` pass | closure pass |
-| Slew and load | the SDC's 0.75 ns | met: no slew, capacitance or fanout miss at any corner in either mode (worst slew 0.545 ns at ss) | closure pass |
-| Static IR drop | within 3% per rail | 0.407% (vccd1) and 0.366% (vssd1) at the workload's 119.7 mW (`ir`, `power`) | closure pass |
+| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.142 ns in func at ss (`integ[57]_reg` to `evt_data[32]_reg`), +7.12 ns in shift; extracted by sign-off, propagated clocks | release build |
+| Hold | met at every corner | +0.028 ns worst (tt, `sample_write_address[6]_reg` to the sample memory's `addr0[6]`, an SRAM pin with typical-only timing); met at ss, tt and ff in func and shift (`slack`) | release build |
+| Ring clock | 25 MHz | met with more than 10 ns to spare | release build |
+| Pass-through clock | 100 MHz | met with more than 3 ns to spare | release build |
+| Uncertainty | setup 3% of each period, hold 50 ps | in both SDCs; sign-off `sdc` passes | release build |
+| Port delays | 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs, through `at_mean_arrival`; `sdc` and `constrained` pass; at placement with ideal clocks `smp_` inputs have 1.782 ns to spare (`check-port-paths`) | release build |
+| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | worst clock-pin slew at tt 115.7 ps; port registers of clk within 0.370 ns of their mean at ss (`clocks`) | release build |
+| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains stitched, each beginning and ending on an ungated flop; scan chain check and scan shift simulation pass on the final netlist | release build |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2,815.66 x 1,759.84 um (1.5999), frozen; 45.86% with this synthesis; die area and aspect goals pass | release build |
+| Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes on the final database | release build |
+| Layers | signals met1 to met4, met5 power only | floorplan check passes on the routed wires | release build |
+| Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` (the kit's deck, SRAMs as black boxes, density not checked) and `lvs` pass | release build |
+| Slew and load | the SDC's 0.75 ns | met: no slew, capacitance or fanout miss at any corner in either mode (worst slew 0.585 ns at ss, an SRAM address pin) | release build |
+| Static IR drop | within 3% per rail | 0.408% (vccd1) and 0.367% (vssd1) at the workload's 119.9 mW (`ir`, `power`) | release build |
 | Realignment latency | at most 21 cycles | 20 cycles | `make test-latency`, in CI and in `make signoff` |
 | Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | sign-off bench |
 | Sustained rate | one snippet every 640 cycles | one every 512 cycles (`bench_snippet_cycles`) | sign-off bench |
-| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | closure pass |
-| Size | about 36,000 cells (an estimate) | 65,205 cells at 24 lags, the lowest legal lag count (517,873 um2); within the size check's ceiling of 1.5 times the locked 72,000 | closure pass; breakdown by unit in the design plan, section "Size" |
+| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | release build |
+| Size | about 36,000 cells (an estimate) | 65,205 cells at 24 lags, the lowest legal lag count (517,873 um2); within the size check's ceiling of 1.5 times the locked 72,000 | release build; breakdown by unit in the design plan, section "Size" |
 
 ## Status
 
-The block is **signed off**: `make signoff` on the closure pass's layout
-ended SIGNOFF PASS and every check of the project's own passed.
-`signoff/pending` is empty. This is **release 1.0**
-(runs/2026-12-23_release_1_0.rst): the release commit is the one that adds
-that record, its layout is the closure pass's (flow of commit `4975787`),
-and `signoff run signoff/cid_top.toml --release` on it passed with nothing
-open at commit `1adedcb` (SIGNOFF PASS, 30 checks, `record` within 2% of
-`runs/signoff.csv`). The commits after `4975787` change only documents and
-run records. The layout was built in a fresh clone's empty build folder by
-`make gds` at `1400173` and again at `4975787`, which redid the repair after
-routing, the finish and the GDS; one `make signoff` from an empty folder at
-the release commit was not run.
+The block is **signed off**: `make signoff` in the release build ended
+SIGNOFF PASS and every check of the project's own passed. `signoff/pending`
+is empty. This is **release 1.0** (runs/2026-12-24_release_1_0.rst): the
+release commit is the one that adds that record. In a fresh clone with an
+empty build folder, `make signoff` built every stage from synthesis at
+commit `c43dbd4` and failed `electrical` on the `clk` port net (0.772 ns at
+ss); the same call at `da87c39` (a repeater at the port) redid the stages
+after routing and failed it on a net whose load the repair had resized
+(1.005 ns); at `d0c7488` (a mop-up stage on the repaired layout's own
+extraction) it ended SIGNOFF PASS. Then, at commit `4a2cb5f`, which
+commits that run's `runs/signoff.csv`, `signoff run signoff/cid_top.toml
+--release` gave **SIGNOFF PASS cid_top: 30 passed** (`record` 18 of 18),
+and `make handoff` built the package (57 checksummed files). The stages up
+to detailed routing ran once; one call of `make signoff` from an empty
+folder at the release commit was not run. The commits after `4a2cb5f`
+change only documents, run records and a comment in `handoff.mk`.
 
 | Item | State |
 |---|---|
@@ -70,12 +76,12 @@ the release commit was not run.
 | Scan chains, chain check, scan shift simulation | closed |
 | Four-state simulation | closed (passes on the final netlist) |
 | Clock trees, setup and hold repair | closed (`slack`, `clocks` pass) |
-| Global and detailed routing, antenna repair, repair after routing | closed |
+| Global and detailed routing, antenna repair, repair after routing and its mop-up | closed |
 | GDS, DRC, LVS | closed: `drc` and `lvs` pass |
 | Equivalence, RTL against netlist, gate-level bench, power, IR drop | closed: `equiv`, `rtl`, `gatesim`, `power` and `ir` pass |
 | Slew and load limits | closed (`electrical` passes) |
 | Spare cells | 336 in 24 clusters (1,921.8 um2), for metal-only ECOs |
-| Hand-off package | closed: `make handoff` built the package from the signed-off database and the sign-off run's reports (GDS, LEF, Liberty and SPEF at ss, tt and ff, both netlists, both SDCs resolved, routed database, timing, IR, power and approved-list reports, manifest with 53 checksums); the views check passes on it and its four damage cases fail |
+| Hand-off package | closed: `make handoff` built the package from the signed-off database and the sign-off run's reports (GDS, LEF, Liberty and SPEF at ss, tt and ff, both netlists, an SDC for each mode and corner with the port references resolved, routed database, timing, IR, power and approved-list reports, manifest with 57 checksums); the views check passes on it and its four damage cases fail; each package SDC gives sign-off's worst slack at its corner, and `make handoff-sdc-detects` sees a damaged one fail |
 
 ### RTL freeze
 
@@ -133,8 +139,10 @@ of the integration notes), `make picture`, `make unit-sizes`, and `make
 signoff`, which builds the GDS, runs the whole sign-off and then the
 project's own checks on the final database and netlist (approved cells,
 floorplan, port paths, scan chains, four-state and scan shift simulations,
-latency). In the closure pass's second build synthesis to detailed routing
-took 64 min at 12 threads (detailed routing with its antenna rounds 29 min),
-the repair after routing, finish and streaming 8 min, and `make signoff`
-41 min (`SIGNOFF_JOBS=12`; the kit's DRC deck 32 min of it). CI's `make
-test` took 21 min at 3 threads and 20 min at 8.
+latency). In the release build's first call, synthesis to detailed routing
+took 64 min at 12 threads (global placement 23 min, detailed routing with its
+antenna rounds 27 min), the repair after routing 11 min, finish and
+streaming 2 min, and the sign-off run 40 min (`SIGNOFF_JOBS=12`; the kit's
+DRC deck 32 min of it); the mop-up stage took 6 min in the third call. CI's
+`make test` took 21 min at 3 threads (`.ci/run` on `da87c39`, a clean clone
+with an empty HOME) and 20 min at 8 in an earlier session.
