@@ -8,20 +8,19 @@ set corners {
   ff_n40C_1v95 fast
 }
 
-# Liberty of one corner. The SRAMs have a typical view only, which serves every corner, as in the views.
-proc read_corner_liberty {corner {named 0}} {
+# Liberty of the session's one corner. The SRAMs have a typical view only, which serves every corner, as in the
+# views.
+proc read_corner_liberty {corner} {
   global cell_dir sram_masters build
-  set scope [expr {$named ? [list -corner $corner] : {}}]
-  read_liberty {*}$scope $cell_dir/lib/sky130_fd_sc_hd__$corner.lib
+  read_liberty $cell_dir/lib/sky130_fd_sc_hd__$corner.lib
   foreach master $sram_masters {
-    read_liberty {*}$scope $build/macros/$master.lib
+    read_liberty $build/macros/$master.lib
   }
 }
 
-proc read_corner_spef {corner {named 0}} {
+proc read_corner_spef {corner} {
   global package design corners
-  set scope [expr {$named ? [list -corner $corner] : {}}]
-  read_spef {*}$scope $package/${design}_[dict get $corners $corner].spef
+  read_spef $package/${design}_[dict get $corners $corner].spef
 }
 
 # The corner named by CORNER, the one corner of a session
@@ -50,11 +49,10 @@ proc clock_names {} {
   lsort [lmap clock [all_clocks] {get_name $clock}]
 }
 
-# Worst slack of the paths that a clock captures, for max (setup) or min (hold), at one corner or at all loaded
-proc worst_slack {check clock {corner ""}} {
-  set scope [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+# Worst slack of the paths that a clock captures, for max (setup) or min (hold), at the session's one corner
+proc worst_slack {check clock} {
   set worst ""
-  foreach path [find_timing_paths -path_delay $check -to [get_clocks $clock] {*}$scope -group_path_count 1 -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay $check -to [get_clocks $clock] -group_path_count 1 -sort_by_slack] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
