@@ -65,7 +65,9 @@ commits that run's `runs/signoff.csv`, `signoff run signoff/cid_top.toml
 and `make handoff` built the package (57 checksummed files). The stages up
 to detailed routing ran once; one call of `make signoff` from an empty
 folder at the release commit was not run. The commits after `4a2cb5f`
-change only documents, run records and a comment in `handoff.mk`.
+change only documents, run records, a comment in `handoff.mk`, and
+`flow/handoff_corners.tcl`, whose unused multi-corner arguments went (the
+package's sessions then gave byte-equal files on one corner each).
 
 | Item | State |
 |---|---|
