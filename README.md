@@ -146,6 +146,5 @@ took 64 min at 12 threads (global placement 23 min, detailed routing with its
 antenna rounds 27 min), the repair after routing 11 min, finish and
 streaming 2 min, and the sign-off run 40 min (`SIGNOFF_JOBS=12`; the kit's
 DRC deck 32 min of it); the mop-up stage took 6 min in the third call. CI's
-`make test` took 19 min at 4 threads (`.ci/run` on `618f203`, a clean clone
-with an empty HOME), 21 min at 3 on `da87c39`, and 20 min at 8 in an earlier
-session.
+`make test` took 18 min at 8 threads (`.ci/run` on `01149fb`, a clean clone
+with an empty HOME), 19 min at 4 on `618f203` and 21 min at 3 on `da87c39`.
