@@ -119,7 +119,7 @@ $(BUILD)/11_detail_route.odb: $(BUILD)/detail_route.sum
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG)/detail_route.log
 
 $(BUILD)/route_repair.sum: $(BUILD)/11_detail_route.odb flow/extract_spef.tcl flow/route_repair.tcl \
-  flow/clock_leaves.tcl $(FLOW_COMMON)
+  flow/route_edit.tcl flow/clock_leaves.tcl $(FLOW_COMMON)
 $(BUILD)/12_route_repair.odb: $(BUILD)/route_repair.sum
 	SPEF_STAGE=11_detail_route SPEF_FILE=$(BUILD)/route_repair.spef $(OPENROAD) flow/extract_spef.tcl 2>&1 \
 	  | tee $(LOG)/route_repair_extract.log
@@ -127,7 +127,8 @@ $(BUILD)/12_route_repair.odb: $(BUILD)/route_repair.sum
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
 # The mop-up repairs slew, capacitance and fanout on the repaired layout's own extraction (flow/route_mopup.tcl).
-$(BUILD)/route_mopup.sum: $(BUILD)/12_route_repair.odb flow/extract_spef.tcl flow/route_mopup.tcl $(FLOW_COMMON)
+$(BUILD)/route_mopup.sum: $(BUILD)/12_route_repair.odb flow/extract_spef.tcl flow/route_mopup.tcl flow/route_edit.tcl \
+  $(FLOW_COMMON)
 $(BUILD)/13_route_mopup.odb: $(BUILD)/route_mopup.sum
 	SPEF_STAGE=12_route_repair SPEF_FILE=$(BUILD)/route_mopup.spef $(OPENROAD) flow/extract_spef.tcl 2>&1 \
 	  | tee $(LOG)/route_mopup_extract.log

@@ -6,7 +6,7 @@ CHECKS_BUILD := build/checks
 
 .PHONY: test test-model test-function test-latency test-latency-detects test-short-snippets \
 	test-short-snippets-detects check-survivors check-survivors-detects test-flow cases picture signoff \
-	check-final-cells
+	check-final-cells build-checksums
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -141,6 +141,15 @@ signoff:
 	$(MAKE) -k $(FINAL_CHECKS) FLOORPLAN_DB=$(BUILD)/final.odb CHECK_DB=$(BUILD)/final.odb \
 	  NETLIST=$(BUILD)/final.v CHAINS=$(BUILD)/scan_chains.txt 2>&1 | tee build/signoff/own_checks.log
 	@grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff/cid_top.log
+
+# Checksums of a signed-off build, to compare two builds of one commit. The GDS is streamed without timestamps.
+CHECKSUMS ?= build/checksums.txt
+build-checksums:
+	@test -s $(BUILD)/final.v && test -s $(BUILD)/final.def && test -s $(BUILD)/final.gds
+	@grep -q "^figures: " build/signoff/cid_top.log || { echo "FAIL: no figures line in build/signoff/cid_top.log"; exit 1; }
+	{ cd $(BUILD) && sha256sum final.v final.def final.gds; } > $(CHECKSUMS)
+	grep -h "^figures: " build/signoff/cid_top.log >> $(CHECKSUMS)
+	cat $(CHECKSUMS)
 
 check-final-cells: $(BUILD)/final.odb
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $(BUILD)/final.odb

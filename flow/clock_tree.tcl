@@ -114,11 +114,11 @@ puts "SRAM clock buffers: $sram_clock_buffers"
 set trunk_segment 600.0
 set trunk_buffer [[ord::get_db] findMaster $clock_root_buffer]
 set trunk_count 0
-proc trunk_buffer_at {x y input} {
+proc trunk_buffer_at {x y input {prefix pt_clock_trunk}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block $::trunk_buffer pt_clock_trunk_$::trunk_count]
-  set net [odb::dbNet_create $block pt_clock_trunk_net_$::trunk_count]
+  set buffer [odb::dbInst_create $block $::trunk_buffer ${prefix}_$::trunk_count]
+  set net [odb::dbNet_create $block ${prefix}_net_$::trunk_count]
   incr ::trunk_count
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -128,10 +128,11 @@ proc trunk_buffer_at {x y input} {
   return $net
 }
 # Repeaters that cut a straight run into equal steps; returns the net at its end.
-proc trunk_run {net x0 y0 x1 y1 steps} {
+proc trunk_run {net x0 y0 x1 y1 steps {prefix pt_clock_trunk}} {
   for {set step 1} {$step < $steps} {incr step} {
     set fraction [expr {double($step) / $steps}]
-    set net [trunk_buffer_at [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $net]
+    set net [trunk_buffer_at [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $net \
+      $prefix]
   }
   return $net
 }
@@ -206,6 +207,38 @@ foreach side {west east} {
     [llength $column($side)] $column_x($side) [expr {$arm_steps - 1}]]
 }
 puts "pass-through clock trunk: $trunk_count buffers, [llength $pt_upper] nets of the tree builder replaced"
+
+# Clock port roots
+# The tree builder leaves the net from a clock port to its root buffer as one wire. In the release build the clk
+# net ran about 1,000 um from the north pin to the root and a delay buffer near the die's centre, and read
+# 0.77 ns of slew at the slow corner once routed (limit 0.75). Each clock port gets a root buffer at its pin, as
+# the pass-through trunk has, and repeaters every trunk_segment um toward the centre of its loads.
+foreach port_name {clk ring_clk} {
+  set port_net [[$block findBTerm $port_name] getNet]
+  set loads [$port_net getITerms]
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set load_x [expr {$load_x + $x / double($dbu) / [llength $loads]}]
+    set load_y [expr {$load_y + $y / double($dbu) / [llength $loads]}]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2.0, [$core xMin] + 5.0 * $dbu), [$core xMax] - 5.0 * $dbu) / $dbu}]
+  set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2.0, [$core yMin] + 5.0 * $dbu), [$core yMax] - 5.0 * $dbu) / $dbu}]
+  set first $trunk_count
+  set net [trunk_buffer_at $pin_x $pin_y $port_net ${port_name}_port_root]
+  set run [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+  set net [trunk_run $net $pin_x $pin_y $load_x $load_y [expr {int(ceil($run / $trunk_segment))}] ${port_name}_port_root]
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  puts [format "%s port root: %d buffers, %.0f um from the pin to the centre of %d loads" $port_name \
+    [expr {$trunk_count - $first}] $run [llength $loads]]
+}
 
 # Wide leaf nets
 # The tree builder leaves some leaf nets spread over a few hundred microns (small trees under clock gates, the ring

@@ -3,6 +3,7 @@
 # repair does not touch keep their place; their wires are kept unless a pin on the net changed.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] route_edit.tcl]
 set ::clock_tree_built 1
 open_stage 11_detail_route corners
 set block [ord::get_db_block]
@@ -16,22 +17,7 @@ read_spef -corner fast $build/route_repair.spef
 read_constraints $func_sdc
 report_stage_timing route_repair_before
 
-# Placement and connections before the repair
-proc signal_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-    return ""
-  }
-  return [$net getName]
-}
-set before {}
-set connections {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  foreach iterm [$inst getITerms] {
-    dict set connections "[$inst getName]/[[$iterm getMTerm] getName]" [signal_net $iterm]
-  }
-}
+set snapshot [layout_snapshot]
 
 # Clock moves for failing paths
 # The tree clocks some registers up to 0.7 ns before others (gated against free branches), and the worst setup
@@ -183,26 +169,13 @@ foreach inst $write_pin_insts {
 # repair_design passed over single-load runs of about 630 um from the logic band to the top sample memory's write
 # pin buffers, at up to 0.81 ns on the extracted wires (second closure build). For each net with a load over the
 # slew limit that far from its driver, a repeater goes halfway between them and drives those loads.
-# repair_design leaves clock nets alone, and the tree builder does not buffer the net from a clock port to its
-# root buffer. In the release build that net ran about 1,000 um from the clk pin on the north edge to the root
-# buffer and a delay buffer near the die's centre, and with its two antenna diodes it read 0.772 ns at the slow
-# corner (limit 0.75). A net driven by an input port gets its repeater beside the pin, just inside the core, so
-# that the port's driver sees a stub only, and drives all the net's loads; a clock net gets the tree's root
-# buffer cell.
 tee -quiet -variable slew_report {report_check_types -max_slew -violators -digits 3}
 set far_loads {}
 foreach line [split $slew_report \n] {
   if {![string match *VIOLATED* $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
-  if {$pin ne ""} {
-    if {[get_property $pin direction] ne "input"} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  } else {
-    # an input port over the limit: its net
-    set port [get_ports -quiet [lindex $line 0]]
-    if {$port eq "" || [get_property $port direction] ne "input"} continue
-    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-  }
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   dict lappend far_loads [$net getName] [lindex $line 0]
 }
 set repeaters 0
@@ -214,21 +187,8 @@ dict for {net_name pins} $far_loads {
       set driver $iterm
     }
   }
-  set at_port 0
-  if {$driver ne ""} {
-    lassign [$driver getAvgXY] - driver_x driver_y
-  } else {
-    set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]
-    if {[llength $ports] != 1} continue
-    set pin [[lindex $ports 0] getBBox]
-    set core [$block getCoreArea]
-    set inset [expr {round(5.0 * $dbu)}]
-    set driver_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-    set driver_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-    set at_port 1
-    # Every load goes behind the repeater, the antenna diodes too.
-    set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
-  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
   set load_x 0.0
   set load_y 0.0
   foreach pin $pins {
@@ -239,14 +199,10 @@ dict for {net_name pins} $far_loads {
   }
   set run [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
   if {$run < $repeater_run} continue
-  set cell [expr {[$net getSigType] eq "CLOCK" ? $clock_root_buffer : $repeater_cell}]
-  set share [expr {$at_port ? 0.0 : 0.5}]
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name run_repeater_$repeaters \
+  insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $pins] -buffer_name run_repeater_$repeaters \
     -net_name run_repeater_net_$repeaters \
-    -location [list [expr {($driver_x + $share * ($load_x - $driver_x)) / $dbu}] \
-      [expr {($driver_y + $share * ($load_y - $driver_y)) / $dbu}]]
-  puts [format "long run: %s, %.0f um, %d loads moved, %s at %s" $net_name [expr {$run}] [llength $pins] \
-    [lindex [split $cell _] end-1]_[lindex [split $cell _] end] [expr {$at_port ? "the port" : "halfway"}]]
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  puts [format "long run: %s, %.0f um, %d loads moved to a repeater halfway" $net_name $run [llength $pins]]
   incr repeaters
 }
 puts "long runs: $repeaters repeaters on [dict size $far_loads] nets over the slew limit"
@@ -269,87 +225,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Extracted parasitics on the nets that the repair left alone, the resizer's estimates on the others
 report_stage_timing route_repair_after
 
-# Only new and resized cells move in legalisation.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set changed [legalise_changed $snapshot]
 foreach inst $write_pin_insts {
   $inst setPlacementStatus FIRM
 }
 puts "write pins: [llength $write_pin_insts] buffers after the repair"
-
-# Wires of every net with a pin on a new, resized or moved cell, or whose pins changed (a removed buffer joins two
-# nets into one), are routed again.
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set name [signal_net $iterm]
-    if {$name ne ""} {
-      dict set rerouted $name 1
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set key "[$inst getName]/[[$iterm getMTerm] getName]"
-    set name [signal_net $iterm]
-    if {[dict exists $connections $key] && [dict get $connections $key] ne $name} {
-      foreach changed_net [list $name [dict get $connections $key]] {
-        if {$changed_net ne ""} {
-          dict set rerouted $changed_net 1
-        }
-      }
-    }
-  }
-}
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-puts "route repair: [llength $changed] new, resized or moved cells, $removed removed, [dict size $rerouted] nets to route again"
-dict for {name flag} $rerouted {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-connect_supplies
-
-detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_repair_drc.rpt -verbose 1
-# Detailed routing repairs the antennas of its own wires, but left 3 nets over the ratio in a trial on the second
-# full pass's routed database; each round adds diodes to the nets that break the rule and routes again.
-set antenna_rounds 2
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set violations [check_antennas]
-  puts "antenna check after route repair, round $round: $violations"
-  if {!$violations} {
-    break
-  }
-  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-  detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_repair_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/route_repair_antennas.txt
-connect_supplies
-check_placement -verbose
+reroute_changed $snapshot $changed route_repair
 save_stage 12_route_repair

@@ -48,7 +48,10 @@ def main():
     for other in list(layout.top_cells()):
         if other.cell_index() != top.cell_index():
             layout.delete_cell_rec(other.cell_index())
-    layout.write(args.out)
+    # No timestamps, so that a rebuild of the same layout streams the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
 
     # Routing vias stand as cells of their own, apart from the kit's cells and the SRAMs.
     placed = collections.Counter(inst.cell_index for inst in top.each_inst())

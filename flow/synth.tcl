@@ -63,6 +63,11 @@ opt_clean -purge
 # Ties and feed-throughs
 hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
+# insbuf visits the feed-throughs in an order that changes from run to run, and so names their buffers
+# differently (one run in five here). Each buffer is named after the net it drives and the design is sorted, so
+# that the netlist's names and order repeat exactly.
+autoname {c:$auto$insbuf*}
+sort
 
 check -assert -mapped
 tee -o $build/reports/synth_stat.txt stat -liberty $slow_liberty

@@ -1,0 +1,47 @@
+# Formal checks of cid_combiner
+
+BUILD ?= build/cid_top
+SBY ?= sby
+FORMAL := $(BUILD)/formal
+FIFO_SBY := checks/formal/combiner_fifo.sby
+FIFO_SOURCES := $(FIFO_SBY) checks/formal/combiner_fifo_bounds.sv rtl/cid_combiner.sv rtl/cid_clock_gate.sv \
+	checks/models/sky130_fd_sc_hd__sdlclkp_4.v
+FIFO_MUTANT_RTL := $(FORMAL)/cid_combiner_wrap_late.sv
+
+.PHONY: check-fifo-index check-fifo-index-detects
+
+# Queue indexes stay below FIFO_DEPTH
+check-fifo-index: $(FIFO_SOURCES)
+	@mkdir -p $(FORMAL)
+	@rm -rf $(FORMAL)/combiner_fifo_proof $(FORMAL)/combiner_fifo_proof.log
+	$(SBY) -f --prefix $(FORMAL)/combiner_fifo $(FIFO_SBY) proof > $(FORMAL)/combiner_fifo_proof.log 2>&1 \
+	  || echo "sby returned $$?"
+	@read verdict rest < $(FORMAL)/combiner_fifo_proof/status || verdict=; \
+	if [ "$$verdict" != PASS ]; then \
+	  tail -n 20 $(FORMAL)/combiner_fifo_proof.log; \
+	  echo "FAIL: the queue index proof ended $${verdict:-without a verdict}, see $(FORMAL)/combiner_fifo_proof.log"; exit 1; \
+	fi
+	@grep -m1 "summary: successful proof" $(FORMAL)/combiner_fifo_proof.log \
+	  || { echo "FAIL: sby passed, but without a complete proof"; exit 1; }
+	@echo "PASS: the queue indexes of cid_combiner stay below FIFO_DEPTH"
+
+# Failing case: both indexes wrap one entry late
+# Only a FAIL verdict that names a bound assertion with a counterexample step counts, so that a tool error or an
+# undecided induction cannot pass for a detection.
+check-fifo-index-detects: $(FIFO_SOURCES)
+	@mkdir -p $(FORMAL)
+	@rm -rf $(FORMAL)/combiner_fifo_mutant $(FORMAL)/combiner_fifo_mutant.log
+	sed "s/3'(FIFO_DEPTH - 1)/3'(FIFO_DEPTH)/" rtl/cid_combiner.sv > $(FIFO_MUTANT_RTL)
+	@if cmp -s rtl/cid_combiner.sv $(FIFO_MUTANT_RTL); then \
+	  echo "FAIL: no wrap value to change in rtl/cid_combiner.sv"; exit 1; fi
+	FIFO_MUTANT_RTL=$(FIFO_MUTANT_RTL) $(SBY) -f --prefix $(FORMAL)/combiner_fifo $(FIFO_SBY) mutant \
+	  > $(FORMAL)/combiner_fifo_mutant.log 2>&1 || echo "sby returned $$?"
+	@read verdict rest < $(FORMAL)/combiner_fifo_mutant/status || verdict=; \
+	if [ "$$verdict" != FAIL ]; then \
+	  tail -n 20 $(FORMAL)/combiner_fifo_mutant.log; \
+	  echo "FAIL: the proof on the late-wrap copy ended $${verdict:-without a verdict}, not FAIL"; exit 1; \
+	fi
+	@grep -E "failed assertion cid_combiner\.\\\\u_fifo_bounds\.(read|write)_in_queue .* step [0-9]+" \
+	  $(FORMAL)/combiner_fifo_mutant.log \
+	  || { echo "FAIL: the late-wrap copy failed, but not on a queue index assertion"; exit 1; }
+	@echo "PASS: the queue index proof rejected the late-wrap copy"
