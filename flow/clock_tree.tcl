@@ -557,8 +557,10 @@ unset_case_analysis [get_ports scan_en]
 # SRAM outputs over their load limit once routed, after a repair with 10%).
 repair_design -slew_margin 40 -cap_margin 30
 
+set_sram_margins
 repair_timing -setup -setup_margin [expr {$setup_margin + $routing_allowance}] -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_sram_margins
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

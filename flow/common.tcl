@@ -103,6 +103,44 @@ proc read_constraints {sdc} {
   }
 }
 
+# SRAM input margins
+# The SRAMs' view is typical only and gives one setup and one hold time at every corner, so the timing repairs
+# meet sram_setup_margin and sram_hold_margin on top of them at the SRAM inputs. The SDC that sign-off reads
+# holds none of this. An uncertainty set on a clock pin replaces its clock's own, so the pins take the clock's
+# uncertainty from the SDC plus the margin.
+proc sram_clock_pins {} {
+  return [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
+}
+proc set_sram_margins {} {
+  global func_sdc sram_setup_margin sram_hold_margin
+  set pins [sram_clock_pins]
+  set clocks [lsort -unique [lmap pin $pins {get_full_name [lindex [get_property $pin clocks] 0]}]]
+  if {[llength $pins] == 0 || [llength $clocks] != 1} {
+    error "SRAM clock pins: [llength $pins] on clocks {$clocks}, expected one clock"
+  }
+  set handle [open $func_sdc]
+  set text [read $handle]
+  close $handle
+  foreach check {setup hold} {
+    set base ""
+    set pattern [format {^set_clock_uncertainty -%s (\S+) \[get_clocks \{?([^\]\}]*)\}?\]} $check]
+    foreach {line value names} [regexp -all -inline -line $pattern $text] {
+      if {$clocks in $names} {
+        set base $value
+      }
+    }
+    if {$base eq ""} {
+      error "no $check uncertainty for $clocks in $func_sdc"
+    }
+    set margin [set sram_${check}_margin]
+    set_clock_uncertainty -$check [expr {$base + $margin}] $pins
+    puts "SRAM inputs: $check uncertainty $base + $margin ns at [llength $pins] clock pins of $clocks"
+  }
+}
+proc unset_sram_margins {} {
+  unset_clock_uncertainty -setup -hold [sram_clock_pins]
+}
+
 # Stops on an unconstrained endpoint, an unclocked register, a port without a delay or a combinational loop.
 proc check_constraints {stage} {
   global reports

@@ -118,6 +118,8 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
 set setup_margin 0.05
 set hold_margin 0.05
 set hold_buffer_percent 20
+set sram_setup_margin 0.5
+set sram_hold_margin 0.1
 
 # Routing
 set diode_cell sky130_fd_sc_hd__diode_2

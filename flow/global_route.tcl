@@ -49,8 +49,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+set_sram_margins
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_sram_margins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -217,9 +217,11 @@ repair_design -slew_margin 0 -cap_margin 0
 # Nets that the repair changes lose their extracted parasitics (the tool warns EST-0027) and are routed afterwards.
 # In that trial the repair's own figure read -0.05 ns and the extraction of the result -0.26 ns, so the margin
 # carries that difference.
+set_sram_margins
 repair_timing -setup -setup_margin [expr {$setup_margin + $reroute_allowance}] -repair_tns 100 \
   -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_sram_margins
 set_dont_touch $write_pin_cells
 set_case_analysis 0 [get_ports scan_en]
 # Extracted parasitics on the nets that the repair left alone, the resizer's estimates on the others
