@@ -6,6 +6,8 @@ SHELL := bash
 
 DESIGN := cid_top
 BUILD ?= build/$(DESIGN)
+# Builds of one commit were shown to repeat at one thread count only. Whether another count gives the same layout
+# was not tried, so a build that is to be compared with another pins THREADS.
 THREADS ?= 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -219,4 +221,5 @@ include scan.mk
 include sim.mk
 include views.mk
 include handoff.mk
+include formal.mk
 include test.mk

@@ -16,6 +16,7 @@ test: test-model test-latency-detects
 	$(MAKE) test-latency
 	$(MAKE) test-short-snippets test-short-snippets-detects
 	$(MAKE) check-survivors check-survivors-detects
+	$(MAKE) check-fifo-index check-fifo-index-detects
 	@echo "make test: every check passed"
 
 # Model unit tests, and the committed cases equal to a fresh generation

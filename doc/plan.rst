@@ -224,6 +224,32 @@ top level           759     1.7%
 total               45,484
 ==================  ======  =====
 
+Synthesis
+---------
+
+The combiner's three result queues hold six entries behind 3-bit indexes.
+Yosys maps each read port as a full eight-way tree over the index, so the
+leaves for indexes 6 and 7 have no entry and synthesis reports their 90 bits
+as used but undriven, twice each (180 warnings in the log, 90 on the
+terminal). These are the only such warnings. The fine optimization step then
+takes those bits as don't-care and folds them away, so in the netlist index 6
+reads entry 4 and index 7 reads entry 5. The SystemVerilog reads an
+out-of-range entry as unknown, and ``make check-fifo-index`` proves with
+SymbiYosys (k-induction, from reset) that both indexes of every combiner stay
+within 0 to 5, so no reachable state selects those leaves and the netlist
+does everything that the RTL defines. Driving the leaves explicitly before
+synthesis (``setundef -undriven -undef``) removes the warnings but moves the
+mapped netlist by 452 cells, so the flow keeps the warnings with this reason.
+
+Yosys's ``splitnets`` leaves the wires and connections in a different order
+on every run, with or without address-space randomization and with one Yosys
+thread. The written netlist sorts wires by name, but ``insbuf`` names the
+buffers it puts on feed-throughs in the order it meets them, so two runs in
+ten gave seven buffers other names and places in the netlist, and every
+stage after synthesis then differed. The synthesis script therefore names
+each of those buffers after the net it drives and sorts the design before
+writing it. The repeatability record of release 1.1 has the probes.
+
 Floorplan
 ---------
 
@@ -425,6 +451,16 @@ gate loads, or spanning more than 400 um, is cut in two along its longer side
 (twice over) and each group gets a ``clkbuf_8`` at its centre
 (``clock_fanout_N``); registers on the net stay on it.
 
+The tree builder leaves the net from a clock port to its root buffer as one
+wire. In release 1.0's build the ``clk`` net ran about 1,000 um from the north
+pin to the root and a delay buffer near the die's centre, and read 0.77 ns of
+slew at the slow corner against the 0.75 ns limit. Each of ``clk`` and
+``ring_clk`` therefore gets a ``clkbuf_8`` at its pin, 5 um inside the core,
+and a repeater every 600 um on the way to the centre of the buffers that the
+port drove, as the pass-through clock's trunk has (``clk_port_root_N``,
+``ring_clk_port_root_N``). The latency this adds is common to every register
+of the clock, and the port budgets count from the built tree.
+
 Port budgets count from the mean clock arrival at the registers on port paths,
 so those registers are kept near it: each register of ``clk`` on a port path
 whose clock arrives more than 0.3 ns from their mean moves to the register leaf
@@ -442,6 +478,30 @@ hold buffers too. Repair on global-routing parasitics reroutes after every
 move and did not finish a pass in ten minutes, so setup is repaired on
 placement parasitics with a 1.0 ns allowance, the amount by which the worst
 path read worse after global routing on the same database.
+
+SRAM timing margins
+-------------------
+
+The SRAMs come with a typical view only, which gives one setup time (0.103
+ns) and one hold time (-0.056 ns) at every input, whatever the slews and the
+corner. Sign-off therefore times the SRAM inputs at the slow and fast corners
+against typical constraints, which is an estimate. The kit's flip-flops show
+how far such constraints move between corners. Over ``dfxtp``, ``dfrtp``,
+``sdfxtp`` and ``sdfrtp`` at clock slews of 0.1 to 0.2 ns and data slews of
+0.1 to 0.5 ns, setup grows by up to 0.35 ns from tt to ss and hold grows by
+up to 0.1 ns from tt to ff. We therefore ask every timing repair for 0.5 ns
+more setup and 0.1 ns more hold at the SRAM inputs than at the registers
+(``sram_setup_margin`` and ``sram_hold_margin``).
+
+The flow sets the margins as clock uncertainty on the 14 SRAM clock pins
+around each ``repair_timing`` call and takes them off afterwards, so the
+stage reports and sign-off read the SDC alone. An uncertainty set on a pin
+replaces that of its clock, so each pin gets the SDC's uncertainty for
+``clk`` plus the margin (0.875 ns setup, 0.15 ns hold). On release 1.0's
+routed layout the margins moved only the checks at the SRAM inputs, and by
+exactly the margins. Setup there has more than 8 ns of slack, so only the hold
+margin costs buffers. On that layout 62 SRAM inputs at the fast corner fell
+short of it.
 
 Routing
 -------
@@ -476,6 +536,27 @@ worse), and the finish stage takes its database unless ``ROUTE_REPAIR=0``.
 Fill is ``decap`` and ``fill`` cells, and KLayout
 streams the GDS from the final DEF with the kit's cell and SRAM layouts.
 
+The repair can only time the nets it makes or changes without their wires
+(the tool warns EST-0027), so in release 1.0's build it sized up a
+``nand4_1`` whose driver then read 1.005 ns of slew once routed. A mop-up
+stage therefore extracts the repaired and rerouted layout in a session of its
+own and runs the electrical repair again on that extraction, without timing
+repair. Both stages take their snapshot of cells and pins, legalise only the
+cells that changed and route again the nets whose pins changed through the
+same procedures (``flow/route_edit.tcl``). Each step is judged on these
+parasitics.
+
+=========================  =========  ===================================================
+Step                       Stage      Parasitics
+=========================  =========  ===================================================
+repeaters on long runs     repair     extraction of the detailed route
+clock moves                repair     extraction of the detailed route
+electrical repair          repair     extraction, and no wire on the nets it changes
+setup and hold repair      repair     extraction, and no wire on the nets it changes
+electrical repair          mop-up     extraction of the repaired layout, as above
+sign-off                   sign-off   its own extraction of the final layout
+=========================  =========  ===================================================
+
 Changes after sign-off
 ----------------------
 
@@ -497,10 +578,9 @@ placed afterwards. In both cases the wires of every net whose pins changed
 are removed and routed again between ``global_route -start_incremental`` and
 ``-end_incremental`` and a detailed route, antennas are repaired on those
 nets, and fill and the supply connections are restored. The repair stage
-after routing (``flow/route_repair.tcl``) and its mop-up
-(``flow/route_mopup.tcl``, repair_design on the repaired layout's own
-extraction) already do such rounds as scripted stages on the routed
-database, and an ECO script keeps their order of steps. A functional change also needs the resynthesized netlist, since no
+after routing and its mop-up already do such rounds as scripted stages on the
+routed database, through the procedures in ``flow/route_edit.tcl``, which an
+ECO script can source too. A functional change also needs the resynthesized netlist, since no
 tool derives the patch: the changed registers' input cones are copied from
 it into the database and the gates left without loads are removed.
 

@@ -1,4 +1,4 @@
-// Lag sum queue indexes of cid_combiner stay inside the queue
+// Queue index bounds of cid_combiner
 module combiner_fifo_bounds #(
   parameter int DEPTH = 6
 ) (
@@ -8,6 +8,7 @@ module combiner_fifo_bounds #(
   input logic [2:0] fifo_write
 );
 
+  // reset in the first cycle
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -16,8 +17,8 @@ module combiner_fifo_bounds #(
     end
   end
 
-  // The queue has DEPTH entries but 3-bit indexes, so synthesis builds an 8-way read tree whose last two
-  // leaves have no entry behind them; these assertions show that no reachable index selects them.
+  // The queue has DEPTH entries behind 3-bit indexes, so synthesis builds an 8-way read tree whose last two
+  // leaves have no entry; these assertions show that no index reached from reset selects them.
   always_comb begin
     if (!reset_seen) begin
       start_in_reset: assume (rst);
@@ -29,6 +30,7 @@ module combiner_fifo_bounds #(
 
 endmodule
 
+// bound to each combiner
 bind cid_combiner combiner_fifo_bounds #(.DEPTH(FIFO_DEPTH)) u_fifo_bounds (
   .clk        (clk),
   .rst        (rst),
