@@ -557,6 +557,23 @@ electrical repair          mop-up     extraction of the repaired layout, as abov
 sign-off                   sign-off   its own extraction of the final layout
 =========================  =========  ===================================================
 
+Repeatable builds
+-----------------
+
+A build must come back exactly from its commit, so that a metal-only ECO or a
+re-spin starts from the released layout. Every stage reads only committed
+files, the kit and its input checkpoint, and a stage is redone when the
+checksum of those inputs changes. Synthesis names the feed-through buffers
+after their nets and sorts the design (see Synthesis), since ``splitnets``
+otherwise let the netlist's names change from run to run. The OpenROAD
+stages repeated as they are: global placement run again from the same
+checkpoint at the same thread count wrote the same DEF, with the machine
+loaded. Results are compared at one pinned thread count (``THREADS``), with
+the machine's tool versions (Yosys 0.69, OpenROAD 26Q2, KLayout 0.30.8).
+``make build-checksums`` writes the checksums of a signed-off build's final
+netlist, DEF and GDS (streamed without timestamps) and sign-off's figures
+line, and two builds are the same when those files are equal.
+
 Changes after sign-off
 ----------------------
 

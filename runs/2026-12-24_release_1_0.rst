@@ -1,6 +1,14 @@
 Release 1.0, release build
 ==========================
 
+Release 1.1 (runs/2026-12-24_release_1_1.rst) supersedes this layout. The
+flow that built it does not repeat: synthesis named seven feed-through
+buffers differently in about one run in five, and each kind of netlist
+placed and routed to a different layout (runs/2026-12-24_repeatability.rst).
+This build's layout lives only in its build folder and cannot be made again
+from committed files, and it needed two fixes after routing that the other
+kind of build never showed.
+
 Release 1.0 of ``cid_top`` is the layout of this build, signed off, with the
 hand-off package built from it. It replaces the layout of the first release
 record (runs/2026-12-23_release_1_0.rst), which was built by two calls of
