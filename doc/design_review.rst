@@ -15,8 +15,8 @@ bench, coverage and mutants on the RTL), ``make test-latency`` and ``make
 test-model``. The rows
 that the layout sign-off covers (timing, slew, floorplan and the checks on
 the final database) take their results from the release build of release
-1.0 (``make signoff`` in a fresh clone on the flow of commit ``d0c7488``,
-SIGNOFF PASS; record "Release 1.0, release build" in the run table).
+1.1 (``make signoff`` from an empty folder in a fresh clone at commit
+``1ba5425``, SIGNOFF PASS; record "Release 1.1" in the run table).
 
 .. list-table::
    :header-rows: 1
@@ -99,14 +99,14 @@ SIGNOFF PASS; record "Release 1.0, release build" in the run table).
        to a maximum transition in the SDC, and listed as macro pins with that
        reason.
      - sign-off electrical check; floorplan check
-     - pass in the release build (worst slew at an SRAM pin 0.585 ns at ss against 0.75)
+     - pass in the release build (worst slew at an SRAM pin 0.634 ns at ss against 0.75)
    * - 9
      - Three 48-bit CORDIC iterations do not fit in a 12.5 ns cycle.
      - serious
      - The reference is normalized to 16 bits when it is read, the product
        keeps 20 bits and the CORDIC 23.
      - sign-off ``slack`` at the slow corner on the final layout
-     - passes in the release build (setup +0.142 ns at ss)
+     - passes in the release build (setup +0.301 ns at ss)
    * - 10
      - An 80-sample snippet's segment centres are 40 samples apart, and a
        64-sample snippet gives a single point.

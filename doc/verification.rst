@@ -220,8 +220,8 @@ The bench, coverage and mutant figures below come from two runs on commit
 The other RTL-level figures come from runs on commit ``d070603``, which has
 the same RTL and bench. Both ended SIGNOFF PARTIAL, with every check they ran passing. The checks on the synthesized
 and final netlists and on the layout come from ``make signoff`` in the release
-build of release 1.0 (a fresh clone, flow of commit ``d0c7488``), which ended
-SIGNOFF PASS.
+build of release 1.1 (a fresh clone with an empty build folder at commit
+``1ba5425``), which ended SIGNOFF PASS.
 
 =======================  ===========================  ==============================  ===========================================
 Check                    Netlist or model             Run                             Result

@@ -53,7 +53,7 @@ a link to an empty folder under ``/var/cache``, at 12 threads:
    legalises the changed cells alone and routes their 10 nets again (0
    router violations, 0 antenna violations). The same ``make signoff`` call
    ran the mop-up, the finish and the GDS (02:00 to 02:08) and sign-off
-(to 02:46):
+   (to 02:46):
    **SIGNOFF PASS cid_top: 29 passed; not applicable: frozen, rebuilt,
    levels, faults, record**, with every check of the project's own passing
    (make exit 0). Its ``runs/signoff.csv`` was committed (``4a2cb5f``).

@@ -13,61 +13,66 @@ is flat, in sky130hd at 80 MHz, with seven SRAM macros.
 
 ![Routed cid_top, cells coloured by unit, with the clock tree, spare cells and SRAMs apart](runs/layout.png)
 
-The picture is the final database of the release build
-(runs/2026-12-24_release_1_0.rst), drawn by `make picture`.
+The picture is the final database of release 1.1's build
+(runs/2026-12-24_release_1_1.rst), drawn by `make picture`.
 
 ## Targets and results
 
-Figures come from the release build unless the row says otherwise: in a
-fresh clone with an empty build folder, `make signoff` built every stage
-from synthesis on the flow of commit `c43dbd4`, and, after two fixes to the
-repair after routing, the same call on the flow of commit `d0c7488` redid
-the stages from that repair on and ended **SIGNOFF PASS** with every check
-of the project's own passing (runs/2026-12-24_release_1_0.rst). Release 1.0
-is that layout (see Status).
+Figures come from the release build unless the row says otherwise: two fresh
+clones at commit `1ba5425`, each with an empty build folder, ran `make
+signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` side by side, one
+call each from synthesis. Both ended **SIGNOFF PASS** with every check of the
+project's own passing, and their final netlists, DEFs and GDS files are
+byte-equal (runs/2026-12-24_release_1_1.rst). The figures are build a's.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.142 ns in func at ss (`integ[57]_reg` to `evt_data[32]_reg`), +7.12 ns in shift; extracted by sign-off, propagated clocks | release build |
-| Hold | met at every corner | +0.028 ns worst (tt, `sample_write_address[6]_reg` to the sample memory's `addr0[6]`, an SRAM pin with typical-only timing); met at ss, tt and ff in func and shift (`slack`) | release build |
+| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.301 ns in func at ss (`u_realign.multiplier_a2[1]_reg` to `u_realign.product_second[30]_reg`), +6.79 ns in shift; extracted by sign-off, propagated clocks | release build |
+| Hold | met at every corner | +0.036 ns worst (ff, `ring_in_data[5]` to `u_ring_node.byte_data[5]_reg`); at the SRAM inputs, whose timing is typical-only, +0.153 ns at ff and +0.224 ns at tt (an estimate, from a session of our own on sign-off's extraction) | release build |
 | Ring clock | 25 MHz | met with more than 10 ns to spare | release build |
 | Pass-through clock | 100 MHz | met with more than 3 ns to spare | release build |
 | Uncertainty | setup 3% of each period, hold 50 ps | in both SDCs; sign-off `sdc` passes | release build |
-| Port delays | 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs, through `at_mean_arrival`; `sdc` and `constrained` pass; at placement with ideal clocks `smp_` inputs have 1.782 ns to spare (`check-port-paths`) | release build |
-| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | worst clock-pin slew at tt 115.7 ps; port registers of clk within 0.370 ns of their mean at ss (`clocks`) | release build |
+| Port delays | 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs, through `at_mean_arrival`; `sdc` and `constrained` pass; on the final database `smp_` inputs have 1.457 ns to spare (`check-port-paths`) | release build |
+| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | worst clock-pin slew at tt 87.6 ps; port registers of clk within 0.376 ns of their mean at ss (`clocks`) | release build |
 | Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains stitched, each beginning and ending on an ungated flop; scan chain check and scan shift simulation pass on the final netlist | release build |
 | Outline | rectangle 1.6:1, 46% starting utilization | 2,815.66 x 1,759.84 um (1.5999), frozen; 45.86% with this synthesis; die area and aspect goals pass | release build |
 | Edges | stream and bus in west, events and bus out east, ring, clocks, scan north | floorplan check passes on the final database | release build |
 | Layers | signals met1 to met4, met5 power only | floorplan check passes on the routed wires | release build |
 | Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` (the kit's deck, SRAMs as black boxes, density not checked) and `lvs` pass | release build |
-| Slew and load | the SDC's 0.75 ns | met: no slew, capacitance or fanout miss at any corner in either mode (worst slew 0.585 ns at ss, an SRAM address pin) | release build |
-| Static IR drop | within 3% per rail | 0.408% (vccd1) and 0.367% (vssd1) at the workload's 119.9 mW (`ir`, `power`) | release build |
+| Slew and load | the SDC's 0.75 ns | met: no slew, capacitance or fanout miss at any corner in either mode (worst slew 0.634 ns at ss, an SRAM address pin) | release build |
+| Static IR drop | within 3% per rail | 0.408% (vccd1) and 0.367% (vssd1) at the workload's 118.98 mW (`ir`, `power`) | release build |
 | Realignment latency | at most 21 cycles | 20 cycles | `make test-latency`, in CI and in `make signoff` |
 | Pass-through latency | exactly 2 cycles | 2 (`bench_pt_latency_cycles`) | sign-off bench |
 | Sustained rate | one snippet every 640 cycles | one every 512 cycles (`bench_snippet_cycles`) | sign-off bench |
 | Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | release build |
 | Size | about 36,000 cells (an estimate) | 65,205 cells at 24 lags, the lowest legal lag count (517,873 um2); within the size check's ceiling of 1.5 times the locked 72,000 | release build; breakdown by unit in the design plan, section "Size" |
+| Repeatable layout | the released layout rebuilds from its commit | two builds of `1ba5425` at 7 threads gave equal checksums of the final netlist, DEF and GDS and the same sign-off figures (`make build-checksums`) | release build |
 
 ## Status
 
 The block is **signed off**: `make signoff` in the release build ended
 SIGNOFF PASS and every check of the project's own passed. `signoff/pending`
-is empty. This is **release 1.0** (runs/2026-12-24_release_1_0.rst): the
-release commit is the one that adds that record. In a fresh clone with an
-empty build folder, `make signoff` built every stage from synthesis at
-commit `c43dbd4` and failed `electrical` on the `clk` port net (0.772 ns at
-ss); the same call at `da87c39` (a repeater at the port) redid the stages
-after routing and failed it on a net whose load the repair had resized
-(1.005 ns); at `d0c7488` (a mop-up stage on the repaired layout's own
-extraction) it ended SIGNOFF PASS. Then, at commit `4a2cb5f`, which
-commits that run's `runs/signoff.csv`, `signoff run signoff/cid_top.toml
---release` gave **SIGNOFF PASS cid_top: 30 passed** (`record` 18 of 18),
-and `make handoff` built the package (57 checksummed files). The stages up
-to detailed routing ran once; one call of `make signoff` from an empty
-folder at the release commit was not run. The commits after `4a2cb5f`
-change only documents, run records, a comment in `handoff.mk`, and
-`flow/handoff_corners.tcl`, whose unused multi-corner arguments went (the
-package's sessions then gave byte-equal files on one corner each).
+is empty. This is **release 1.1** (runs/2026-12-24_release_1_1.rst), built
+from commit `1ba5425`, which supersedes release 1.0. Release 1.0's flow gave
+one of two layouts from the same inputs, because synthesis named seven
+feed-through buffers differently in about one run in five
+(runs/2026-12-24_repeatability.rst); its layout cannot be made again.
+
+Two fresh clones at `1ba5425`, each with an empty build folder, ran `make
+signoff` side by side in one call from synthesis (2 h 9 min each at 7
+threads). Both ended **SIGNOFF PASS cid_top: 29 passed**, and `make
+build-checksums` gave equal files (runs/2026-12-24_release_1_1_checksums_a.txt
+and `_b.txt`). Then, at commit `78edf62`, which commits that run's
+`runs/signoff.csv`, `signoff run signoff/cid_top.toml --release` and `make
+handoff` ran in clone a (results below). The commits after `1ba5425` change
+no stage input (`git diff 1ba5425 -- flow constraints rtl design.json
+signoff` is empty): they add run records, documents, the Makefile's comments
+and includes, CI's tool list and the combiner's queue index proof.
+
+A build repeats exactly from its commit at one pinned thread count
+(`THREADS`) with the machine's tool versions (Yosys 0.69, OpenROAD 26Q2,
+KLayout 0.30.8). That was seen at 7 threads on this machine; another thread
+count and a second machine were not tried.
 
 | Item | State |
 |---|---|
@@ -83,6 +88,9 @@ package's sessions then gave byte-equal files on one corner each).
 | Equivalence, RTL against netlist, gate-level bench, power, IR drop | closed: `equiv`, `rtl`, `gatesim`, `power` and `ir` pass |
 | Slew and load limits | closed (`electrical` passes) |
 | Spare cells | 336 in 24 clusters (1,921.8 um2), for metal-only ECOs |
+| Repeatable builds | closed: synthesis names its feed-through buffers after their nets and sorts the design; two builds of `1ba5425` gave equal checksums |
+| Clock port roots, SRAM input margins, shared repair steps | closed: a root buffer at the `clk` and `ring_clk` pins in the clock-tree stage; repairs meet 0.5 ns setup and 0.1 ns hold more at the SRAM inputs; the repair and mop-up share `flow/route_edit.tcl` (design plan, sections "Clock trees", "SRAM timing margins", "Routing") |
+| Synthesis warnings | 180 "used but has no driver" on the combiner's queue read trees, kept with the reason in the design plan, section "Synthesis"; `make check-fifo-index` proves the indexes stay within the queues |
 | Hand-off package | closed: `make handoff` built the package from the signed-off database and the sign-off run's reports (GDS, LEF, Liberty and SPEF at ss, tt and ff, both netlists, an SDC for each mode and corner with the port references resolved, routed database, timing, IR, power and approved-list reports, manifest with 57 checksums); the views check passes on it and its four damage cases fail; each package SDC gives sign-off's worst slack at its corner, and `make handoff-sdc-detects` sees a damaged one fail |
 
 ### RTL freeze
@@ -112,7 +120,7 @@ in the frozen outline); sign-off counts 65,205.
 ## Building and testing
 
 The project needs the machine's tools: Yosys (with `read_slang`), OpenROAD,
-Verilator, Icarus Verilog, Python 3, GNU make and the sign-off command
+Verilator, Icarus Verilog, SymbiYosys with Yices, Python 3, GNU make and the sign-off command
 `signoff`, whose verdict is the project's sign-off. The sky130A kit is read
 from `$PDK_ROOT`.
 
@@ -126,7 +134,8 @@ lock,design,bench,coverage,mutants`, the realignment latency check and its
 failing case, the short_snippets run and the survivor probes on the
 realign_backlog and bench runs with their failing cases, the flow through scan stitching (global placement not timing
 driven), the approved-cell, floorplan and scan chain checks with their failing
-cases, and `signoff run --early` on the stitched database. `.ci/run` installs
+cases, `signoff run --early` on the stitched database, and the combiner's
+queue index proof with its failing case. `.ci/run` installs
 what is missing and calls it.
 
 Other targets: `make cases` (regenerate tests/cases from the model), each flow
@@ -141,10 +150,12 @@ of the integration notes), `make picture`, `make unit-sizes`, and `make
 signoff`, which builds the GDS, runs the whole sign-off and then the
 project's own checks on the final database and netlist (approved cells,
 floorplan, port paths, scan chains, four-state and scan shift simulations,
-latency). In the release build's first call, synthesis to detailed routing
-took 64 min at 12 threads (global placement 23 min, detailed routing with its
-antenna rounds 27 min), the repair after routing 11 min, finish and
-streaming 2 min, and the sign-off run 40 min (`SIGNOFF_JOBS=12`; the kit's
-DRC deck 32 min of it); the mop-up stage took 6 min in the third call. CI's
-`make test` took 18 min at 8 threads (`.ci/run` on `01149fb`, a clean clone
-with an empty HOME), 19 min at 4 on `618f203` and 21 min at 3 on `da87c39`.
+latency), and `make build-checksums` (checksums of a signed-off build's
+final netlist, DEF and GDS and sign-off's figures line, to compare two
+builds). In each of release 1.1's two builds, run side by side at 7 threads,
+synthesis to detailed routing took 67 min, the repair after routing 13 min,
+the mop-up 7 min, finish and streaming 2 min, the sign-off run 31 min
+(`SIGNOFF_JOBS=7`; the kit's DRC deck 32 min of it, run beside the rest) and
+the project's own checks 9 min. CI's `make test` took 19 min at 4 threads
+(`.ci/run` on `64c1242`, a clean clone with an empty HOME, beside the two
+builds).
