@@ -65,7 +65,14 @@ under ``/var/cache``, ran side by side from 07:02:
    equal.
 3. Build a's ``runs/signoff.csv`` was committed (``78edf62``). In clone a at
    that commit, ``signoff run signoff/cid_top.toml --release -j 10 --out
-   build/signoff_release``, beside ``make handoff THREADS=3``.
+   build/signoff_release`` (09:17 to 09:52): **SIGNOFF PASS cid_top: 30
+   passed; not applicable: frozen, rebuilt, levels, faults**, ``record`` 18
+   of 18, nothing pending. Beside it, ``make handoff THREADS=3`` (09:17 to
+   09:43) built the package: 57 checksummed files, all verifying, the views
+   check passing on it and its four damage cases failing, and the package's
+   SDCs read back to sign-off's slack at every mode and corner. ``make
+   handoff-sdc-detects`` then saw the damaged SDC fail (hold at ss -3.96
+   ns).
 
 The commits after ``1ba5425`` change documents, run records, the Makefile's
 comments and includes, the CI script, and add the queue index proof; ``git

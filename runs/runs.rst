@@ -54,4 +54,5 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-24  1ba5425  24    clock tree      +0.843        0         +0.042  --        --      51% after the tree              2026-12-24_release_1_1
 2026-12-24  1ba5425  24    global route    -0.081        -0.10     +0.025  0         --      repaired on global routes       2026-12-24_release_1_1
 2026-12-24  1ba5425  24    routed, GDS     +0.301        0         +0.036  0         0       SIGNOFF PASS; builds equal      2026-12-24_release_1_1
+2026-12-24  78edf62  24    release         +0.301        0         +0.036  0         0       --release PASS; package built   2026-12-24_release_1_1
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

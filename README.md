@@ -63,8 +63,9 @@ signoff` side by side in one call from synthesis (2 h 9 min each at 7
 threads). Both ended **SIGNOFF PASS cid_top: 29 passed**, and `make
 build-checksums` gave equal files (runs/2026-12-24_release_1_1_checksums_a.txt
 and `_b.txt`). Then, at commit `78edf62`, which commits that run's
-`runs/signoff.csv`, `signoff run signoff/cid_top.toml --release` and `make
-handoff` ran in clone a (results below). The commits after `1ba5425` change
+`runs/signoff.csv`, `signoff run signoff/cid_top.toml --release` gave
+**SIGNOFF PASS cid_top: 30 passed** (`record` 18 of 18) in clone a, and
+`make handoff` built the package there (57 checksummed files). The commits after `1ba5425` change
 no stage input (`git diff 1ba5425 -- flow constraints rtl design.json
 signoff` is empty): they add run records, documents, the Makefile's comments
 and includes, CI's tool list and the combiner's queue index proof.
