@@ -53,7 +53,9 @@ byte-equal (runs/2026-12-24_release_1_1.rst). The figures are build a's.
 The block is **signed off**: `make signoff` in the release build ended
 SIGNOFF PASS and every check of the project's own passed. `signoff/pending`
 is empty. This is **release 1.1** (runs/2026-12-24_release_1_1.rst), built
-from commit `1ba5425`, which supersedes release 1.0. Release 1.0's flow gave
+from commit `1ba5425`; the release commit is `22d6aa9`, which completes its
+record, and it supersedes release 1.0. The figures in this README come from
+that build. Release 1.0's flow gave
 one of two layouts from the same inputs, because synthesis named seven
 feed-through buffers differently in about one run in five
 (runs/2026-12-24_repeatability.rst); its layout cannot be made again.
@@ -74,6 +76,15 @@ A build repeats exactly from its commit at one pinned thread count
 (`THREADS`) with the machine's tool versions (Yosys 0.69, OpenROAD 26Q2,
 KLayout 0.30.8). That was seen at 7 threads on this machine; another thread
 count and a second machine were not tried.
+
+Known weaknesses, all open: builds were compared at one thread count on one
+machine; which container in Yosys's `splitnets` carries the changing order
+was not found (the fix is at synthesis's output); global placement reads
+-1.327 ns on this netlist and the later stages close it, so a future
+synthesis change can need more repair; SRAM figures rest on the typical-only
+view; `behind_gate` in `flow/scan_chains.tcl` repeats the clock-port walk;
+shape-only repeated code in the probes, bench, hand-off scripts and doc tools
+was not examined.
 
 | Item | State |
 |---|---|
