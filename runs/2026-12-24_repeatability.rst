@@ -77,7 +77,22 @@ condition beyond a pinned thread count.
 The two builds
 --------------
 
-To be filled from the two builds of release 1.1.
+Two clones at commit ``1ba5425``, which carries the fix, each with an empty
+build folder, ran ``make signoff THREADS=7 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record`` side by side from 07:02 (record "Release 1.1").
+Their netlists after synthesis were ``707cc1eb`` in both, their global
+placement DEFs were equal, and ``make build-checksums`` gave equal files:
+
+::
+
+   18c86a1d328bd579ca587febe55aca377a8e60989720d08cd0ebe26afd310de8  final.v
+   8d03f43aa5cf796672f899c12ba4feb3270101a3b1f740db3c5a00f4dcbf3c5e  final.def
+   4bebb30603abfcb24cb08fd7b4238e42af209140b8d4fd398a74103bd04c91cc  final.gds
+
+Both ended SIGNOFF PASS with the same figures line (setup +0.30056 ns, hold
++0.03624 ns, 118.98 mW), and their ``runs/signoff.csv`` files are equal. So
+every stage from synthesis to the GDS repeated at 7 threads on a machine
+carrying both builds.
 
 Not tried
 ---------
