@@ -168,6 +168,6 @@ builds). In each of release 1.1's two builds, run side by side at 7 threads,
 synthesis to detailed routing took 67 min, the repair after routing 13 min,
 the mop-up 7 min, finish and streaming 2 min, the sign-off run 31 min
 (`SIGNOFF_JOBS=7`; the kit's DRC deck 32 min of it, run beside the rest) and
-the project's own checks 9 min. CI's `make test` took 19 min at 4 threads
-(`.ci/run` on `64c1242`, a clean clone with an empty HOME, beside the two
-builds).
+the project's own checks 9 min. CI's `make test` took 17 min at 8 threads
+(`.ci/run` on `61bc891`, a clean clone with an empty HOME) and 19 min at 4
+on `64c1242`, beside the two builds.
