@@ -4,7 +4,7 @@ CI_BUILD ?= build/ci
 SIGNOFF_JOBS ?= 6
 CHECKS_BUILD := build/checks
 
-.PHONY: test test-model test-function test-latency test-latency-detects test-short-snippets \
+.PHONY: test signoff-base test-model test-function test-latency test-latency-detects test-short-snippets \
 	test-short-snippets-detects check-survivors check-survivors-detects test-flow cases picture signoff \
 	check-final-cells build-checksums
 
@@ -132,22 +132,30 @@ picture:
 	$(PYTHON_EXE) flow/picture.py $(PICTURE_BOXES) runs/layout.png $(RTL)
 
 # Whole sign-off: the command on the routed and streamed layout, then the project's own checks on the final
-# netlist and database, then the same for layout revision 1 (eco/rev1/rev1.mk). Every check runs, and make fails
-# at the end if the command failed or any check did, at either level.
+# netlist and database, and the same for layout revision 1 (eco/rev1/rev1.mk). Revision 1's synthesis runs beside
+# the base's flow, and its ECO and sign-off beside the base's sign-off, each part with its own log. Every check
+# runs, and make fails at the end if the command failed or any check did, at either level.
 SIGNOFF_FLAGS ?=
 FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-port-paths check-port-paths-detects check-scan four-state scan-shift test-latency
 signoff:
-	$(MAKE) gds synth
+	mkdir -p build/signoff
+	$(MAKE) rev1-synth > build/signoff/rev1_synth.log 2>&1 & synth=$$!; \
+	  $(MAKE) gds synth; status=$$?; wait $$synth || { tail -20 build/signoff/rev1_synth.log; status=1; }; exit $$status
+	$(MAKE) signoff-base > build/signoff/base_part.log 2>&1 & base=$$!; \
+	  $(MAKE) signoff-rev1-run > build/signoff/rev1_part.log 2>&1; echo $$? > build/signoff/rev1.status; \
+	  wait $$base; cat build/signoff/base_part.log build/signoff/rev1_part.log
+	$(MAKE) rev1-report || echo 1 > build/signoff/rev1.status
+	@grep "^SIGNOFF " build/signoff/cid_top.log build/signoff/cid_top_rev1.log || true
+	@grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff/cid_top.log
+	@test "$$(cat build/signoff/own_checks.status)" = 0 || { echo "FAIL: an own check of cid_top"; exit 1; }
+	@test "$$(cat build/signoff/rev1.status)" = 0 || { echo "FAIL: revision 1's sign-off or own checks"; exit 1; }
+
+signoff-base:
 	mkdir -p build/signoff
 	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/cid_top.log || true
 	$(MAKE) -k $(FINAL_CHECKS) FLOORPLAN_DB=$(BUILD)/final.odb CHECK_DB=$(BUILD)/final.odb \
 	  NETLIST=$(BUILD)/final.v CHAINS=$(BUILD)/scan_chains.txt 2>&1 | tee build/signoff/own_checks.log; \
 	  echo $$? > build/signoff/own_checks.status
-	$(MAKE) signoff-rev1; echo $$? > build/signoff/rev1.status
-	@grep "^SIGNOFF " build/signoff/cid_top.log build/signoff/cid_top_rev1.log || true
-	@grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff/cid_top.log
-	@test "$$(cat build/signoff/own_checks.status)" = 0 || { echo "FAIL: an own check of cid_top"; exit 1; }
-	@test "$$(cat build/signoff/rev1.status)" = 0 || { echo "FAIL: revision 1's sign-off or own checks"; exit 1; }
 
 # Checksums of a signed-off build, to compare two builds of one commit. The GDS is streamed without timestamps.
 CHECKSUMS ?= build/checksums.txt

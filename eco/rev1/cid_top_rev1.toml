@@ -10,18 +10,20 @@ synth = "build/rev1/cid_top/1_synth.v"
 odb = "build/rev1/cid_top/final.odb"
 gds = "build/rev1/cid_top/final.gds"
 
-# Metal-only change
-# The start is the rebuilt release 1.1 layout. The ECO routes its changed nets on met1 to met3 with every other
-# wire held, so li1 (via enclosures at the pins), mcon, met1, via, met2, via2 and met3 change, and via3, met4,
-# via4 and met5 must stay as they were.
+# Base-layer change
+# The start is the rebuilt release 1.1 layout. The ECO adds its cells into fill beside their targets, with every
+# start cell locked, and routes the changed nets incrementally. The router also reroutes a few neighbours, on
+# every layer up to met4, while via4 and met5 (the power grid's top) stay as they were. The frozen check counts
+# no fill cell, so the fill taken out under the new cells and put back around them needs no exception.
 [frozen]
 start = "build/cid_top/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["via3", "met4", "via4", "met5"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["via4", "met5"]
 
+# The ECO's cells: two read gates, two select buffers, four event-branch inverters and a spare cluster of 14
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 22
 
 [[goal]]
 figure = "cells_removed"

@@ -1,87 +1,30 @@
-# Layout revision 1 on the spare cells of release 1.1: CONFIG bits 15:8 read 1, STATUS bit 2 reads evt_valid
+# Layout revision 1 on release 1.1's layout: CONFIG bits 15:8 read 1, STATUS bit 2 reads evt_valid
 source [file join [file dirname [info script]] .. .. flow common.tcl]
-set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. common.tcl]
 
 read_db $::env(ECO_BASE_DB)
-read_corner_views
+read_timing_views
 apply_stage_rules
-read_constraints $func_sdc
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+
+# Incremental routing
+# The router records the edits from here on and routes only the nets that they touch. Settings as in the base.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.2 met4 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 # Queries
 # Every object the change needs is found by name or by structure, and the stage stops if one is missing.
-proc must_find {kind name} {
-  set object [[ord::get_db_block] find$kind $name]
-  if {$object eq "NULL"} {
-    error "ECO: no [string tolower $kind] named $name in the base database"
-  }
-  return $object
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc input_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  return [lsort $nets]
-}
-
-proc master_kind {inst} {
-  regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} kind
-  regsub {_\d+$} $kind {} kind
-  return $kind
-}
-
-# Gates within a few levels of a flop's D input
-proc d_cone {flop depth} {
-  set cone {}
-  set frontier [list [[$flop findITerm D] getNet]]
-  for {set level 0} {$level < $depth} {incr level} {
-    set next {}
-    foreach net $frontier {
-      set driver [driver_of $net]
-      if {$driver eq "NULL" || [string match *df* [[$driver getMaster] getName]] || [dict exists $cone [$driver getName]]} {
-        continue
-      }
-      dict set cone [$driver getName] $driver
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $cone
-}
-
 set read_flops {}
 foreach bit {2 8} {
   dict set read_flops $bit [must_find Inst "core_ack_rdata\\\[$bit\\\]_reg"]
 }
 set select_config [must_find Net u_registers.select_config]
 set select_status [must_find Net u_registers.select_status]
+set select_config_flop [must_find Inst u_registers.select_config_reg]
+set select_status_flop [must_find Inst u_registers.select_status_reg]
 
 # The port evt_valid is driven through the flow's port buffer, so the event-pending signal is taken at the
 # register's output, ahead of that buffer.
@@ -97,13 +40,11 @@ while {$net ne $evt_valid} {
   }
   set net [[$driver findITerm A] getNet]
 }
-must_find Inst u_registers.select_config_reg
-must_find Inst u_registers.select_status_reg
 
 # Read-word load
 # The read-value flops load the read word when the register answer is taken. Synthesis computes that condition
-# once as a nor3 (load) beside an or3 of the same three inputs (its complement), and both feed the D cones of
-# the two flops. The pair is found by that structure and must be unique.
+# once as a nor3 beside an or3 of the same three inputs (its complement), both in the D cones of the two flops.
+# The nor3_1 drives a buffer that carries the load to the read word, and the new logic takes its copy there.
 set pairs {}
 set cone_2 [d_cone [dict get $read_flops 2] 8]
 set cone_8 [d_cone [dict get $read_flops 8] 8]
@@ -122,209 +63,133 @@ if {[llength $pairs] != 1} {
   error "ECO: expected one or3/nor3 pair for the read-word load in the read-value flops' D cones, found [llength $pairs]"
 }
 lassign [lindex $pairs 0] load_complement_gate load_gate
-set load [output_net $load_gate]
-puts "read-word load: [$load getName] ([$load_gate getName], beside [$load_complement_gate getName])"
+set load_copies [buffered_copies [output_net $load_gate]]
+if {[llength $load_copies] == 0} {
+  error "ECO: the read-word load [[output_net $load_gate] getName] drives no buffer"
+}
+puts "read-word load: [[output_net $load_gate] getName] ([$load_gate getName], beside [$load_complement_gate getName]),\
+  buffered as [join [lmap net $load_copies {$net getName}] {, }]"
 
-# Spare clusters
-# A spare is free while its inputs sit on its cluster's tie net and its output is open.
-proc spare_clusters {} {
-  global spare_prefix
-  set clusters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp "^${spare_prefix}(\\d+)_(tie|\\d+)\$" [$inst getName] -> cluster member]} continue
-    dict lappend clusters $cluster $inst
-  }
-  return $clusters
+# New cells
+# Each new cell goes into the fill nearest its target, and only that fill comes out. The read logic stands
+# beside its flop, and the event branch gets an inverter every fifth of its run, in pairs, so that no wire
+# of it is longer than about 250 um (one buf_2 over the whole run read 1.56 ns of slew at ss in a trial).
+set gate_2 [new_cell eco_status_bit2 a31o_1 [inst_centre [dict get $read_flops 2]]]
+set gate_8 [new_cell eco_config_bit8 a21o_1 [inst_centre [dict get $read_flops 8]]]
+
+# The select registers are sdfxtp_1 cells about 250 um from the read-value flops. Their outputs read 1.06 and
+# 1.42 ns of slew at ss with the new gates on the same nets in a trial, so each gets a buffer of its own beside
+# the register.
+set select_copies {}
+foreach {name flop net} [list config $select_config_flop $select_config status $select_status_flop $select_status] {
+  set buffer [new_cell eco_select_${name}_buffer buf_4 [inst_centre $flop]]
+  set copy [new_net eco_select_$name]
+  connect_pin $buffer A $net
+  connect_pin $buffer X $copy
+  dict set select_copies $name $copy
 }
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+lassign [inst_centre $evt_valid_flop] start_x start_y
+lassign [inst_centre $gate_2] end_x end_y
+set branch_net $evt_valid
+foreach stage {1 2 3 4} {
+  set fraction [expr {$stage / 5.0}]
+  set target [list [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+    [expr {round($start_y + $fraction * ($end_y - $start_y))}]]
+  set inverter [new_cell eco_evt_inverter_$stage inv_4 $target]
+  set next [new_net eco_evt_branch_$stage]
+  connect_pin $inverter A $branch_net
+  connect_pin $inverter Y $next
+  set branch_net $next
 }
-
-proc is_free_spare {inst cluster} {
-  global spare_prefix
-  set tie_name [format "%s%s_low" $spare_prefix $cluster]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne $tie_name)} {
-      return 0
-    }
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Nearest cluster to a point that still has every master asked for; returns the cluster and the chosen cells
-proc take_spares {point masters} {
-  global spare_prefix taken
-  lassign $point x y
-  set best ""
-  dict for {cluster members} [spare_clusters] {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $members {
-      lassign [inst_centre $inst] inst_x inst_y
-      incr sum_x $inst_x
-      incr sum_y $inst_y
-    }
-    set distance [expr {hypot($sum_x / [llength $members] - $x, $sum_y / [llength $members] - $y)}]
-    set chosen {}
-    foreach master $masters {
-      set found ""
-      foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
-        if {[info exists taken([$inst getName])] || [lsearch -exact $chosen $inst] >= 0} continue
-        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__$master" && [is_free_spare $inst $cluster]} {
-          set found $inst
-          break
-        }
-      }
-      if {$found eq ""} {
-        set chosen ""
-        break
-      }
-      lappend chosen $found
-    }
-    if {$chosen ne "" && ($best eq "" || $distance < [lindex $best 0])} {
-      set best [list $distance $cluster $chosen]
-    }
-  }
-  if {$best eq ""} {
-    error "ECO: no spare cluster holds $masters"
-  }
-  lassign $best distance cluster chosen
-  foreach inst $chosen {
-    set taken([$inst getName]) 1
-    $inst setDoNotTouch 0
-  }
-  set microns [expr {$distance / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set names [lmap inst $chosen {format "%s (%s)" [$inst getName] [master_kind $inst]}]
-  puts [format "spares from cluster %s, %.1f um from the target: %s" $cluster $microns [join $names ", "]]
-  return [list $cluster $chosen]
-}
-
-# Edits
-proc connect_pin {inst pin net} {
-  global edits
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "ECO: [$inst getName] has no pin $pin"
-  }
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    # A spare's tie net is dont_touch, which odb enforces on every connection change.
-    set held [$old isDoNotTouch]
-    $old setDoNotTouch 0
-    $iterm disconnect
-    $old setDoNotTouch $held
-  }
-  $iterm connect $net
-  lappend edits [list [$inst getName] $pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
-}
-
-proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if {$net eq "NULL"} {
-    error "ECO: net $name exists already"
-  }
-  return $net
-}
-
-proc tie_high {cluster} {
-  global spare_prefix
-  set tie [must_find Inst [format "%s%s_tie" $spare_prefix $cluster]]
-  set iterm [$tie findITerm HI]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [new_net [format "%s%s_high" $spare_prefix $cluster]]
-    $tie setDoNotTouch 0
-    connect_pin $tie HI $net
-    $tie setDoNotTouch 1
-  }
-  return $net
-}
-
-set edits {}
 
 # STATUS bit 2
 # D = D_old | (load & select_status & evt_valid). The new term is 0 outside the register answer, where D_old
 # holds the flop's other loads, and within it D_old is the read word, so this is the RTL's OR in the read word.
-# The long wires from the read logic and the event register land on the cluster's wider inputs, and the inv_4
-# drives the long wire back to the flop.
 set flop [dict get $read_flops 2]
+set target [inst_centre $gate_2]
 set d_old [[$flop findITerm D] getNet]
-lassign [take_spares [inst_centre $flop] {nand2_2 inv_2 a21oi_1 inv_4}] status_cluster status_spares
-lassign $status_spares pending_nand pending_inv or_gate or_inv
-
-# The event register lies about 1 mm from the status cluster, so its branch takes an inv_4 from the cluster
-# nearest the register and another from the cluster nearest the middle of the run. One buf_2 over the whole
-# run read 1.56 ns of slew at ss, against 0.75, and a buf_4 relay broke the side-area rule at its own input
-# (3,336 against 2,956 on met3), which the inv_4's fourfold gate area keeps clear.
-lassign [take_spares [inst_centre $evt_valid_flop] {inv_4}] branch_cluster branch_spares
-set branch_buffer [lindex $branch_spares 0]
-lassign [inst_centre $evt_valid_flop] start_x start_y
-lassign [inst_centre $pending_nand] end_x end_y
-set middle [list [expr {($start_x + $end_x) / 2}] [expr {($start_y + $end_y) / 2}]]
-lassign [take_spares $middle {inv_4}] relay_cluster relay_spares
-set relay_buffer [lindex $relay_spares 0]
-
-set pending_first [new_net eco_evt_pending_n]
-connect_pin $branch_buffer A $evt_valid
-connect_pin $branch_buffer Y $pending_first
-
-set pending_branch [new_net eco_evt_pending]
-connect_pin $relay_buffer A $pending_first
-connect_pin $relay_buffer Y $pending_branch
-
-set not_pending [new_net eco_status_pending_n]
-connect_pin $pending_nand A $select_status
-connect_pin $pending_nand B $pending_branch
-connect_pin $pending_nand Y $not_pending
-
-set pending [new_net eco_status_pending]
-connect_pin $pending_inv A $not_pending
-connect_pin $pending_inv Y $pending
-
-set status_or_n [new_net eco_status_bit2_n]
-connect_pin $or_gate A1 $load
-connect_pin $or_gate A2 $pending
-connect_pin $or_gate B1 $d_old
-connect_pin $or_gate Y $status_or_n
-
+connect_pin $gate_2 A1 [nearest_copy $load_copies $target]
+connect_pin $gate_2 A2 [dict get $select_copies status]
+connect_pin $gate_2 A3 $branch_net
+connect_pin $gate_2 B1 $d_old
 set status_d [new_net eco_status_bit2_d]
-connect_pin $or_inv A $status_or_n
-connect_pin $or_inv Y $status_d
+connect_pin $gate_2 X $status_d
 connect_pin $flop D $status_d
 
 # CONFIG bit 8
-# D = D_old | (load & select_config), as a mux onto the cluster's tie-high output.
+# D = D_old | (load & select_config)
 set flop [dict get $read_flops 8]
+set target [inst_centre $gate_8]
 set d_old [[$flop findITerm D] getNet]
-lassign [take_spares [inst_centre $flop] {nand2_1 mux2_1}] config_cluster config_spares
-lassign $config_spares config_nand config_mux
-
-set config_term_n [new_net eco_config_revision_n]
-connect_pin $config_nand A $select_config
-connect_pin $config_nand B $load
-connect_pin $config_nand Y $config_term_n
-
+connect_pin $gate_8 A1 [nearest_copy $load_copies $target]
+connect_pin $gate_8 A2 [dict get $select_copies config]
+connect_pin $gate_8 B1 $d_old
 set config_d [new_net eco_config_bit8_d]
-connect_pin $config_mux A0 [tie_high $config_cluster]
-connect_pin $config_mux A1 $d_old
-connect_pin $config_mux S $config_term_n
-connect_pin $config_mux X $config_d
+connect_pin $gate_8 X $config_d
 connect_pin $flop D $config_d
 
-puts "ECO connections:"
-foreach edit $edits {
-  puts [format "  %-22s %-3s %-28s -> %s" {*}$edit]
+# Spare cluster beside the register block
+# Thirteen gates and a tie cell of the base's make-up, at the mean of the read-value flops, numbered after the
+# base's clusters. Inputs take the cluster's tie-low net and outputs stay open.
+set clusters [lsort -integer [lmap name [dict keys [spare_clusters]] {scan $name %d}]]
+set cluster [format %02d [expr {[lindex $clusters end] + 1}]]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match {core_ack_rdata*_reg} [$inst getName]]} continue
+  lassign [inst_centre $inst] x y
+  incr sum_x $x
+  incr sum_y $y
+  incr count
+}
+set cluster_centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set tie [new_cell ${spare_prefix}${cluster}_tie [lindex $tie_cell 0] $cluster_centre]
+set tie_net [new_net ${spare_prefix}${cluster}_low]
+connect_pin $tie [lindex $tie_cell 2] $tie_net
+set masters [lsort -command {apply {{a b} {
+  expr {[[[ord::get_db] findMaster $b] getWidth] - [[[ord::get_db] findMaster $a] getWidth]}}}} $spare_cluster]
+set members [list $tie]
+set position 0
+foreach master $masters {
+  regsub {^sky130_fd_sc_hd__} $master {} kind
+  set inst [new_cell ${spare_prefix}${cluster}_$position $kind $cluster_centre]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      connect_pin $inst [[$iterm getMTerm] getName] $tie_net
+    }
+  }
+  lappend members $inst
+  incr position
 }
 
+# Placement check
+# The old cells are locked while the placer legalises, so only new cells could move, and go back to PLACED.
+set old_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend old_cells $inst
+  }
+}
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+detailed_placement
+foreach inst $old_cells {
+  $inst setPlacementStatus PLACED
+}
+filler_placement -prefix ECO_FILL_ $filler_cells
+check_placement -verbose
+moved_new_cells
+
+connect_supplies
+foreach inst $members {
+  $inst setDoNotTouch 1
+}
+$tie_net setDoNotTouch 1
+
 # Nets to route again
-# No cell moved or changed, so only the nets whose pins changed lose their wires and are routed again. The
-# tie nets are among them, since their old wires still reach the pins that left them.
+# Only the nets whose pins changed lose their wires, the tie net of the new cluster has none yet.
 set rerouted {}
 foreach edit $edits {
   lassign $edit inst pin old new
@@ -340,20 +205,14 @@ foreach name [dict keys $rerouted] {
     odb::dbWire_destroy $wire
   }
 }
-puts "nets routed again: [dict size $rerouted] ([join [dict keys $rerouted] {, }])"
-
-# The changed nets are routed in a session of their own (eco/rev1/hold_route.tcl), with every other wire held,
-# and spliced back into this DEF (eco/rev1/splice_def.py). eco/rev1/eco_finish.tcl then reads the result.
 save_stage 14_eco_edit
-write_def $build/eco_edited.def
-set handle [open $build/eco_changed_nets.txt w]
-puts $handle [join [lsort [dict keys $rerouted]] \n]
-close $handle
+write_edit_reports $rerouted
 
-set handle [open $reports/eco_connections.txt w]
-puts $handle "# instance pin old_net new_net"
-foreach edit $edits {
-  puts $handle [join $edit " "]
-}
-puts $handle "# nets routed again: [join [lsort [dict keys $rerouted]] { }]"
-close $handle
+# Routing
+global_route -end_incremental
+detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_route_drc.rpt -verbose 1
+set violations [check_antennas -report_file $reports/eco_antennas.txt]
+puts "ECO: antenna violations after routing: $violations"
+connect_supplies
+save_stage 14_eco
+write_final_views

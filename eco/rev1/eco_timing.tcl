@@ -30,7 +30,7 @@ foreach bit {2 8} {
 }
 slack_line $handle "evt_valid port" max -to [get_ports evt_valid]
 slack_line $handle "evt_valid port" min -to [get_ports evt_valid]
-set branch [get_nets -quiet eco_evt_pending]
+set branch [get_nets -quiet eco_evt_branch_4]
 if {[llength $branch]} {
   slack_line $handle "evt_valid branch" max -through $branch
   slack_line $handle "evt_valid branch" min -through $branch

@@ -8,7 +8,7 @@ REV1_PATCH := eco/rev1/revision1.patch
 REV1_COPIED := $(shell git ls-files rtl tb model tests checks design.json doc)
 REV1_CHECKS := build/checks/rev1
 
-.PHONY: rev1-source rev1-synth rev1-eco rev1-gds rev1-checks signoff-rev1 rev1-report rev1-mutants rev1-mutants-detects test-rev1
+.PHONY: rev1-source rev1-synth rev1-eco rev1-gds rev1-checks signoff-rev1 signoff-rev1-run rev1-report rev1-mutants rev1-mutants-detects test-rev1 rev1-held-route rev1-reach rev1-metal-only-look
 
 # Patched copy
 # The copy is made again whenever the patch or a copied file changes. A patch that does not apply exactly stops.
@@ -25,26 +25,20 @@ rev1-synth: rev1-source
 	$(MAKE) synth BUILD=$(REV1_BUILD) RTL="$(REV1_RTL)"
 
 # ECO stage
-# The edits on the base's final database (14_eco_edit.odb and its DEF), the changed nets routed with every other
-# wire held, the splice of their wiring into the DEF, and the checked result (14_eco.odb, final views).
-ECO_SCRIPTS := eco/rev1/eco.tcl eco/rev1/hold_route.tcl eco/rev1/splice_def.py eco/rev1/eco_finish.tcl
+# The edits and placement on the base's final database (14_eco_edit.odb), the incremental route of the changed
+# nets (14_eco.odb) and the final views, in one session, since the router records the edits as they are made.
+# The file rules stay out of the synthesis call above, which runs this Makefile with BUILD set to the revision's
+# folder, where the base's rules for the same files would be overridden.
+ifneq ($(BUILD),$(REV1_BUILD))
+ECO_SCRIPTS := eco/rev1/eco.tcl eco/common.tcl
 $(REV1_BUILD)/eco.sum: $(BUILD)/final.odb $(ECO_SCRIPTS) flow/config.tcl flow/common.tcl
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@sha1sum $^ > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(REV1_BUILD)/final.odb: $(REV1_BUILD)/eco.sum
 	BUILD_DIR=$(REV1_BUILD) ECO_BASE_DB=$(BUILD)/final.odb $(OPENROAD) eco/rev1/eco.tcl 2>&1 | tee $(REV1_BUILD)/logs/eco.log
-	EDITED_DEF=$(REV1_BUILD)/eco_edited.def CHANGED_NETS=$(REV1_BUILD)/eco_changed_nets.txt \
-	  ROUTED_DEF=$(REV1_BUILD)/eco_routed.def MACRO_LEFS="$(foreach master,$(SRAMS),$(REV1_BUILD)/macros/$(master).lef)" \
-	  $(OPENROAD) eco/rev1/hold_route.tcl 2>&1 | tee $(REV1_BUILD)/logs/eco_route.log
-	$(PYTHON) eco/rev1/splice_def.py --edited $(REV1_BUILD)/eco_edited.def --routed $(REV1_BUILD)/eco_routed.def \
-	  --nets $(REV1_BUILD)/eco_changed_nets.txt --out $(REV1_BUILD)/eco_spliced.def
-	BUILD_DIR=$(REV1_BUILD) $(OPENROAD) eco/rev1/eco_finish.tcl 2>&1 | tee $(REV1_BUILD)/logs/eco_finish.log
 	cp $(BUILD)/scan_chains.txt $(REV1_BUILD)/scan_chains.txt
 	$(PYTHON) checks/approved_cells.py check --approved $(REV1_BUILD)/cells/approved.txt $@
-rev1-eco: rev1-synth
-	$(MAKE) $(REV1_BUILD)/final.odb
-
 $(REV1_BUILD)/gds.sum: $(REV1_BUILD)/final.odb flow/stream_gds.py
 	@sha1sum $^ > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -55,8 +49,27 @@ $(REV1_BUILD)/final.gds: $(REV1_BUILD)/gds.sum
 	  $(foreach master,$(SRAMS),--lef $(REV1_BUILD)/macros/$(master).lef) \
 	  --gds $(PDK_LIB)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(addprefix --gds ,$(SRAM_GDS)) 2>&1 \
 	  | tee $(REV1_BUILD)/logs/gds.log
+endif
+
+rev1-eco: rev1-synth
+	$(MAKE) $(REV1_BUILD)/final.odb
+
 rev1-gds: rev1-eco
 	$(MAKE) $(REV1_BUILD)/final.gds
+
+# Held-wire route
+# The changed nets of the edited database routed on met1 to met3 with every other wire held as a special net,
+# and spliced into its DEF (eco_held.def). It serves a later change whose masks must stop at met3, and is not
+# part of revision 1's build, which routes incrementally.
+REV1_HELD := $(REV1_BUILD)/held
+rev1-held-route: rev1-eco
+	mkdir -p $(REV1_HELD)
+	EDIT_DB=$(REV1_BUILD)/14_eco_edit.odb EDITED_DEF=$(REV1_HELD)/eco_edited.def $(OPENROAD) eco/rev1/write_edit_def.tcl
+	EDITED_DEF=$(REV1_HELD)/eco_edited.def CHANGED_NETS=$(REV1_BUILD)/eco_changed_nets.txt \
+	  ROUTED_DEF=$(REV1_HELD)/eco_routed.def MACRO_LEFS="$(foreach master,$(SRAMS),$(REV1_BUILD)/macros/$(master).lef)" \
+	  BUILD_DIR=$(REV1_HELD) $(OPENROAD) eco/rev1/hold_route.tcl 2>&1 | tee $(REV1_HELD)/hold_route.log
+	$(PYTHON) eco/rev1/splice_def.py --edited $(REV1_HELD)/eco_edited.def --routed $(REV1_HELD)/eco_routed.def \
+	  --nets $(REV1_BUILD)/eco_changed_nets.txt --out $(REV1_HELD)/eco_held.def
 
 # The project's own checks on the ECO's layout and netlist. Scan chains are the base's, since no flop changed.
 # The latency check simulates the patched RTL with the patched bench, from the copy.
@@ -81,19 +94,21 @@ rev1-mutants-detects: rev1-source
 	  || { cat $(REV1)/comment_mutant.log; echo "FAIL: the mutant script failed, but not on the comment-only mutant"; exit 1; }
 	@echo "PASS: the mutant script rejected the comment-only mutant"
 
-# Sign-off of revision 1: the command, then the own checks and the change's report; fails at the end if the
-# command or a check failed
-signoff-rev1:
+# Sign-off of revision 1: the command, then the own checks; signoff-rev1 adds the change's report, which reads
+# the base's sign-off parasitics too, and fails at the end if the command or a check failed
+signoff-rev1-run:
 	$(MAKE) rev1-gds
 	mkdir -p build/signoff
 	signoff run eco/rev1/cid_top_rev1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/cid_top_rev1.log || true
 	$(MAKE) -k rev1-checks 2>&1 | tee build/signoff/rev1_own_checks.log
-	$(MAKE) rev1-report
 	@grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff/cid_top_rev1.log
+
+signoff-rev1: signoff-rev1-run
+	$(MAKE) rev1-report
 
 # The wire that the change added, net by net, and the slack of the paths that it touched at each corner, on
 # sign-off's extraction, in revision 1 and in the base
-rev1-report:
+rev1-report: rev1-reach rev1-metal-only-look
 	$(PYTHON) eco/rev1/wire_lengths.py --base $(BUILD)/final.def --revised $(REV1_BUILD)/final.def \
 	  --nets $(REV1_BUILD)/eco_changed_nets.txt --out $(REV1_BUILD)/reports/eco_wire_lengths.txt
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -107,6 +122,24 @@ rev1-report:
 	  done; \
 	done
 	cat $(REV1_BUILD)/reports/eco_slack_*.txt
+
+# Spare reach on revision 1's layout: each unit's largest distance from a register's D driver to the nearest
+# cluster, and the wire that the base's commonest drive-1 gates drive within the slew limit at ss
+REACH_GATES := nand2_1/Y a21oi_1/Y nor2_1/Y o21ai_1/Y a22oi_1/Y
+rev1-reach:
+	BUILD_DIR=$(REV1_BUILD) REACH_DB=$(REV1_BUILD)/final.odb REACH_OUT=$(REV1_BUILD)/reports/spare_reach.txt \
+	  $(OPENROAD) eco/spare_reach.tcl > $(REV1_BUILD)/logs/spare_reach.log 2>&1 \
+	  || { tail -5 $(REV1_BUILD)/logs/spare_reach.log; exit 1; }
+	$(PYTHON) eco/drive_reach.py $(REACH_GATES) > $(REV1_BUILD)/reports/drive_reach.txt
+	cat $(REV1_BUILD)/reports/spare_reach.txt $(REV1_BUILD)/reports/drive_reach.txt
+
+# Cells within 80 um of the two read-value flops of the base that a metal-only change could reuse, on the base's
+# sign-off parasitics
+rev1-metal-only-look:
+	BUILD_DIR=$(BUILD) LOOK_DB=$(BUILD)/final.odb LOOK_SPEF_DIR=build/signoff/$(DESIGN)/parasitics \
+	  LOOK_OUT=$(REV1_BUILD)/reports/metal_only_look.txt $(OPENROAD) eco/rev1/metal_only_look.tcl \
+	  > $(REV1_BUILD)/logs/metal_only_look.log 2>&1 || { tail -5 $(REV1_BUILD)/logs/metal_only_look.log; exit 1; }
+	tail -1 $(REV1_BUILD)/reports/metal_only_look.txt
 
 # Revision 1's model tests, description, bench and new-line mutants on the patched copy, for CI
 test-rev1: rev1-source

@@ -4,22 +4,22 @@ import argparse
 import re
 import sys
 
+from splice_def import net_entries
+
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
-# Path lengths of the named nets' regular wiring, in DEF units
+# Path lengths of the named nets' regular wiring, in microns
 def lengths(path, names):
-    with open(path) as handle:
+    with open(path, "rb") as handle:
         text = handle.read()
-    match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
-    if not match:
-        sys.exit(f"wire_lengths: no NETS section in {path}")
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    units = int(re.search(rb"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     found = {}
-    for entry in re.split(r"\n(?= *- )", match.group(1)):
-        fields = entry.split()
-        if len(fields) < 2 or fields[1] not in names:
+    for name, (start, end) in net_entries(text, path).items():
+        name = name.decode()
+        if name not in names:
             continue
+        entry = text[start:end].decode()
         total = 0
         for segment in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
             previous = None
@@ -31,7 +31,7 @@ def lengths(path, names):
                 else:
                     x, y = int(x), int(y)
                 previous = (x, y)
-        found[fields[1]] = total / units
+        found[name] = total / units
     return found
 
 
