@@ -158,12 +158,13 @@ signoff-base:
 	  echo $$? > build/signoff/own_checks.status
 
 # Checksums of a signed-off build, to compare two builds of one commit. The GDS is streamed without timestamps.
+# Revision 1's: make build-checksums BUILD=build/rev1/cid_top SIGNOFF_LOG=build/signoff/cid_top_rev1.log
 CHECKSUMS ?= build/checksums.txt
 build-checksums:
 	@test -s $(BUILD)/final.v && test -s $(BUILD)/final.def && test -s $(BUILD)/final.gds
-	@grep -q "^figures: " build/signoff/cid_top.log || { echo "FAIL: no figures line in build/signoff/cid_top.log"; exit 1; }
+	@grep -q "^figures: " $(SIGNOFF_LOG) || { echo "FAIL: no figures line in $(SIGNOFF_LOG)"; exit 1; }
 	{ cd $(BUILD) && sha256sum final.v final.def final.gds; } > $(CHECKSUMS)
-	grep -h "^figures: " build/signoff/cid_top.log >> $(CHECKSUMS)
+	grep -h "^figures: " $(SIGNOFF_LOG) >> $(CHECKSUMS)
 	cat $(CHECKSUMS)
 
 check-final-cells: $(BUILD)/final.odb

@@ -422,6 +422,71 @@ No cell moves, so only the metal and via layers change, and sign-off's
 frozen check can confirm it by keeping ``base_layers``. The cluster's unused
 spares stay on the tie net.
 
+Revision 1 adds a 25th cluster, ``spare_24``, of the same make-up beside the
+register block, at the mean position of the read-value flops (about x =
+1,743 um, y = 1,175 um). Its cells went into the fill there like the
+revision's other new cells (see `Layout revision 1`_).
+
+Spare reach
+~~~~~~~~~~~
+
+A metal-only change moves a register's D input from its old driver to a
+spare gate, so the old driver must carry its term to the nearest cluster. The
+table gives, for each unit, the largest distance from a register's D driver
+to the nearest cluster centre (Manhattan), measured on revision 1's final
+database by ``make rev1-reach`` (``eco/spare_reach.tcl``). Registers of the
+top level, among them the read-value flops ``core_ack_rdata``, are listed as
+``cid_top``.
+
+=====================  =========  ===========  ============  =======
+Unit                   Registers  Median (um)  Largest (um)  Cluster
+=====================  =========  ===========  ============  =======
+``cid_top``            3,100      112.7        740.0         20
+``u_correlator``       3,080      166.7        362.3         16
+``u_realign``          1,718      90.2         497.2         08
+``u_combiner``         637        78.0         214.4         22
+``u_rotator``          371        206.7        419.0         18
+``u_detector``         270        68.6         171.0         22
+``u_derotator``        231        180.3        536.3         16
+``u_registers``        149        124.1        207.4         21
+``u_passthrough``      144        921.1        1,033.2       16
+``u_ingress``          37         492.6        549.2         16
+``u_sequencer``        33         313.2        350.7         17
+``u_ring_node``        30         215.5        727.6         20
+other (six registers)  6          --           741.8         20
+=====================  =========  ===========  ============  =======
+
+The commonest drive-1 gates of the base reach these lengths at ss before their
+output slew passes 0.75 ns, with 0.2 ns at their inputs, one 2 fF load and
+0.163 fF/um of wire (the flow's estimate for met2 and met3) (``make
+rev1-reach``, ``eco/drive_reach.py``):
+
+===========  =========  ==========  ==========
+Gate         Instances  Load (fF)   Reach (um)
+===========  =========  ==========  ==========
+``nand2_1``  10,602     46.8        275
+``a21oi_1``  4,166      21.4        119
+``nor2_1``   4,067      25.1        141
+``o21ai_1``  4,006      22.6        126
+``a22oi_1``  3,372      19.4        107
+===========  =========  ==========  ==========
+
+The estimate leaves out the driver's other loads and the wire's resistance.
+Release 1.2's sign-off extraction read about 0.2 fF/um on the old D nets of
+the read-value flops (64.6 fF over 297 um), which cuts the reach by a fifth
+(``a21oi_1`` 97 um), and there a real ``a21oi_1`` over 297 um gave 2.10 ns.
+We therefore take about 100 um as the reach of a drive-1 gate. Half the
+registers of every unit but the combiner, the detector and the realignment
+lie further than that from a cluster, and the largest distances are up to
+ten times the reach, so a metal-only change of most registers needs a freed
+buffer near the old driver or a base-layer change. A later base revision
+would place clusters by distance instead of by register count, one within
+100 um of every register in the logic band. With the diamond of 100 um
+around each centre (20,000 um2) that is about 140 clusters over the band, or
+some 2,000 spare cells and 11,000 um2 (1.5% of the cell area), and it would
+add small clusters beside the pass-through stages, the reset synchronizers
+and the ring node, which the present clusters leave out.
+
 Clock trees
 -----------
 
@@ -588,27 +653,45 @@ its own.
 
 The ECO script starts from the signed-off ``final.odb``. A metal-only change
 takes its gates from the nearest spare-cell cluster, as described under Spare
-cells, and moves no cell. The wires of every net whose pins changed are
-removed and routed again, the supply connections are restored, and fill
-stays. A functional change also needs the resynthesized netlist, since no tool
-derives the patch, but a change as small as a read-only field is easier to
-write by hand from the synthesized read logic and prove against that netlist.
+cells, and moves no cell. A change whose gates must stand where no spare is
+near enough (see `Spare reach`_) adds new cells and so changes the base
+layers. A functional change also needs the resynthesized netlist, since no
+tool derives the patch, but a change as small as a read-only field is easier
+to write by hand from the synthesized read logic and prove against that
+netlist.
 
-No diode can be added in a metal-only change, so the new wires must meet the
-antenna rules by their shape alone. A long net breaks the side-area rule at its
-load when the load's end of the route sits on a lower layer than the middle,
-because that piece reaches the driver only through the upper layer. On the
-rebuilt release 1.1 database a plain incremental route of the change gave four
-such nets (met3 pieces joined through met4, side-area ratios up to 754 against
-400). We therefore route the changed nets in a session of their own, from the
-DEF, with every other net made special and its wiring copied into special
-wires, so that the router can neither move nor rip them. The changed nets go
-on met1 to met3 only, and each two-pin net longer than 40 um gets guides of its
-own: up met2 from the driver, then along met3 to the load. The load's
-lower-layer pieces are then just its via stack. Their wiring is spliced back
-into the edited DEF, and the result is read, checked and written as the final
-database. Held nets keep every shape, so met4, via3, via4 and met5 come out
-unchanged.
+New cells go into the fill nearest their targets. The script indexes each
+row's fill, picks the nearest run of fill that leaves a free site on both
+sides of the cell (the ``conb_1`` needs it against npc.2), takes out only the
+fill under the cell and places it there in the row's orientation. Every start
+cell is then LOCKED while ``detailed_placement`` legalizes, so that only new
+cells could move, and is set back to PLACED afterwards. No new cell moved in
+revision 1. ``filler_placement`` closes the gaps beside the new cells with
+fill named ``ECO_FILL_*``. Routing is incremental. ``global_route
+-start_incremental`` runs before the first edit, the wires of every net whose
+pins changed are destroyed, and ``global_route -end_incremental`` and
+``detailed_route`` route them. A net that then breaks an antenna rule gets a
+diode beside each gate that ``check_antennas`` names and is routed again, for
+at most three rounds. The supply pins are connected again at the end. The
+detailed router also reroutes a few neighbouring nets where it needs room,
+so such a change can touch every routing layer up to met4.
+
+A metal-only change cannot add a diode, so its new wires must meet the
+antenna rules by their shape alone. A long net breaks the side-area rule at
+its load when the load's end of the route sits on a lower layer than the
+middle, because that piece reaches the driver only through the upper layer.
+In release 1.2 a plain incremental route of the metal-only change gave four
+such nets (met3 pieces joined through met4, side-area ratios up to 754
+against 400). For such a change ``make rev1-held-route`` routes the changed
+nets of the ECO's edited database in a session of their own, from the DEF,
+with every other net made special and its wiring copied into special wires,
+so that the router can neither move nor rip them. The changed nets go on met1
+to met3 only, and each two-pin net longer than 40 um gets guides of its own,
+up met2 from the driver and then along met3 to the load. Their wiring is
+spliced back into the edited DEF (``eco_held.def``). Held nets keep every
+shape, so met4, via3, via4 and met5 come out unchanged. Revision 1 is built
+with the incremental route, and the held-wire route is kept for a later
+change whose masks must stop at met3.
 
 Layout revision 1
 ~~~~~~~~~~~~~~~~~
@@ -620,54 +703,79 @@ the register answer is taken, a condition that synthesis builds once as a
 ``nor3`` (load) beside an ``or3`` of the same inputs. The script finds that pair
 in the flops' input cones, and the select registers and ``evt_valid_reg`` by
 name. The new terms are ORed into each flop's D input under that load, which
-equals the RTL's OR in the read word.
+equals the RTL's OR in the read word. Release 1.2 built the change from spare
+cells only. Its sign-off stayed open on ``electrical``, because the two old D
+nets, driven by base ``a21oi_1`` cells, had to run 240 to 300 um to spare
+cluster 21 (2.10 and 1.63 ns of slew at ss against 0.75). Release 1.3 builds
+it as a base-layer change with new gates beside the flops.
 
-=============  ============================  =========================================================
-Bit            Spare (cluster, cell)         Nets
-=============  ============================  =========================================================
-``STATUS[2]``  15: ``spare_15_9`` (inv_4)    ``evt_valid_reg/Q`` in, ``eco_evt_pending_n`` out
-               11: ``spare_11_9`` (inv_4)    ``eco_evt_pending`` out, about 1 mm from the register
-               21: ``spare_21_5`` (nand2_2)  ``select_status`` and ``eco_evt_pending`` in
-               21: ``spare_21_11`` (inv_2)   ``eco_status_pending`` out
-               21: ``spare_21_6`` (a21oi_1)  load, ``eco_status_pending`` and the old D in
-               21: ``spare_21_9`` (inv_4)    ``eco_status_bit2_d`` out, to ``core_ack_rdata[2]_reg/D``
-``CONFIG[8]``  21: ``spare_21_3`` (nand2_1)  ``select_config`` and load in
-               21: ``spare_21_0`` (mux2_1)   A0 on ``spare_21_tie/HI``, A1 the old D, S the nand2
-                                             ``eco_config_bit8_d`` out, to ``core_ack_rdata[8]_reg/D``
-=============  ============================  =========================================================
+Before that, ``make rev1-metal-only-look`` (``eco/rev1/metal_only_look.tcl``)
+listed every cell within 80 um of the two flops that a metal-only change could
+use, on the base's sign-off extraction. A buffer or delay cell counts as
+freed if the paths through it keep 0.05 ns of setup and hold without it and
+its driver's slew, estimated from the driver's Liberty drive resistance and
+the merged load, stays within 0.75 ns. No cell in either flop's cone drives
+the old D term with a drive of 2 or more, and no cell nearby has an unused
+output.
 
-The change routes 18 nets again: nine new ones (``spare_21_high`` among
-them), four existing nets that gained a load (the event register's output,
-the two selects and the load), the two old D nets, whose load moved from the
-flop to a spare, and the three tie nets that lost inputs. It adds 2,739 um of
-wire, 1,073 um of it in the event branch, which runs from cluster 15 through
-an ``inv_4`` in cluster 11 to cluster 21 (``make rev1-report``, release 1.2's
-build).
+======================  ==========  ==========  =========================================================
+Kind                    Near bit 2  Near bit 8  Verdict
+======================  ==========  ==========  =========================================================
+buffer or delay cell    121         133         72 and 91 could be freed, one net each (below)
+freed by the change     0           0           the change frees no cell
+drive 2 or more in cone 8           6           none drives the old D term, so none can carry it
+======================  ==========  ==========  =========================================================
 
-=============================  =========  ===========  ==========
-Net                            Base (um)  Rev. 1 (um)  Added (um)
-=============================  =========  ===========  ==========
-``eco_evt_pending_n``          --         559.6        559.6
-``eco_evt_pending``            --         513.8        513.8
-load (``_047794_``)            2.3        319.4        317.1
-``eco_status_bit2_d``          --         292.6        292.6
-old D of bit 2 (``_003002_``)  9.4        297.0        287.6
-``eco_config_bit8_d``          --         247.0        247.0
-old D of bit 8 (``_002996_``)  8.4        239.5        231.1
-``evt_valid_reg/Q``            57.8       171.4        113.6
-``select_status``              90.3       169.2        78.9
-``select_config``              84.1       134.7        50.6
-eight short nets               182.0      229.0        47.0
-total                          434.3      3,173.0      2,738.7
-=============================  =========  ===========  ==========
+The nearest of the freed candidates are ``wire23685`` (``buf_4``, 6.6 um from
+bit 2's flop, a repeater of an SRAM's read data, setup +4.08 ns and hold
++6.60 ns through it) and ``wire24308`` (``buf_4``, 9.3 um from bit 8's flop,
+hold +0.27 ns, 0.16 ns after its removal). Each could repeat one old D net to a
+cluster, and none could serve both. Nine of the candidates are hold
+cells at an SRAM's data inputs. Without them those inputs keep about 0.1 ns
+of hold, which passes the 0.05 ns test but not the flow's own margin of
+0.1 ns more at the SRAM inputs. Freeing the two buffers merges each one's
+two nets into one long net on the upstream driver (an estimated 0.47 and 0.42 ns of
+slew) and reroutes both, in the SRAM read path and the mask path. So that
+variant was not tried, and revision 1 became a base-layer change. The full
+list is ``runs/2026-12-24_release_1_3_metal_only_look.txt``.
+
+The new cells stand beside the cells they serve:
+
+============================  ===========  ====================  ==================================================
+Cell                          Master       Place (um)            Beside, and what it does
+============================  ===========  ====================  ==================================================
+``eco_status_bit2``           ``a31o_1``   1,644.50  1,180.48    ``core_ack_rdata[2]_reg``: D = old D | (load & select & pending)
+``eco_config_bit8``           ``a21o_1``   1,690.50  1,166.88    ``core_ack_rdata[8]_reg``: D = old D | (load & select)
+``eco_select_status_buffer``  ``buf_4``    1,868.06  1,109.76    ``u_registers.select_status_reg``
+``eco_select_config_buffer``  ``buf_4``    1,863.46  1,104.32    ``u_registers.select_config_reg``
+``eco_evt_inverter_1``        ``inv_4``    2,414.08    943.84    event branch, a fifth of the way from ``evt_valid_reg``
+``eco_evt_inverter_2``        ``inv_4``    2,221.80  1,003.68    two fifths
+``eco_evt_inverter_3``        ``inv_4``    2,029.52  1,060.80    three fifths
+``eco_evt_inverter_4``        ``inv_4``    1,837.24  1,120.64    four fifths
+``eco_antenna_diode_1``       ``diode_2``  1,644.96  1,177.76    ``eco_status_bit2``, on ``eco_select_status`` (antenna)
+``spare_24_*`` (14 cells)     cluster      1,734.66 to 1,750.76  the read-value flops, x 1,734.66 to 1,750.76,
+                                           y 1,166.88 to 1,180.48  y 1,166.88 to 1,180.48 (lower-left corners)
+============================  ===========  ====================  ==================================================
+
+The select registers are ``sdfxtp_1`` cells about 250 um from the read-value
+flops. With the new gates on their own outputs they read 1.06 and 1.42 ns of
+slew at ss in a trial, so each drives the new gate through a ``buf_4`` beside
+it. The event branch runs about 1 mm from ``evt_valid_reg`` to bit 2's gate,
+and its four inverters keep each piece near 250 um. The read word's load is
+taken from the ``buf_4`` that the ``nor3_1`` already drives (``net16200``),
+not from the ``nor3_1`` itself (1.21 ns in release 1.2).
+
+@ROUTE@
 
 The ECO's sign-off configuration includes the same locked limits as
 ``signoff/cid_top.toml`` and has the same modes, corners and settings. Its
 ``[frozen]`` table names the signed-off database as ``start`` and keeps the
-ports, pins, outline and clock tree, and for a metal-only change also
-``base_layers``, so that the frozen check shows that only metal and vias
-changed. Cells that the ECO removes or adds on purpose are listed under
-``except`` with the reason. After a functional change ``files.synth`` names
-the resynthesized netlist, against which the final netlist is proved. The
-hand-off package is then made again from the ECO's build folder and sign-off
-run.
+ports, pins, pin order, outline, clock tree and placement, so no start cell
+moved or went. The frozen check counts no fill cell, so the fill taken out
+under the new cells needs no exception. A probe of the final layout with
+every layer listed found changes on every layer up to met4 and none on via4
+and met5, which ``layers`` keeps. The goals hold the cells added to the
+table above and the cells removed, resized and moved to none, and record the
+nets routed again. ``files.synth`` names the patched RTL's synthesis, against
+which the final netlist is proved. The hand-off package is made again from
+the ECO's build folder and sign-off run.

@@ -227,7 +227,9 @@ proc new_cell {name kind point} {
     }
     if {$fill ne ""} {
       set inst [$block findInst $fill]
-      lappend removed_fill [list $fill [[$inst getMaster] getName] $start $y]
+      if {![string match ECO_FILL_* $fill]} {
+        lappend removed_fill [list $fill [[$inst getMaster] getName] $start $y]
+      }
       odb::dbInst_destroy $inst
     }
     if {$start < $x} {
@@ -250,6 +252,48 @@ proc new_cell {name kind point} {
   return $inst
 }
 
+# The start cells are locked while the placer legalises, so only new cells could move, and go back to PLACED
+# after it. Fill then closes the gaps that the new cells left, under a prefix of the round's own.
+proc legalise_new_cells {fill_prefix} {
+  global added tie_cell filler_cells free_rows
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement -prefix $fill_prefix $filler_cells
+  check_placement -verbose
+  if {[moved_new_cells]} {
+    error "ECO: the legaliser moved new cells, which were placed on free sites"
+  }
+  unset free_rows
+}
+
+# Net and gate pin of each violation in a check_antennas report
+proc antenna_violations {report} {
+  set violations {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && [lsearch -exact $violations [list $net $pin]] < 0} {
+      lappend violations [list $net $pin]
+    }
+  }
+  close $handle
+  if {[llength $violations] == 0} {
+    error "ECO: no violation read from $report"
+  }
+  return $violations
+}
+
 # New cells that the legaliser moved, which should be none
 proc moved_new_cells {} {
   global added
@@ -259,7 +303,6 @@ proc moved_new_cells {} {
     lassign [[[ord::get_db_block] findInst $name] getLocation] now_x now_y
     if {$now_x != $x || $now_y != $y} {
       puts "ECO: $name moved from $x $y to $now_x $now_y"
-      lassign [list $now_x $now_y] x y
       dict set added $name [list $master $now_x $now_y]
       incr moved
     }

@@ -20,10 +20,11 @@ start = "build/cid_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["via4", "met5"]
 
-# The ECO's cells: two read gates, two select buffers, four event-branch inverters and a spare cluster of 14
+# The ECO's cells: two read gates, two select buffers, four event-branch inverters, one antenna diode and a
+# spare cluster of 14
 [[goal]]
 figure = "cells_added"
-max = 22
+max = 23
 
 [[goal]]
 figure = "cells_removed"

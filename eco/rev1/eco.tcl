@@ -164,23 +164,7 @@ foreach master $masters {
   incr position
 }
 
-# Placement check
-# The old cells are locked while the placer legalises, so only new cells could move, and go back to PLACED.
-set old_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend old_cells $inst
-  }
-}
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-detailed_placement
-foreach inst $old_cells {
-  $inst setPlacementStatus PLACED
-}
-filler_placement -prefix ECO_FILL_ $filler_cells
-check_placement -verbose
-moved_new_cells
+legalise_new_cells ECO_FILL_
 
 connect_supplies
 foreach inst $members {
@@ -206,13 +190,37 @@ foreach name [dict keys $rerouted] {
   }
 }
 save_stage 14_eco_edit
-write_edit_reports $rerouted
 
 # Routing
+# A net that breaks an antenna rule gets a diode beside each gate that the check names, and is routed again.
 global_route -end_incremental
-detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/eco_route_drc.rpt -verbose 1
-set violations [check_antennas -report_file $reports/eco_antennas.txt]
-puts "ECO: antenna violations after routing: $violations"
+set route_arguments [list -droute_end_iter $route_end_iteration -output_drc $reports/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+set diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $reports/eco_antennas_$round.txt]
+  puts "ECO: antenna violations after routing, round $round: $violations"
+  if {$violations == 0} break
+  global_route -start_incremental
+  foreach violation [antenna_violations $reports/eco_antennas_$round.txt] {
+    lassign $violation net_name pin_name
+    set inst [must_find Inst [file dirname $pin_name]]
+    set diode [new_cell eco_antenna_diode_[incr diodes] $diode_cell [inst_centre $inst]]
+    connect_pin $diode DIODE [must_find Net $net_name]
+    dict set rerouted $net_name 1
+    set wire [[must_find Net $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  legalise_new_cells ECO_FILL_${round}_
+  global_route -end_incremental
+  detailed_route {*}$route_arguments
+}
+if {$violations} {
+  error "ECO: $violations antenna violations after three rounds of diodes"
+}
+write_edit_reports $rerouted
 connect_supplies
 save_stage 14_eco
 write_final_views
