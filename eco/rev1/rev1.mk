@@ -8,7 +8,7 @@ REV1_PATCH := eco/rev1/revision1.patch
 REV1_COPIED := $(shell git ls-files rtl tb model tests checks design.json doc)
 REV1_CHECKS := build/checks/rev1
 
-.PHONY: rev1-source rev1-synth rev1-eco rev1-gds rev1-checks signoff-rev1 signoff-rev1-run rev1-report rev1-mutants rev1-mutants-detects test-rev1 rev1-held-route rev1-reach rev1-metal-only-look
+.PHONY: rev1-source rev1-synth rev1-eco rev1-gds rev1-checks signoff-rev1 signoff-rev1-run rev1-report rev1-mutants rev1-mutants-detects test-rev1 rev1-held-route rev1-reach rev1-metal-only-look rev1-net-slew
 
 # Patched copy
 # The copy is made again whenever the patch or a copied file changes. A patch that does not apply exactly stops.
@@ -122,6 +122,19 @@ rev1-report: rev1-reach rev1-metal-only-look
 	  done; \
 	done
 	cat $(REV1_BUILD)/reports/eco_slack_*.txt
+
+# Worst slew at ss on each net that the revision routed again, in revision 1 and in the base, on each one's
+# sign-off extraction
+rev1-net-slew:
+	BUILD_DIR=$(REV1_BUILD) CORNER=ss_100C_1v60 TIMING_DB=$(REV1_BUILD)/final.odb \
+	  TIMING_SPEF=build/signoff/cid_top_rev1/parasitics/ss_100C_1v60.spef CHANGED_NETS=$(REV1_BUILD)/eco_changed_nets.txt \
+	  SLEW_OUT=$(REV1_BUILD)/reports/eco_slew_rev1.txt $(OPENROAD) eco/rev1/changed_net_slew.tcl \
+	  > $(REV1_BUILD)/logs/eco_slew_rev1.log 2>&1 || { tail -5 $(REV1_BUILD)/logs/eco_slew_rev1.log; exit 1; }
+	BUILD_DIR=$(BUILD) CORNER=ss_100C_1v60 TIMING_DB=$(BUILD)/final.odb NEW_NETS_ABSENT=1 \
+	  TIMING_SPEF=build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef CHANGED_NETS=$(REV1_BUILD)/eco_changed_nets.txt \
+	  SLEW_OUT=$(REV1_BUILD)/reports/eco_slew_base.txt $(OPENROAD) eco/rev1/changed_net_slew.tcl \
+	  > $(REV1_BUILD)/logs/eco_slew_base.log 2>&1 || { tail -5 $(REV1_BUILD)/logs/eco_slew_base.log; exit 1; }
+	cat $(REV1_BUILD)/reports/eco_slew_rev1.txt $(REV1_BUILD)/reports/eco_slew_base.txt
 
 # Spare reach on revision 1's layout: each unit's largest distance from a register's D driver to the nearest
 # cluster, and the wire that the base's commonest drive-1 gates drive within the slew limit at ss
