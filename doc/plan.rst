@@ -434,7 +434,8 @@ A metal-only change moves a register's D input from its old driver to a
 spare gate, so the old driver must carry its term to the nearest cluster. The
 table gives, for each unit, the largest distance from a register's D driver
 to the nearest cluster centre (Manhattan), measured on revision 1's final
-database by ``make rev1-reach`` (``eco/spare_reach.tcl``). Registers of the
+database in release 1.3's build by ``make rev1-reach``
+(``eco/spare_reach.tcl``). Registers of the
 top level, among them the read-value flops ``core_ack_rdata``, are listed as
 ``cid_top``.
 
@@ -718,13 +719,13 @@ the merged load, stays within 0.75 ns. No cell in either flop's cone drives
 the old D term with a drive of 2 or more, and no cell nearby has an unused
 output.
 
-======================  ==========  ==========  =========================================================
-Kind                    Near bit 2  Near bit 8  Verdict
-======================  ==========  ==========  =========================================================
-buffer or delay cell    121         133         72 and 91 could be freed, one net each (below)
-freed by the change     0           0           the change frees no cell
-drive 2 or more in cone 8           6           none drives the old D term, so none can carry it
-======================  ==========  ==========  =========================================================
+=========================  ==========  ==========  =========================================================
+Kind                       Near bit 2  Near bit 8  Verdict
+=========================  ==========  ==========  =========================================================
+buffer or delay cell       121         133         72 and 91 could be freed, one net each (below)
+freed by the change        0           0           the change frees no cell
+drive 2 or more in cone    8           6           none drives the old D term, so none can carry it
+=========================  ==========  ==========  =========================================================
 
 The nearest of the freed candidates are ``wire23685`` (``buf_4``, 6.6 um from
 bit 2's flop, a repeater of an SRAM's read data, setup +4.08 ns and hold
@@ -741,21 +742,25 @@ list is ``runs/2026-12-24_release_1_3_metal_only_look.txt``.
 
 The new cells stand beside the cells they serve:
 
-============================  ===========  ====================  ==================================================
-Cell                          Master       Place (um)            Beside, and what it does
-============================  ===========  ====================  ==================================================
-``eco_status_bit2``           ``a31o_1``   1,644.50  1,180.48    ``core_ack_rdata[2]_reg``: D = old D | (load & select & pending)
-``eco_config_bit8``           ``a21o_1``   1,690.50  1,166.88    ``core_ack_rdata[8]_reg``: D = old D | (load & select)
-``eco_select_status_buffer``  ``buf_4``    1,868.06  1,109.76    ``u_registers.select_status_reg``
-``eco_select_config_buffer``  ``buf_4``    1,863.46  1,104.32    ``u_registers.select_config_reg``
-``eco_evt_inverter_1``        ``inv_4``    2,414.08    943.84    event branch, a fifth of the way from ``evt_valid_reg``
-``eco_evt_inverter_2``        ``inv_4``    2,221.80  1,003.68    two fifths
-``eco_evt_inverter_3``        ``inv_4``    2,029.52  1,060.80    three fifths
-``eco_evt_inverter_4``        ``inv_4``    1,837.24  1,120.64    four fifths
-``eco_antenna_diode_1``       ``diode_2``  1,644.96  1,177.76    ``eco_status_bit2``, on ``eco_select_status`` (antenna)
-``spare_24_*`` (14 cells)     cluster      1,734.66 to 1,750.76  the read-value flops, x 1,734.66 to 1,750.76,
-                                           y 1,166.88 to 1,180.48  y 1,166.88 to 1,180.48 (lower-left corners)
-============================  ===========  ====================  ==================================================
+============================  ============  ======================  ==========================================
+Cell                          Master        Place (um)              Beside
+============================  ============  ======================  ==========================================
+``eco_status_bit2``           ``a31o_1``    1,644.50, 1,180.48      ``core_ack_rdata[2]_reg``
+``eco_config_bit8``           ``a21o_1``    1,690.50, 1,166.88      ``core_ack_rdata[8]_reg``
+``eco_select_status_buffer``  ``buf_4``     1,868.06, 1,109.76      ``u_registers.select_status_reg``
+``eco_select_config_buffer``  ``buf_4``     1,863.46, 1,104.32      ``u_registers.select_config_reg``
+``eco_evt_inverter_1``        ``inv_4``     2,414.08, 943.84        event branch, a fifth from ``evt_valid_reg``
+``eco_evt_inverter_2``        ``inv_4``     2,221.80, 1,003.68      event branch, two fifths
+``eco_evt_inverter_3``        ``inv_4``     2,029.52, 1,060.80      event branch, three fifths
+``eco_evt_inverter_4``        ``inv_4``     1,837.24, 1,120.64      event branch, four fifths
+``eco_antenna_diode_1``       ``diode_2``   1,644.96, 1,177.76      ``eco_status_bit2`` (``eco_select_status``)
+``spare_24_*`` (14 cells)     the cluster   x 1,734.66 to 1,750.76  the read-value flops
+                                            y 1,166.88 to 1,180.48
+============================  ============  ======================  ==========================================
+
+Places are the cells' lower-left corners. ``eco_status_bit2`` makes D = old D
+| (load & select & pending) for bit 2, and ``eco_config_bit8`` makes D = old
+D | (load & select) for bit 8.
 
 The select registers are ``sdfxtp_1`` cells about 250 um from the read-value
 flops. With the new gates on their own outputs they read 1.06 and 1.42 ns of
@@ -765,14 +770,42 @@ and its four inverters keep each piece near 250 um. The read word's load is
 taken from the ``buf_4`` that the ``nor3_1`` already drives (``net16200``),
 not from the ``nor3_1`` itself (1.21 ns in release 1.2).
 
-@ROUTE@
+The change routes 15 nets again: the event register's output (``net1848``),
+the two selects and the read word's load, which gained a load each, the two
+old D nets, whose load moved from the flop to the new gate beside it, and
+nine new nets (``spare_24_low`` among them). It adds 2,061 um of wire, 1,295
+um of it in the event branch (``make rev1-report``, release 1.3's build). The old D nets are now
+8 and 11 um long. The detailed router rerouted a few neighbours besides,
+which sign-off's frozen check counts in ``nets_rerouted``.
+
+=================================  =========  ===========  ==========
+Net                                Base (um)  Rev. 1 (um)  Added (um)
+=================================  =========  ===========  ==========
+``eco_select_status``              --         370.3        370.3
+``eco_select_config``              --         262.7        262.7
+``eco_evt_branch_1`` to ``_4``     --         1,040.9      1,040.9
+``evt_valid_reg/Q`` (``net1848``)  57.8       312.0        254.2
+load (``net16200``)                259.9      310.3        50.4
+``spare_24_low``                   --         52.6         52.6
+old D of bit 2 (``_003002_``)      9.4        8.3          -1.1
+old D of bit 8 (``_002996_``)      8.4        10.9         2.5
+``select_status``                  90.3       100.6        10.3
+``select_config``                  84.1       85.8         1.7
+the two new D nets                 --         17.0         17.0
+total                              509.9      2,571.3      2,061.4
+=================================  =========  ===========  ==========
+
+Revision 1's masks are every base layer, since cells were added, and li1,
+mcon, met1, via, met2, via2, met3, via3 and met4. Only via4 and met5 are
+revision 0's.
 
 The ECO's sign-off configuration includes the same locked limits as
 ``signoff/cid_top.toml`` and has the same modes, corners and settings. Its
 ``[frozen]`` table names the signed-off database as ``start`` and keeps the
 ports, pins, pin order, outline, clock tree and placement, so no start cell
 moved or went. The frozen check counts no fill cell, so the fill taken out
-under the new cells needs no exception. A probe of the final layout with
+under the new cells needs no exception, and it leaves the diode out of
+``cells_added`` too (22 for the 23 cells above). A probe of the final layout with
 every layer listed found changes on every layer up to met4 and none on via4
 and met5, which ``layers`` keeps. The goals hold the cells added to the
 table above and the cells removed, resized and moved to none, and record the

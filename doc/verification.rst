@@ -343,7 +343,9 @@ Revision 1 adds two read-only fields, ``CONFIG`` bits 15:8 (the layout
 revision) and ``STATUS`` bit 2 (event pending). The bench, model and cases
 above are revision 0's. Revision 1's come from ``eco/rev1/revision1.patch``,
 which ``make rev1-source`` applies to a copy of the project under
-``build/rev1/source``. The patch keeps every run and adds these checks:
+``build/rev1/source``. Release 1.3 lays revision 1 out again as a base-layer
+change, with the same patch, bench and cases. The patch keeps every run and
+adds these checks:
 
 ==============  ===============================================================
 Run             Added check

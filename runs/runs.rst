@@ -59,4 +59,8 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-24  7109678  24    release         +0.301        0         +0.036  0         0       base --release PASS             2026-12-24_release_1_2
 2026-12-24  7109678  24    rev. 1 ECO      +0.301        0         +0.036  0         0       rev. 1 FAIL, 26 passed          2026-12-24_release_1_2
 2026-12-24  6e01f73  24    rev. 1 ECO      +0.301        0         +0.036  0         0       rev. 1 OPEN: electrical         2026-12-24_release_1_2
+2026-12-24  3abbcf7  24    rev. 1 ECO      +0.301        0         +0.036  0         0       trial: rev. 1 PASS, 31 passed   2026-12-24_release_1_3
+2026-12-24  3abbcf7  24    routed, GDS     +0.301        0         +0.036  0         0       base PASS, checksums equal      2026-12-24_release_1_3
+2026-12-24  3abbcf7  24    rev. 1 ECO      +0.301        0         +0.036  0         0       rev. 1 PASS, ECO repeats        2026-12-24_release_1_3
+2026-12-24  3abbcf7  24    release         +0.301        0         +0.036  0         0       --release PASS, both levels     2026-12-24_release_1_3
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

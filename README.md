@@ -13,8 +13,10 @@ is flat, in sky130hd at 80 MHz, with seven SRAM macros.
 
 ![Routed cid_top, cells coloured by unit, with the clock tree, spare cells and SRAMs apart](runs/layout.png)
 
-The picture is the final database of release 1.1's build
-(runs/2026-12-24_release_1_1.rst), drawn by `make picture`.
+The picture is revision 1's final database from release 1.3's build
+(runs/2026-12-24_release_1_3.rst), drawn by `make picture
+PICTURE_DB=build/rev1/cid_top/final.odb`. Revision 0 differs only by the 23
+cells of revision 1.
 
 ## Targets and results
 
@@ -46,63 +48,80 @@ byte-equal (runs/2026-12-24_release_1_1.rst). The figures are build a's.
 | Sustained rate | one snippet every 640 cycles | one every 512 cycles (`bench_snippet_cycles`) | sign-off bench |
 | Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | release build |
 | Size | about 36,000 cells (an estimate) | 65,205 cells at 24 lags, the lowest legal lag count (517,873 um2); within the size check's ceiling of 1.5 times the locked 72,000 | release build; breakdown by unit in the design plan, section "Size" |
-| Repeatable layout | the released layout rebuilds from its commit | two builds of `1ba5425` at 7 threads gave equal checksums of the final netlist, DEF and GDS and the same sign-off figures (`make build-checksums`) | release build |
+| Repeatable layout | the released layout rebuilds from its commit | two builds of `1ba5425` at 7 threads gave equal checksums of the final netlist, DEF and GDS and the same sign-off figures (`make build-checksums`); release 1.2 and 1.3 rebuilt the same files on a second machine, and revision 1's ECO, run twice from that base, gave equal files (runs/2026-12-24_release_1_3_checksums.txt) | release build; release 1.3's build |
 
 ## Status
 
-This is **release 1.2** (runs/2026-12-24_release_1_2.rst, release commit
-`521e214`; CI's `.ci/run` passed on `b5be2c4` in 22 min at 8 threads, clean
-clone, empty HOME): layout revision
-1, a metal-only change of release 1.1's layout on its spare cells that adds
-`CONFIG` bits 15:8 (layout revision) and `STATUS` bit 2 (event pending).
-Revision 0 (release 1.1's layout) is **signed off**. Revision 1 is **not
-signed off**: its sign-off ends SIGNOFF OPEN, 29 passed, with `electrical`
-open (listed in `signoff/pending`). The worst are the two old D nets of the
-read-value flops, which base `a21oi_1` cells now drive 240 to 300 um to the
-nearest spare cluster (2.10 and 1.63 ns of slew at ss against 0.75). No spare
-cluster lies within the 80 um that such a cell can drive, so no metal-only
-change can close those two on this base. Two more nets miss by less (the read
-word's load from a `nor3_1`, 1.21 ns, and bit 8's new D net from the spare
-`mux2_1`, 0.759 ns); those two can be mended by a next round. RTL, constraints, flow scripts, `design.json` and the sign-off
-configuration are release 1.1's: `git diff 1ba5425 -- flow constraints rtl
-design.json signoff` shows only the two rows of revision 1's open items in
-`signoff/pending`, since sign-off reads one list of open items and refused a
-second one in `tb/`.
+This is **release 1.3** (runs/2026-12-24_release_1_3.rst, release commit
+`3abbcf7`): layout revision 1, which adds `CONFIG` bits 15:8 (layout
+revision) and `STATUS` bit 2 (event pending) to release 1.1's layout, made
+again as a base-layer change. Release 1.2 had made it metal-only on the spare
+cells, and its sign-off stayed open on `electrical`, since the two old D nets
+of the read-value flops had to run 240 to 300 um from `a21oi_1` cells to the
+nearest spare cluster. Release 1.3 puts new gates beside those flops instead.
+
+The release build was one `make signoff THREADS=7 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record` in a fresh clone at `3abbcf7` with an empty build
+folder, 22:09 to 00:47 (157 min). It ended with both levels signed off and
+every own check passing on both:
+
+- `cid_top`: **SIGNOFF PASS cid_top: 28 passed**; not applicable: lock,
+  frozen, rebuilt, levels, faults, record. The clone lay outside `/work`,
+  so sign-off found no lock to compare in that call; the `--release` runs
+  below compared it.
+- `cid_top_rev1`: **SIGNOFF PASS cid_top_rev1: 29 passed**; not applicable:
+  lock, rebuilt, levels, faults, record.
+- `--release` in the same clone, with the lock reachable: **SIGNOFF PASS cid_top: 30 passed**; not applicable: frozen, rebuilt, levels,
+  faults (`record` 18 of 18), and **SIGNOFF PASS cid_top_rev1: 31 passed**;
+  not applicable: rebuilt, levels, faults (`record` 18 of 18, `lock`
+  passed).
+
+The base's final netlist, DEF and GDS equal release 1.1's byte for byte
+(`make build-checksums`, and the same figures line). Revision 1's equal
+those of a trial ECO run from the same base database before the release
+call, so the ECO stage repeats exactly at 7 threads. CI's `.ci/run` passed
+on `3abbcf7` in 22 min at 8 threads (clean clone, empty HOME).
 
 | Revision | `CONFIG` reads | `STATUS` bit 2 | Masks | Sign-off | Package |
 |---|---|---|---|---|---|
-| 0 (release 1.1) | 0x00000018 | 0 | every layer | SIGNOFF PASS cid_top: 29 passed (release build of 1.2, rebuilt); `--release` SIGNOFF PASS cid_top: 30 passed (`record` 18 of 18) | `make handoff-rev0` (`build/handoff_rev0`) |
-| 1 (release 1.2) | 0x00000118 | event pending | li1, mcon, met1, via, met2, via2, met3 | SIGNOFF OPEN cid_top_rev1: 29 passed; open: electrical (not signed off); `--release` not run | `make handoff` (`build/handoff`) |
+| 0 (release 1.1) | 0x00000018 | 0 | every layer | SIGNOFF PASS cid_top: 28 passed (release build of 1.3, rebuilt); `--release`: SIGNOFF PASS, 30 passed | `make handoff-rev0` (`build/handoff_rev0`) |
+| 1 (release 1.2, superseded) | 0x00000118 | event pending | li1, mcon, met1, via, met2, via2, met3 | SIGNOFF OPEN cid_top_rev1: 29 passed; open: electrical | none |
+| 1 (release 1.3) | 0x00000118 | event pending | every base layer, li1, mcon, met1, via, met2, via2, met3, via3, met4 | SIGNOFF PASS cid_top_rev1: 29 passed; `--release`: SIGNOFF PASS, 31 passed | `make handoff` (`build/handoff`) |
 
-The base was rebuilt on this machine, which replaced the one that built
-release 1.1: two clones with empty build folders each ran one `make signoff`
-at 7 threads, and both gave release 1.1's checksums of the final netlist, DEF
-and GDS byte for byte (runs/2026-12-24_release_1_2_checksums_base.txt) and
-the same sign-off figures. That is the second-machine result that release 1.1
-lacked. `THREADS` now defaults to 7, the count release 1.1 was built at.
+RTL, constraints, flow scripts, `design.json` and the sign-off configuration
+are release 1.1's: `git diff 1ba5425 -- flow constraints rtl design.json
+signoff` is empty, since revision 1 has no open item left in
+`signoff/pending`. The change lives in `eco/rev1`.
 
-The ECO (`make rev1-eco`, `eco/rev1`) finds the read-value flops, the select
-registers, `evt_valid_reg` and the read word's load condition by query, takes
-8 spares from clusters 21, 15 and 11 (and cluster 21's tie-high output),
-reroutes 18 nets with every other wire held, and adds no cell. Sign-off's
-frozen check keeps cells, places, fill, pins, clock tree and the layers via3,
-met4, via4 and met5, so met4 and via3 stayed unchanged. `equiv` proves the
-ECO's netlist against the patched RTL's synthesis and `rtl` against the
-patched RTL. The spares, nets and wire are tabled in the design plan, section
-"Layout revision 1".
+The ECO (`make rev1-eco`, `eco/rev1/eco.tcl`) starts from the base's
+`final.odb`, finds the read-value flops, the select registers,
+`evt_valid_reg` and the read word's load by query, and adds 23 cells into the
+fill nearest their targets with every start cell locked: an `a31o_1` and an
+`a21o_1` beside the two flops, a `buf_4` beside each select register, four
+`inv_4` along the 1 mm event branch, one antenna diode and a spare cluster of
+14 cells (`spare_24`) beside the register block. It routes the 15 changed
+nets incrementally, repairs the one antenna violation with the diode, and
+keeps via4 and met5. Sign-off's frozen check keeps the ports, pins, outline,
+clock tree and placement (no start cell moved or went). The cells, nets, wire,
+the metal-only look that came first and the spare reach of every unit are in
+the design plan, sections "Layout revision 1" and "Spare reach".
 
 The figures in the table above this section are revision 0's, from release
-1.1's build, which the rebuild matched. Revision 1's figures are in its run
-record. The layout picture is release 1.1's; revision 1 has the same cells in
-the same places.
+1.1's build, which this release's build matched byte for byte. Revision 1's
+figures are in its run record. The layout picture is revision 1's final
+database from this release's build (spare cells 350, with cluster 24).
 
-Known weaknesses, all open: revision 1's `electrical` (above); builds were
-compared at 7 threads only, now on two machines; which container in Yosys's
-`splitnets` carries the changing order was not found; SRAM figures rest on the
-typical-only view; the spare clusters follow the datapath registers and none
-lies beside the register block; `behind_gate` in `flow/scan_chains.tcl`
-repeats the clock-port walk; shape-only repeated code in the probes, bench,
-hand-off scripts and doc tools was not examined.
+Known weaknesses, all open: builds were compared at 7 threads only;
+which container in Yosys's `splitnets` carries the changing order was not
+found; SRAM figures rest on the typical-only view; the spare clusters of
+revision 0 follow register counts, so most units' registers lie further from
+a cluster than a drive-1 gate can drive (design plan, "Spare reach");
+`behind_gate` in `flow/scan_chains.tcl` repeats the clock-port walk;
+shape-only repeated code in the probes, bench, hand-off scripts and doc tools
+was not examined; the held-wire route (`make rev1-held-route`) did not
+converge on revision 1's edit (15 DRC violations after 28 of 64 iterations,
+stopped); the metal-only variant with two freed buffers, which the metal-only
+look allows by first-order estimates, was not tried.
 
 | Item | State |
 |---|---|
@@ -117,12 +136,12 @@ hand-off scripts and doc tools was not examined.
 | GDS, DRC, LVS | closed: `drc` and `lvs` pass |
 | Equivalence, RTL against netlist, gate-level bench, power, IR drop | closed: `equiv`, `rtl`, `gatesim`, `power` and `ir` pass |
 | Slew and load limits | closed (`electrical` passes) |
-| Spare cells | 336 in 24 clusters (1,921.8 um2), for metal-only ECOs |
+| Spare cells | 336 in 24 clusters (1,921.8 um2) in revision 0; revision 1 adds a 25th beside the register block; spare reach measured by unit (`make rev1-reach`) |
 | Repeatable builds | closed: synthesis names its feed-through buffers after their nets and sorts the design; two builds of `1ba5425` gave equal checksums |
 | Clock port roots, SRAM input margins, shared repair steps | closed: a root buffer at the `clk` and `ring_clk` pins in the clock-tree stage; repairs meet 0.5 ns setup and 0.1 ns hold more at the SRAM inputs; the repair and mop-up share `flow/route_edit.tcl` (design plan, sections "Clock trees", "SRAM timing margins", "Routing") |
 | Synthesis warnings | 180 "used but has no driver" on the combiner's queue read trees, kept with the reason in the design plan, section "Synthesis"; `make check-fifo-index` proves the indexes stay within the queues |
-| Layout revision 1 (metal-only ECO) | open: the change, its patch, bench checks, mutants of the new lines (10 of 10 killed), ECO stage and sign-off configuration are in; its sign-off ends SIGNOFF OPEN (29 passed) with `electrical` open (`signoff/pending`) |
-| Hand-off package | closed for revision 0 (release 1.1); revision 1's package built by `make handoff` from its database and its OPEN sign-off run (57 checksummed files, all verify; the views check passes and its four damage cases fail; `make handoff-sdc-detects BUILD=build/rev1/cid_top` sees the damaged SDC fail), for trials until revision 1 is signed off. Release 1.1's package: `make handoff` built the package from the signed-off database and the sign-off run's reports (GDS, LEF, Liberty and SPEF at ss, tt and ff, both netlists, an SDC for each mode and corner with the port references resolved, routed database, timing, IR, power and approved-list reports, manifest with 57 checksums); the views check passes on it and its four damage cases fail; each package SDC gives sign-off's worst slack at its corner, and `make handoff-sdc-detects` sees a damaged one fail |
+| Layout revision 1 | closed in release 1.3: base-layer change, 23 cells into fill, 15 nets routed again, SIGNOFF PASS with every own check passing, `--release` SIGNOFF PASS, 31 passed; ECO repeats with equal checksums; spare reach tabled in the design plan |
+| Hand-off package | closed: `make handoff` built revision 1's package from its passing run in release 1.3's build (manifest: SIGNOFF PASS cid_top_rev1; 57 checksummed files, all verify; the views check passes and its four damage cases fail), and `make handoff-rev0` built revision 0's (57 files, all verify). Each holds GDS, LEF, Liberty and SPEF at ss, tt and ff, both netlists, an SDC for each mode and corner, the routed database, timing, IR, power and approved-list reports and the manifest; `make handoff-sdc-detects` sees a damaged SDC fail (release 1.1 and 1.2) |
 
 ### RTL freeze
 
@@ -181,18 +200,23 @@ package under `build/handoff`, from its database and its sign-off run's
 reports, with its manifest), `make handoff-rev0` (revision 0's package under
 `build/handoff_rev0`), `make rev1-source`, `rev1-synth`, `rev1-eco`,
 `rev1-gds`, `signoff-rev1` and `rev1-report` (revision 1's patched copy,
-synthesis, ECO stage, GDS, sign-off with its own checks, and its wire and
-slack report), `make integration-tables` (the generated tables
+synthesis, ECO stage, GDS, sign-off with its own checks, and its wire, slack,
+spare-reach and metal-only-look reports), `make rev1-reach` and `make
+rev1-metal-only-look` (those two reports alone), `make rev1-held-route`
+(routes the ECO's changed nets on met1 to met3 with every other wire held,
+for a later change whose masks must stop at met3; revision 1 does not use
+it), `make integration-tables` (the generated tables
 of the integration notes), `make picture`, `make unit-sizes`, and `make
 signoff`, which builds the GDS, runs the whole sign-off and then the
 project's own checks on the final database and netlist (approved cells,
 floorplan, port paths, scan chains, four-state and scan shift simulations,
-latency) and then the same for revision 1 (`signoff-rev1`), and `make build-checksums` (checksums of a signed-off build's
+latency) and the same for revision 1, whose synthesis runs beside the base's
+flow and whose ECO and sign-off run beside the base's sign-off, and `make build-checksums` (checksums of a signed-off build's
 final netlist, DEF and GDS and sign-off's figures line, to compare two
-builds). In each of release 1.1's two builds, run side by side at 7 threads,
-synthesis to detailed routing took 67 min, the repair after routing 13 min,
-the mop-up 7 min, finish and streaming 2 min, the sign-off run 31 min
-(`SIGNOFF_JOBS=7`; the kit's DRC deck 32 min of it, run beside the rest) and
-the project's own checks 9 min. CI's `make test` took 17 min at 8 threads
-(`.ci/run` on `61bc891`, a clean clone with an empty HOME) and 19 min at 4
-on `64c1242`, beside the two builds.
+builds; for revision 1 with `BUILD=build/rev1/cid_top
+SIGNOFF_LOG=build/signoff/cid_top_rev1.log`). In release 1.3's build at 7 threads, synthesis to detailed routing took 77
+min, the repair, mop-up, finish and streaming 23 min, the base's sign-off 30
+min and its own checks 8 min; beside them revision 1's ECO took 12 min, its
+sign-off 32 min (the DRC deck most of it) and its own checks 9 min, and the
+report 3 min, 157 min in all. CI's `.ci/run` took 22 min at 8 threads on
+`3abbcf7` (a clean clone with an empty HOME).
