@@ -731,14 +731,14 @@ The nearest of the freed candidates are ``wire23685`` (``buf_4``, 6.6 um from
 bit 2's flop, a repeater of an SRAM's read data, setup +4.08 ns and hold
 +6.60 ns through it) and ``wire24308`` (``buf_4``, 9.3 um from bit 8's flop,
 hold +0.27 ns, 0.16 ns after its removal). Each could repeat one old D net to a
-cluster, and none could serve both. Nine of the candidates are hold
-cells at an SRAM's data inputs. Without them those inputs keep about 0.1 ns
-of hold, which passes the 0.05 ns test but not the flow's own margin of
-0.1 ns more at the SRAM inputs. Freeing the two buffers merges each one's
-two nets into one long net on the upstream driver (an estimated 0.47 and 0.42 ns of
-slew) and reroutes both, in the SRAM read path and the mask path. So that
-variant was not tried, and revision 1 became a base-layer change. The full
-list is ``runs/2026-12-24_release_1_3_metal_only_look.txt``.
+cluster, and none could serve both. Nine of the candidates are hold cells at
+an SRAM's data inputs. Without them those inputs keep about 0.1 ns of hold,
+which passes the 0.05 ns test but not the flow's own margin of 0.1 ns more at
+the SRAM inputs. Freeing the two buffers merges each one's two nets into one
+long net on the upstream driver (an estimated 0.47 and 0.42 ns of slew) and
+reroutes both, in the SRAM read path and the mask path. So that variant was
+not tried, and revision 1 became a base-layer change. The full list is
+``runs/2026-12-24_release_1_3_metal_only_look.txt``.
 
 The new cells stand beside the cells they serve:
 
@@ -758,9 +758,9 @@ Cell                          Master        Place (um)              Beside
                                             y 1,166.88 to 1,180.48
 ============================  ============  ======================  ==========================================
 
-Places are the cells' lower-left corners. ``eco_status_bit2`` makes D = old D
-| (load & select & pending) for bit 2, and ``eco_config_bit8`` makes D = old
-D | (load & select) for bit 8.
+Places are the cells' lower-left corners. For bit 2, ``eco_status_bit2``
+makes ``D = old_D | (load & select & pending)``, and for bit 8,
+``eco_config_bit8`` makes ``D = old_D | (load & select)``.
 
 The select registers are ``sdfxtp_1`` cells about 250 um from the read-value
 flops. With the new gates on their own outputs they read 1.06 and 1.42 ns of
@@ -774,8 +774,8 @@ The change routes 15 nets again: the event register's output (``net1848``),
 the two selects and the read word's load, which gained a load each, the two
 old D nets, whose load moved from the flop to the new gate beside it, and
 nine new nets (``spare_24_low`` among them). It adds 2,061 um of wire, 1,295
-um of it in the event branch (``make rev1-report``, release 1.3's build). The old D nets are now
-8 and 11 um long. The detailed router rerouted a few neighbours besides,
+um of it in the event branch (``make rev1-report``, release 1.3's build). The
+old D nets are now 8 and 11 um long. The detailed router rerouted a few neighbours besides,
 which sign-off's frozen check counts in ``nets_rerouted``.
 
 =================================  =========  ===========  ==========
@@ -805,8 +805,8 @@ The ECO's sign-off configuration includes the same locked limits as
 ports, pins, pin order, outline, clock tree and placement, so no start cell
 moved or went. The frozen check counts no fill cell, so the fill taken out
 under the new cells needs no exception, and it leaves the diode out of
-``cells_added`` too (22 for the 23 cells above). A probe of the final layout with
-every layer listed found changes on every layer up to met4 and none on via4
+``cells_added`` too (22 for the 23 cells above). A probe of the final layout
+with every layer listed found changes on every layer up to met4 and none on via4
 and met5, which ``layers`` keeps. The goals hold the cells added to the
 table above and the cells removed, resized and moved to none, and record the
 nets routed again. ``files.synth`` names the patched RTL's synthesis, against
