@@ -183,7 +183,7 @@ What was run
    files at ss: worst 0.461 ns in revision 1 and 0.401 ns in the base, both on
    ``u_registers.select_status``, equal to the trial's.
 7. CI's ``.ci/run`` on ``3abbcf7``: passed in 22 min at 8 threads, clean
-   clone, empty HOME.
+   clone, empty HOME, and on ``e231e66`` (this record) in 19 min.
 
 The excerpts are in ``runs/2026-12-24_release_1_3_signoff.txt``.
 

@@ -80,7 +80,8 @@ The base's final netlist, DEF and GDS equal release 1.1's byte for byte
 (`make build-checksums`, and the same figures line). Revision 1's equal
 those of a trial ECO run from the same base database before the release
 call, so the ECO stage repeats exactly at 7 threads. CI's `.ci/run` passed
-on `3abbcf7` in 22 min at 8 threads (clean clone, empty HOME).
+on `3abbcf7` in 22 min and on `e231e66` in 19 min, at 8 threads (clean clone,
+empty HOME).
 
 | Revision | `CONFIG` reads | `STATUS` bit 2 | Masks | Sign-off | Package |
 |---|---|---|---|---|---|
