@@ -1,16 +1,6 @@
 # Worst slew on each net that the revision routed again, at one corner, on a sign-off extraction. In the base
 # (NEW_NETS_ABSENT set) the revision's new nets are listed as absent.
-source [file join [file dirname [info script]] .. .. flow common.tcl]
-
-set corner $::env(CORNER)
-read_db $::env(TIMING_DB)
-read_liberty $cell_dir/lib/sky130_fd_sc_hd__$corner.lib
-foreach master $sram_masters {
-  read_liberty $build/macros/$master.lib
-}
-read_spef $::env(TIMING_SPEF)
-set ::clock_tree_built 1
-read_constraints $func_sdc
+source [file join [file dirname [info script]] timing_session.tcl]
 
 set handle [open $::env(CHANGED_NETS)]
 set names [split [string trim [read $handle]] \n]
