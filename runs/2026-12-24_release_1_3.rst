@@ -21,9 +21,10 @@ and every own check passing on both:
    SIGNOFF PASS cid_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF PASS cid_top_rev1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The clone lay outside ``/work``, where sign-off found no lock to compare
-(``N/A lock: there is no ../shared/lock``). The ``--release`` runs afterwards
-had it within reach and compared it:
+The clone lay outside ``/work``, where sign-off found no locked limits to
+compare its copies with, so ``lock`` was not applicable in that call. The
+``--release`` runs afterwards had the locked limits within reach and compared
+them:
 
 ::
 
@@ -294,3 +295,12 @@ Not checked
   bench cannot see the exact cycle at which ``STATUS`` bit 2 follows
   ``evt_valid``.
 - Builds were compared at 7 threads only.
+- The ECO's antenna loop checks the result of its first two diode rounds
+  only. After a third round it routes but does not check again, so a change
+  that needs three rounds stops the stage even if the third cleared it.
+  Revision 1 needed one.
+- ``legalise_new_cells`` in ``eco/common.tcl`` repeats the lock, legalise and
+  unlock steps of ``legalise_changed`` in ``flow/route_edit.tcl``. Calling that
+  one needs a layout snapshot, which also gathers every pin's net, and would
+  change the ECO stage's inputs after the release, so it was left for the next
+  change of the ECO.
