@@ -224,4 +224,7 @@ include views.mk
 include handoff.mk
 include formal.mk
 include test.mk
-include eco/rev1/rev1.mk
+include eco/eco.mk
+-include eco/spares.mk
+-include analysis/breakdown.mk
+-include analysis/trial.mk

@@ -10,15 +10,11 @@ HANDOFF_RAILS := vccd1 vssd1
 HANDOFF_VERDICTS ?= PASS OPEN
 HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF) $(OPENROAD)
 
-.PHONY: handoff handoff-rev0 handoff-package handoff-sdc-detects
+.PHONY: handoff handoff-package handoff-sdc-detects
 
-# The package of the current layout revision, 1, and the package of revision 0 (release 1.1's layout)
+# The package of this tree's layout, from its own sign-off run
 handoff:
-	$(MAKE) handoff-package BUILD=$(REV1_BUILD) SIGNOFF_RUN=build/signoff/cid_top_rev1 \
-	  SIGNOFF_LOG=build/signoff/cid_top_rev1.log HANDOFF=build/handoff
-
-handoff-rev0:
-	$(MAKE) handoff-package HANDOFF=build/handoff_rev0
+	$(MAKE) handoff-package
 
 handoff-package:
 	@case "$(abspath $(BUILD))/" in "$(abspath $(HANDOFF))/"*) echo "FAIL: HANDOFF=$(HANDOFF) holds the build folder"; exit 1;; esac

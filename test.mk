@@ -6,13 +6,14 @@ CHECKS_BUILD := build/checks
 
 .PHONY: test signoff-base test-model test-function test-latency test-latency-detects test-short-snippets \
 	test-short-snippets-detects check-survivors check-survivors-detects test-flow cases picture signoff \
-	check-final-cells build-checksums
+	check-final-cells build-checksums check-new-lines check-new-lines-detects
 
 cases:
 	$(PYTHON) model/gen_cases.py
 
 test: test-model test-latency-detects
-	$(MAKE) -j3 test-function test-flow test-rev1
+	$(MAKE) -j3 test-function test-flow check-new-lines
+	$(MAKE) check-new-lines-detects
 	$(MAKE) test-latency
 	$(MAKE) test-short-snippets test-short-snippets-detects
 	$(MAKE) check-survivors check-survivors-detects
@@ -122,6 +123,20 @@ test-flow:
 	  --out build/signoff/early 2>&1 | tee build/signoff/early.log
 	@tail -1 build/signoff/early.log | grep -q "^SIGNOFF PARTIAL"
 
+# Mutants of the layout revision's lines in the RTL (CONFIG bits 15:8, STATUS bit 2) against the bench runs that
+# read them. The failing case is a mutant that only edits a comment, which must survive and so fail the script.
+NEW_LINES := $(CHECKS_BUILD)/new_lines
+check-new-lines:
+	$(PYTHON) checks/new_line_mutants.py
+
+check-new-lines-detects:
+	@mkdir -p $(NEW_LINES)
+	@if $(PYTHON) checks/new_line_mutants.py --comment-mutant > $(NEW_LINES)/comment_mutant.log 2>&1; then \
+	  cat $(NEW_LINES)/comment_mutant.log; echo "FAIL: the mutant script passed a comment-only mutant"; exit 1; fi
+	@grep "^SURVIVED comment_only" $(NEW_LINES)/comment_mutant.log \
+	  || { cat $(NEW_LINES)/comment_mutant.log; echo "FAIL: the mutant script failed, but not on the comment-only mutant"; exit 1; }
+	@echo "PASS: the mutant script rejected the comment-only mutant"
+
 # Layout picture of a placed or routed database, for the README. The boxes go under build/, so that a
 # database in a read-only build can be drawn too.
 PICTURE_DB ?= $(BUILD)/final.odb
@@ -131,24 +146,17 @@ picture:
 	DB=$(PICTURE_DB) BOXES=$(PICTURE_BOXES) $(OPENROAD) flow/instance_boxes.tcl
 	$(PYTHON_EXE) flow/picture.py $(PICTURE_BOXES) runs/layout.png $(RTL)
 
-# Whole sign-off: the command on the routed and streamed layout, then the project's own checks on the final
-# netlist and database, and the same for layout revision 1 (eco/rev1/rev1.mk). Revision 1's synthesis runs beside
-# the base's flow, and its ECO and sign-off beside the base's sign-off, each part with its own log. Every check
-# runs, and make fails at the end if the command failed or any check did, at either level.
+# Whole sign-off: the layout from synthesis, the command on it, then the project's own checks on the final netlist
+# and database. Every check runs, and make fails at the end if the command or any check failed.
 SIGNOFF_FLAGS ?=
 FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-port-paths check-port-paths-detects check-scan four-state scan-shift test-latency
 signoff:
 	mkdir -p build/signoff
-	$(MAKE) rev1-synth > build/signoff/rev1_synth.log 2>&1 & synth=$$!; \
-	  $(MAKE) gds synth; status=$$?; wait $$synth || { tail -20 build/signoff/rev1_synth.log; status=1; }; exit $$status
-	$(MAKE) signoff-base > build/signoff/base_part.log 2>&1 & base=$$!; \
-	  $(MAKE) signoff-rev1-run > build/signoff/rev1_part.log 2>&1; echo $$? > build/signoff/rev1.status; \
-	  wait $$base; cat build/signoff/base_part.log build/signoff/rev1_part.log
-	$(MAKE) rev1-report || echo 1 > build/signoff/rev1.status
-	@grep "^SIGNOFF " build/signoff/cid_top.log build/signoff/cid_top_rev1.log || true
+	$(MAKE) gds
+	$(MAKE) signoff-base
+	@grep "^SIGNOFF " build/signoff/cid_top.log || true
 	@grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff/cid_top.log
 	@test "$$(cat build/signoff/own_checks.status)" = 0 || { echo "FAIL: an own check of cid_top"; exit 1; }
-	@test "$$(cat build/signoff/rev1.status)" = 0 || { echo "FAIL: revision 1's sign-off or own checks"; exit 1; }
 
 signoff-base:
 	mkdir -p build/signoff
@@ -158,7 +166,6 @@ signoff-base:
 	  echo $$? > build/signoff/own_checks.status
 
 # Checksums of a signed-off build, to compare two builds of one commit. The GDS is streamed without timestamps.
-# Revision 1's: make build-checksums BUILD=build/rev1/cid_top SIGNOFF_LOG=build/signoff/cid_top_rev1.log
 CHECKSUMS ?= build/checksums.txt
 build-checksums:
 	@test -s $(BUILD)/final.v && test -s $(BUILD)/final.def && test -s $(BUILD)/final.gds

@@ -396,7 +396,7 @@ Name             Address    Acc.  Reset          Contents
 ``CONFIG``       0x0001     RO    see below      bits 7:0 lag count; bits 15:8 layout revision
 ``STATUS``       0x0002     RW1C  0x00000001     bit 0 ``core_reset`` (sticky, write 1 clears);
                                                  bit 1 event queue full (read only);
-                                                 bit 2 event pending (read only, revision 1)
+                                                 bit 2 event pending (read only, revisions 1, 2)
 ``FLOOR``        0x0003     RW    0x00000100     reference floor, accumulator units
 ``CLEAR``        0x0004     WO    --             bit ``c`` set clears carrier ``c``; reads 0
                                                  with status 0
@@ -423,20 +423,26 @@ Name             Address    Acc.  Reset          Contents
 Layout revisions
 ~~~~~~~~~~~~~~~~
 
-The block exists in two layout revisions, which differ only in two read-only
-fields. Everything else in this document holds for both.
+The block exists in three layout revisions, which differ only in two
+read-only fields. Everything else in this document holds for all three.
+Revisions 1 and 2 have the same function and differ only in the number that
+``CONFIG`` reads.
 
-==========  ============================  ===========================  =======================
-Revision    ``CONFIG`` (``LAGS`` = 24)    ``CONFIG`` bits 15:8         ``STATUS`` bit 2
-==========  ============================  ===========================  =======================
-0           0x00000018                    0 (unused bits read 0)       0 (unused bits read 0)
-1           0x00000118                    1                            event pending
-==========  ============================  ===========================  =======================
+==========  ==========================  ====================  ===================  ==========================================
+Revision    ``CONFIG`` (``LAGS`` = 24)  ``CONFIG`` bits 15:8  ``STATUS`` bit 2     Mask set
+==========  ==========================  ====================  ===================  ==========================================
+0           0x00000018                  0 (unused, reads 0)   0 (unused, reads 0)  full set of revision 0's layout
+1           0x00000118                  1                     event pending        revision 0's layout changed by gates added
+                                                                                   beside their targets: every base layer and
+                                                                                   li1 to met4 new, via4 and met5 kept
+2           0x00000218                  2                     event pending        full set of a new layout, built from the
+                                                                                   RTL that carries revision 1's function
+==========  ==========================  ====================  ===================  ==========================================
 
 ``CONFIG`` bits 15:8 hold the layout revision, a constant. Software that
 finds 0 there has revision 0, which has no event pending bit.
 
-``STATUS`` bit 2, event pending (revision 1): a read answers 1 while the
+``STATUS`` bit 2, event pending (revisions 1 and 2): a read answers 1 while the
 event queue holds at least one event, which is the condition under which
 ``evt_valid`` is high, and 0 while it is empty. The value is the queue's state
 in the cycle in which the core performs the read. It is 1 from the cycle after

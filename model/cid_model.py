@@ -4,6 +4,7 @@
 # carrier whatever the count.
 LAGS = 24
 LAG_STRIDE = 32
+LAYOUT_REVISION = 2
 CARRIERS = 16
 SNIPPET_MAX = 512
 SEGMENT = 64
@@ -390,10 +391,13 @@ class CidModel:
     snippet close behind its carrier's previous one then still sees the peak
     lag from before that combine, as the block does."""
 
-    def __init__(self, lags=LAGS):
+    def __init__(self, lags=LAGS, revision=LAYOUT_REVISION):
         if not 1 <= lags <= LAG_STRIDE:
             raise ModelError("lag count %d out of range" % lags)
+        if revision not in (0, 1, 2):
+            raise ModelError("layout revision %d unknown" % revision)
         self.lags = lags
+        self.revision = revision
         self.code = [None] * 256
         self.carriers = [Carrier(lags) for _ in range(CARRIERS)]
         self.events = []
@@ -427,6 +431,9 @@ class CidModel:
 
     def queue_full(self):
         return int(not self.evt_ready and self.held_events >= QUEUE_DEPTH)
+
+    def event_pending(self):
+        return int(self.revision >= 1 and self.held_events > 0)
 
     # Counters
 
@@ -613,9 +620,10 @@ class CidModel:
         if address == ID:
             return DONE, ID_VALUE
         if address == CONFIG:
-            return DONE, self.lags
+            return DONE, self.lags | self.revision << 8
         if address == STATUS:
-            return DONE, self.status_reset | self.queue_full() << 1
+            return DONE, (self.status_reset | self.queue_full() << 1
+                          | self.event_pending() << 2)
         if address == FLOOR:
             return DONE, self.floor
         if address == CLEAR:

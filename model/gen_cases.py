@@ -561,7 +561,7 @@ def backpressure():
         run.snippet(carriers[turn % 2], 512)
         turn += 1
     run.wait(3000)
-    run.expect(run.read(cm.STATUS, busy=True) == 2, "queue not full")
+    run.expect(run.read(cm.STATUS, busy=True) == 6, "queue not full or no event pending")
     run.evt_ready(1)
 
     for extra in range(6):
@@ -592,13 +592,22 @@ def core_reset():
     run.write(cm.GAINS + 3, 0x23)
     run.write(cm.FREQ + 4, 0x000123)
 
+    # Two events wait in the queue when the reset falls
+    run.evt_ready(0)
+    for carrier in (3, 4, 3, 4):
+        run.snippet(carrier, 512)
+    run.settle()
+    run.expect(run.read(cm.STATUS) == 4, "no event pending before the reset")
+
     # The snippets in flight at the reset end no integration, so no expected
     # event depends on how far the reset lets them get.
-    for carrier in (3, 4, 3, 4, 3, 4):
+    for carrier in (3, 4):
         run.snippet(carrier, 512)
     run.snippet(3, 200, last=False)
     run.expect(run.posts_event(run.model.running) is False, "event in flight")
     run.core_reset(8)
+    run.expect(run.read(cm.STATUS) == 1, "event pending after the reset")
+    run.evt_ready(1)
     before = len(run.model.events)
 
     # a short first snippet, so that stale segments in its bank would show
@@ -646,9 +655,17 @@ def ring_reset():
     run.codes(carriers)
     setup_carrier(run, 5, 1, 30000)
     setup_carrier(run, 6, 1, 30000)
+
+    # A ring reset while events wait in the queue, which it leaves alone
+    def reset_with_events_held():
+        run.ring_reset(8)
+        run.expect(run.read(cm.STATUS, busy=True) == 5, "no event pending after the ring reset")
+        run.evt_ready(1)
+
+    run.evt_ready(0)
     run.snippet(5, 512)
     run.snippet(6, 512)
-    run.snippet(5, 512, pause=(300, lambda: run.ring_reset(8)))
+    run.snippet(5, 512, pause=(300, reset_with_events_held))
     run.snippet(6, 512)
     run.ring_reset(8)
     run.read(cm.ID)

@@ -604,6 +604,7 @@ module cid_top #(
     .carrier_freq(carrier_freq),
     .carrier_phase(carrier_phase),
     .queue_full(queue_full),
+    .evt_pending(evt_valid),
     .count_short(count_short),
     .count_long(count_long),
     .count_trunc(count_trunc),

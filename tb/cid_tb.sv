@@ -4,6 +4,7 @@
 module cid_tb;
 
   localparam int SPEC_LAGS = 24;
+  localparam int LAYOUT_REVISION = 2;
   localparam int MAX_COMMANDS = 1 << 18;
   localparam int MAX_EVENTS = 1 << 14;
   localparam int RING_TIMEOUT_CYCLES = 1000;
@@ -43,8 +44,11 @@ module cid_tb;
   localparam logic [15:0] ADDR_ACC_Q = 16'h0400;
 
   localparam logic [31:0] ID_VALUE = 32'h43494431;
+  localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'(LAYOUT_REVISION), 8'(SPEC_LAGS)};
   localparam logic [31:0] THRESH_RESET = 32'hFFFFFFFF;
   localparam logic [31:0] PEAK_RESET = 32'h00010000;
+  localparam logic [31:0] QUEUE_FULL = 32'h2;
+  localparam logic [31:0] EVENT_PENDING = 32'h4;
 
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_RESET = 2'd1;
@@ -141,6 +145,8 @@ module cid_tb;
   logic ring_sync2 = 1'b1;
   int   core_reset_cycle = 0;
   int   core_cycles_out_of_reset = 0;
+  int   core_resets_ended = 0;
+  int   core_resets_quiet = 0;
   int   ring_reset_cycle = 0;
   bit   core_reset_done = 0;
   bit   ring_reset_done = 0;
@@ -166,10 +172,18 @@ module cid_tb;
         fail($sformatf("smp_ready %0b evt_valid %0b after clk edge %0d of the core reset",
                        smp_ready, evt_valid, core_reset_cycle + 1));
     end else begin
-      if (core_reset_cycle > 0)
+      if (core_reset_cycle > 0) begin
         core_reset_done = 1;
+        core_resets_ended++;
+      end
       core_reset_cycle = 0;
       core_cycles_out_of_reset++;
+      if (core_reset_done && core_cycles_out_of_reset == 1) begin
+        if (evt_valid !== 1'b0)
+          fail($sformatf("evt_valid %b in the first clk cycle after the core reset", evt_valid));
+        else
+          core_resets_quiet++;
+      end
       if (core_reset_done && core_cycles_out_of_reset == 3 && !smp_ready)
         fail("smp_ready still low two cycles after the core reset ended");
     end
@@ -609,11 +623,14 @@ module cid_tb;
     expect_read(ADDR_ID, ID_VALUE, "ID after the refused write");
     read_register(ADDR_CONFIG, "CONFIG", config_value);
     lags = {24'h0, config_value[7:0]};
-    if (config_value !== SPEC_LAGS)
-      fail($sformatf("CONFIG reads %h, expected the lag count %0d", config_value, SPEC_LAGS));
+    if (config_value !== CONFIG_VALUE)
+      fail($sformatf("CONFIG reads %h, expected %h: layout revision %0d, %0d lags",
+                     config_value, CONFIG_VALUE, LAYOUT_REVISION, SPEC_LAGS));
     else
-      $display("registers: CONFIG reads %0d lags", config_value);
+      $display("registers: CONFIG reads %h, layout revision %0d, %0d lags",
+               config_value, config_value[15:8], config_value[7:0]);
     expect_write(ADDR_CONFIG, 32'h18, STATUS_READ_ONLY, "CONFIG");
+    expect_read(ADDR_CONFIG, CONFIG_VALUE, "CONFIG after the refused write");
 
     // Status
     expect_read(ADDR_STATUS, 32'h1, "STATUS after power-up");
@@ -621,6 +638,8 @@ module cid_tb;
     expect_read(ADDR_STATUS, 32'h1, "STATUS after writing 0");
     expect_write(ADDR_STATUS, 32'h2, STATUS_DONE, "STATUS bit 1");
     expect_read(ADDR_STATUS, 32'h1, "STATUS after writing bit 1");
+    expect_write(ADDR_STATUS, 32'h4, STATUS_DONE, "STATUS bit 2");
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after writing bit 2");
     expect_write(ADDR_STATUS, 32'hFFFFFFFF, STATUS_DONE, "STATUS ones");
     expect_read(ADDR_STATUS, 32'h0, "STATUS after write-1-to-clear");
 
@@ -729,6 +748,7 @@ module cid_tb;
 
     check_combines_without_reference();
     check_late_reference();
+    check_event_pending();
   endtask
 
   // Ring reset and core reset races
@@ -1042,6 +1062,76 @@ module cid_tb;
     if (mismatches == 0)
       $display("%s: carriers 8 and 9 agree in ACC_I, ACC_Q, PEAK, PEAKMAG, PHASE and FREQ after a late reference",
                run_name);
+  endtask
+
+  // Event pending, STATUS bit 2, against events held back by evt_ready
+  // FLOOR at its maximum leaves every snippet without a reference, and INTEG 1 makes the carrier fresh after
+  // each one, so every snippet of the same samples gives the same event but for its number.
+  task automatic release_one_event();
+    int taken = events_received;
+    @(negedge clk);
+    evt_ready = 1'b1;
+    @(negedge clk);
+    evt_ready = 1'b0;
+    if (events_received != taken + 1)
+      fail($sformatf("a one-cycle evt_ready pulse took %0d events", events_received - taken));
+  endtask
+
+  task automatic check_event_pending();
+    int          lags;
+    int          carrier = 12;
+    int          peak;
+    longint      peak_magnitude;
+    samples_t    signal_i;
+    samples_t    signal_q;
+    lag_values_t acc_i;
+    lag_values_t acc_q;
+    logic [31:0] first_number;
+
+    read_lag_count(lags);
+    write_code(carrier, 32'h5851F42D);
+    write_register(ADDR_FLOOR, 32'hFFFFFFFF, "FLOOR");
+    write_register(ADDR_INTEG + 16'(carrier), 32'd1, "INTEG[12]");
+    write_register(ADDR_THRESH + 16'(carrier), 32'd0, "THRESH[12]");
+    make_signal(carrier, lags / 3, 320, -180, signal_i, signal_q);
+    combine_without_reference(carrier, 64, signal_i, signal_q, lags, 1'b1, acc_i, acc_q);
+    peak = peak_lag(acc_i, acc_q, lags, peak_magnitude);
+    read_register(ADDR_COUNT + 16'd5, "COUNT_EVENT", first_number);
+
+    // Queue empty: a write of 1 does not set the bit
+    @(negedge clk);
+    evt_ready = 1'b0;
+    expect_write(ADDR_STATUS, EVENT_PENDING, STATUS_DONE, "STATUS bit 2 with the queue empty");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS with the queue empty");
+    if (evt_valid)
+      fail("evt_valid high before the first snippet of carrier 12");
+
+    // One event at a time up to a full queue
+    for (int k = 1; k <= 4; k++) begin
+      expected_events[expected_event_count] = {4'(carrier), 4'h0, 8'(peak), 8'd1, 8'(first_number + k - 1),
+                                               32'(peak_magnitude)};
+      expected_event_count++;
+      send_signal(carrier, 64, signal_i, signal_q);
+      stream_idle(600);
+      if (!evt_valid)
+        fail($sformatf("evt_valid low, queue holding %0d", k));
+      expect_read(ADDR_STATUS, k == 4 ? EVENT_PENDING | QUEUE_FULL : EVENT_PENDING,
+                  $sformatf("STATUS, queue holding %0d", k));
+    end
+    expect_write(ADDR_STATUS, 32'hFFFFFFFF, STATUS_DONE, "STATUS ones with the queue full");
+    expect_read(ADDR_STATUS, EVENT_PENDING | QUEUE_FULL, "STATUS after writing ones with the queue full");
+
+    // Events leave one at a time, and the bit falls with the last
+    for (int k = 3; k >= 0; k--) begin
+      release_one_event();
+      repeat (4) @(negedge clk);
+      if (evt_valid !== (k > 0))
+        fail($sformatf("evt_valid %b, %0d left after a release", evt_valid, k));
+      expect_read(ADDR_STATUS, k > 0 ? EVENT_PENDING : 32'h0, $sformatf("STATUS, %0d left after a release", k));
+    end
+    @(negedge clk);
+    evt_ready = 1'b1;
+    write_register(ADDR_FLOOR, 32'h00000100, "FLOOR");
   endtask
 
   // Ring reset during a read of ACC_I that waits for the combiner
@@ -1451,6 +1541,12 @@ module cid_tb;
 
   int ring_accesses = 0;
   int samples_sent = 0;
+  bit watch_evt_valid = 0;
+  int evt_valid_low_cycles = 0;
+
+  always @(negedge clk)
+    if (watch_evt_valid && !evt_valid)
+      evt_valid_low_cycles++;
 
   task automatic run_case(string name);
     for (int n = 1; n <= command_count; n++) begin
@@ -1503,6 +1599,8 @@ module cid_tb;
         OP_CORE_RESET: begin
           int listed = listed_events(payload);
           @(negedge clk);
+          $display("%s: command %0d: core reset of %0d cycles, evt_valid %b, %0d events not taken",
+                   name, n - 1, payload[7:0], evt_valid, listed - event_index);
           rst_n = 1'b0;
           repeat (int'(payload[7:0])) @(negedge clk);
           rst_n = 1'b1;
@@ -1515,8 +1613,18 @@ module cid_tb;
           end
         end
         OP_RING_RESET: begin
+          bit waiting = evt_valid && !evt_ready;
+          evt_valid_low_cycles = 0;
+          watch_evt_valid = 1;
           ring_reset_pulse(int'(payload[7:0]));
           repeat (3) @(negedge ring_clk);
+          watch_evt_valid = 0;
+          if (waiting && evt_valid_low_cycles > 0)
+            fail($sformatf("command %0d: evt_valid low for %0d cycles of a ring reset while an event waited",
+                           n - 1, evt_valid_low_cycles));
+          else if (waiting)
+            $display("%s: command %0d: ring reset of %0d cycles with an event waiting, evt_valid high throughout",
+                     name, n - 1, payload[7:0]);
         end
         default: fail($sformatf("command %0d: unknown op %h", n - 1, op));
       endcase
@@ -1622,6 +1730,8 @@ module cid_tb;
     $display("events: %0d received, %0d compared, %0d dropped at core resets",
              events_received, event_index - events_dropped, events_dropped);
     $display("ring: %0d answers or passed-on packets cut by a ring reset", ring_packets_cut);
+    $display("core: evt_valid low in the first clk cycle after %0d of %0d core resets",
+             core_resets_quiet, core_resets_ended);
     if (ring_received.size() > 0)
       fail($sformatf("%0d ring packets arrived that nothing asked for, first %h",
                      ring_received.size(), ring_received[0]));

@@ -9,8 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 import cid_model as cm  # noqa: E402
 
 
-def flat_code_model():
-    model = cm.CidModel()
+def flat_code_model(revision=cm.LAYOUT_REVISION):
+    model = cm.CidModel(revision=revision)
     for word in range(256):
         model.write(cm.CODE + word, 0)
     return model
@@ -305,7 +305,7 @@ class Registers(unittest.TestCase):
     def test_reset_values_and_status(self):
         model = cm.CidModel()
         self.assertEqual(model.read(cm.ID), (0, 0x43494431))
-        self.assertEqual(model.read(cm.CONFIG), (0, 24))
+        self.assertEqual(model.read(cm.CONFIG), (0, 0x218))
         self.assertEqual(model.read(cm.STATUS), (0, 1))
         self.assertEqual(model.read(cm.FLOOR), (0, 0x100))
         self.assertEqual(model.read(cm.THRESH + 15), (0, 0xFFFFFFFF))
@@ -329,10 +329,20 @@ class Registers(unittest.TestCase):
 
     def test_lag_count(self):
         self.assertEqual(cm.LAGS, 24)
-        self.assertEqual(cm.CidModel(lags=32).read(cm.CONFIG), (0, 32))
+        self.assertEqual(cm.CidModel(lags=32).read(cm.CONFIG), (0, 0x220))
         for lags in (0, 33):
             with self.assertRaises(cm.ModelError):
                 cm.CidModel(lags=lags)
+
+    def test_layout_revisions(self):
+        self.assertEqual(cm.LAYOUT_REVISION, 2)
+        self.assertEqual(cm.CidModel(revision=0).read(cm.CONFIG), (0, 0x18))
+        self.assertEqual(cm.CidModel(revision=1).read(cm.CONFIG), (0, 0x118))
+        self.assertEqual(cm.CidModel(revision=2).read(cm.CONFIG), (0, 0x218))
+        self.assertEqual(cm.CidModel(revision=0).write(cm.CONFIG, 0x118), 3)
+        self.assertEqual(cm.CidModel(revision=2).write(cm.CONFIG, 0x218), 3)
+        with self.assertRaises(cm.ModelError):
+            cm.CidModel(revision=3)
 
     def test_accumulators_beyond_lag_count(self):
         # never written, yet lags 24 to 31 read 0 with status 0
@@ -385,6 +395,64 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.read(cm.COUNT_COMB), (0, 0))
         with self.assertRaises(cm.ModelError):
             model.read(cm.ACC_I + 32)
+
+
+class EventPending(unittest.TestCase):
+
+    def held_model(self, revision=cm.LAYOUT_REVISION):
+        model = flat_code_model(revision)
+        for carrier in range(1, 6):
+            model.write(cm.INTEG + carrier, 1)
+            model.write(cm.THRESH + carrier, 0)
+        model.write(cm.STATUS, 1)
+        model.set_evt_ready(0)
+        return model
+
+    def queue(self, model, carriers):
+        for carrier in carriers:
+            offer(model, carrier, [(100, 0)] * 64, stamp=10000 * carrier)
+        model.finish_combine()
+
+    def test_follows_the_queue(self):
+        model = self.held_model()
+        self.assertEqual(model.read(cm.STATUS), (0, 0))
+        self.queue(model, [1])
+        self.assertEqual(model.read(cm.STATUS), (0, 4))
+        self.queue(model, [2, 3])
+        self.assertEqual(model.read(cm.STATUS), (0, 4))
+        self.queue(model, [4])
+        self.assertEqual(model.read(cm.STATUS), (0, 6))
+        self.queue(model, [5])
+        self.assertEqual(model.read(cm.STATUS), (0, 6))
+        model.set_evt_ready(1)
+        self.assertEqual(model.read(cm.STATUS), (0, 0))
+        self.assertEqual(len(model.events), 5)
+
+    def test_writes_ignored(self):
+        model = self.held_model()
+        self.assertEqual(model.write(cm.STATUS, 4), 0)
+        self.assertEqual(model.read(cm.STATUS), (0, 0))
+        self.queue(model, [1, 2, 3, 4])
+        self.assertEqual(model.write(cm.STATUS, 0xFFFFFFFF), 0)
+        self.assertEqual(model.read(cm.STATUS), (0, 6))
+        self.assertEqual(model.write(cm.STATUS, 0), 0)
+        self.assertEqual(model.read(cm.STATUS), (0, 6))
+
+    def test_core_reset_empties_the_queue(self):
+        model = self.held_model()
+        self.queue(model, [1, 2])
+        self.assertEqual(model.read(cm.STATUS), (0, 4))
+        model.core_reset()
+        self.assertEqual(model.read(cm.STATUS), (0, 1))
+        model.set_evt_ready(1)
+        self.assertEqual(model.read(cm.STATUS), (0, 1))
+
+    def test_revision_zero_has_no_bit(self):
+        model = self.held_model(revision=0)
+        self.queue(model, [1, 2, 3, 4])
+        self.assertEqual(model.read(cm.STATUS), (0, 2))
+        self.queue(model, [5])
+        self.assertEqual(model.read(cm.STATUS), (0, 2))
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants of the RTL lines that layout revision 1 added, against the bench runs that read CONFIG and STATUS."""
+"""Mutants of the layout revision's RTL lines (CONFIG bits 15:8, STATUS bit 2), against the bench runs that read them."""
 
 import argparse
 import os
@@ -9,15 +9,15 @@ import sys
 
 REGISTERS = "cid_registers.sv"
 TOP = "cid_top.sv"
-REVISION = "localparam logic [7:0] LAYOUT_REVISION = 8'd1;"
+REVISION = "localparam logic [7:0] LAYOUT_REVISION = 8'd2;"
 CONFIG_WORD = "{16'd0, LAYOUT_REVISION, 8'(LAGS)}"
 STATUS_WORD = "{29'd0, evt_pending, queue_full, core_reset}"
 PENDING = ".evt_pending(evt_valid),"
 
 MUTANTS = [
-    ("revision_0", REGISTERS, REVISION, REVISION.replace("8'd1", "8'd0")),
-    ("revision_3", REGISTERS, REVISION, REVISION.replace("8'd1", "8'd3")),
-    ("revision_0x81", REGISTERS, REVISION, REVISION.replace("8'd1", "8'h81")),
+    ("revision_1", REGISTERS, REVISION, REVISION.replace("8'd2", "8'd1")),
+    ("revision_3", REGISTERS, REVISION, REVISION.replace("8'd2", "8'd3")),
+    ("revision_0x82", REGISTERS, REVISION, REVISION.replace("8'd2", "8'h82")),
     ("revision_at_23_16", REGISTERS, CONFIG_WORD, "{8'd0, LAYOUT_REVISION, 8'd0, 8'(LAGS)}"),
     ("pending_tied_0", TOP, PENDING, ".evt_pending(1'b0),"),
     ("pending_tied_1", TOP, PENDING, ".evt_pending(1'b1),"),
@@ -26,7 +26,7 @@ MUTANTS = [
     ("pending_at_bit_3", REGISTERS, STATUS_WORD, "{28'd0, evt_pending, 1'b0, queue_full, core_reset}"),
     ("pending_swapped_with_full", REGISTERS, STATUS_WORD, "{29'd0, queue_full, evt_pending, core_reset}"),
 ]
-COMMENT_ONLY = ("comment_only", REGISTERS, REVISION, REVISION + "  // revision 1")
+COMMENT_ONLY = ("comment_only", REGISTERS, REVISION, REVISION + "  // revision 2")
 
 RUNS = ["+test=registers", "+test=core_reset", "+test=ring_reset", "+test=backpressure"]
 
@@ -61,8 +61,8 @@ def first_failure(probe, binary, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("root", nargs="?", default=os.path.dirname(os.path.dirname(os.path.dirname(
-        os.path.abspath(__file__)))), help="project root (default: the repository holding this script)")
+    parser.add_argument("root", nargs="?", default=os.path.dirname(os.path.dirname(
+        os.path.abspath(__file__))), help="project root (default: the repository holding this script)")
     parser.add_argument("--jobs", type=int, default=4, help="Verilator threads per build")
     parser.add_argument("--comment-mutant", action="store_true",
                         help="run only a mutant that edits a comment, which must survive and so fail the script")
@@ -84,7 +84,7 @@ def main():
     if failed:
         return 1
 
-    scratch = os.path.join(root, "build", "eco_rev1_mutants")
+    scratch = os.path.join(root, "build", "checks", "new_line_mutants")
     for mutation in [None] + mutants:
         name = mutation[0] if mutation else "unmutated"
         folder = os.path.join(scratch, name)
