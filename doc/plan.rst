@@ -434,8 +434,8 @@ A metal-only change moves a register's D input from its old driver to a
 spare gate, so the old driver must carry its term to the nearest cluster. The
 table gives, for each unit, the largest distance from a register's D driver
 to the nearest cluster centre (Manhattan), measured on revision 1's final
-database in release 1.3's build by ``make rev1-reach``
-(``eco/spare_reach.tcl``). Registers of the
+database in release 1.3's build by ``make rev1-reach`` at release 1.3's
+commit (``eco/spare_reach.tcl``, now ``make spare-reach``). Registers of the
 top level, among them the read-value flops ``core_ack_rdata``, are listed as
 ``cid_top``.
 
@@ -460,7 +460,7 @@ other (six registers)  6          --           741.8         20
 The commonest drive-1 gates of the base reach these lengths at ss before their
 output slew passes 0.75 ns, with 0.2 ns at their inputs, one 2 fF load and
 0.163 fF/um of wire (the flow's estimate for met2 and met3) (``make
-rev1-reach``, ``eco/drive_reach.py``):
+spare-reach``, ``eco/drive_reach.py``):
 
 ===========  =========  ==========  ==========
 Gate         Instances  Load (fF)   Reach (um)
@@ -683,7 +683,7 @@ its load when the load's end of the route sits on a lower layer than the
 middle, because that piece reaches the driver only through the upper layer.
 In release 1.2 a plain incremental route of the metal-only change gave four
 such nets (met3 pieces joined through met4, side-area ratios up to 754
-against 400). For such a change ``make rev1-held-route`` routes the changed
+against 400). For such a change ``make rev1-held-route`` (release 1.3's commit) routes the changed
 nets of the ECO's edited database in a session of their own, from the DEF,
 with every other net made special and its wiring copied into special wires,
 so that the router can neither move nor rip them. The changed nets go on met1
@@ -691,14 +691,16 @@ to met3 only, and each two-pin net longer than 40 um gets guides of its own,
 up met2 from the driver and then along met3 to the load. Their wiring is
 spliced back into the edited DEF (``eco_held.def``). Held nets keep every
 shape, so met4, via3, via4 and met5 come out unchanged. Revision 1 is built
-with the incremental route, and the held-wire route is kept for a later
-change whose masks must stop at met3.
+with the incremental route. The held-wire route's scripts stay in release
+1.3's commit (``eco/rev1``) for a later change whose masks must stop at met3,
+and the general procedures (``eco/common.tcl``, ``eco/spare_reach.tcl``,
+``eco/drive_reach.py``) stay in this tree.
 
 Layout revision 1
 ~~~~~~~~~~~~~~~~~
 
 Revision 1 adds ``CONFIG`` bits 15:8 (layout revision, 1) and ``STATUS`` bit 2
-(event pending) on release 1.1's layout (``eco/rev1``). In the synthesized
+(event pending) on release 1.1's layout (``eco/rev1`` at release 1.3's commit). In the synthesized
 netlist each read-value flop ``core_ack_rdata[k]_reg`` loads the read word when
 the register answer is taken, a condition that synthesis builds once as a
 ``nor3`` (load) beside an ``or3`` of the same inputs. The script finds that pair
@@ -710,7 +712,7 @@ nets, driven by base ``a21oi_1`` cells, had to run 240 to 300 um to spare
 cluster 21 (2.10 and 1.63 ns of slew at ss against 0.75). Release 1.3 builds
 it as a base-layer change with new gates beside the flops.
 
-Before that, ``make rev1-metal-only-look`` (``eco/rev1/metal_only_look.tcl``)
+Before that, ``make rev1-metal-only-look`` (``eco/rev1/metal_only_look.tcl``, release 1.3's commit)
 listed every cell within 80 um of the two flops that a metal-only change could
 use, on the base's sign-off extraction. A buffer or delay cell counts as
 freed if the paths through it keep 0.05 ns of setup and hold without it and

@@ -336,21 +336,20 @@ stuck at 1 as the enable of              in every cycle. The register is read on
                                          refills over the 11 runs.
 =======================================  ==================================================================
 
-Layout revision 1
------------------
+Layout revisions 1 and 2
+------------------------
 
-Revision 1 adds two read-only fields, ``CONFIG`` bits 15:8 (the layout
-revision) and ``STATUS`` bit 2 (event pending). The bench, model and cases
-above are revision 0's. Revision 1's come from ``eco/rev1/revision1.patch``,
-which ``make rev1-source`` applies to a copy of the project under
-``build/rev1/source``. Release 1.3 lays revision 1 out again as a base-layer
-change, with the same patch, bench and cases. The patch keeps every run and
-adds these checks:
+Revision 1 added two read-only fields to revision 0, ``CONFIG`` bits 15:8
+(the layout revision) and ``STATUS`` bit 2 (event pending). It was built as a
+patch applied to a copy of release 1.1's tree (release 1.3's commit holds it).
+Revision 2 carries the same function in the main tree's model, cases, RTL and
+bench, with its own number, so the bench, model and cases described above are
+revision 2's. Against revision 0 they keep every run and add these checks:
 
 ==============  ===============================================================
 Run             Added check
 ==============  ===============================================================
-registers       ``CONFIG`` reads 0x00000118 before and after a refused write;
+registers       ``CONFIG`` reads 0x00000218 before and after a refused write;
                 a write of ``STATUS`` bit 2 with the queue empty is ignored;
                 with ``evt_ready`` low and four 64-sample snippets of carrier
                 12 (``INTEG`` 1, ``THRESH`` 0, ``FLOOR`` at its maximum),
@@ -370,19 +369,20 @@ every run       ``evt_valid`` is low in the first ``clk`` cycle after each
                 internal core reset ends
 ==============  ===============================================================
 
-The model gives ``CONFIG`` and ``STATUS`` for either revision
-(``CidModel(revision=...)``), and its unit tests cover both. Ring reads resolve
+The model gives ``CONFIG`` and ``STATUS`` for revisions 0, 1 and 2
+(``CidModel(revision=...)``), and its unit tests cover all three. Ring reads resolve
 to whole accesses, so the bench cannot see the exact cycle at which bit 2
 follows ``evt_valid``.
 
-``eco/rev1/new_line_mutants.py`` (``make rev1-mutants``) kills the new lines.
-It applies one textual mutation at a time to a copy of the patched ``rtl/``,
+``checks/new_line_mutants.py`` (``make check-new-lines``, in ``make test``)
+kills the new lines. It applies one textual mutation at a time to a copy of
+``rtl/``,
 builds the bench on it with Verilator, and runs registers, core_reset,
 ring_reset and backpressure until one fails. It reports ``KILLED NAME (RUN)``
 or ``SURVIVED NAME``, and exits non-zero if a mutant survives, if a mutation's
 text is not found exactly once, or if the unmutated copy fails a run. Its
-mutants are the revision constant at 0, 3 and 0x81, the revision at bits
+mutants are the revision constant at 1, 3 and 0x82, the revision at bits
 23:16, the pending input tied to 0, tied to 1, taken from ``queue_full`` or
 inverted, and the pending bit read at bit 3 or swapped with bit 1. ``make
-rev1-mutants-detects`` runs a mutant that only edits a comment, which must
+check-new-lines-detects`` runs a mutant that only edits a comment, which must
 survive and so fail the script.
