@@ -76,9 +76,12 @@ $(MACROS): $(BUILD)/macros.sum
 	$(PYTHON) flow/macro_views.py --sram-dir $(PDK_LIB)/sky130_sram_macros --out $(BUILD)/macros $(SRAMS)
 
 # Flow stages
-$(BUILD)/synth.sum: $(RTL) flow/synth.tcl flow/abc_delay.script flow/config.tcl $(CELLS) $(MACROS)
+# SYNTH_MAPPING=area maps with flow/abc_area.script and leaves timing to the layout's repairs.
+SYNTH_MAPPING ?= delay
+synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING)
+$(BUILD)/synth.sum: $(RTL) flow/synth.tcl flow/abc_$(SYNTH_MAPPING).script flow/config.tcl $(CELLS) $(MACROS)
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
-	yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
+	SYNTH_MAPPING=$(SYNTH_MAPPING) yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
 floorplan_settings = CELL_AREA=$(CELL_AREA)
@@ -225,6 +228,6 @@ include handoff.mk
 include formal.mk
 include test.mk
 include eco/eco.mk
--include eco/spares.mk
--include analysis/breakdown.mk
--include analysis/trial.mk
+include eco/spares.mk
+include analysis/breakdown.mk
+include analysis/trial.mk

@@ -31,10 +31,20 @@ opt_clean
 memory -nomap -nowiden -nordff
 memory_map
 opt_clean
-synth -top $design -flatten -nofsm -noabc -extra-map +/choices/$adder_map
+# SYNTH_MAPPING=area keeps Yosys's own Brent-Kung adders (57 prefix nodes in 9 levels at 32 bits, against
+# Kogge-Stone's 129 in 5) and leaves the slow paths to the layout's timing repair.
+set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "delay"}]
+if {$mapping ni {delay area}} {
+  error "SYNTH_MAPPING is $mapping, not delay or area"
+}
+if {$mapping eq "area"} {
+  synth -top $design -flatten -nofsm -noabc
+} else {
+  synth -top $design -flatten -nofsm -noabc -extra-map +/choices/$adder_map
+}
 opt -purge
 
-# Flops, named after the registers they hold, then logic mapped for delay
+# Flops, named after the registers they hold, then logic mapped
 # Tcl's own rename hides the Yosys command of that name, so it goes through the yosys command.
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 dfflibmap -liberty $slow_liberty {*}$banned
@@ -45,16 +55,16 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
 
-# ABC script with the delay target
+# ABC script, for delay with its target or for area
 # Yosys fills in {D} only in its built-in scripts and passes a script file on unchanged, so we write a copy with the
 # target in place of every {D}.
-set source [open [file join [file dirname [info script]] abc_delay.script]]
+set source [open [file join [file dirname [info script]] abc_$mapping.script]]
 set script [string map [list "{D}" "-D $abc_delay_ps"] [read $source]]
 close $source
-set copy [open $build/abc_delay.script w]
+set copy [open $build/abc_$mapping.script w]
 puts -nonewline $copy $script
 close $copy
-abc -script $build/abc_delay.script -liberty $slow_liberty {*}$banned -constr $build/abc.constr
+abc -script $build/abc_$mapping.script -liberty $slow_liberty {*}$banned -constr $build/abc.constr
 setundef -zero
 # Internal buses are split into bits; ports stay buses, as the RTL declares them.
 splitnets
