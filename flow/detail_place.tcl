@@ -155,7 +155,13 @@ foreach first $first_stages {
   lassign [flop_after [[$first findITerm Q] getNet]] second between
   if {[llength $between]} {
     puts "synchronizer [$first getName]: removing [llength $between] cells between the stages"
-    remove_buffers [get_cells [lmap inst $between {$inst getName}]]
+    # remove_buffers takes each cell as an argument of its own. Given the list as one argument it matches
+    # nothing, and with nothing matched it removes every buffer in the design.
+    set before [llength [$block getInsts]]
+    remove_buffers {*}[get_cells [lmap inst $between {$inst getName}]]
+    if {[llength [$block getInsts]] != $before - [llength $between]} {
+      error "removing the cells between the stages of [$first getName] removed [expr {$before - [llength [$block getInsts]]}]"
+    }
   }
   set stage_net [[$first findITerm Q] getNet]
   if {[[$second findITerm D] getNet] ne $stage_net} {
