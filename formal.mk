@@ -45,3 +45,35 @@ check-fifo-index-detects: $(FIFO_SOURCES)
 	  $(FORMAL)/combiner_fifo_mutant.log \
 	  || { echo "FAIL: the late-wrap copy failed, but not on a queue index assertion"; exit 1; }
 	@echo "PASS: the queue index proof rejected the late-wrap copy"
+
+# Layout revision 2's RTL against revision 1's patched RTL, made from git
+
+REVISION_EQUIV := build/revision_equiv
+REVISION_SOURCES := checks/formal/revision_equivalence.sh checks/formal/revision_equivalence.tcl design.json $(RTL)
+REVISION_MUTANT := $(REVISION_EQUIV)/mutant
+
+.PHONY: check-revision-equivalence check-revision-equivalence-detects
+
+check-revision-equivalence: $(REVISION_SOURCES)
+	checks/formal/revision_equivalence.sh $(REVISION_EQUIV)/check
+
+# Failing case: CONFIG bit 16 set as well
+# Only a FAIL that names read value bit 16 in both parts of the proof counts, so that a tool error or an undecided
+# proof cannot pass for a detection.
+check-revision-equivalence-detects: $(REVISION_SOURCES)
+	@rm -rf $(REVISION_MUTANT)
+	@mkdir -p $(REVISION_MUTANT)
+	cp --parents design.json $(RTL) $(REVISION_MUTANT)
+	sed -i "s/{16'd0, LAYOUT_REVISION, 8'(LAGS)}/{15'd0, 1'b1, LAYOUT_REVISION, 8'(LAGS)}/" \
+	  $(REVISION_MUTANT)/rtl/cid_registers.sv
+	@if cmp -s rtl/cid_registers.sv $(REVISION_MUTANT)/rtl/cid_registers.sv; then \
+	  echo "FAIL: no CONFIG term to change in rtl/cid_registers.sv"; exit 1; fi
+	checks/formal/revision_equivalence.sh $(REVISION_EQUIV)/detects $(REVISION_MUTANT) \
+	  > $(REVISION_EQUIV)/detects.txt; status=$$?; cat $(REVISION_EQUIV)/detects.txt; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the check passed the copy with CONFIG bit 16 set"; exit 1; fi
+	@grep -q "^FAIL: revision 2 differs from revision 1 beyond CONFIG bits 15:8: .*read value bit 16 with CONFIG" \
+	  $(REVISION_EQUIV)/detects.txt \
+	  || { echo "FAIL: the check failed on the bit-16 copy, but not on read value bit 16"; exit 1; }
+	@grep -q "unproven outside the read value's bits 15:8, where the difference starts: .*u_registers.read_value_16_" \
+	  $(REVISION_EQUIV)/detects.txt || { echo "FAIL: the block proof did not fail at read value bit 16"; exit 1; }
+	@echo "PASS: the revision check rejected the copy with CONFIG bit 16 set"

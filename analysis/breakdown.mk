@@ -62,3 +62,21 @@ power-breakdown-detects: power-breakdown
 	@grep "FAIL: instance sums do not match report.json" $(BREAKDOWN_BAD_RUN).log \
 	  || { echo "FAIL: the power breakdown failed, but not on the group sums"; exit 1; }
 	@echo "PASS: the power breakdown rejected a per-instance table without one flop"
+
+# Registers behind a clock gate and free-running ones, with their workload power, on the dump that power-breakdown
+# writes. The failing case leaves pt_clk out, so that the pass-through registers are reached from no clock.
+GATING_CLOCKS := clk ring_clk pt_clk
+.PHONY: gating-share gating-share-detects
+gating-share:
+	@test -f $(BREAKDOWN)/signoff_layout.tsv || { echo "FAIL: no $(BREAKDOWN)/signoff_layout.tsv (make power-breakdown)"; exit 1; }
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) analysis/gating_share.py --layout-dump $(BREAKDOWN)/signoff_layout.tsv \
+	  --instances $(SIGNOFF_RUN)/power/instances.tsv $(GATING_CLOCKS:%=--clock %) --out $(BREAKDOWN)/gating_share.txt
+
+gating-share-detects:
+	@if PYTHONDONTWRITEBYTECODE=1 $(PYTHON) analysis/gating_share.py --layout-dump $(BREAKDOWN)/signoff_layout.tsv \
+	    --instances $(SIGNOFF_RUN)/power/instances.tsv --clock clk --clock ring_clk \
+	    --out $(BREAKDOWN)/gating_share_bad.txt > $(BREAKDOWN)/gating_share_bad.log 2>&1; then \
+	  echo "FAIL: the gating share passed without pt_clk"; exit 1; fi
+	@grep "FAIL: .* registers reached from no clock port" $(BREAKDOWN)/gating_share_bad.log \
+	  || { cat $(BREAKDOWN)/gating_share_bad.log; echo "FAIL: the gating share failed, but not on unclocked registers"; exit 1; }
+	@echo "PASS: the gating share rejected a clock list without pt_clk"
