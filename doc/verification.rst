@@ -370,14 +370,13 @@ every run       ``evt_valid`` is low in the first ``clk`` cycle after each
 ==============  ===============================================================
 
 The model gives ``CONFIG`` and ``STATUS`` for revisions 0, 1 and 2
-(``CidModel(revision=...)``), and its unit tests cover all three. Ring reads resolve
-to whole accesses, so the bench cannot see the exact cycle at which bit 2
-follows ``evt_valid``.
+(``CidModel(revision=...)``), and its unit tests cover all three. Ring reads
+resolve to whole accesses, so the bench cannot see the exact cycle at which
+bit 2 follows ``evt_valid``.
 
 ``checks/new_line_mutants.py`` (``make check-new-lines``, in ``make test``)
 kills the new lines. It applies one textual mutation at a time to a copy of
-``rtl/``,
-builds the bench on it with Verilator, and runs registers, core_reset,
+``rtl/``, builds the bench on it with Verilator, and runs registers, core_reset,
 ring_reset and backpressure until one fails. It reports ``KILLED NAME (RUN)``
 or ``SURVIVED NAME``, and exits non-zero if a mutant survives, if a mutation's
 text is not found exactly once, or if the unmutated copy fails a run. Its
@@ -386,3 +385,20 @@ mutants are the revision constant at 1, 3 and 0x82, the revision at bits
 inverted, and the pending bit read at bit 3 or swapped with bit 1. ``make
 check-new-lines-detects`` runs a mutant that only edits a comment, which must
 survive and so fail the script.
+
+``make check-revision-equivalence`` (in ``make test``) proves that nothing
+but the revision number moved between revision 1 and revision 2. It rebuilds
+revision 1's RTL from git (release 1.3's commit ``3abbcf7`` with that commit's
+patch applied to ``rtl/``) and reads both trees as synthesis does, with the
+SRAMs and the clock gate as black boxes and every clock turned into data. In
+both, bits 15:8 of ``u_registers.read_value`` are cut and fed from one shared
+input. Yosys's equivalence commands then pair the two designs by register
+name and prove every register and output equal (16,155 points). A second
+proof, on the read value's logic alone, shows that the 32 bits are equal
+unless ``CONFIG`` is selected, and that with ``CONFIG`` selected bits 15:8
+are the other fields' bits ORed with 1 in revision 1 and 2 in revision 2. An
+undecided or timed-out proof fails. ``make
+check-revision-equivalence-detects`` runs the check on a copy with ``CONFIG``
+bit 16 also set, which must fail at read value bit 16 in both proofs. The
+proof says nothing about reset values, the inside of the black boxes or
+values that both designs leave undefined, which synthesis ties to 0 in both.
