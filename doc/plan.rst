@@ -311,6 +311,66 @@ bus runs in a corridor along the band's south side, its first stage within
 10 - 4.0 - 0.3 = 5.7 ns for a few tens of um, and the middle segment 9.7 ns for
 about 2.7 mm of buffered wire.
 
+Outline of revision 2
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 is sized as revision 0 was. Its outline follows from its own
+synthesized cell area at its RTL freeze, with a starting utilization of 46%,
+a die 1.6 times as wide as it is tall, the same 10 um margins and the same
+macro rows and channels. ``CELL_AREA`` in the Makefile holds revision 0's
+frozen area (525,719.2064 um2) until revision 2's freeze gives the new value.
+
+``analysis/outline.py`` runs the outline lines of ``flow/floorplan.tcl`` as
+they stand and places the macro rows by the script's rules, so it gives the
+floorplan's figures for any cell area. ``make outline-table`` prints them for
+``CELL_AREA`` and for the areas in ``OUTLINE_AREAS``, and it fails unless the
+figures for ``CELL_AREA`` match the build's floorplan log. On release 1.3's
+build (commit 3abbcf7) they match, macro corners and corridor included, and
+that run gives the table below.
+
+============  =====================  ========  =====================  ========  ======================
+Cells (um2)   Die (um)               Die mm2   Core (um)              Channels  Logic band (um)
+============  =====================  ========  =====================  ========  ======================
+525,719       2,815.66 x 1,759.84    4.955     2,795.42 x 1,738.08    129.72    472.84 to 1,287.00
+450,000       2,767.82 x 1,729.92    4.788     2,747.58 x 1,708.16    113.62    472.84 to 1,257.08
+400,000       2,737.46 x 1,710.88    4.683     2,717.22 x 1,689.12    103.50    472.84 to 1,238.04
+350,000       2,702.50 x 1,689.12    4.565     2,682.26 x 1,667.36    92.00     472.84 to 1,216.28
+============  =====================  ========  =====================  ========  ======================
+
+The channels are those between the north row's macros. The macros take
+1,710,292 um2, so a third less cell area makes the die only 8% smaller and
+the band 71 um lower. After rounding, the starting utilization stays between
+45.98% and 46.07%. The channels reach the 60 um minimum at about 200,000 um2
+of cells (60.26 um from ``make outline-table`` with ``OUTLINE_AREAS=200000`` on
+the same build), where the floorplan script stops.
+
+Some placements follow the die and some are fixed:
+
+===================================  ==================================================  =====================================
+Placement                            Rule                                                With a smaller die
+===================================  ==================================================  =====================================
+die, core, rows, taps                46% starting utilization, 1.6:1, 10 um margins      smaller
+north macro row                      below the core's top edge by its edge channel,      lower, and closer together
+                                     the width left over shared among the channels
+south macro row                      on the core's bottom edge, below its north          moves west with it, same height
+                                     neighbour
+sample memories                      60 um from the core's west edge                     ``u_sample0`` follows the top edge
+logic band                           between the rows, less the 5 um halo                top edge lower, bottom at 472.84 um
+ring channel, open south area        between ``u_partial0`` and ``u_code``, and          narrower, with the channels
+                                     ``u_partial1`` and ``u_combiner_q``
+channel blockages                    from the macro boxes and the band                   follow the macros
+north pins                           centred in the channels east of ``u_sample0``,      follow the channels
+                                     ``u_partial0`` and ``u_code``
+east pin columns                     on the die's east edge                              follow the east edge
+pass-through corridor and pins       from the band's bottom edge, 1.36 um apart          fixed (y = 474.98 to 670.82 um)
+stream pins                          above the corridor, 2.72 um apart                   fixed in y
+pass-through stages                  30 um inside the core's west and east edges         the east stage follows
+write-pin buffers                    within 12 um of the sample memories' write pins     ``u_sample0``'s follow it
+power grid                           met4 straps every 55.2 um, met5 straps every        fewer straps, and fewer met5
+                                     68.0 um from die edge to die edge                   supply pins on each edge
+spare clusters                       by distance from the registers' D drivers           follow the placement
+===================================  ==================================================  =====================================
+
 Power grid
 ----------
 
@@ -487,6 +547,142 @@ around each centre (20,000 um2) that is about 140 clusters over the band, or
 some 2,000 spare cells and 11,000 um2 (1.5% of the cell area), and it would
 add small clusters beside the pass-through stages, the reset synchronizers
 and the ring node, which the present clusters leave out.
+
+Spare cells of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 places its clusters by distance, with one cluster within the
+measured reach of every register's D driver. The cluster's make-up stays as
+in the table above.
+
+We measured the reach on sign-off's extraction of revision 1 at ss in release
+1.3's build (commit 3abbcf7). For every net driven by one of the five
+commonest drive-1 gates (26,210 nets), STA on that extraction gives the worst
+slew on the net and the driver's input slew, and the DEF gives the routed
+length. The extracted wire capacitance grows in proportion to length, 0.188 to
+0.200 fF/um depending on the gate, against 0.163 fF/um in the flow's estimate.
+The nets that revision 1 routed again in release 1.2's and release 1.3's
+builds show what an ECO route costs. The 24 of them longer than 40 um carry
+0.200 fF/um on average and 0.229 fF/um at most.
+
+``make reach-measure`` runs ``eco/reach_measure.tcl`` on one build's database
+and sign-off's SPEF (``REACH_MEASURE_DB``, ``REACH_MEASURE_SPEF``), and
+``eco/reach_fit.py`` adds the routed length from the DEF
+(``REACH_MEASURE_DEF``) and the extracted wire of each net. The rows of the
+nets in ``REACH_CHECK_NETS`` are also written to a table of their own, and a
+build with an ECO adds the length and wire of the nets it routed again. ``make
+reach-fit`` takes the net table of one build, the checked nets and the ECO
+nets and gives the figures and the table below. It fails if ``SPARE_REACH`` is
+beyond the smallest planning reach. A missing SPEF, a net to check that the
+database lacks and a line that cannot be read must fail (``make
+reach-measure-detects`` and ``make reach-fit-detects``). The figures here come
+from ``reach-measure`` on revision 1 in release 1.3's build and in release
+1.2's build (commit c128ad4), the latter with its two failing nets checked,
+and from ``reach-fit`` on release 1.3's net table with the checks and ECO nets
+of both.
+
+A straight line of slew against length, input slew and pin load fits these
+nets to 9 ps rms. For release 1.2's two failing ``a21oi_1`` nets (239.5 and
+297.0 um) it gives 1.49 and 1.83 ns, however, where sign-off read 1.63 and
+2.10 ns. Those two ECO routes carried 0.199 and 0.209 fF/um, more than the
+0.188 fF/um of the ``a21oi_1`` nets in the design, which stop at 69 um. On
+every net longer than 40 um, the Liberty transition at the extracted load lies
+between 0.4% under and 13% over sign-off's slew, and it gives 1.628 and 2.094
+ns on the two failing nets. The reach is therefore taken from the transition
+tables at a stated capacitance per micron.
+
+===========  ======  ===========  ============  ==========
+Gate         Nets    First-order  At 0.75 ns    Planning
+===========  ======  ===========  ============  ==========
+``nand2_1``  10,601  275 um       228 um        196 um
+``a21oi_1``  4,166   119 um       100 um        81 um
+``nor2_1``   4,065   141 um       118 um        98 um
+``o21ai_1``  4,006   126 um       106 um        87 um
+``a22oi_1``  3,372   107 um       84 um         71 um
+===========  ======  ===========  ============  ==========
+
+The table is ``make reach-fit``'s output on release 1.3's build. The
+first-order column is ``eco/drive_reach.py`` (0.2 ns at the inputs, a 2 fF
+load, 0.163 fF/um), which ``make spare-reach`` also runs. The other two take
+the 90th percentile of each gate's input slew in the design (0.46 to 0.53 ns)
+and a 2.5 fF receiver, the input of a drive-1 spare. At 0.75 ns, with each
+gate's own fitted capacitance, the reach is 78 to 84% of the first-order
+figure, as `Spare reach`_ expected. The planning column keeps a margin of
+0.075 ns, a tenth of the limit, and takes the ECO routes' 0.200 fF/um. For an
+``a22oi_1`` that margin is 12.5 um of wire, which covers the route's detour
+and the cell's place in its cluster. Over 70 um at the largest ECO-route
+capacitance (0.229 fF/um) an ``a22oi_1`` still reads 0.73 ns. We plan with a
+reach of 70 um, the ``a22oi_1``'s figure (71.1 um) rounded down, and this is
+the default of ``SPARE_REACH``.
+
+``make spare-plan`` (``eco/spare_plan.py``) reads a placed database
+(``SPARE_PLAN_DB``, ``$(BUILD)/final.odb`` by default) and writes the plan to
+``SPARE_PLAN_OUT``. It takes every register and the output pin of its D
+driver, which for a register behind a memory is the macro's read-data pin.
+Cluster centres lie on a 5 um grid, with the clearances of the present
+clusters: 15 um from the macros and the core's edges and 10 um from the
+channel blockages. So centres may stand in the ring channel and the open
+south area, which have no blockage. The centre that covers the most drivers
+not yet covered is taken first, and afterwards a centre is dropped if all of
+its drivers lie within reach of others. The pass-through stages, the reset
+synchronizers, the ring node and the register block are found by name. The
+target fails if one of these groups is missing, if any register is left
+beyond the reach, if a driver is not placed or if the database is missing. A
+D input tied to a constant or driven from a port has no driver to move and is
+only listed (one register in the base, a tied bit of ``u_realign``).
+
+On revision 2's reference layout (commit ``fa167fc``, record of revision 2's
+reference run), ``make spare-plan`` gives:
+
+===============================  ==================  ===============
+Figure                           Present clusters    Revision 2 plan
+===============================  ==================  ===============
+clusters                         24                  236
+spare cells                      336                 3,304
+cell area                        1,921.8 um2         18,898.1 um2
+registers within 70 um           1,742 of 9,805      9,805 of 9,805
+===============================  ==================  ===============
+
+The 236 clusters take 3.6% of the reference layout's synthesized cell area
+(529,340 um2) and would raise the core's utilization by about 0.4%. Three of
+them stand at the west end of the corridor, beside the input buffers that
+drive the first pass-through stage, and the second stage's D inputs come from
+the bus repeaters, which share clusters with the band. All 149 registers of
+the register block, the four synchronizer stages and the ring node's 30
+registers are within reach, against 57 of the register block's and none of
+the others with the present clusters. One register (a tied bit of
+``u_realign``) has no driver to move and is only listed. On revision 0's
+database in release 1.3's build the same plan needs 223 clusters (3,122
+cells, 17,857 um2), and on revision 1's 222, so the count follows the
+placement by a few percent.
+
+The plan reads the core, macros and blockages from the database, so on
+revision 2's reference layout it plans for that outline. For a smaller die we
+moved the base's drivers into the floorplans of `Outline of revision 2`_, in
+proportion to the core's width and the band's height, and ran the same cover.
+``make spare-shrink`` (``eco/spare_shrink.py``) does this for ``CELL_AREA``
+and the areas in ``OUTLINE_AREAS``. It stops unless the outline for
+``CELL_AREA`` gives the database's core, macros and channel blockages, and it
+fails if any driver is left beyond ``SPARE_REACH`` (``make
+spare-shrink-detects``). On the reference layout it gives 236 clusters at
+525,719 um2, as the plan does, and 227, 231, 216 and 213 clusters at
+529,340, 458,460, 400,000 and 350,000 um2. The count is set by the spread of
+the registers more than by the die, and the greedy cover moves by a few
+percent from one outline to the next. At 350,000 um2 the ring channel narrows
+to 92 um, which still leaves 62 um between its clearances for a cluster 12.4
+um wide.
+
+The reach cannot drop much below 70 um with these clearances. The read-data
+pins of ``u_partial0`` that drive ``u_rotator.capture0`` lie 58 um above the
+nearest place that a centre may take, below the channel blockage, and at a
+reach of 62 um two of those registers stay uncovered (``make spare-plan
+SPARE_REACH=62`` on release 1.3's build, which lists the pins at y = 1,330.61
+um). A centre stays 10 um and half the cluster's 8.16 um height below the
+blockage's edge at 1,287.00 um.
+
+The plan is built with the recovery. Until then ``flow/spare_cells.tcl``
+still places the 24 clusters by register count, as in revision 0, and the
+reference layout carries those.
 
 Clock trees
 -----------
