@@ -22,6 +22,57 @@ set snapshot [layout_snapshot]
 global_route -start_incremental
 # No margin, as in the repair stage: a net that the repair makes has no wire in its view.
 repair_design -slew_margin 0 -cap_margin 0
+
+# Nets still over the slew or capacitance limit on the extracted wires get a buffer halfway to their loads.
+# repair_design sees no wires in this session (EST-0027): in revision 2's reference build it passed unchanged a
+# 680 um write-pin net with eleven diodes at 0.80 ns.
+set mopup_buffer sky130_fd_sc_hd__buf_8
+tee -quiet -variable misses {report_check_types -max_slew -max_capacitance -violators -digits 3}
+set long_nets {}
+foreach line [split $misses \n] {
+  if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "route_mopup: no pin $inst_name/$pin_name for the miss: $line"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set long_nets [$net getName] 1
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach name [dict keys $long_nets] {
+  set driver ""
+  set loads {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "route_mopup: net $name over its limit has no cell driver or no cell load"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+  incr count
+  insert_buffer -net $name -buffer_cell $mopup_buffer -location [list $x $y] -buffer_name mopup_buffer_$count \
+    -net_name mopup_net_$count
+  puts "route_mopup: mopup_buffer_$count ($mopup_buffer) at ([format %.1f $x], [format %.1f $y]) on $name"
+}
+puts "route_mopup: $count buffers on nets over their limits after repair_design"
 report_stage_timing route_mopup_after
 
 set changed [legalise_changed $snapshot]
