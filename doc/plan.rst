@@ -203,8 +203,11 @@ port decisions, which gave the figure above.
 
 The flat netlist does not keep the units apart, so ``make unit-sizes`` runs
 the same synthesis with the hierarchy kept and ABC's own delay script. It
-gives 45,484 cells in all. The delay-mapped flat netlist has 1.43 times as
-many, and how that excess splits among the units was not measured.
+gives 45,484 cells in all for revision 0. The delay-mapped flat netlist has
+1.43 times as many. The table counts each unit's own module only, so its
+top-level row holds the sine tables, clock gates and synchronizers inside the
+units. `Power and size of revision 2`_ splits the excess by unit and kind on
+revision 2's reference layout, with those modules folded into their units.
 
 ==================  ======  =====
 Unit                Cells   Share
@@ -223,6 +226,308 @@ Unit                Cells   Share
 top level           759     1.7%
 total               45,484
 ==================  ======  =====
+
+Power and size of revision 2
+----------------------------
+
+Revision 2 is meant to recover power and area against revision 0. Its
+reference layout is the present flow on revision 2's RTL, built from an empty
+build folder by one ``make signoff THREADS=7 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record`` at commit ``fa167fc`` (record of revision 2's
+reference run). Every figure in this section is from that run unless it says
+otherwise, and a recovery is measured against it.
+
+=========================  ==============  ==============  =======
+Figure                     Release 1.1     Reference       Change
+=========================  ==============  ==============  =======
+synthesized cells          65,205          68,321          +4.8%
+synthesized area           517,873 um2     529,340 um2     +2.2%
+placed cells               81,623          84,794          +3.9%
+cell area (sign-off)       753,180 um2     767,421 um2     +1.9%
+workload power             118.98 mW       119.40 mW       +0.4%
+setup slack, ss            +0.301 ns       +0.317 ns
+hold slack, ff             +0.036 ns       +0.030 ns
+wire length                3,859,246 um    4,017,110 um    +4.1%
+=========================  ==============  ==============  =======
+
+The release 1.1 column is sign-off's figures of release 1.3's rebuild of
+release 1.1's layout, which equals it byte for byte. Revision 2's RTL differs
+from revision 0's by two read-only fields, yet synthesis gives 3,116 more
+cells, because the delay-mapped netlist moves by a few percent with any
+change (revision 1's RTL gave 66,847). The reference ended SIGNOFF FAIL on
+``electrical``: one 680 um net from the band to a sample memory's write-pin
+buffer (``u_sample0`` ``din0[8]``), with eleven antenna diodes on it, reads
+0.80 ns at ss against 0.75 ns. The mop-up after routing had seen it, but its
+``repair_design`` runs on wire-load estimates there and passed it unchanged.
+The mop-up now buffers such a net halfway to its loads, which cleared it on a
+copy of the reference build.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` sums sign-off's per-instance power of the workload
+by group, unit and SRAM pin, and takes each SRAM port's select share from
+the activity that sign-off annotated. A cell without a unit's name goes to
+the unit of the named cells it drives. Against the hierarchical synthesis
+that puts 18 of the 9,806 registers in another unit.
+
+=============  ========  =========  =======  =====  ======  =====
+Group          Internal  Switching  Leakage  Fixed  Total   Share
+=============  ========  =========  =======  =====  ======  =====
+clock          7.80      9.60       0.00     0      17.40   14.6%
+sequential     19.64     1.35       0.00     0      20.99   17.6%
+combinational  5.81      13.21      0.00     0      19.01   15.9%
+macro          26.88     0.01       0.10     35.00  61.99   51.9%
+total          60.13     24.17      0.10     35.00  119.40
+=============  ========  =========  =======  =====  ======  =====
+
+Figures are in mW. The fixed part is the requirements' 5 mW for each of the
+seven SRAMs. The clock tree (buffers and inverters from the clock ports to
+the clock pins) draws 17.18 mW, 14.4% of the total, and the 100 clock gates
+0.22 mW. By unit, after the SRAMs (61.99 mW) and the clock tree, come
+``u_passthrough`` 10.85 mW (8.68 mW of it in the 1,162 buffers that the
+layout adds along the bus), ``u_correlator`` 10.77, ``u_realign`` 6.33,
+``u_derotator`` 3.10, ``u_combiner`` 3.09, ``u_rotator`` 2.77, and under
+1.1 mW each for the rest.
+
+The SRAM views put internal power only on the two clock pins, at the same
+energy for every edge whether the port is selected or not, so each SRAM is
+its fixed 5 mW and two clock pins (2.21 mW each on a 32x512, 1.53 mW on a
+32x256), and its other pins draw under 5 uW.
+
+=================  ===============  ===============  ============================
+SRAM               Port 0 selected  Port 1 selected  Clock pins, mW (port 0 / 1)
+=================  ===============  ===============  ============================
+``u_sample0``      26.65%           26.65%           2.21 / 2.21
+``u_sample1``      26.65%           26.65%           2.21 / 2.21
+``u_partial0``     19.99%           never (tied)     1.53 / 1.53
+``u_partial1``     19.99%           never (tied)     1.53 / 1.53
+``u_combiner_i``   5.11%            never (tied)     2.21 / 2.21
+``u_combiner_q``   5.11%            never (tied)     2.21 / 2.21
+``u_code``         2.29%            never (tied)     1.53 / 1.53
+=================  ===============  ===============  ============================
+
+A port's select share is the share of the workload's 61,479 cycles in which
+its ``csb`` is low. Port 1 of the 32x256 SRAMs and of the combiner memories
+has ``csb1`` tied high in the RTL, yet its clock pin follows ``clk`` and
+draws 9.02 mW. Of the 26.88 mW on clock pins, 3.23 mW falls in selected
+cycles (our arithmetic on sign-off's figures).
+
+``make gating-share`` splits the registers by their clock path. The 4,048
+registers behind a clock gate draw 0.15 mW in the workload, and the 5,758
+free-running ones 20.84 mW, so nearly all of the sequential group and most of
+the clock tree serve registers that no gate stops.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+``make cell-breakdown`` reads the synthesized netlist and every stage
+database, and ``make unit-sizes`` the hierarchical synthesis (45,494 cells
+with the SRAMs, 45,487 with submodules folded into their units). The flat
+netlist has 1.50 times as many cells, and the layout adds 42% to its area in
+logic and clock tree (45% with diodes and spares, sign-off's cell area).
+
+======================  ======  ==========  ===================================
+Step                    Cells   um2         Mostly
+======================  ======  ==========  ===================================
+synthesis               68,321  529,340
+scan                    182     62,440      swap to scan flops (61,284 um2)
+placement               6,953   82,738      11,391 buffers and ties added, 4,438
+                                            removed, 21,931 um2 of resizing
+clock tree              2,843   39,129      clock buffers
+hold repair             1,052   10,518      hold buffers
+repair before routing   544     29,855      resizing (24,142 um2)
+repair after routing    7       79
+antenna diodes          4,556   11,401
+spare cells             336     1,922
+======================  ======  ==========  ===================================
+
+Cells are net of removals, and each step's area includes its resizing. Taps
+(41,187 cells, 51,533 um2) and fill are left out.
+
+=================  ============  =========  =====  ======  ==========  ==========
+Unit               Hierarchical  Flat       Ratio  Final   Flat um2    Final um2
+=================  ============  =========  =====  ======  ==========  ==========
+``u_realign``      16,089        27,419     1.70   30,059  185,976     237,559
+``u_correlator``   11,300        14,394     1.27   16,297  130,659     176,843
+``u_rotator``      4,966         9,144      1.84   9,773   54,496      66,634
+``u_combiner``     3,698         5,118      1.38   5,889   52,057      72,744
+``u_derotator``    3,823         4,908      1.28   5,251   34,079      43,619
+``u_registers``    3,178         3,863      1.22   4,443   38,548      54,142
+``u_detector``     1,140         1,751      1.54   1,933   16,028      21,294
+``u_passthrough``  288           288        1.00   1,450   5,766       22,789
+other units        1,005         1,436      1.43   1,964   11,731      20,344
+clock tree                                         2,843               39,129
+total              45,487        68,321     1.50   79,902  529,340     754,098
+=================  ============  =========  =====  ======  ==========  ==========
+
+The flat netlist's 22,833 extra cells split by kind into 4,594 buffers and
+inverters, 20,524 other logic and 2,286 fewer adder cells, with the same
+registers. The delay mapping builds the adders from other gates, and about
+2,200 of the other logic are the multiplexers of the hierarchical netlist's
+enable flops. The realignment carries 11,330 of the excess and the rotator
+4,178, whose ratios (1.70 and 1.84) stand out against 1.2 to 1.4 elsewhere.
+Of the 185,629 um2 that the layout adds to the units, 77,893 are buffers and
+inverters, 46,073 resizing and 61,284 the swap to scan flops. The
+pass-through grows 3.95 times from its bus buffers.
+
+Recovery candidates
+~~~~~~~~~~~~~~~~~~~
+
+Gains are estimates from the figures above, judged in the end by sign-off's
+power and cell area on the same workload. The die column follows the
+outline rule (`Outline of revision 2`_) from each candidate's synthesized
+area; the reference's own area (529,340 um2) gives 2,820.26 x 1,762.56 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 26 16 12
+
+   * - Candidate
+     - Gain, mW
+     - Gain, cells
+     - Risk to setup at ss, hold, latency
+     - Judged by
+     - Die, um
+   * - Clock pins of the five tied SRAM ports held low
+     - 9.0
+     - 5 clock buffers
+     - none, no data path changes
+     - ``power``, ``macros``, ``clocks``
+     - unchanged
+   * - SRAM clocks gated by each used port's select
+     - up to 14.6
+     - 9 clock gates added
+     - the gate's enable path at ss; a later SRAM clock costs setup on read
+       data and adds hold margin at the inputs (typical view only)
+     - ``power``, ``slack`` at the SRAM pins, ``clocks``
+     - unchanged
+   * - Clock gates for the enable flops that the flat netlist builds from a
+       flop and a multiplexer
+     - up to about 8, and the tree's share
+     - about 2,200 multiplexers less
+     - enables needed early in the cycle at ss; skew between gated and free
+       branches
+     - ``power``, gate-level bench, ``clocks``
+     - about 2,807 x 1,754
+   * - Area-oriented mapping with repair only where paths need it (trial 2)
+     - not measured
+     - 7,870 at global route
+     - failed, -1.44 ns and 857 endpoints at global route; hold met
+     - stage report at global route, then sign-off
+     - 2,772.42 x 1,732.64
+   * - Brent-Kung adders with the delay mapping
+     - not measured
+     - 5,836 at synthesis
+     - prefix trees 9 levels deep against 5, on ``u_realign``'s paths (+0.32
+       ns at sign-off)
+     - stage report at global route
+     - 2,798.18 x 1,748.96
+   * - Arithmetic of ``u_realign`` and ``u_rotator`` at the correlator's
+       flat-to-hierarchical ratio, bit-exact
+     - small
+     - about 9,800 (estimate)
+     - latency is 20 of 21 cycles, so one stage at most can be added
+     - bench and model runs, latency check
+     - about 2,798 x 1,749
+   * - Pass-through repeaters spaced for the 9.7 ns budget, fewer and
+       stronger
+     - 3 to 4
+     - about 600
+     - the middle segment's 9.7 ns for 2.7 mm; hold at the second stage
+     - ``power``, ``slack`` of ``pt_clk``
+     - unchanged
+   * - Operand isolation of idle datapaths (correlator, derotator, rotator)
+     - 2 to 4
+     - 500 to 1,000 added
+     - a gate on each operand path at ss; the realignment is untouched
+     - ``power``, ``slack``, gate-level bench
+     - unchanged
+
+The first two are the largest and the safest. The SRAM clock pins carry 26.88
+mW, nearly a quarter of the block, at the same figure whether a port is used
+or not. The tied ports need only their clock held, and the used ports spend
+73% to 98% of the cycles deselected. The register gating estimate takes the
+2,213 enable flops at the free-running registers' mean of 3.6 uW each, and
+their share of the tree comes on top. Its die takes the multiplexers out
+(about 20,000 um2). The mapping candidates follow from
+the trial below. The arithmetic estimate brings the realignment and the
+rotator to the correlator's flat-to-hierarchical ratios of 1.27 in cells and
+1.10 in area (about 34,000 um2). The
+pass-through and isolation figures are our own estimates from the unit
+breakdown, not measured.
+
+Trials
+~~~~~~
+
+Two flows were carried through the clock tree and global route with their
+repairs on revision 2's RTL, and read by ``make stage-report`` at ss with
+scan, gating, OCV and uncertainty in, as the repairs see them. The present
+flow is the reference run's own stages. The second maps for area
+(``SYNTH_MAPPING=area``: ``flow/abc_area.script`` with Yosys's own
+Brent-Kung adders and no buffering or sizing in ABC) and leaves timing to the
+layout's repairs, in ``build/trial_area`` at 4 threads. Hold is the worst of
+ss and ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 16 16 12 10
+
+   * - Stage
+     - Cells
+     - Area, um2
+     - Setup WNS, ns
+     - Setup TNS, ns
+     - Hold, ns
+     - Overflow
+   * - synthesis
+     - 68,321 / 53,562
+     - 529,340 / 458,460
+     -
+     -
+     -
+     -
+   * - scan
+     - 68,419 / 53,660
+     - 591,360 / 520,479
+     - +2.895 / -21.090
+     - 0 / -27,297
+     - 0.129 / 0.129
+     -
+   * - detail place
+     - 75,456 / 66,982
+     - 674,518 / 632,241
+     - -0.257 / -2.299
+     - -0.56 / -361.0
+     - 0.318 / 0.318
+     -
+   * - clock tree
+     - 79,779 / 71,576
+     - 752,429 / 708,880
+     - +0.859 / -1.043
+     - 0 / -47.1
+     - 0.038 / 0.046
+     -
+   * - global route
+     - 79,809 / 71,939
+     - 753,159 / 721,712
+     - -0.015 / -1.442
+     - -0.02 / -262.2
+     - 0.035 / 0.045
+     - 0 / 0
+
+Each cell is the present flow, then the area mapping. Cells and area are
+logic and clock tree, without diodes, spares, taps and fill. At the scan
+stage clocks are ideal and there are no wires.
+
+The area mapping starts 22% smaller in cells and 13% in area, but the
+repairs add back buffers (18,300 against 15,847 at global route) and upsize
+the logic, so it ends 9.9% smaller in cells and 4.2% in area, and 1.44 ns
+short at ss with 857 failing endpoints, most in ``u_realign``
+(``cordic_x``, ``product_first``). The present flow ends at -0.015 ns there
+and is closed by the repairs after routing (+0.317 ns at sign-off). Mapping
+only the units that have slack for area, with the realignment kept
+delay-mapped, was not tried.
 
 Synthesis
 ---------
