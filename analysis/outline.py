@@ -8,16 +8,9 @@ import re
 import sys
 import tkinter
 
+from flow_settings import flow_settings
+
 PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-
-
-def flow_settings():
-    with open(os.path.join(PROJECT, "flow", "config.tcl")) as handle:
-        text = handle.read()
-    settings = {}
-    for name, braced, plain in re.findall(r"^set (\w+) (?:\{([^}]*)\}|(\S+))$", text, re.M):
-        settings[name] = braced.split() if braced else plain
-    return settings
 
 
 def outline_code():

@@ -10,6 +10,9 @@ import sys
 import odb
 
 PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+sys.path.insert(0, os.path.join(PROJECT, "analysis"))
+from flow_settings import flow_settings  # noqa: E402
+
 GROUPS = [
     ("pass-through stages", r"^(u_passthrough\.|pt_out)"),
     ("reset synchronizers", r"^(u_sync_\w+\.|core_reset_n_reg|ring_reset_n_reg)"),
@@ -17,15 +20,6 @@ GROUPS = [
     ("register block", r"^u_registers\."),
 ]
 BAND = "logic band"
-
-
-def flow_settings():
-    with open(os.path.join(PROJECT, "flow", "config.tcl")) as handle:
-        text = handle.read()
-    settings = {}
-    for name, braced, plain in re.findall(r"^set (\w+) (?:\{([^}]*)\}|(\S+))$", text, re.M):
-        settings[name] = braced.split() if braced else plain
-    return settings
 
 
 def cluster_footprint(masters, site_width, row_height):
