@@ -466,8 +466,10 @@ scan, gating, OCV and uncertainty in, as the repairs see them. The present
 flow is the reference run's own stages. The second maps for area
 (``SYNTH_MAPPING=area``: ``flow/abc_area.script`` with Yosys's own
 Brent-Kung adders and no buffering or sizing in ABC) and leaves timing to the
-layout's repairs, in ``build/trial_area`` at 4 threads. Hold is the worst of
-ss and ff.
+layout's repairs (``make global_route BUILD=build/trial_area
+SYNTH_MAPPING=area THREADS=4``, with the detailed placement fix of commit
+``55d374d``, without which that stage removed every buffer). Hold is the
+worst of ss and ff.
 
 .. list-table::
    :header-rows: 1
