@@ -259,8 +259,10 @@ change (revision 1's RTL gave 66,847). The reference ended SIGNOFF FAIL on
 buffer (``u_sample0`` ``din0[8]``), with eleven antenna diodes on it, reads
 0.80 ns at ss against 0.75 ns. The mop-up after routing had seen it, but its
 ``repair_design`` runs on wire-load estimates there and passed it unchanged.
-The mop-up now buffers such a net halfway to its loads, which cleared it on a
-copy of the reference build.
+The mop-up now buffers such a net halfway to its loads (commit ``717809b``),
+and a second full build at that commit ended SIGNOFF PASS, 29 passed, with
+every stage database up to the repair after routing equal to the
+reference's and the same figures but for that one buffer.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

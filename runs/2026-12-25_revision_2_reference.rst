@@ -50,6 +50,28 @@ repair stage (the reference's own databases, with only
 run --only parasitics,electrical,routing,antenna,slack,placement`` passed all
 six, ``electrical`` 19 of 19. The reference itself keeps its miss.
 
+The fix was then built in full: a second ``make signoff THREADS=7
+SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` in a fresh clone at ``717809b`` beside
+the locked limits, from an empty build folder, 05:17 to 07:34 (137 min:
+synthesis to GDS 98 min, sign-off 30 min, own checks 9 min), while other work
+shared the machine. It ended:
+
+::
+
+   SIGNOFF PASS cid_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with ``lock`` passed and every own check passing (make exit 0). Its
+synthesized netlist and every stage database up to the repair after routing
+(``12_route_repair.odb``) equal the reference's byte for byte, although
+``flow/synth.tcl`` and ``flow/detail_place.tcl`` had changed in between
+without changing their output here. The mop-up added the one buffer, and its
+final netlist, DEF and GDS equal those of the fix check's copy. Its figures
+differ from the reference's by one cell, 15 um2 of cell area (767,436 um2), 13
+um of wire and 0.0002 mW, and its slack is the same. The check lines are in
+``runs/2026-12-25_revision_2_reference_fixed_signoff.txt``. The reference's
+rows stay the baseline, since the two agree to well within the record check's
+2%.
+
 Figures
 -------
 
@@ -108,9 +130,8 @@ The headlines:
 What was not done
 -----------------
 
-* The reference was not rebuilt with the mop-up fix in full within this
-  record; the fix was checked only from the repair stage on a copy, with six
-  sign-off groups.
+* Only one build of each commit was made, so repeatability at 7 threads
+  rests on the two commits' equal databases up to the mop-up.
 * Only the area mapping went through layout as a second trial. The other
   candidates are estimates.
 * Power is sign-off's typical-corner workload figure. The SRAM views are

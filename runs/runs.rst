@@ -66,4 +66,5 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-25  fa167fc  24    global route    -0.015        -0.023    +0.035  0         --      753,159 um2, rev. 2 reference   2026-12-25_revision_2_reference
 2026-12-25  fa167fc  24    routed, GDS     +0.317        0         +0.030  0         0       rev. 2 FAIL: electrical         2026-12-25_revision_2_reference
 2026-12-25  fa167fc  24    global route    -1.442        -262.2    +0.045  0         --      721,712 um2, area mapping       2026-12-25_revision_2_reference
+2026-12-25  717809b  24    routed, GDS     +0.317        0         +0.030  0         0       rev. 2 PASS, 29 passed          2026-12-25_revision_2_reference
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

@@ -31,7 +31,7 @@ power and area recovered against the reference; that recovery is open work.
 | 0 (release 1.1) | 0x00000018 | 0 | every layer | SIGNOFF PASS cid_top: 28 passed, `--release` 30 passed (release 1.3's rebuild) | commit `1ba5425`; package by `make handoff-rev0` at `3abbcf7` |
 | 1 (release 1.2, superseded) | 0x00000118 | event pending | li1 to met3 | SIGNOFF OPEN cid_top_rev1: 29 passed; open: electrical | runs/2026-12-24_release_1_2.rst |
 | 1 (release 1.3) | 0x00000118 | event pending | every base layer, li1 to met4 | SIGNOFF PASS cid_top_rev1: 29 passed, `--release` 31 passed | commit `3abbcf7`; package by `make handoff` there |
-| 2 (main, reference layout) | 0x00000218 | event pending | every layer (new layout) | SIGNOFF FAIL cid_top: 28 passed; failed: electrical | this tree; `make handoff` packages it |
+| 2 (main, reference layout) | 0x00000218 | event pending | every layer (new layout) | reference at `fa167fc`: SIGNOFF FAIL cid_top: 28 passed; failed: electrical. Rebuilt at `717809b`: SIGNOFF PASS cid_top: 29 passed | this tree; `make handoff` packages it |
 
 The reference run was one `make signoff THREADS=7 SIGNOFF_JOBS=7
 SIGNOFF_FLAGS=--record` in a fresh clone at commit `fa167fc` beside the
@@ -42,10 +42,14 @@ and every own check passing. The one miss is a 680 um net from the band to
 the write-pin buffer of `u_sample0` `din0[8]`, with eleven antenna diodes,
 at 0.799 ns against 0.75 ns at ss. The mop-up after routing saw it but
 repaired on wire-load estimates, so it stayed; commit `717809b` makes the
-mop-up buffer such nets, which cleared it on a copy of the reference build
-(six sign-off groups rerun, `electrical` 19 of 19). The reference keeps its
-miss as recorded, and its `cid_top` rows of `runs/signoff.csv` are the
-baseline of the recovery.
+mop-up buffer such nets. A second `make signoff` of the same kind at
+`717809b`, 05:17 to 07:34, ended **SIGNOFF PASS cid_top: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record**, with every own
+check passing. Its databases up to the repair after routing equal the
+reference's byte for byte, and its figures differ only by the one buffer
+(15 um2). The reference keeps its miss as recorded, and its `cid_top` rows of
+`runs/signoff.csv` are the baseline of the recovery. Revision 2 is not
+released: its recovery, outline and spare plan are still to come.
 
 ## Targets and results
 
@@ -63,13 +67,13 @@ otherwise.
 | Outline | rectangle 1.6:1, 46% starting utilization | revision 0's frozen outline, 2,815.66 x 1,759.84 um; 46.10% with this synthesis; revision 2's own outline follows its freeze (design plan, "Outline of revision 2") | reference run |
 | Edges, layers | stream and bus west, events and bus east, ring, clocks, scan north; signals met1 to met4 | floorplan check passes on the final database | reference run |
 | Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` and `lvs` pass | reference run |
-| Slew and load | the SDC's 0.75 ns | **missed** on one net, 0.799 ns at ss (12 pins); capacitance and fanout met | reference run |
+| Slew and load | the SDC's 0.75 ns | **missed** in the reference on one net, 0.799 ns at ss (12 pins); met in the rebuild at `717809b` (`electrical` 19 of 19); capacitance and fanout met | reference run; rebuild |
 | Static IR drop | within 3% per rail | 0.407% (vccd1) and 0.366% (vssd1) at 119.40 mW | reference run |
 | Realignment latency | at most 21 cycles | 20 cycles | `make test-latency`, in CI and in `make signoff` |
 | Pass-through latency, sustained rate | exactly 2 cycles; one snippet every 640 cycles | 2; one every 512 cycles | sign-off bench |
 | Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | reference run |
 | Size | about 36,000 cells (an estimate) | 68,321 cells at 24 lags (529,340 um2), within the size check's ceiling; breakdown in the design plan, "Power and size of revision 2" | reference run |
-| Repeatable layout | the released layout rebuilds from its commit | releases 1.1 and 1.3 rebuilt byte for byte at 7 threads (runs/2026-12-24_release_1_3_checksums.txt) | release 1.3's build |
+| Repeatable layout | the released layout rebuilds from its commit | releases 1.1 and 1.3 rebuilt byte for byte at 7 threads (runs/2026-12-24_release_1_3_checksums.txt); revision 2's two builds gave equal databases up to the repair after routing | release 1.3's build; reference and rebuild |
 
 ### Releases 1.1 and 1.3
 
@@ -89,8 +93,8 @@ handoff` packages revision 1 and `make handoff-rev0` revision 0. Release
 |---|---|
 | Revision 2's function | closed: model, case generator, RTL, bench, cases and model tests carry it with number 2; every bench run, coverage and the mutant draws pass; the new lines' 10 mutants are killed (`make check-new-lines`) |
 | Revision 2 against revision 1 | closed: `make check-revision-equivalence` proves every register and output equal with the read value's bits 15:8 cut, and those bits different only by the revision numbers when `CONFIG` is read; a copy with bit 16 set fails (both in `make test`) |
-| Reference layout | closed as a baseline, **not signed off**: SIGNOFF FAIL on `electrical` (one net), recorded with its rows |
-| Mop-up of slew misses on extracted wires | fixed in `717809b`, checked on a copy of the reference build from the repair stage; no full build of that commit yet |
+| Reference layout | closed as a baseline: SIGNOFF FAIL on `electrical` (one net) at `fa167fc`, recorded with its rows; the rebuild at `717809b` is SIGNOFF PASS |
+| Mop-up of slew misses on extracted wires | fixed in `717809b`: one buffer on the reference's net; the full build of that commit signed off |
 | Detailed placement's removal between synchronizer stages | fixed in `55d374d`: two or more cells given as one list removed every buffer (seen in the area trial); the stage now stops if it removes anything else |
 | Power and cell breakdowns, recovery candidates, two trials | closed: design plan, "Power and size of revision 2" |
 | Outline rule and spare plan for revision 2 | closed as plans (design plan, "Outline of revision 2", "Spare cells of revision 2"); both are built with the recovery |
@@ -98,8 +102,7 @@ handoff` packages revision 1 and `make handoff-rev0` revision 0. Release
 | Specification, RTL of every unit, bench, coverage, mutants, latency, scan, four-state, clock trees, routing, GDS, DRC, LVS, equivalence, gate-level bench, power, IR drop | closed on the reference run, as in release 1.1 |
 | Synthesis warnings | 180 "used but has no driver" on the combiner's queue read trees, with the reason in the design plan, section "Synthesis"; `make check-fifo-index` proves the indexes stay within the queues |
 
-Known weaknesses, all open: the reference's electrical miss; builds were
-compared at 7 threads only; which container in Yosys's `splitnets` carries
+Known weaknesses, all open: builds were compared at 7 threads only; which container in Yosys's `splitnets` carries
 the changing order was not found; SRAM figures rest on the typical-only view;
 the delay mapping moves by a few percent with small RTL changes (3,116 cells
 for revision 2's two fields); the spare plan and the reach are not yet in the
@@ -168,5 +171,6 @@ where it judges. The general procedures for changes after sign-off are in
 
 In the reference build at 7 threads, synthesis to detailed routing took 79
 min, the repair, mop-up, finish and streaming 18 min, the sign-off 31 min and
-the own checks 9 min, 137 min in all. CI's `.ci/run` took 24 min at 8
-threads on `69d4cf3` (a clean clone with an empty HOME).
+the own checks 9 min, 137 min in all, and the rebuild at `717809b` took the
+same. CI's `.ci/run` took 26 min at 8 threads on `a705446` (a clean clone
+with an empty HOME, with a layout build running beside it).
