@@ -72,6 +72,10 @@ um of wire and 0.0002 mW, and its slack is the same. The check lines are in
 rows stay the baseline, since the two agree to well within the record check's
 2%.
 
+``make handoff`` in that build packaged revision 2 from its run: the manifest
+names SIGNOFF PASS cid_top, 29 passed, its 57 checksummed files all verify,
+and the views check passed with its four damage cases rejected.
+
 Figures
 -------
 

@@ -47,8 +47,13 @@ mop-up buffer such nets. A second `make signoff` of the same kind at
 not applicable: frozen, rebuilt, levels, faults, record**, with every own
 check passing. Its databases up to the repair after routing equal the
 reference's byte for byte, and its figures differ only by the one buffer
-(15 um2). The reference keeps its miss as recorded, and its `cid_top` rows of
-`runs/signoff.csv` are the baseline of the recovery. Revision 2 is not
+(15 um2). `make handoff` in that build packaged revision 2 from its passing
+run (manifest: SIGNOFF PASS cid_top: 29 passed; 57 checksummed files, all
+verify; views check PASS with its four damage cases rejected). Main's layout
+inputs equal that commit's (`git diff 717809b -- flow rtl constraints signoff
+design.json Makefile tb model checks` is empty). The reference keeps its miss
+as recorded, and its `cid_top` rows of `runs/signoff.csv` are the baseline of
+the recovery. Revision 2 is not
 released: its recovery, outline and spare plan are still to come.
 
 ## Targets and results
@@ -172,5 +177,5 @@ where it judges. The general procedures for changes after sign-off are in
 In the reference build at 7 threads, synthesis to detailed routing took 79
 min, the repair, mop-up, finish and streaming 18 min, the sign-off 31 min and
 the own checks 9 min, 137 min in all, and the rebuild at `717809b` took the
-same. CI's `.ci/run` took 26 min at 8 threads on `a705446` (a clean clone
-with an empty HOME, with a layout build running beside it).
+same. CI's `.ci/run` took 20 min at 8 threads on `bbb263f` (a clean clone
+with an empty HOME).
