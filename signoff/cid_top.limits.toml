@@ -105,10 +105,9 @@ min = 2
 figure = "bench_max_pt_latency_cycles"
 max = 2
 
-# Outline at RTL freeze: 46% starting utilization in a 1.6:1 die, 2,815.66 x 1,759.84 um
+# Outline: no larger than revision 0's 2,815.66 x 1,759.84 um until revision 2's freeze sets its own 46% die
 [[goal]]
 figure = "die_area_um2"
-min = 4955000
 max = 4955200
 
 [[goal]]
@@ -116,3 +115,12 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.599
 max = 1.601
+
+# Revision 2 recovery: workload power and synthesized cells against the reference layout's 119.40 mW and 68,321
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
+[[goal]]
+figure = "synth_cells"
+max = 62000
