@@ -102,7 +102,7 @@ $(BUILD)/5_scan.odb: $(BUILD)/scan.sum
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG)/scan.log
 
 global_place_settings = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
-$(BUILD)/global_place.sum: $(BUILD)/5_scan.odb flow/global_place.tcl flow/spare_cells.tcl $(FLOW_COMMON)
+$(BUILD)/global_place.sum: $(BUILD)/5_scan.odb flow/global_place.tcl $(FLOW_COMMON)
 $(BUILD)/6_global_place.odb: $(BUILD)/global_place.sum
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/global_place.log
 
@@ -116,9 +116,13 @@ $(BUILD)/9_clock_tree.odb: $(BUILD)/clock_tree.sum
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
-$(BUILD)/global_route.sum: $(BUILD)/9_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON)
+# The spare clusters go in at the end of the repair on global routes, after the last cells that become D drivers
+# in number (eco/spares.mk sets the reach and the grid).
+global_route_settings = SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH)
+$(BUILD)/global_route.sum: $(BUILD)/9_clock_tree.odb flow/global_route.tcl flow/spare_cells.tcl eco/spare_plan.py \
+  analysis/flow_settings.py $(FLOW_COMMON)
 $(BUILD)/10_global_route.odb: $(BUILD)/global_route.sum
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/global_route.log
+	SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/global_route.log
 
 $(BUILD)/detail_route.sum: $(BUILD)/10_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(BUILD)/11_detail_route.odb: $(BUILD)/detail_route.sum

@@ -149,7 +149,8 @@ picture:
 # Whole sign-off: the layout from synthesis, the command on it, then the project's own checks on the final netlist
 # and database. Every check runs, and make fails at the end if the command or any check failed.
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-port-paths check-port-paths-detects check-scan four-state scan-shift test-latency
+FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-port-paths check-port-paths-detects check-scan four-state scan-shift test-latency \
+	check-spare-cover check-spare-cover-detects
 signoff:
 	mkdir -p build/signoff
 	$(MAKE) gds

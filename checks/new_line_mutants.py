@@ -47,16 +47,21 @@ def copy_rtl(root, folder, mutation):
     return os.path.join(folder, "rtl")
 
 
-def first_failure(probe, binary, folder):
+def failing_runs(probe, binary, folder, every):
+    """Failing runs in order, all of them when every is set, otherwise the first one."""
+    failures = []
     for run in RUNS:
         name = run.lstrip("+")
         try:
             text = probe.run_logs(binary, [(name, [run])], folder)[name]
         except subprocess.TimeoutExpired:
-            return name + ", hung"
-        if probe.bench_failed([line.strip() for line in text.splitlines()]):
-            return name
-    return None
+            failures.append(name + ", hung")
+        else:
+            if probe.bench_failed([line.strip() for line in text.splitlines()]):
+                failures.append(name)
+        if failures and not every:
+            break
+    return failures
 
 
 def main():
@@ -95,14 +100,18 @@ def main():
             print(f"ERROR {name}: the copy does not build")
             failed = True
             continue
-        failure = first_failure(probe, binary, folder)
+        # The unmutated copy goes through every run, so that each failing one is listed, and the mutants are
+        # skipped if any failed. A mutant is killed by its first failing run.
+        failures = failing_runs(probe, binary, folder, every=mutation is None)
         if mutation is None:
-            print(f"FAIL unmutated copy: {failure}" if failure else "PASS unmutated copy: " + ", ".join(RUNS),
-                  flush=True)
-            if failure:
+            for failure in failures:
+                print(f"FAIL unmutated copy: {failure}", flush=True)
+            if failures:
+                print(f"FAIL unmutated copy: {len(failures)} of {len(RUNS)} runs failed, mutants not run", flush=True)
                 return 1
-        elif failure:
-            print(f"KILLED {name} ({failure})", flush=True)
+            print("PASS unmutated copy: " + ", ".join(RUNS), flush=True)
+        elif failures:
+            print(f"KILLED {name} ({failures[0]})", flush=True)
         else:
             print(f"SURVIVED {name}", flush=True)
             failed = True

@@ -989,9 +989,62 @@ SPARE_REACH=62`` on release 1.3's build, which lists the pins at y = 1,330.61
 um). A centre stays 10 um and half the cluster's 8.16 um height below the
 blockage's edge at 1,287.00 um.
 
-The plan is built with the recovery. Until then ``flow/spare_cells.tcl``
-still places the 24 clusters by register count, as in revision 0, and the
-reference layout carries those.
+The plan is now part of the flow. Global placement places no spares, since
+the clock tree, the repair on global routes and the repair after routing add
+about 13,000 buffers and resized cells, many of which become D drivers. The
+clusters go in at the end of the global route stage instead, after the hold
+repair and its legalization, and the incremental global route that closes
+that repair also routes their tie nets. ``flow/spare_cells.tcl`` runs
+``eco/spare_plan.py`` on a copy of the layout as it stands, with
+``SPARE_REACH`` and ``SPARE_PITCH``, builds each planned cluster around its
+centre as before and legalizes the new cells with every other cell locked, so
+nothing else moves. Where the rows are full the legalizer spreads a cluster
+by up to about 30 um, and its centre moves with it. The stage therefore plans
+again from the clusters' legal places, for the registers that are still
+beyond the reach, and places those clusters in the same way. It stops when a
+round plans no cluster, and fails after six rounds. The names, the tie nets
+and dont_touch stay as they were.
+
+We tried this on a copy of the reference's clock-tree database with its 24
+clusters taken out, running the global route stage at 4 threads. The first
+round planned 236 clusters and left 123 registers beyond 70 um once the
+clusters were legal. The later rounds added 34, 4 and 2, and the fifth
+planned none:
+
+========================  ==============
+Figure                    Trial
+========================  ==============
+clusters                  276
+spare cells               3,864
+cell area                 22,101.2 um2
+leakage at ss             0.0108 mW
+largest move of a cell    21.8 um
+clk setup slack, ss       -0.006 ns (reference -0.015 ns)
+clk hold slack            +0.038 ns (reference +0.035 ns)
+========================  ==============
+
+The spares' inputs are held by the tie nets, so leakage is all they draw.
+Power analysis also gives them internal power from its default input
+activity, which we leave out. The detailed route of this layout was not run,
+so its run time with the extra tie nets is not known.
+
+``make check-spare-cover`` (``checks/spare_cover.py``) checks a database,
+``$(BUILD)/final.odb`` by default (``SPARE_COVER_DB``). It takes each
+cluster's centre as the mean of its cells' centres and fails if any
+register's D driver lies farther than ``SPARE_REACH`` from every centre. It
+also fails if a cluster lacks a cell of the make-up, if a cell or driver is
+not placed, if a group of the plan has no register or if the database is
+missing. ``make signoff`` runs it and ``make check-spare-cover-detects`` on
+the final database. The failing cases are a reach 20 um shorter, a copy of the
+database without the clusters within 140 um of the D driver of the first
+``u_registers`` flop by name (``checks/spare_cover_mutant.tcl``) and a
+missing database.
+
+The trial's clusters, copied into the reference's final database in place of
+its own, still cover every register (largest distance 70.0 um), so the repair
+after routing moved no D driver out of reach there. The reference's final
+database with its own 24 clusters fails the check, with 8,063 registers
+beyond the reach.
 
 Clock trees
 -----------

@@ -95,6 +95,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True,
                         help="um, Manhattan from the D driver's pin to a cluster centre")
     parser.add_argument("--pitch", type=float, default=5.0, help="um, grid of candidate centres")
+    parser.add_argument("--keep-present", action="store_true",
+                        help="plan only for the registers beyond reach of the clusters already in the database")
     args = parser.parse_args()
 
     if not os.path.isfile(args.db):
@@ -198,13 +200,16 @@ def main():
     pitch = round(args.pitch * dbu)
     columns = range(left + (core.xMin() - left) % pitch, right + 1, pitch)
     lines = range(bottom + (core.yMin() - bottom) % pitch, top + 1, pitch)
+    present_centres = [(sum(p[0] for p in members) / len(members), sum(p[1] for p in members) / len(members))
+                       for members in present.values()]
     points = sorted({(x, y) for _, _, _, x, y in registers})
+    if args.keep_present:
+        reach = args.reach * dbu + 1e-6
+        points = [(x, y) for x, y in points
+                  if not any(abs(cx - x) + abs(cy - y) <= reach for cx, cy in present_centres)]
     centres, candidates = cover(points, columns, lines, allowed, round(args.reach * dbu))
 
     # Nearest planned and present cluster of each register
-    present_centres = [(sum(p[0] for p in members) / len(members), sum(p[1] for p in members) / len(members))
-                       for members in present.values()]
-
     def nearest(x, y, sites):
         if not sites:
             return None, float("inf")
@@ -218,6 +223,8 @@ def main():
     for group, name, driver, x, y in registers:
         cluster, distance = nearest(x, y, centres)
         _, before = nearest(x, y, present_centres)
+        if args.keep_present and before <= distance:
+            cluster, distance = None, before
         if cluster is not None:
             per_cluster[cluster] += 1
             served[cluster].add(group)

@@ -1,7 +1,7 @@
 # Spare clusters by distance and the outline for a cell area
 
 .PHONY: spare-plan spare-plan-detects outline-table reach-measure reach-measure-detects reach-fit reach-fit-detects \
-	spare-shrink spare-shrink-detects
+	spare-shrink spare-shrink-detects check-spare-cover check-spare-cover-detects
 
 # Spare plan on a placed layout
 # The reach is the wire an a22oi_1, the weakest of the commonest drive-1 gates, drives at ss to 0.675 ns of
@@ -27,6 +27,38 @@ spare-plan-detects:
 	  --reach $(SPARE_REACH) > $(SPARE_PLAN_OUT).missing.log 2>&1; then \
 	  echo "spare plan passed without a database"; exit 1; fi
 	tail -1 $(SPARE_PLAN_OUT).missing.log
+
+# Spare cover of the final layout: every register's D driver within SPARE_REACH of a cluster's centre
+SPARE_COVER_DB ?= $(BUILD)/final.odb
+SPARE_COVER_OUT ?= $(BUILD)/reports/spare_cover.txt
+
+check-spare-cover:
+	mkdir -p $(dir $(SPARE_COVER_OUT))
+	$(OPENROAD) -python checks/spare_cover.py --db $(SPARE_COVER_DB) --reach $(SPARE_REACH) --out $(SPARE_COVER_OUT)
+
+# A reach 20 um shorter, a copy without the clusters near a register block flop's D driver and a missing database
+# must fail, each with its own message
+check-spare-cover-detects:
+	mkdir -p $(dir $(SPARE_COVER_OUT))
+	@if $(OPENROAD) -python checks/spare_cover.py --db $(SPARE_COVER_DB) --reach $$(awk 'BEGIN {print $(SPARE_REACH) - 20}') \
+	  --out $(SPARE_COVER_OUT).short > $(SPARE_COVER_OUT).short.log 2>&1; then \
+	  echo "FAIL: the spare cover check passed a reach 20 um shorter"; exit 1; fi
+	grep '^FAIL spare cover: .* beyond' $(SPARE_COVER_OUT).short.log
+	SPARE_REACH=$(SPARE_REACH) CHECK_DB=$(SPARE_COVER_DB) MUTANT_DB=$(SPARE_COVER_OUT).removed.odb \
+	  $(OPENROAD) checks/spare_cover_mutant.tcl > $(SPARE_COVER_OUT).removed_copy.log 2>&1 \
+	  || { tail -3 $(SPARE_COVER_OUT).removed_copy.log; echo "FAIL: no copy without clusters"; exit 1; }
+	grep '^removed' $(SPARE_COVER_OUT).removed_copy.log
+	@if $(OPENROAD) -python checks/spare_cover.py --db $(SPARE_COVER_OUT).removed.odb --reach $(SPARE_REACH) \
+	  --out $(SPARE_COVER_OUT).removed > $(SPARE_COVER_OUT).removed.log 2>&1; then \
+	  rm -f $(SPARE_COVER_OUT).removed.odb; echo "FAIL: the spare cover check passed a copy without clusters"; exit 1; fi
+	rm -f $(SPARE_COVER_OUT).removed.odb
+	grep -m1 '^[0-9.]* register block ' $(SPARE_COVER_OUT).removed \
+	  || { echo "FAIL: the spare cover check failed the copy, but not on the register block"; exit 1; }
+	@if $(OPENROAD) -python checks/spare_cover.py --db $(SPARE_COVER_DB).missing --reach $(SPARE_REACH) \
+	  --out $(SPARE_COVER_OUT).missing > $(SPARE_COVER_OUT).missing.log 2>&1; then \
+	  echo "FAIL: the spare cover check passed without a database"; exit 1; fi
+	grep '^FAIL spare cover: no database' $(SPARE_COVER_OUT).missing.log
+	@echo "PASS: the spare cover check rejected a shorter reach, a copy without clusters and a missing database"
 
 # Outline for the frozen cell area, checked against the build's floorplan log, and for smaller areas
 OUTLINE_AREAS ?= 450000 400000 350000

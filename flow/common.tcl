@@ -121,17 +121,18 @@ proc set_sram_margins {} {
   set handle [open $func_sdc]
   set text [read $handle]
   close $handle
-  foreach check {setup hold} {
-    set base ""
-    set pattern [format {^set_clock_uncertainty -%s (\S+) \[get_clocks \{?([^\]\}]*)\}?\]} $check]
-    foreach {line value names} [regexp -all -inline -line $pattern $text] {
-      if {$clocks in $names} {
-        set base $value
-      }
+  set bases {}
+  set pattern {^set_clock_uncertainty -(setup|hold) (\S+) \[get_clocks \{?([^\]\}]*)\}?\]}
+  foreach {line check value names} [regexp -all -inline -line $pattern $text] {
+    if {$clocks in $names} {
+      dict set bases $check $value
     }
-    if {$base eq ""} {
+  }
+  foreach check {setup hold} {
+    if {![dict exists $bases $check]} {
       error "no $check uncertainty for $clocks in $func_sdc"
     }
+    set base [dict get $bases $check]
     set margin [set sram_${check}_margin]
     set_clock_uncertainty -$check [expr {$base + $margin}] $pins
     puts "SRAM inputs: $check uncertainty $base + $margin ns at [llength $pins] clock pins of $clocks"

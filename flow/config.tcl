@@ -98,8 +98,8 @@ set write_pin_buffer_prefix write_pin_buffer
 set write_pin_reach 12.0
 
 # Spare cells
-# Each cluster holds the cells below and a tie cell of its own. Clusters follow the registers, most of them
-# those of the realignment, combiner and detector, and keep the clearance from the macro halos and the core edge.
+# Each cluster holds the cells below and a tie cell of its own, and keeps the clearance from the macro halos, the
+# channel blockages and the core edge.
 set spare_prefix spare_
 set spare_cluster {
   sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4
@@ -107,9 +107,6 @@ set spare_cluster {
   sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__nor2_2
   sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__mux2_1
 }
-set spare_focus {u_realign.* u_combiner* u_detector.*}
-set spare_focus_clusters 16
-set spare_other_clusters 8
 set spare_clearance 10.0
 
 # Clock tree

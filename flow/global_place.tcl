@@ -79,7 +79,6 @@ foreach net [lsort -unique $held] {
 }
 puts "pass-through: [expr {[llength $stages] / 4}] flops beside their pins"
 connect_supplies
-source [file join [file dirname [info script]] spare_cells.tcl]
 
 check_macros
 estimate_parasitics -placement

@@ -55,6 +55,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 unset_sram_margins
 global_route -start_incremental
 detailed_placement
+source [file join [file dirname [info script]] spare_cells.tcl]
 global_route -end_incremental
 set_dont_touch $write_pin_cells
 foreach inst $write_pin_insts {

@@ -43,6 +43,22 @@ foreach line [split $misses \n] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
+
+# Macro keep-outs
+# A midpoint over a macro sent such a buffer 96 um off its net in legalization, so the buffer goes to the point of
+# the line from driver to loads nearest its middle that clears every macro's halo by the buffer's own size.
+set buffer_master [[ord::get_db] findMaster $mopup_buffer]
+set clear_x [expr {round($macro_halo * $dbu) + [$buffer_master getWidth]}]
+set clear_y [expr {round($macro_halo * $dbu) + [$buffer_master getHeight]}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] - $clear_x}] [expr {[$box yMin] - $clear_y}] \
+      [expr {[$box xMax] + $clear_x}] [expr {[$box yMax] + $clear_y}]]
+  }
+}
+
 set count 0
 foreach name [dict keys $long_nets] {
   set driver ""
@@ -65,12 +81,56 @@ foreach name [dict keys $long_nets] {
     set sum_y [expr {$sum_y + $y}]
   }
   lassign [$driver getLocation] driver_x driver_y
-  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
-  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set load_y [expr {$sum_y / [llength $loads]}]
+
+  # Stretches of the line over the keep-outs, as fractions of its length
+  set dx [expr {$load_x - $driver_x}]
+  set dy [expr {$load_y - $driver_y}]
+  set covered {}
+  foreach box $keep_outs {
+    lassign $box x_min y_min x_max y_max
+    set enter 0.0
+    set leave 1.0
+    foreach step [list [expr {-$dx}] $dx [expr {-$dy}] $dy] \
+      room [list [expr {$driver_x - $x_min}] [expr {$x_max - $driver_x}] [expr {$driver_y - $y_min}] [expr {$y_max - $driver_y}]] {
+      if {$step == 0} {
+        if {$room < 0} {
+          set leave -1.0
+        }
+      } elseif {$step < 0} {
+        set enter [expr {max($enter, double($room) / $step)}]
+      } else {
+        set leave [expr {min($leave, double($room) / $step)}]
+      }
+    }
+    if {$enter < $leave} {
+      lappend covered [list $enter $leave]
+    }
+  }
+  set best ""
+  foreach fraction [concat 0.5 {*}[lmap stretch $covered {list [expr {[lindex $stretch 0] - 1e-4}] [expr {[lindex $stretch 1] + 1e-4}]}]] {
+    if {$fraction < 0.0 || $fraction > 1.0} continue
+    set clear 1
+    foreach stretch $covered {
+      if {$fraction > [lindex $stretch 0] && $fraction < [lindex $stretch 1]} {
+        set clear 0
+      }
+    }
+    if {$clear && ($best eq "" || abs($fraction - 0.5) < abs($best - 0.5))} {
+      set best $fraction
+    }
+  }
+  if {$best eq ""} {
+    error "route_mopup: no point clear of the macros between the driver and the loads of $name"
+  }
+  set x [expr {($driver_x + $best * $dx) / $dbu}]
+  set y [expr {($driver_y + $best * $dy) / $dbu}]
   incr count
   insert_buffer -net $name -buffer_cell $mopup_buffer -location [list $x $y] -buffer_name mopup_buffer_$count \
     -net_name mopup_net_$count
-  puts "route_mopup: mopup_buffer_$count ($mopup_buffer) at ([format %.1f $x], [format %.1f $y]) on $name"
+  puts "route_mopup: mopup_buffer_$count ($mopup_buffer) at ([format %.1f $x], [format %.1f $y]), [format %.2f $best] of the\
+    way from the driver, on $name"
 }
 puts "route_mopup: $count buffers on nets over their limits after repair_design"
 report_stage_timing route_mopup_after

@@ -338,12 +338,13 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   # clock arrival at the port registers. Flops behind a clock gate are clocked later than the rest (three chain ends
   # on the register file's gates came 0.7 ns after the mean at ss in the first closure build), so each end takes
   # the nearest ungated flop in the order.
-  set free [lsearch -exact [lmap inst $order {behind_gate $inst}] 0]
+  set flags [lmap inst $order {behind_gate $inst}]
+  set free [lsearch -exact $flags 0]
   if {$free < 0} {
     error "chain $chain has no flop outside the clock gates"
   }
   set order [linsert [lreplace $order $free $free] 0 [lindex $order $free]]
-  set flags [lmap inst $order {behind_gate $inst}]
+  set flags [linsert [lreplace $flags $free $free] 0 0]
   set free [expr {[llength $order] - 1 - [lsearch -exact [lreverse $flags] 0]}]
   if {$free == 0 && [llength $order] > 1} {
     error "chain $chain has one flop outside the clock gates"
