@@ -7,16 +7,30 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
-# SRAM clock pins
-# The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. We take
-# their clock pins off the net for the build and then feed each from the register tree (below).
-set sram_clock_pins {}
+# SRAM clock gates
+# Every SRAM clock pin has a clock gate of its own, and the tree builder gives such a gate a tree of its own, which
+# clocks the macro well ahead of the registers. We take the gates' clock inputs off the net for the build and then
+# feed them from the register tree (below).
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
-    lappend sram_clock_pins $iterm [[$iterm getNet] getName]
-    $iterm disconnect
+  foreach pin_name {clk0 clk1} {
+    set pin [$inst findITerm $pin_name]
+    set net [$pin getNet]
+    set gate ""
+    if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate eq ""} {
+      error "[$inst getName]/$pin_name is not driven by a clock gate of its own"
+    }
+    set clock_input [$gate findITerm CLK]
+    lappend sram_gates $inst $pin_name $gate [[$clock_input getNet] getName]
+    $clock_input disconnect
   }
 }
 
@@ -40,16 +54,75 @@ proc buffered_nets_of {root_name} {
   return $found
 }
 
-# Each SRAM clock pin takes a clock buffer of its own beside it. Both are fed by a relay buffer placed beside the
-# driver of the register leaf nearest to port 0's pin, on that driver's input net, so that the SRAM sits one
-# buffer below a leaf's depth and the long wire to the macro (up to 700 um for the sample memories) loads neither
-# a register's leaf nor the net above it. Hung on the leaf itself, the wire gave its registers 0.69 ns of clock
-# slew; hung on the net above, it clocked that net's registers 0.7 ns late. Port 1 is deselected; its pin sits on
-# the far side of the macro.
-set sram_clock_buffers 0
-foreach {iterm root_name} $sram_clock_pins {
-  if {[[$iterm getMTerm] getName] ne "clk0"} continue
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# Keep-out channels, drawn as the floorplan check draws them: beyond each macro row's outer edge, and between
+# neighbouring macros of a row except around the ring channel and the open area
+proc macro_box {wrapper} {
+  set box [[[ord::get_db_block] findInst $wrapper.u_sram] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+set core_area [$block getCoreArea]
+lassign [lmap value [list [$core_area xMin] [$core_area yMin] [$core_area xMax] [$core_area yMax]] \
+  {ord::dbu_to_microns $value}] core_left core_bottom core_right core_top
+set north_macros [lmap {wrapper orientation} $north_row {set wrapper}]
+set south_macros [lmap {wrapper orientation above} $south_row {set wrapper}]
+set channels {}
+foreach wrapper $north_macros {
+  lassign [macro_box $wrapper] left bottom right top
+  lappend channels [list $left $top $right $core_top]
+}
+foreach wrapper $south_macros {
+  lassign [macro_box $wrapper] left bottom right top
+  lappend channels [list $left $core_bottom $right $bottom]
+}
+foreach row [list $north_macros $south_macros] {
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    if {[list $west $east] in [list $ring_channel $open_area]} continue
+    lassign [macro_box $west] - west_bottom west_right west_top
+    lassign [macro_box $east] east_left east_bottom - east_top
+    lappend channels [list $west_right [expr {max($west_bottom, $east_bottom)}] $east_left [expr {min($west_top, $east_top)}]]
+  }
+}
+set halo_boxes {}
+foreach wrapper [concat $north_macros $south_macros] {
+  lassign [macro_box $wrapper] left bottom right top
+  lappend halo_boxes [list [expr {$left - $macro_halo}] [expr {$bottom - $macro_halo}] [expr {$right + $macro_halo}] \
+    [expr {$top + $macro_halo}]]
+}
+proc channel_at {x y} {
+  foreach channel $::channels {
+    lassign $channel x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      return $channel
+    }
+  }
+  return ""
+}
+
+# SRAM clock feeds
+# Each SRAM's two gates are fed by a relay buffer placed beside the driver of the register leaf nearest to port 0's
+# pin, on that driver's input net, so that the long wire to the macro (up to 700 um for the sample memories) loads
+# neither a register's leaf nor the net above it. Hung on the leaf itself, the wire gave its registers 0.69 ns of
+# clock slew; hung on the net above, it clocked that net's registers 0.7 ns late. Each gate stands beside its pin and
+# drives it directly, and a clock buffer of its own beside the gate takes the feed, so that the macro sits a buffer
+# and a gate below a leaf's depth. Fed straight from the relay, the gates' clock pins read 0.28 to 0.41 ns of slew at
+# tt (limit 0.15 ns). A gate may not stand in a keep-out channel, so a pin that faces one (most port 1 pins face the
+# die edge) gets its gate at the nearest place outside it.
+set gate_master [[lindex $sram_gates 2] getMaster]
+set gate_width [ord::dbu_to_microns [$gate_master getWidth]]
+set gate_height [ord::dbu_to_microns [$gate_master getHeight]]
+set dbu [$block getDbUnitsPerMicron]
+set sram_feeds {}
+foreach {sram pin_name gate root_name} $sram_gates {
+  lappend gates_of([$sram getName]) $pin_name $gate $root_name
+}
+foreach sram_name [lsort [array names gates_of]] {
+  set sram [$block findInst $sram_name]
+  set roots [lsort -unique [lmap {pin_name gate root_name} $gates_of($sram_name) {set root_name}]]
+  if {[llength $roots] != 1} {
+    error "the clock gates of $sram_name hang on [llength $roots] clock nets ($roots)"
+  }
+  set root_name [lindex $roots 0]
+  lassign [[$sram findITerm clk0] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   if {![info exists tree_nets($root_name)]} {
@@ -67,9 +140,8 @@ foreach {iterm root_name} $sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "no register leaf of $root_name near [[$iterm getInst] getName]/clk0"
+    error "no register leaf of $root_name near $sram_name/clk0"
   }
-  set sram [$iterm getInst]
   set leaf_driver ""
   foreach driver [$best getITerms] {
     if {[$driver isOutputSignal] && [string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
@@ -77,33 +149,77 @@ foreach {iterm root_name} $sram_clock_pins {
     }
   }
   if {$leaf_driver eq ""} {
-    error "the register leaf [$best getName] nearest to [$sram getName]/clk0 has no clock buffer driving it"
+    error "the register leaf [$best getName] nearest to $sram_name/clk0 has no clock buffer driving it"
   }
-  set relay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$sram getName]_clock_relay]
-  set feed [odb::dbNet_create $block [$sram getName]_clock_feed]
+  set relay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${sram_name}_clock_relay]
+  set feed [odb::dbNet_create $block ${sram_name}_clock_feed]
   $feed setSigType CLOCK
   [$relay findITerm A] connect [[$leaf_driver findITerm A] getNet]
   [$relay findITerm X] connect $feed
   lassign [$leaf_driver getLocation] relay_x relay_y
   $relay setLocation $relay_x $relay_y
   $relay setPlacementStatus PLACED
-  incr sram_clock_buffers
-  foreach pin_name {clk0 clk1} {
-    set pin [$sram findITerm $pin_name]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$sram getName]_${pin_name}_buffer]
-    set net [odb::dbNet_create $block [$sram getName]_${pin_name}]
-    $net setSigType CLOCK
+  lappend sram_feeds [$feed getName]
+
+  lassign [macro_box [regsub {\.u_sram$} $sram_name ""]] left bottom right top
+  set moves {}
+  foreach {pin_name gate root_name} $gates_of($sram_name) {
+    lassign [[$sram findITerm $pin_name] getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    # Beside the pin, outside the macro's halo, on the face the pin lies on
+    set faces [list [expr {$y - $bottom}] [expr {$top - $y}] [expr {$x - $left}] [expr {$right - $x}]]
+    switch [lindex [lsort -real -indices $faces] 0] {
+      0 { set spot [list [expr {$x - $gate_width / 2}] [expr {$bottom - $macro_halo - $gate_height}]] }
+      1 { set spot [list [expr {$x - $gate_width / 2}] [expr {$top + $macro_halo}]] }
+      2 { set spot [list [expr {$left - $macro_halo - $gate_width}] [expr {$y - $gate_height / 2}]] }
+      3 { set spot [list [expr {$right + $macro_halo}] [expr {$y - $gate_height / 2}]] }
+    }
+    set channel [channel_at {*}$spot]
+    if {$channel ne ""} {
+      lassign $spot spot_x spot_y
+      lassign $channel x1 y1 x2 y2
+      set best_spot ""
+      foreach candidate [list [list [expr {$x1 - $macro_halo - $gate_width}] $spot_y] [list [expr {$x2 + $macro_halo}] $spot_y] \
+          [list $spot_x [expr {$y1 - $macro_halo - $gate_height}]] [list $spot_x [expr {$y2 + $macro_halo}]]] {
+        lassign $candidate cx cy
+        if {$cx < $core_left || $cy < $core_bottom || $cx + $gate_width > $core_right || $cy + $gate_height > $core_top} continue
+        if {[channel_at $cx $cy] ne ""} continue
+        set clear 1
+        foreach halo $halo_boxes {
+          lassign $halo hx1 hy1 hx2 hy2
+          if {$cx < $hx2 && $cx + $gate_width > $hx1 && $cy < $hy2 && $cy + $gate_height > $hy1} {
+            set clear 0
+          }
+        }
+        if {!$clear} continue
+        set distance [expr {abs($cx - $spot_x) + abs($cy - $spot_y)}]
+        if {$best_spot eq "" || $distance < [lindex $best_spot 0]} {
+          set best_spot [list $distance $cx $cy]
+        }
+      }
+      if {$best_spot eq ""} {
+        error "no place outside the keep-out channels for the clock gate of $sram_name/$pin_name"
+      }
+      set spot [lrange $best_spot 1 2]
+    }
+    lassign $spot spot_x spot_y
+    $gate setLocation [expr {round($spot_x * $dbu)}] [expr {round($spot_y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${sram_name}_${pin_name}_buffer]
+    set gate_clock [odb::dbNet_create $block ${sram_name}_${pin_name}_gate_clock]
+    $gate_clock setSigType CLOCK
     [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    $pin connect $net
-    $buffer setLocation $pin_x $pin_y
+    [$buffer findITerm X] connect $gate_clock
+    [$gate findITerm CLK] connect $gate_clock
+    $buffer setLocation [expr {round(($spot_x + $gate_width) * $dbu)}] [expr {round($spot_y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    incr sram_clock_buffers
+    lappend moves [format "%s %.0f um" $pin_name [expr {abs($spot_x + $gate_width / 2 - $x) + abs($spot_y + $gate_height / 2 - $y)}]]
   }
-  puts "[$sram getName] clock relay beside [$leaf_driver getName]; nearest register [format %.0f [ord::dbu_to_microns $best_distance]] um from clk0"
+  puts [format "%s clock relay beside %s, nearest register %.0f um from clk0; gates from their pins: %s" $sram_name \
+    [$leaf_driver getName] [ord::dbu_to_microns $best_distance] [join $moves ", "]]
 }
-puts "SRAM clock buffers: $sram_clock_buffers"
+puts "SRAM clock feeds: [llength $sram_feeds] relays, each gate behind a clock buffer of its own ([expr {[llength $sram_gates] / 4}] gates)"
 
 # Pass-through clock trunk
 # The pass-through registers stand in two columns by the west and east edges. The tree builder put the top of their
@@ -559,12 +675,24 @@ repair_design -slew_margin 40 -cap_margin 30
 
 set_sram_margins
 repair_timing -setup -setup_margin [expr {$setup_margin + $routing_allowance}] -repair_tns 100
+# The write pin buffers are held against removal, and the hold repair stops (RSZ-3009) on a net whose only load is
+# one of them, as the first trial with the SRAM clock gates did on u_sample0 din0[9]. They are released for the hold
+# repair alone, so that it buffers the net ahead of them.
+set write_pin_cells [get_cells ${write_pin_buffer_prefix}*]
+unset_dont_touch $write_pin_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_touch $write_pin_cells
 unset_sram_margins
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose
+foreach {sram pin_name gate root_name} $sram_gates {
+  lassign [$gate getLocation] x y
+  if {[channel_at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] ne ""} {
+    error "the clock gate of [$sram getName]/$pin_name was legalized into a keep-out channel"
+  }
+}
 connect_supplies
 
 check_macros

@@ -261,6 +261,7 @@ module cid_top #(
 
   cid_sram_512x32 u_sample0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable0(sample_write_enable[0]),
     .write0(1'b1),
     .address0(sample_write_address),
@@ -273,6 +274,7 @@ module cid_top #(
 
   cid_sram_512x32 u_sample1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable0(sample_write_enable[1]),
     .write0(1'b1),
     .address0(sample_write_address),
@@ -350,6 +352,7 @@ module cid_top #(
 
   cid_sram_256x32 u_code (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(code_memory_enable),
     .write(code_memory_write),
     .address(code_memory_address),
@@ -360,6 +363,7 @@ module cid_top #(
   // Partial banks, written by the correlator and read by the rotator, never in one cycle
   cid_sram_256x32 u_partial0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(partial_we[0] | partial_re[0]),
     .write(partial_we[0]),
     .address(partial_we[0] ? partial_waddr : partial_raddr),
@@ -369,6 +373,7 @@ module cid_top #(
 
   cid_sram_256x32 u_partial1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(partial_we[1] | partial_re[1]),
     .write(partial_we[1]),
     .address(partial_we[1] ? partial_waddr : partial_raddr),
@@ -499,6 +504,7 @@ module cid_top #(
     .READ_PORT(1'b0)
   ) u_combiner_i (
     .clk(clk),
+    .scan_en(scan_en),
     .enable0(combiner_enable),
     .write0(combiner_write),
     .address0(combiner_address),
@@ -513,6 +519,7 @@ module cid_top #(
     .READ_PORT(1'b0)
   ) u_combiner_q (
     .clk(clk),
+    .scan_en(scan_en),
     .enable0(combiner_enable),
     .write0(combiner_write),
     .address0(combiner_address),

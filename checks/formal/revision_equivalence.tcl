@@ -29,14 +29,26 @@ proc first_of {items} {
   return $shown
 }
 
-proc proved {left right} {
+proc proved {left right {selection read} {assumptions {}}} {
   global build
-  tee -o $build/sat.txt sat -timeout 120 -prove $left $right read
+  tee -o $build/sat.txt sat -timeout 120 {*}$assumptions -prove $left $right {*}$selection
   set text [join [lines_of $build/sat.txt] \n]
   if {[string match "*SAT proof finished - no model found: SUCCESS!*" $text]} { return 1 }
   if {[string match "*SAT proof finished - model found: FAIL!*" $text]} { return 0 }
   verdict "FAIL: sat gave no verdict on $left = $right, see $build/sat.txt"
 }
+
+proc selected {args} {
+  global build
+  tee -q -o $build/selected.txt select -list {*}$args
+  return [lmap item [lines_of $build/selected.txt] {regsub {^[^/]*/} $item {}}]
+}
+
+# A clock gate that passes its clock unchanged
+set open_gate $build/open_gate.v
+set channel [open $open_gate w]
+puts $channel "module cid_proof_open_gate (input CLK, input GATE, input SCE, output GCLK);\n  assign GCLK = CLK;\nendmodule"
+close $channel
 
 # Both revisions, flat, arrays as registers
 # The SRAM macros and the clock gate cell stay black boxes, read from the bench models' port lists.
@@ -61,6 +73,30 @@ foreach {name root files} $revisions {
   # synthesis makes them.
   setundef -zero -undriven
   check -assert
+
+  # SRAM port clocks
+  # A gate on an SRAM clock pin is taken as open from here on, so that the macro's pins compare with an ungated
+  # revision's. Whether each gate is open whenever its port is selected is proved on its own below. The wires of
+  # the gate's instance are hidden, because they would give the enable's register more names than in the ungated
+  # revision.
+  set gates($name) {}
+  foreach sram [selected t:sky130_sram_*] {
+    foreach port {0 1} {
+      set gate [selected c:$sram %ci1:+\[clk$port\] %ci1:+\[GCLK\] t:sky130_fd_sc_hd__sdlclkp_4 %i]
+      if {[llength $gate] == 1} {
+        lappend gates($name) $sram $port [lindex $gate 0]
+      }
+    }
+  }
+  design -save $name.gated
+  if {[llength $gates($name)]} {
+    read_verilog $open_gate
+    chtype -set cid_proof_open_gate {*}[lmap {sram port gate} $gates($name) {string cat c:$gate}]
+    flatten
+    hierarchy -top cid_top
+    yosys rename -hide {*}[lmap {sram port gate} $gates($name) {string cat w:[regsub {\.[^.]*$} $gate {}].*}]
+    opt_clean
+  }
 
   tee -q -o $build/$name.registers.txt select -list t:\$*dff* t:\$*latch* %u %x:+\[Q\] t:\$*dff* t:\$*latch* %u %d
   design -save $name
@@ -228,12 +264,49 @@ if {$read_differences ne {}} {
   lappend reasons [first_of $read_differences]
 }
 
+# SRAM clock gates against the port selects
+# A gate must be open in every cycle in which its port's csb is low, so that the macro sees an edge wherever the
+# ungated revision's port is selected; without an edge a port acts as deselected. A gate is open when GATE or SCE
+# is high, so csb low with SCE low must give GATE high. A port whose csb is tied high needs no edge. The proof is
+# combinational with the registers as inputs, and it leaves out the gate cell itself, the timing of its latch and
+# the macro's holding its outputs while unclocked.
+set gated_ports 0
+set idle_ports 0
+foreach name {before after} {
+  if {![llength $gates($name)]} continue
+  design -load $name.gated
+  expose -evert t:sky130_*
+  expose -evert-dff
+  delete t:\$*dff*
+  delete -output w:*
+  foreach {sram port gate} $gates($name) {
+    expose w:$sram.csb$port w:$gate.GATE w:$gate.SCE
+  }
+  opt_clean
+  foreach {sram port gate} $gates($name) {
+    set select $sram.csb$port
+    if {[proved $select 1'b1 cid_top]} {
+      incr idle_ports
+    } elseif {[proved $gate.GATE 1'b1 cid_top [list -set $select 1'b0 -set $gate.SCE 1'b0]]} {
+      incr gated_ports
+    } else {
+      lappend reasons "the clock gate of $sram port $port in revision $number($name) can be shut while the port\
+is selected"
+    }
+  }
+}
+
 # Verdict
 if {$reasons eq {}} {
+  set gate_note ""
+  if {$gated_ports + $idle_ports} {
+    set gate_note ", and every SRAM clock gate open whenever its port is selected ($gated_ports ports, and\
+$idle_ports more never selected)"
+  }
   verdict "PASS: revision $number(after) equals revision $number(before) but for CONFIG bits 15:8:\
 $proven equivalence points ([llength $registers(before)] registers, every output) proved with the read value's\
 bits 15:8 cut, and the read value equal in all 32 bits unless CONFIG is selected, when bits 15:8 are the other\
-fields' bits ORed with $number(before) and $number(after)"
+fields' bits ORed with $number(before) and $number(after)$gate_note"
 }
 verdict "FAIL: revision $number(after) differs from revision $number(before) beyond CONFIG bits 15:8:\
 [join $reasons {; }]"
