@@ -49,10 +49,11 @@ check-fifo-index-detects: $(FIFO_SOURCES)
 # Layout revision 2's RTL against revision 1's patched RTL, made from git
 
 REVISION_EQUIV := build/revision_equiv
-REVISION_SOURCES := checks/formal/revision_equivalence.sh checks/formal/revision_equivalence.tcl design.json $(RTL)
+REVISION_SOURCES := checks/formal/revision_equivalence.sh checks/formal/revision_equivalence.tcl flow/elaborate.tcl design.json \
+  $(RTL)
 REVISION_MUTANT := $(REVISION_EQUIV)/mutant
 
-.PHONY: check-revision-equivalence check-revision-equivalence-detects
+.PHONY: check-revision-equivalence check-revision-equivalence-detects check-revision-gates-detects
 
 check-revision-equivalence: $(REVISION_SOURCES)
 	checks/formal/revision_equivalence.sh $(REVISION_EQUIV)/check
@@ -77,3 +78,21 @@ check-revision-equivalence-detects: $(REVISION_SOURCES)
 	@grep -q "unproven outside the read value's bits 15:8, where the difference starts: .*u_registers.read_value_16_" \
 	  $(REVISION_EQUIV)/detects.txt || { echo "FAIL: the block proof did not fail at read value bit 16"; exit 1; }
 	@echo "PASS: the revision check rejected the copy with CONFIG bit 16 set"
+
+# Failing case: the port-0 clock gate of the 32x256 wrapper held open, as in the mutant that sign-off's draw left
+# alive (u_partial0.u_port0_gate.enable stuck at 1)
+REVISION_GATE_MUTANT := $(REVISION_EQUIV)/gate_mutant
+check-revision-gates-detects: $(REVISION_SOURCES)
+	@rm -rf $(REVISION_GATE_MUTANT)
+	@mkdir -p $(REVISION_GATE_MUTANT)
+	cp --parents design.json $(RTL) $(REVISION_GATE_MUTANT)
+	sed -i "/u_port0_gate/,/);/s/\.enable    (enable)/.enable    (1'b1)/" $(REVISION_GATE_MUTANT)/rtl/cid_sram_256x32.sv
+	@if cmp -s rtl/cid_sram_256x32.sv $(REVISION_GATE_MUTANT)/rtl/cid_sram_256x32.sv; then \
+	  echo "FAIL: no port-0 gate enable to change in rtl/cid_sram_256x32.sv"; exit 1; fi
+	checks/formal/revision_equivalence.sh $(REVISION_EQUIV)/gate_detects $(REVISION_GATE_MUTANT) \
+	  > $(REVISION_EQUIV)/gate_detects.txt; status=$$?; cat $(REVISION_EQUIV)/gate_detects.txt; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the check passed the copy with the port-0 gate held open"; exit 1; fi
+	@grep -q "the clock gate of u_partial0.u_sram port 0 in revision 2 can stay open while the port is deselected" \
+	  $(REVISION_EQUIV)/gate_detects.txt \
+	  || { echo "FAIL: the check failed on the held-open copy, but not on u_partial0's gate"; exit 1; }
+	@echo "PASS: the revision check rejected the copy with the port-0 gate held open"

@@ -577,6 +577,9 @@ read_constraints $func_sdc
 # gate-level bench caught it.)
 set port_skew_limit 0.3
 set port_leaf_distance 150.0
+# A leaf takes at most port_leaf_moves moved registers: one trial moved 14 onto a leaf of 8 sinks, and its last
+# register read 175.7 ps of clock slew at tt against the 150 ps limit.
+set port_leaf_moves 4
 set inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk ring_clk pt_clk rst_n ring_rst_n scan_en}} {
@@ -609,6 +612,7 @@ dict for {name entry} $port_registers {
 set mean [expr {$total / [dict size $port_registers]}]
 set leaves [register_leaves]
 set moved 0
+set taken [dict create]
 set left 0
 dict for {name entry} $port_registers {
   lassign $entry pin inst
@@ -633,6 +637,7 @@ dict for {name entry} $port_registers {
     lassign $leaf net lx ly arrival leaf_root
     if {$leaf_root ne $root} continue
     if {(abs($lx - $x) + abs($ly - $y)) / double($dbu) > $port_leaf_distance} continue
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $port_leaf_moves} continue
     set error [expr {abs($arrival + $wire - $mean)}]
     if {$error < $best_error} {
       set best $net
@@ -647,6 +652,7 @@ dict for {name entry} $port_registers {
   }
   $clock_iterm disconnect
   $clock_iterm connect $best
+  dict incr taken [$best getName]
   incr moved
   puts [format "port register %s: clock %+.3f ns from the mean, moved to %s (about %.3f ns from it)" $name \
     $offset [$best getName] $best_error]

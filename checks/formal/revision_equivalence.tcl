@@ -266,7 +266,8 @@ if {$read_differences ne {}} {
 
 # SRAM clock gates against the port selects
 # A gate must be open in every cycle in which its port's csb is low, so that the macro sees an edge wherever the
-# ungated revision's port is selected; without an edge a port acts as deselected. A gate is open when GATE or SCE
+# ungated revision's port is selected; without an edge a port acts as deselected. It must also be shut whenever
+# the port is deselected and SCE is low, or the power that the gate is for is not saved, which no bench sees. A gate is open when GATE or SCE
 # is high, so csb low with SCE low must give GATE high. A port whose csb is tied high needs no edge. The proof is
 # combinational with the registers as inputs, and it leaves out the gate cell itself, the timing of its latch and
 # the macro's holding its outputs while unclocked.
@@ -286,12 +287,20 @@ foreach name {before after} {
   foreach {sram port gate} $gates($name) {
     set select $sram.csb$port
     if {[proved $select 1'b1 cid_top]} {
-      incr idle_ports
-    } elseif {[proved $gate.GATE 1'b1 cid_top [list -set $select 1'b0 -set $gate.SCE 1'b0]]} {
-      incr gated_ports
-    } else {
+      if {[proved $gate.GATE 1'b0 cid_top [list -set $gate.SCE 1'b0]]} {
+        incr idle_ports
+      } else {
+        lappend reasons "the clock gate of $sram port $port in revision $number($name) can open although the port\
+is never selected"
+      }
+    } elseif {![proved $gate.GATE 1'b1 cid_top [list -set $select 1'b0 -set $gate.SCE 1'b0]]} {
       lappend reasons "the clock gate of $sram port $port in revision $number($name) can be shut while the port\
 is selected"
+    } elseif {![proved $gate.GATE 1'b0 cid_top [list -set $select 1'b1 -set $gate.SCE 1'b0]]} {
+      lappend reasons "the clock gate of $sram port $port in revision $number($name) can stay open while the port\
+is deselected"
+    } else {
+      incr gated_ports
     }
   }
 }
@@ -300,8 +309,8 @@ is selected"
 if {$reasons eq {}} {
   set gate_note ""
   if {$gated_ports + $idle_ports} {
-    set gate_note ", and every SRAM clock gate open whenever its port is selected ($gated_ports ports, and\
-$idle_ports more never selected)"
+    set gate_note ", and every SRAM clock gate open exactly when its port is selected or SCE is high\
+($gated_ports ports, and $idle_ports more never selected)"
   }
   verdict "PASS: revision $number(after) equals revision $number(before) but for CONFIG bits 15:8:\
 $proven equivalence points ([llength $registers(before)] registers, every output) proved with the read value's\
