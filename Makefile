@@ -76,12 +76,14 @@ $(MACROS): $(BUILD)/macros.sum
 	$(PYTHON) flow/macro_views.py --sram-dir $(PDK_LIB)/sky130_sram_macros --out $(BUILD)/macros $(SRAMS)
 
 # Flow stages
-# SYNTH_MAPPING=area maps with flow/abc_area.script and leaves timing to the layout's repairs.
-SYNTH_MAPPING ?= delay
-synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING)
-$(BUILD)/synth.sum: $(RTL) flow/synth.tcl flow/abc_$(SYNTH_MAPPING).script flow/config.tcl $(CELLS) $(MACROS)
+# SYNTH_MAPPING=unit maps the units of flow/config.tcl's timing_units for delay and the rest for area; delay and
+# area map the whole design one way.
+SYNTH_MAPPING ?= unit
+SYNTH_TIMING_SCRIPT ?= delay_unsized
+synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_TIMING_SCRIPT=$(SYNTH_TIMING_SCRIPT)
+$(BUILD)/synth.sum: $(RTL) flow/synth.tcl flow/elaborate.tcl $(wildcard flow/abc_*.script) flow/config.tcl $(CELLS) $(MACROS)
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
-	SYNTH_MAPPING=$(SYNTH_MAPPING) yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
+	SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_TIMING_SCRIPT=$(SYNTH_TIMING_SCRIPT) yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
 floorplan_settings = CELL_AREA=$(CELL_AREA)

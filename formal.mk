@@ -49,7 +49,8 @@ check-fifo-index-detects: $(FIFO_SOURCES)
 # Layout revision 2's RTL against revision 1's patched RTL, made from git
 
 REVISION_EQUIV := build/revision_equiv
-REVISION_SOURCES := checks/formal/revision_equivalence.sh checks/formal/revision_equivalence.tcl design.json $(RTL)
+REVISION_SOURCES := checks/formal/revision_equivalence.sh checks/formal/revision_equivalence.tcl flow/elaborate.tcl design.json \
+  $(RTL)
 REVISION_MUTANT := $(REVISION_EQUIV)/mutant
 
 .PHONY: check-revision-equivalence check-revision-equivalence-detects

@@ -25,6 +25,14 @@ set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 10
 set adder_map kogge-stone.v
 
+# Units mapped for delay
+# These hold every path that ended within 0.3 ns of the period at global route in the delay-mapped reference
+# layout (realignment, rotator, combiner and cid_top's own registers), and the two that missed by 0.8 and 1.0 ns
+# when the whole design was mapped for area (correlator, derotator). The detector, register block, ingress,
+# sequencer, sine table, ring node and pass-through map for area.
+set timing_units {cid_realign cid_rotator cid_combiner cid_top cid_correlator cid_derotator}
+set timing_script [expr {[info exists ::env(SYNTH_TIMING_SCRIPT)] ? $::env(SYNTH_TIMING_SCRIPT) : "delay_unsized"}]
+
 # Floorplan
 set utilization 0.46
 set die_aspect 1.6

@@ -16,26 +16,15 @@ foreach master $sram_masters {
   read_liberty -lib $build/macros/$master.lib
 }
 
-read_slang --top $design {*}$::env(RTL_FILES)
-hierarchy -check -top $design
+source [file join [file dirname [info script]] elaborate.tcl]
+elaborate $design $::env(RTL_FILES)
 
 # Generic synthesis, flat, with prefix adders
-# Arrays become registers one word at a time (no wide ports) and state machines keep the RTL's encoding, so that
-# every register keeps its RTL name and meaning and can be paired with the RTL's: with wide ports, the 24-entry
-# dump arrays became three 152-bit words whose bit names no longer followed the entries. Nor are registers merged
-# into read ports (-nordff): the realignment's fit_token, which holds cordic_token[4], went into that array's read
-# port and came back from memory_map as 13 unnamed flip-flops without its reset.
-yosys proc
-flatten
-opt_clean
-memory -nomap -nowiden -nordff
-memory_map
-opt_clean
 # SYNTH_MAPPING=area keeps Yosys's own Brent-Kung adders (57 prefix nodes in 9 levels at 32 bits, against
 # Kogge-Stone's 129 in 5) and leaves the slow paths to the layout's timing repair.
-set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "delay"}]
-if {$mapping ni {delay area}} {
-  error "SYNTH_MAPPING is $mapping, not delay or area"
+set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "unit"}]
+if {$mapping ni {delay area unit}} {
+  error "SYNTH_MAPPING is $mapping, not delay, area or unit"
 }
 if {$mapping eq "area"} {
   synth -top $design -flatten -nofsm -noabc
@@ -55,16 +44,38 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
 
-# ABC script, for delay with its target or for area
+# Logic mapping
 # Yosys fills in {D} only in its built-in scripts and passes a script file on unchanged, so we write a copy with the
 # target in place of every {D}.
-set source [open [file join [file dirname [info script]] abc_$mapping.script]]
-set script [string map [list "{D}" "-D $abc_delay_ps"] [read $source]]
-close $source
-set copy [open $build/abc_$mapping.script w]
-puts -nonewline $copy $script
-close $copy
-abc -script $build/abc_$mapping.script -liberty $slow_liberty {*}$banned -constr $build/abc.constr
+proc abc_script {name} {
+  global build abc_delay_ps
+  set source [open [file join [file dirname [info script]] abc_$name.script]]
+  set script [string map [list "{D}" "-D $abc_delay_ps"] [read $source]]
+  close $source
+  set copy [open $build/abc_$name.script w]
+  puts -nonewline $copy $script
+  close $copy
+  return $build/abc_$name.script
+}
+
+# By unit, the cells are told apart by the source file that their src attribute names, since flattening has already
+# merged the units. Cells that name none of the timing units' files, and those that name no file, map for area.
+if {$mapping eq "unit"} {
+  set selection {}
+  foreach unit $timing_units {
+    lappend selection "a:src=*/$unit.sv:*"
+    if {[llength $selection] > 1} {
+      lappend selection %u
+    }
+  }
+  yosys select -set timing_logic {*}$selection {t:$_*_} %i
+  tee -o $build/reports/synth_mapping.txt select -count {t:$_*_}
+  tee -a $build/reports/synth_mapping.txt select -count @timing_logic
+  abc -script [abc_script $timing_script] -liberty $slow_liberty {*}$banned -constr $build/abc.constr @timing_logic
+  abc -script [abc_script area] -liberty $slow_liberty {*}$banned -constr $build/abc.constr
+} else {
+  abc -script [abc_script $mapping] -liberty $slow_liberty {*}$banned -constr $build/abc.constr
+}
 setundef -zero
 # Internal buses are split into bits; ports stay buses, as the RTL declares them.
 splitnets

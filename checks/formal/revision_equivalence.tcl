@@ -8,6 +8,8 @@ set number(after) $::env(AFTER_NUMBER)
 set cut_bits {8 9 10 11 12 13 14 15}
 set reasons {}
 
+source [file join [file dirname [info script]] .. .. flow elaborate.tcl]
+
 proc lines_of {file} {
   set channel [open $file]
   set text [read $channel]
@@ -48,14 +50,7 @@ foreach {name root files} $revisions {
   foreach file $files {
     lappend paths $root/$file
   }
-  read_slang --threads 1 --top cid_top {*}$paths
-  hierarchy -check -top cid_top
-  yosys proc
-  flatten
-  opt_clean
-  memory -nomap -nowiden -nordff
-  memory_map
-  opt_clean
+  elaborate cid_top $paths --threads 1
 
   # Undefined values, such as the reads past the end of a 24-word array, are zero in both revisions, as
   # synthesis makes them.
