@@ -78,12 +78,13 @@ $(MACROS): $(BUILD)/macros.sum
 # Flow stages
 # SYNTH_MAPPING=unit maps the units of flow/config.tcl's timing_units for delay and the rest for area; delay and
 # area map the whole design one way.
-SYNTH_MAPPING ?= unit
-SYNTH_TIMING_SCRIPT ?= delay_unsized
-synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_TIMING_SCRIPT=$(SYNTH_TIMING_SCRIPT)
+SYNTH_MAPPING ?= delay
+SYNTH_TIMING_SCRIPT ?= delay
+SYNTH_ADDERS ?= kogge-stone
+synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_TIMING_SCRIPT=$(SYNTH_TIMING_SCRIPT) SYNTH_ADDERS=$(SYNTH_ADDERS)
 $(BUILD)/synth.sum: $(RTL) flow/synth.tcl flow/elaborate.tcl $(wildcard flow/abc_*.script) flow/config.tcl $(CELLS) $(MACROS)
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
-	SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_TIMING_SCRIPT=$(SYNTH_TIMING_SCRIPT) yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
+	$(synth_settings) yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
 floorplan_settings = CELL_AREA=$(CELL_AREA)

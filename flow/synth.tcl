@@ -23,11 +23,25 @@ elaborate $design $::env(RTL_FILES)
 # SYNTH_MAPPING=area keeps Yosys's own Brent-Kung adders (57 prefix nodes in 9 levels at 32 bits, against
 # Kogge-Stone's 129 in 5) and leaves the slow paths to the layout's timing repair.
 set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "unit"}]
-if {$mapping ni {delay area unit}} {
-  error "SYNTH_MAPPING is $mapping, not delay, area or unit"
+if {$mapping ni {delay delay_unsized area unit}} {
+  error "SYNTH_MAPPING is $mapping, not delay, delay_unsized, area or unit"
 }
-if {$mapping eq "area"} {
+set adders [expr {[info exists ::env(SYNTH_ADDERS)] ? $::env(SYNTH_ADDERS) : "kogge-stone"}]
+if {$mapping eq "area" || $adders eq "brent-kung"} {
   synth -top $design -flatten -nofsm -noabc
+} elseif {$adders eq "mixed"} {
+  synth -top $design -flatten -nofsm -noabc -run :fine
+  set selection {}
+  foreach unit $fast_adder_units {
+    lappend selection "a:src=*/$unit.sv:*"
+  }
+  yosys select -set fast_adders {*}$selection
+  yosys select -set fast_adders @fast_adders {t:$alu} %i
+  tee -o $build/reports/synth_adders.txt select -count {t:$alu}
+  tee -a $build/reports/synth_adders.txt select -count @fast_adders
+  techmap @fast_adders
+  techmap -map +/choices/$adder_map {t:$lcu}
+  synth -top $design -flatten -nofsm -noabc -run fine:
 } else {
   synth -top $design -flatten -nofsm -noabc -extra-map +/choices/$adder_map
 }
@@ -58,18 +72,25 @@ proc abc_script {name} {
   return $build/abc_$name.script
 }
 
-# By unit, the cells are told apart by the source file that their src attribute names, since flattening has already
-# merged the units. Cells that name none of the timing units' files, and those that name no file, map for area.
+# By unit, a gate maps for delay when it lies in the fan-in of a register of a timing unit (or of cid_top itself)
+# or of an SRAM, found by tracing back through gates to the registers, macros and ports. Flattening has merged the
+# units, and the adders and multipliers that techmap builds carry neither the unit's name nor its source file.
 if {$mapping eq "unit"} {
-  set selection {}
+  set gates {$_AND_ $_NAND_ $_OR_ $_NOR_ $_XOR_ $_XNOR_ $_ANDNOT_ $_ORNOT_ $_MUX_ $_NMUX_ $_NOT_ $_BUF_
+    $_AOI3_ $_OAI3_ $_AOI4_ $_OAI4_}
+  set names {}
   foreach unit $timing_units {
-    lappend selection "a:src=*/$unit.sv:*"
-    if {[llength $selection] > 1} {
-      lappend selection %u
+    if {$unit eq ""} {
+      lappend names {c:*} {c:*.*} %d
+    } else {
+      lappend names "c:$unit.*"
     }
   }
-  yosys select -set timing_logic {*}$selection {t:$_*_} %i
+  yosys select -set timing_names {*}$names
+  yosys select -set timing_ends @timing_names {t:sky130_fd_sc_hd__*df*} %i {t:sky130_sram_*} %u
+  yosys select -set timing_logic @timing_ends %ci1 "%ci*:+[join $gates ,]" {t:$_*_} %i
   tee -o $build/reports/synth_mapping.txt select -count {t:$_*_}
+  tee -a $build/reports/synth_mapping.txt select -count @timing_ends
   tee -a $build/reports/synth_mapping.txt select -count @timing_logic
   abc -script [abc_script $timing_script] -liberty $slow_liberty {*}$banned -constr $build/abc.constr @timing_logic
   abc -script [abc_script area] -liberty $slow_liberty {*}$banned -constr $build/abc.constr
