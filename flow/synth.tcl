@@ -16,29 +16,32 @@ foreach master $sram_masters {
   read_liberty -lib $build/macros/$master.lib
 }
 
-read_slang --top $design {*}$::env(RTL_FILES)
-hierarchy -check -top $design
+source [file join [file dirname [info script]] elaborate.tcl]
+elaborate $design $::env(RTL_FILES)
 
 # Generic synthesis, flat, with prefix adders
-# Arrays become registers one word at a time (no wide ports) and state machines keep the RTL's encoding, so that
-# every register keeps its RTL name and meaning and can be paired with the RTL's: with wide ports, the 24-entry
-# dump arrays became three 152-bit words whose bit names no longer followed the entries. Nor are registers merged
-# into read ports (-nordff): the realignment's fit_token, which holds cordic_token[4], went into that array's read
-# port and came back from memory_map as 13 unnamed flip-flops without its reset.
-yosys proc
-flatten
-opt_clean
-memory -nomap -nowiden -nordff
-memory_map
-opt_clean
 # SYNTH_MAPPING=area keeps Yosys's own Brent-Kung adders (57 prefix nodes in 9 levels at 32 bits, against
 # Kogge-Stone's 129 in 5) and leaves the slow paths to the layout's timing repair.
-set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "delay"}]
-if {$mapping ni {delay area}} {
-  error "SYNTH_MAPPING is $mapping, not delay or area"
+set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "unit"}]
+if {$mapping ni {delay delay_unsized area unit}} {
+  error "SYNTH_MAPPING is $mapping, not delay, delay_unsized, area or unit"
 }
-if {$mapping eq "area"} {
+set adders [expr {[info exists ::env(SYNTH_ADDERS)] ? $::env(SYNTH_ADDERS) : "kogge-stone"}]
+if {$mapping eq "area" || $adders eq "brent-kung"} {
   synth -top $design -flatten -nofsm -noabc
+} elseif {$adders eq "mixed"} {
+  synth -top $design -flatten -nofsm -noabc -run :fine
+  set selection {}
+  foreach unit $fast_adder_units {
+    lappend selection "a:src=*/$unit.sv:*"
+  }
+  yosys select -set fast_adders {*}$selection
+  yosys select -set fast_adders @fast_adders {t:$alu} %i
+  tee -o $build/reports/synth_adders.txt select -count {t:$alu}
+  tee -a $build/reports/synth_adders.txt select -count @fast_adders
+  techmap @fast_adders
+  techmap -map +/choices/$adder_map {t:$lcu}
+  synth -top $design -flatten -nofsm -noabc -run fine:
 } else {
   synth -top $design -flatten -nofsm -noabc -extra-map +/choices/$adder_map
 }
@@ -55,16 +58,45 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
 
-# ABC script, for delay with its target or for area
+# Logic mapping
 # Yosys fills in {D} only in its built-in scripts and passes a script file on unchanged, so we write a copy with the
 # target in place of every {D}.
-set source [open [file join [file dirname [info script]] abc_$mapping.script]]
-set script [string map [list "{D}" "-D $abc_delay_ps"] [read $source]]
-close $source
-set copy [open $build/abc_$mapping.script w]
-puts -nonewline $copy $script
-close $copy
-abc -script $build/abc_$mapping.script -liberty $slow_liberty {*}$banned -constr $build/abc.constr
+proc abc_script {name} {
+  global build abc_delay_ps
+  set source [open [file join [file dirname [info script]] abc_$name.script]]
+  set script [string map [list "{D}" "-D $abc_delay_ps"] [read $source]]
+  close $source
+  set copy [open $build/abc_$name.script w]
+  puts -nonewline $copy $script
+  close $copy
+  return $build/abc_$name.script
+}
+
+# By unit, a gate maps for delay when it lies in the fan-in of a register of a timing unit (or of cid_top itself)
+# or of an SRAM, found by tracing back through gates to the registers, macros and ports. Flattening has merged the
+# units, and the adders and multipliers that techmap builds carry neither the unit's name nor its source file.
+if {$mapping eq "unit"} {
+  set gates {$_AND_ $_NAND_ $_OR_ $_NOR_ $_XOR_ $_XNOR_ $_ANDNOT_ $_ORNOT_ $_MUX_ $_NMUX_ $_NOT_ $_BUF_
+    $_AOI3_ $_OAI3_ $_AOI4_ $_OAI4_}
+  set names {}
+  foreach unit $timing_units {
+    if {$unit eq ""} {
+      lappend names {c:*} {c:*.*} %d
+    } else {
+      lappend names "c:$unit.*"
+    }
+  }
+  yosys select -set timing_names {*}$names
+  yosys select -set timing_ends @timing_names {t:sky130_fd_sc_hd__*df*} %i {t:sky130_sram_*} %u
+  yosys select -set timing_logic @timing_ends %ci1 "%ci*:+[join $gates ,]" {t:$_*_} %i
+  tee -o $build/reports/synth_mapping.txt select -count {t:$_*_}
+  tee -a $build/reports/synth_mapping.txt select -count @timing_ends
+  tee -a $build/reports/synth_mapping.txt select -count @timing_logic
+  abc -script [abc_script $timing_script] -liberty $slow_liberty {*}$banned -constr $build/abc.constr @timing_logic
+  abc -script [abc_script area] -liberty $slow_liberty {*}$banned -constr $build/abc.constr
+} else {
+  abc -script [abc_script $mapping] -liberty $slow_liberty {*}$banned -constr $build/abc.constr
+}
 setundef -zero
 # Internal buses are split into bits; ports stay buses, as the RTL declares them.
 splitnets
