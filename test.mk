@@ -12,7 +12,8 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 test: test-model test-latency-detects
-	$(MAKE) -j5 test-function test-flow check-new-lines check-revision-equivalence check-revision-equivalence-detects
+	$(MAKE) -j5 test-function test-flow check-new-lines check-revision-equivalence check-revision-equivalence-detects \
+	  check-revision-gates-detects
 	$(MAKE) check-new-lines-detects
 	$(MAKE) test-latency
 	$(MAKE) test-short-snippets test-short-snippets-detects
