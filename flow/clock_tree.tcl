@@ -418,6 +418,7 @@ puts "nets feeding driver copies: [array size split_feed_nets], $wide_feeds cut 
 # Each second stage moves to its first stage's leaf, so that the pair needs no hold repair, and the net between
 # them is kept from every repair.
 set synchronizers 0
+set synchronizer_stages {}
 foreach inst [$block getInsts] {
   if {![string match $synchronizer_first_stage [$inst getName]]} continue
   set between [[$inst findITerm Q] getNet]
@@ -439,6 +440,7 @@ foreach inst [$block getInsts] {
     $clock_pin connect $leaf
   }
   $between setDoNotTouch 1
+  lappend synchronizer_stages $inst $second
   incr synchronizers
 }
 puts "synchronizers: $synchronizers pairs on one leaf each"
@@ -478,6 +480,8 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 }
 set port_registers {}
 foreach cell $port_cells {
+  # Clock gates end input paths at their enable pins, but are not registers.
+  if {[string match *dlclkp* [get_property $cell ref_name]]} continue
   set name [get_full_name $cell]
   set pin [get_pins -quiet $name/CLK]
   if {$pin eq "" || [dict exists $port_registers $name]} continue
@@ -548,6 +552,13 @@ report_stage_timing clock_tree_built
 # the margin covers that. scan_en is released so that the shift paths into SCD get hold repair too.
 set routing_allowance 1.0
 unset_case_analysis [get_ports scan_en]
+
+# Synchronizer stages held
+# The stages stand FIRM side by side, so a repair that upsizes one in place overlaps its neighbours (ring_reset_n_reg
+# did). They are held only from here on, because the tree builder cannot reconnect a held cell.
+foreach stage $synchronizer_stages {
+  $stage setDoNotTouch 1
+}
 
 # Electrical repair on the built tree
 # The tree builder moves each clock gate to the middle of its registers, up to 270 um from the logic that drives

@@ -60,11 +60,36 @@ if {[llength $missing]} {
   error "[llength $missing] flops have no approved scan twin, for example [lrange $missing 0 4]"
 }
 
+# Clock gates of the enable flops
+# Synthesis ties SCE low on the gates that it adds for enable flops. Each joins the scan enable groups below, so
+# that it opens in shift as the RTL's own gates do, whose SCE is on scan_en already.
+set tied_gates {}
+foreach inst [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set enable_pin [$inst findITerm SCE]
+  set net [$enable_pin getNet]
+  if {$net eq $scan_enable} continue
+  set driver ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$driver ne "[lindex $tie_cell 0]/[lindex $tie_cell 2]"} {
+    error "clock gate [$inst getName] has SCE on [expr {$net eq "NULL" ? "no net" : [$net getName]}], neither scan_en\
+      nor a tie-low net"
+  }
+  $enable_pin disconnect
+  lappend tied_gates $inst
+}
+
 # Scan enable distribution
 # scan_en reaches every scan flop. Repair would estimate a net that large again after every change to one of its
 # flops, so each group of flops in name order, which keeps a register's bits together, gets its own buffer.
 set ordered {}
-foreach inst $scan_flops {
+foreach inst [concat $scan_flops $tied_gates] {
   lappend ordered [list [$inst getName] $inst]
 }
 set ordered [lsort -dictionary -index 0 $ordered]
@@ -85,7 +110,8 @@ set names {}
 foreach inst $kept {
   lappend names [$inst getName]
 }
-puts "scan flops: $swapped swapped, $groups scan enable buffers, [llength $kept] synchronizer flops kept: [lsort $names]"
+puts "scan flops: $swapped swapped, $groups scan enable buffers, [llength $tied_gates] clock gates taken off tie-low,\
+  [llength $kept] synchronizer flops kept: [lsort $names]"
 connect_supplies
 
 report_stage_timing scan

@@ -47,6 +47,55 @@ opt -purge
 # Flops, named after the registers they hold, then logic mapped
 # Tcl's own rename hides the Yosys command of that name, so it goes through the yosys command.
 yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# Clock gates for the enable flops
+# The enable flop has no approved scan twin, so flops that share a clock and an enable get one clock gate in place
+# of a multiplexer each. A gate has the area of two mux2_1 (22.52 against 11.26 um2). In the workload it draws
+# about 2.2 uW on its clock, while each flop that it stops saves about 3.1 uW and each multiplexer almost nothing.
+# From three flops on, a gate saves area, and power unless its enable is high in most cycles, so smaller groups
+# keep their multiplexers. SCE is tied low here and taken to scan_en by the scan stage.
+# Registers that feed an SRAM input pin or sit on a port path keep their multiplexers. A gate delays their clock
+# against the SRAM clock and the port registers' mean, and the layout cannot win it back (hold repair runs into the
+# write pin buffers, and the port registers moved out of the mean). Their enables are unmapped first, so that
+# clockgate finds no enable on them.
+select -set sram_registers t:sky130_sram_* %ci1 %ci1 {t:$_*DFF*} %i
+select -set input_registers w:smp_valid w:smp_data w:evt_ready w:ring_in_valid w:ring_in_data w:pt_in %u %u %u %u %u \
+  %coe* %co1 {t:$_*DFF*} %i
+select -set output_registers w:smp_ready w:evt_valid w:evt_data w:ring_out_valid w:ring_out_data w:pt_out \
+  %u %u %u %u %u %cie* %ci1 {t:$_*DFF*} %i
+dffunmap -ce-only @sram_registers @input_registers @output_registers %u %u
+clockgate -pos sky130_fd_sc_hd__sdlclkp_4 GATE:CLK:GCLK -tie_lo SCE -min_net_size 3
+
+# Gate names
+# Each gate is named after the first register that it clocks, e.g. u_realign.shadow_freq_clock_gate.
+set listing $build/clock_gates.txt
+select -write $listing {c:$auto$clockgate*}
+set handle [open $listing]
+set gates [split [string trim [read $handle]] \n]
+close $handle
+set groups {}
+foreach gate $gates {
+  set gate [lindex [split $gate /] 1]
+  select -write $listing c:$gate %co:+\[GCLK\] %co:+\[C\] {t:$_*DFF*} %i
+  set handle [open $listing]
+  set flops [lmap flop [split [string trim [read $handle]] \n] {lindex [split $flop /] 1}]
+  close $handle
+  lappend groups [list [lindex [lsort -dictionary $flops] 0] $gate]
+}
+yosys cd $design
+foreach group [lsort -dictionary -index 0 $groups] {
+  lassign $group flop gate
+  set name [regsub {(\[\d+\])?_reg$} $flop {}]_clock_gate
+  if {[info exists taken($name)]} {
+    set name ${name}_[incr taken($name)]
+  } else {
+    set taken($name) 0
+  }
+  yosys rename $gate $name
+}
+yosys cd ..
+log "clock gates added: [llength $gates]"
+
 dfflibmap -liberty $slow_liberty {*}$banned
 opt
 
