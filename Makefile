@@ -76,12 +76,12 @@ $(MACROS): $(BUILD)/macros.sum
 	$(PYTHON) flow/macro_views.py --sram-dir $(PDK_LIB)/sky130_sram_macros --out $(BUILD)/macros $(SRAMS)
 
 # Flow stages
-# SYNTH_MAPPING=unit maps the units of flow/config.tcl's timing_units for delay and the rest for area; delay and
-# area map the whole design one way.
-SYNTH_MAPPING ?= delay
-SYNTH_TIMING_SCRIPT ?= delay
-SYNTH_ADDERS ?= kogge-stone
-synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_TIMING_SCRIPT=$(SYNTH_TIMING_SCRIPT) SYNTH_ADDERS=$(SYNTH_ADDERS)
+# ABC maps for delay without its buffering and sizing (delay_unsized), which the layout's repairs do; delay keeps
+# them and area maps for area. Adders are Kogge-Stone in the units of flow/config.tcl's fast_adder_units and
+# Brent-Kung elsewhere (mixed), or one kind throughout.
+SYNTH_MAPPING ?= delay_unsized
+SYNTH_ADDERS ?= mixed
+synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_ADDERS=$(SYNTH_ADDERS)
 $(BUILD)/synth.sum: $(RTL) flow/synth.tcl flow/elaborate.tcl $(wildcard flow/abc_*.script) flow/config.tcl $(CELLS) $(MACROS)
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
 	$(synth_settings) yosys -q -l $(LOG)/synth.log -c flow/synth.tcl

@@ -95,6 +95,9 @@ def main():
     parser.add_argument("--reach", type=float, required=True,
                         help="um, Manhattan from the D driver's pin to a cluster centre")
     parser.add_argument("--pitch", type=float, default=5.0, help="um, grid of candidate centres")
+    parser.add_argument("--plan-reach", type=float,
+                        help="um, reach of the new clusters (default: --reach); less than --reach leaves room for "
+                        "the shift that legalization gives a cluster")
     parser.add_argument("--keep-present", action="store_true",
                         help="plan only for the registers beyond reach of the clusters already in the database")
     args = parser.parse_args()
@@ -207,7 +210,10 @@ def main():
         reach = args.reach * dbu + 1e-6
         points = [(x, y) for x, y in points
                   if not any(abs(cx - x) + abs(cy - y) <= reach for cx, cy in present_centres)]
-    centres, candidates = cover(points, columns, lines, allowed, round(args.reach * dbu))
+    plan_reach = args.reach if args.plan_reach is None else args.plan_reach
+    if plan_reach > args.reach:
+        sys.exit("spare plan: --plan-reach %.1f exceeds --reach %.1f" % (plan_reach, args.reach))
+    centres, candidates = cover(points, columns, lines, allowed, round(plan_reach * dbu))
 
     # Nearest planned and present cluster of each register
     def nearest(x, y, sites):

@@ -24,15 +24,12 @@ set abc_delay_ps 4000
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 10
 set adder_map kogge-stone.v
-set fast_adder_units {cid_realign cid_rotator cid_combiner}
 
-# Units mapped for delay
-# These hold every path that ended within 0.3 ns of the period at global route in the delay-mapped reference
-# layout (the realignment, rotator, combiner and cid_top's own registers, named by the empty string), and the two
-# that missed by 0.8 and 1.0 ns when the whole design was mapped for area (correlator, derotator). The detector,
-# register block, ingress, sequencer, sine table, ring node and pass-through map for area.
-set timing_units {u_realign u_rotator u_combiner u_correlator u_derotator {}}
-set timing_script [expr {[info exists ::env(SYNTH_TIMING_SCRIPT)] ? $::env(SYNTH_TIMING_SCRIPT) : "delay"}]
+# Adders
+# Kogge-Stone adders only where the reference layout had paths within 0.3 ns of the period at global route. The
+# realignment's products and CORDIC missed by up to 0.64 ns there with Brent-Kung adders; elsewhere Brent-Kung
+# saved about 4,600 cells at synthesis.
+set fast_adder_units {cid_realign cid_rotator cid_combiner}
 
 # Floorplan
 set utilization 0.46

@@ -28,7 +28,8 @@ foreach row [$block getRows] {
 # The cover is eco/spare_plan.py's, run on a copy of the layout as it stands, so that the flow and make spare-plan
 # agree. Where the rows are full, legalization spreads a cluster by up to 30 um and its centre moves, which left
 # 123 registers beyond the reach in a trial on revision 2's reference. Each later round therefore plans again
-# from the clusters' legal places, for the registers left beyond the reach only.
+# from the clusters' legal places, for the registers left beyond the reach only, with half the reach: at the full
+# reach, two trials kept planning one to three clusters a round that legalization moved out of reach again.
 set spare_rounds 6
 set created {}
 set targets {}
@@ -39,7 +40,8 @@ for {set round 1} {$round <= $spare_rounds + 1} {incr round} {
   set plan $reports/spare_plan_$round.txt
   write_db $plan_layout
   exec openroad -no_splash -exit -python $project_dir/eco/spare_plan.py --db $plan_layout --out $plan \
-    --reach $spare_reach --pitch $spare_pitch {*}[expr {$round > 1 ? "--keep-present" : ""}] >@ stdout 2>@ stderr
+    --reach $spare_reach --pitch $spare_pitch \
+    {*}[expr {$round > 1 ? "--keep-present --plan-reach [expr {$spare_reach / 2.0}]" : ""}] >@ stdout 2>@ stderr
   file delete $plan_layout
 
   set centres {}

@@ -20,13 +20,16 @@ source [file join [file dirname [info script]] elaborate.tcl]
 elaborate $design $::env(RTL_FILES)
 
 # Generic synthesis, flat, with prefix adders
-# SYNTH_MAPPING=area keeps Yosys's own Brent-Kung adders (57 prefix nodes in 9 levels at 32 bits, against
-# Kogge-Stone's 129 in 5) and leaves the slow paths to the layout's timing repair.
-set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "unit"}]
-if {$mapping ni {delay delay_unsized area unit}} {
-  error "SYNTH_MAPPING is $mapping, not delay, delay_unsized, area or unit"
+# Yosys's own adders are Brent-Kung (57 prefix nodes in 9 levels at 32 bits, against Kogge-Stone's 129 in 5).
+# With mixed adders, the units' adders are told apart by the source file that their src attribute names.
+set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "delay_unsized"}]
+if {$mapping ni {delay delay_unsized area}} {
+  error "SYNTH_MAPPING is $mapping, not delay, delay_unsized or area"
 }
-set adders [expr {[info exists ::env(SYNTH_ADDERS)] ? $::env(SYNTH_ADDERS) : "kogge-stone"}]
+set adders [expr {[info exists ::env(SYNTH_ADDERS)] ? $::env(SYNTH_ADDERS) : "mixed"}]
+if {$adders ni {kogge-stone brent-kung mixed}} {
+  error "SYNTH_ADDERS is $adders, not kogge-stone, brent-kung or mixed"
+}
 if {$mapping eq "area" || $adders eq "brent-kung"} {
   synth -top $design -flatten -nofsm -noabc
 } elseif {$adders eq "mixed"} {
@@ -121,31 +124,7 @@ proc abc_script {name} {
   return $build/abc_$name.script
 }
 
-# By unit, a gate maps for delay when it lies in the fan-in of a register of a timing unit (or of cid_top itself)
-# or of an SRAM, found by tracing back through gates to the registers, macros and ports. Flattening has merged the
-# units, and the adders and multipliers that techmap builds carry neither the unit's name nor its source file.
-if {$mapping eq "unit"} {
-  set gates {$_AND_ $_NAND_ $_OR_ $_NOR_ $_XOR_ $_XNOR_ $_ANDNOT_ $_ORNOT_ $_MUX_ $_NMUX_ $_NOT_ $_BUF_
-    $_AOI3_ $_OAI3_ $_AOI4_ $_OAI4_}
-  set names {}
-  foreach unit $timing_units {
-    if {$unit eq ""} {
-      lappend names {c:*} {c:*.*} %d
-    } else {
-      lappend names "c:$unit.*"
-    }
-  }
-  yosys select -set timing_names {*}$names
-  yosys select -set timing_ends @timing_names {t:sky130_fd_sc_hd__*df*} %i {t:sky130_sram_*} %u
-  yosys select -set timing_logic @timing_ends %ci1 "%ci*:+[join $gates ,]" {t:$_*_} %i
-  tee -o $build/reports/synth_mapping.txt select -count {t:$_*_}
-  tee -a $build/reports/synth_mapping.txt select -count @timing_ends
-  tee -a $build/reports/synth_mapping.txt select -count @timing_logic
-  abc -script [abc_script $timing_script] -liberty $slow_liberty {*}$banned -constr $build/abc.constr @timing_logic
-  abc -script [abc_script area] -liberty $slow_liberty {*}$banned -constr $build/abc.constr
-} else {
-  abc -script [abc_script $mapping] -liberty $slow_liberty {*}$banned -constr $build/abc.constr
-}
+abc -script [abc_script $mapping] -liberty $slow_liberty {*}$banned -constr $build/abc.constr
 setundef -zero
 # Internal buses are split into bits; ports stay buses, as the RTL declares them.
 splitnets
