@@ -214,6 +214,13 @@ def main():
     if plan_reach > args.reach:
         sys.exit("spare plan: --plan-reach %.1f exceeds --reach %.1f" % (plan_reach, args.reach))
     centres, candidates = cover(points, columns, lines, allowed, round(plan_reach * dbu))
+    # Registers that no allowed centre reaches at the shorter reach, beside a macro's keep-out, are planned at the
+    # full reach.
+    full = args.reach * dbu + 1e-6
+    left_over = [(x, y) for x, y in points if not any(abs(cx - x) + abs(cy - y) <= full for cx, cy in centres)]
+    if left_over and plan_reach < args.reach:
+        more, _ = cover(left_over, columns, lines, allowed, round(args.reach * dbu))
+        centres = sorted(set(centres) | set(more))
 
     # Nearest planned and present cluster of each register
     def nearest(x, y, sites):
