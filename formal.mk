@@ -49,8 +49,7 @@ check-fifo-index-detects: $(FIFO_SOURCES)
 # Layout revision 2's RTL against revision 1's patched RTL, made from git
 
 REVISION_EQUIV := build/revision_equiv
-REVISION_SOURCES := checks/formal/revision_equivalence.sh checks/formal/revision_equivalence.tcl \
-  checks/formal/rotator_reference.py flow/elaborate.tcl design.json \
+REVISION_SOURCES := checks/formal/revision_equivalence.sh checks/formal/revision_equivalence.tcl flow/elaborate.tcl design.json \
   $(RTL)
 REVISION_MUTANT := $(REVISION_EQUIV)/mutant
 
@@ -97,43 +96,3 @@ check-revision-gates-detects: $(REVISION_SOURCES)
 	  $(REVISION_EQUIV)/gate_detects.txt \
 	  || { echo "FAIL: the check failed on the held-open copy, but not on u_partial0's gate"; exit 1; }
 	@echo "PASS: the revision check rejected the copy with the port-0 gate held open"
-
-# cid_rotator's Booth products against the RTL before them
-
-ROTATOR_EQUIV := build/rotator_equiv
-ROTATOR_SOURCES := checks/formal/rotator_equivalence.sh checks/formal/rotator_equivalence.tcl \
-  checks/formal/rotator_reference.py checks/formal/rotator_product.cpp flow/elaborate.tcl rtl/cid_rotator.sv \
-  rtl/cid_sine_table.sv
-ROTATOR_MUTANT := $(ROTATOR_EQUIV)/mutant
-
-.PHONY: check-rotator-equivalence check-rotator-equivalence-detects
-
-check-rotator-equivalence: $(ROTATOR_SOURCES)
-	checks/formal/rotator_equivalence.sh $(ROTATOR_EQUIV)/check
-
-# Failing cases: the negative digits' carry-in dropped from the products, and the quadrature sum rounded from
-# 1023 in place of 1024
-# Only a FAIL on a product shape, and one on the rotated sum, count, so that a build error or a time-out cannot pass
-# for a detection.
-check-rotator-equivalence-detects: $(ROTATOR_SOURCES)
-	@rm -rf $(ROTATOR_MUTANT)
-	@mkdir -p $(ROTATOR_MUTANT)/carry/rtl $(ROTATOR_MUTANT)/round/rtl
-	cp rtl/cid_rotator.sv rtl/cid_sine_table.sv $(ROTATOR_MUTANT)/carry/rtl/
-	cp rtl/cid_rotator.sv rtl/cid_sine_table.sv $(ROTATOR_MUTANT)/round/rtl/
-	sed -i "/total += WIDTH'(negative) << (2 \* k);/d" $(ROTATOR_MUTANT)/carry/rtl/cid_rotator.sv
-	sed -i "/rotated_q <= /s/30'sd1024/30'sd1023/" $(ROTATOR_MUTANT)/round/rtl/cid_rotator.sv
-	@for copy in carry round; do \
-	  if cmp -s rtl/cid_rotator.sv $(ROTATOR_MUTANT)/$$copy/rtl/cid_rotator.sv; then \
-	    echo "FAIL: nothing to change in rtl/cid_rotator.sv for the $$copy copy"; exit 1; fi; done
-	checks/formal/rotator_equivalence.sh $(ROTATOR_EQUIV)/detects_carry $(ROTATOR_MUTANT)/carry \
-	  > $(ROTATOR_EQUIV)/detects_carry.txt; status=$$?; cat $(ROTATOR_EQUIV)/detects_carry.txt; \
-	if [ $$status -eq 0 ]; then echo "FAIL: the check passed the copy without the carry-in"; exit 1; fi
-	@grep -q "^FAIL: 1[67] x 1[23] bits, [0-9]* of 536870912 pairs differ from a \* b" \
-	  $(ROTATOR_EQUIV)/detects_carry.txt \
-	  || { echo "FAIL: the check failed on the copy without the carry-in, but not on a product"; exit 1; }
-	checks/formal/rotator_equivalence.sh $(ROTATOR_EQUIV)/detects_round $(ROTATOR_MUTANT)/round \
-	  > $(ROTATOR_EQUIV)/detects_round.txt; status=$$?; cat $(ROTATOR_EQUIV)/detects_round.txt; \
-	if [ $$status -eq 0 ]; then echo "FAIL: the check passed the copy rounded from 1023"; exit 1; fi
-	@grep -q "^FAIL: [0-9]* of [0-9]* points unproven, first .*rotated_q" $(ROTATOR_EQUIV)/detects_round.txt \
-	  || { echo "FAIL: the check failed on the copy rounded from 1023, but not at rotated_q"; exit 1; }
-	@echo "PASS: the rotator check rejected the copy without the carry-in and the one rounded from 1023"

@@ -84,9 +84,6 @@ module cid_rotator #(
   logic signed [15:0]    split_i;
   logic signed [15:0]    split_q;
   logic signed [16:0]    split_sum;
-  logic signed [28:0]    sum_by_cosine;
-  logic signed [28:0]    i_by_cosine_plus_sine;
-  logic signed [28:0]    q_by_sine_minus_cosine;
   logic signed [28:0]    product_sum;
   logic signed [28:0]    product_i;
   logic signed [28:0]    product_q;
@@ -227,31 +224,13 @@ module cid_rotator #(
     end
   end
 
-  cid_rotator_product #(.A_WIDTH(17), .B_WIDTH(12)) u_sum_by_cosine (
-    .a       (split_sum),
-    .b       (cosine),
-    .product (sum_by_cosine)
-  );
-
-  cid_rotator_product #(.A_WIDTH(16), .B_WIDTH(13)) u_i_by_cosine_plus_sine (
-    .a       (split_i),
-    .b       (cosine_plus_sine),
-    .product (i_by_cosine_plus_sine)
-  );
-
-  cid_rotator_product #(.A_WIDTH(16), .B_WIDTH(13)) u_q_by_sine_minus_cosine (
-    .a       (split_q),
-    .b       (sine_minus_cosine),
-    .product (q_by_sine_minus_cosine)
-  );
-
   always_ff @(posedge clk) begin
     split_i <= partial_i;
     split_q <= partial_q;
     split_sum <= 17'(partial_i) + 17'(partial_q);
-    product_sum <= sum_by_cosine;
-    product_i <= i_by_cosine_plus_sine;
-    product_q <= q_by_sine_minus_cosine;
+    product_sum <= 29'(split_sum * cosine);
+    product_i <= 29'(split_i * cosine_plus_sine);
+    product_q <= 29'(split_q * sine_minus_cosine);
     rotated_i <= 17'((30'(product_sum) + 30'(product_q) + 30'sd1024) >>> 11);
     rotated_q <= 17'((30'(product_sum) - 30'(product_i) + 30'sd1024) >>> 11);
   end
@@ -274,58 +253,5 @@ module cid_rotator #(
       end
     end
   end
-
-endmodule
-
-// Signed product by radix-4 Booth digits of b
-// Each digit selects 0, a or 2a, inverted when negative, and the rows are summed at once, so that synthesis builds
-// one carry-save tree with a single carry adder. Each row's sign bit is inverted and a constant takes the sign
-// extension of every row.
-module cid_rotator_product #(
-  parameter int A_WIDTH = 16,
-  parameter int B_WIDTH = 12
-) (
-  input  logic signed [A_WIDTH-1:0]         a,
-  input  logic signed [B_WIDTH-1:0]         b,
-  output logic signed [A_WIDTH+B_WIDTH-1:0] product
-);
-
-  localparam int WIDTH = A_WIDTH + B_WIDTH;
-  localparam int DIGITS = (B_WIDTH + 1) / 2;
-
-  function automatic logic [WIDTH-1:0] sign_bias();
-    logic [WIDTH-1:0] bias = '0;
-    for (int k = 0; k < DIGITS; k++) begin
-      bias -= WIDTH'(1) << (A_WIDTH + 2 * k);
-    end
-    return bias;
-  endfunction
-
-  logic [2*DIGITS:0] recoded;
-  logic [WIDTH-1:0]  total;
-
-  assign recoded = {(2*DIGITS)'(b), 1'b0};
-
-  always_comb begin
-    total = sign_bias();
-    for (int k = 0; k < DIGITS; k++) begin
-      logic [2:0]       digit;
-      logic             one;
-      logic             two;
-      logic             negative;
-      logic [A_WIDTH:0] row;
-
-      digit = recoded[2*k +: 3];
-      one = digit[1] ^ digit[0];
-      two = digit == 3'b100 || digit == 3'b011;
-      negative = digit[2];
-      row = ({(A_WIDTH+1){one}} & {a[A_WIDTH-1], a}) | ({(A_WIDTH+1){two}} & {a, 1'b0});
-      row = row ^ {(A_WIDTH+1){negative}};
-      total += WIDTH'({~row[A_WIDTH], row[A_WIDTH-1:0]}) << (2 * k);
-      total += WIDTH'(negative) << (2 * k);
-    end
-  end
-
-  assign product = total;
 
 endmodule

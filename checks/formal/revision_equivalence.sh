@@ -40,15 +40,7 @@ awk '/^diff --git /{keep = ($3 ~ /^a\/rtl\//)} keep' "$build/revision1.patch" > 
 before_files=$(design_files "$build/before/design.json") || fail "no file list in $commit's design.json"
 after_files=$(design_files "$tree/design.json") || fail "no file list in $tree/design.json"
 
-# The rotator's Booth products as a * b, which check-rotator-equivalence compares over every input pair
-mkdir -p "$build/after"
-after_root=$(realpath "$build/after")
-(cd "$tree" && cp --parents design.json $after_files "$after_root") 2> "$build/copy.log" \
-  || fail "cannot copy the RTL of $tree, see $build/copy.log"
-checks/formal/rotator_reference.py "$tree/rtl/cid_rotator.sv" "$build/after/rtl/cid_rotator.sv" \
-  || fail "cannot write the reference rotator"
-
-export EQUIV_DIR=$build BEFORE_ROOT=$build/before AFTER_ROOT=$build/after BEFORE_FILES=$before_files \
+export EQUIV_DIR=$build BEFORE_ROOT=$build/before AFTER_ROOT=$tree BEFORE_FILES=$before_files \
   AFTER_FILES=$after_files BEFORE_NUMBER=$before_number AFTER_NUMBER=$after_number
 timeout "$time_limit" yosys -q -c checks/formal/revision_equivalence.tcl -l "$build/yosys.log" > /dev/null 2>&1
 status=$?
