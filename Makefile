@@ -14,9 +14,9 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -exit
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# The outline is frozen: the floorplan is sized from the cell area of the RTL freeze's netlist, whatever later
+# The outline is frozen: the floorplan is sized from the cell area of revision 2's freeze netlist, whatever later
 # synthesis changes give.
-CELL_AREA ?= 525719.2064
+CELL_AREA ?= 460078.752
 PLACE_TIMING_DRIVEN ?=
 
 PDK_LIB := $(PDK_ROOT)/sky130A/libs.ref

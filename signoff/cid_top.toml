@@ -135,60 +135,59 @@ workload = "test=workload"
 
 # Feed points
 # The chip top feeds the grid only at the west and east ends of the met5 straps, so each strap end is a source.
-# The points are the centres of the end squares of the straps on the 2,815.66 x 1,759.84 um die. They move with
+# The points are the centres of the end squares of the straps on the 2,776.56 x 1,735.36 um die. They move with
 # the outline, and flow/power_sources.tcl prints them from the power grid's database.
 sources.vccd1 = [
-  ["met5", 1.6, 61.88], ["met5", 2814.06, 61.88],
-  ["met5", 1.6, 129.88], ["met5", 2814.06, 129.88],
-  ["met5", 1.6, 197.88], ["met5", 2814.06, 197.88],
-  ["met5", 1.6, 265.88], ["met5", 2814.06, 265.88],
-  ["met5", 1.6, 333.88], ["met5", 2814.06, 333.88],
-  ["met5", 1.6, 401.88], ["met5", 2814.06, 401.88],
-  ["met5", 1.6, 469.88], ["met5", 2814.06, 469.88],
-  ["met5", 1.6, 537.88], ["met5", 2814.06, 537.88],
-  ["met5", 1.6, 605.88], ["met5", 2814.06, 605.88],
-  ["met5", 1.6, 673.88], ["met5", 2814.06, 673.88],
-  ["met5", 1.6, 741.88], ["met5", 2814.06, 741.88],
-  ["met5", 1.6, 809.88], ["met5", 2814.06, 809.88],
-  ["met5", 1.6, 877.88], ["met5", 2814.06, 877.88],
-  ["met5", 1.6, 945.88], ["met5", 2814.06, 945.88],
-  ["met5", 1.6, 1013.88], ["met5", 2814.06, 1013.88],
-  ["met5", 1.6, 1081.88], ["met5", 2814.06, 1081.88],
-  ["met5", 1.6, 1149.88], ["met5", 2814.06, 1149.88],
-  ["met5", 1.6, 1217.88], ["met5", 2814.06, 1217.88],
-  ["met5", 1.6, 1285.88], ["met5", 2814.06, 1285.88],
-  ["met5", 1.6, 1353.88], ["met5", 2814.06, 1353.88],
-  ["met5", 1.6, 1421.88], ["met5", 2814.06, 1421.88],
-  ["met5", 1.6, 1489.88], ["met5", 2814.06, 1489.88],
-  ["met5", 1.6, 1557.88], ["met5", 2814.06, 1557.88],
-  ["met5", 1.6, 1625.88], ["met5", 2814.06, 1625.88],
-  ["met5", 1.6, 1693.88], ["met5", 2814.06, 1693.88],
+  ["met5", 1.6, 61.88], ["met5", 2774.96, 61.88],
+  ["met5", 1.6, 129.88], ["met5", 2774.96, 129.88],
+  ["met5", 1.6, 197.88], ["met5", 2774.96, 197.88],
+  ["met5", 1.6, 265.88], ["met5", 2774.96, 265.88],
+  ["met5", 1.6, 333.88], ["met5", 2774.96, 333.88],
+  ["met5", 1.6, 401.88], ["met5", 2774.96, 401.88],
+  ["met5", 1.6, 469.88], ["met5", 2774.96, 469.88],
+  ["met5", 1.6, 537.88], ["met5", 2774.96, 537.88],
+  ["met5", 1.6, 605.88], ["met5", 2774.96, 605.88],
+  ["met5", 1.6, 673.88], ["met5", 2774.96, 673.88],
+  ["met5", 1.6, 741.88], ["met5", 2774.96, 741.88],
+  ["met5", 1.6, 809.88], ["met5", 2774.96, 809.88],
+  ["met5", 1.6, 877.88], ["met5", 2774.96, 877.88],
+  ["met5", 1.6, 945.88], ["met5", 2774.96, 945.88],
+  ["met5", 1.6, 1013.88], ["met5", 2774.96, 1013.88],
+  ["met5", 1.6, 1081.88], ["met5", 2774.96, 1081.88],
+  ["met5", 1.6, 1149.88], ["met5", 2774.96, 1149.88],
+  ["met5", 1.6, 1217.88], ["met5", 2774.96, 1217.88],
+  ["met5", 1.6, 1285.88], ["met5", 2774.96, 1285.88],
+  ["met5", 1.6, 1353.88], ["met5", 2774.96, 1353.88],
+  ["met5", 1.6, 1421.88], ["met5", 2774.96, 1421.88],
+  ["met5", 1.6, 1489.88], ["met5", 2774.96, 1489.88],
+  ["met5", 1.6, 1557.88], ["met5", 2774.96, 1557.88],
+  ["met5", 1.6, 1625.88], ["met5", 2774.96, 1625.88],
+  ["met5", 1.6, 1693.88], ["met5", 2774.96, 1693.88],
 ]
 sources.vssd1 = [
-  ["met5", 1.6, 27.88], ["met5", 2814.06, 27.88],
-  ["met5", 1.6, 95.88], ["met5", 2814.06, 95.88],
-  ["met5", 1.6, 163.88], ["met5", 2814.06, 163.88],
-  ["met5", 1.6, 231.88], ["met5", 2814.06, 231.88],
-  ["met5", 1.6, 299.88], ["met5", 2814.06, 299.88],
-  ["met5", 1.6, 367.88], ["met5", 2814.06, 367.88],
-  ["met5", 1.6, 435.88], ["met5", 2814.06, 435.88],
-  ["met5", 1.6, 503.88], ["met5", 2814.06, 503.88],
-  ["met5", 1.6, 571.88], ["met5", 2814.06, 571.88],
-  ["met5", 1.6, 639.88], ["met5", 2814.06, 639.88],
-  ["met5", 1.6, 707.88], ["met5", 2814.06, 707.88],
-  ["met5", 1.6, 775.88], ["met5", 2814.06, 775.88],
-  ["met5", 1.6, 843.88], ["met5", 2814.06, 843.88],
-  ["met5", 1.6, 911.88], ["met5", 2814.06, 911.88],
-  ["met5", 1.6, 979.88], ["met5", 2814.06, 979.88],
-  ["met5", 1.6, 1047.88], ["met5", 2814.06, 1047.88],
-  ["met5", 1.6, 1115.88], ["met5", 2814.06, 1115.88],
-  ["met5", 1.6, 1183.88], ["met5", 2814.06, 1183.88],
-  ["met5", 1.6, 1251.88], ["met5", 2814.06, 1251.88],
-  ["met5", 1.6, 1319.88], ["met5", 2814.06, 1319.88],
-  ["met5", 1.6, 1387.88], ["met5", 2814.06, 1387.88],
-  ["met5", 1.6, 1455.88], ["met5", 2814.06, 1455.88],
-  ["met5", 1.6, 1523.88], ["met5", 2814.06, 1523.88],
-  ["met5", 1.6, 1591.88], ["met5", 2814.06, 1591.88],
-  ["met5", 1.6, 1659.88], ["met5", 2814.06, 1659.88],
-  ["met5", 1.6, 1727.88], ["met5", 2814.06, 1727.88],
+  ["met5", 1.6, 27.88], ["met5", 2774.96, 27.88],
+  ["met5", 1.6, 95.88], ["met5", 2774.96, 95.88],
+  ["met5", 1.6, 163.88], ["met5", 2774.96, 163.88],
+  ["met5", 1.6, 231.88], ["met5", 2774.96, 231.88],
+  ["met5", 1.6, 299.88], ["met5", 2774.96, 299.88],
+  ["met5", 1.6, 367.88], ["met5", 2774.96, 367.88],
+  ["met5", 1.6, 435.88], ["met5", 2774.96, 435.88],
+  ["met5", 1.6, 503.88], ["met5", 2774.96, 503.88],
+  ["met5", 1.6, 571.88], ["met5", 2774.96, 571.88],
+  ["met5", 1.6, 639.88], ["met5", 2774.96, 639.88],
+  ["met5", 1.6, 707.88], ["met5", 2774.96, 707.88],
+  ["met5", 1.6, 775.88], ["met5", 2774.96, 775.88],
+  ["met5", 1.6, 843.88], ["met5", 2774.96, 843.88],
+  ["met5", 1.6, 911.88], ["met5", 2774.96, 911.88],
+  ["met5", 1.6, 979.88], ["met5", 2774.96, 979.88],
+  ["met5", 1.6, 1047.88], ["met5", 2774.96, 1047.88],
+  ["met5", 1.6, 1115.88], ["met5", 2774.96, 1115.88],
+  ["met5", 1.6, 1183.88], ["met5", 2774.96, 1183.88],
+  ["met5", 1.6, 1251.88], ["met5", 2774.96, 1251.88],
+  ["met5", 1.6, 1319.88], ["met5", 2774.96, 1319.88],
+  ["met5", 1.6, 1387.88], ["met5", 2774.96, 1387.88],
+  ["met5", 1.6, 1455.88], ["met5", 2774.96, 1455.88],
+  ["met5", 1.6, 1523.88], ["met5", 2774.96, 1523.88],
+  ["met5", 1.6, 1591.88], ["met5", 2774.96, 1591.88],
+  ["met5", 1.6, 1659.88], ["met5", 2774.96, 1659.88],
 ]
