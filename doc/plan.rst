@@ -373,92 +373,6 @@ Of the 185,629 um2 that the layout adds to the units, 77,893 are buffers and
 inverters, 46,073 resizing and 61,284 the swap to scan flops. The
 pass-through grows 3.95 times from its bus buffers.
 
-Recovery candidates
-~~~~~~~~~~~~~~~~~~~
-
-Gains are estimates from the figures above, judged in the end by sign-off's
-power and cell area on the same workload. The die column follows the
-outline rule (`Outline of revision 2`_) from each candidate's synthesized
-area; the reference's own area (529,340 um2) gives 2,820.26 x 1,762.56 um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 10 12 26 16 12
-
-   * - Candidate
-     - Gain, mW
-     - Gain, cells
-     - Risk to setup at ss, hold, latency
-     - Judged by
-     - Die, um
-   * - Clock pins of the five tied SRAM ports held low
-     - 9.0
-     - 5 clock buffers
-     - none, no data path changes
-     - ``power``, ``macros``, ``clocks``
-     - unchanged
-   * - SRAM clocks gated by each used port's select
-     - up to 14.6
-     - 9 clock gates added
-     - the gate's enable path at ss; a later SRAM clock costs setup on read
-       data and adds hold margin at the inputs (typical view only)
-     - ``power``, ``slack`` at the SRAM pins, ``clocks``
-     - unchanged
-   * - Clock gates for the enable flops that the flat netlist builds from a
-       flop and a multiplexer
-     - up to about 8, and the tree's share
-     - about 2,200 multiplexers less
-     - enables needed early in the cycle at ss; skew between gated and free
-       branches
-     - ``power``, gate-level bench, ``clocks``
-     - about 2,807 x 1,754
-   * - Area-oriented mapping with repair only where paths need it (trial 2)
-     - not measured
-     - 7,870 at global route
-     - failed, -1.44 ns and 857 endpoints at global route; hold met
-     - stage report at global route, then sign-off
-     - 2,772.42 x 1,732.64
-   * - Brent-Kung adders with the delay mapping
-     - not measured
-     - 5,836 at synthesis
-     - prefix trees 9 levels deep against 5, on ``u_realign``'s paths (+0.32
-       ns at sign-off)
-     - stage report at global route
-     - 2,798.18 x 1,748.96
-   * - Arithmetic of ``u_realign`` and ``u_rotator`` at the correlator's
-       flat-to-hierarchical ratio, bit-exact
-     - small
-     - about 9,800 (estimate)
-     - latency is 20 of 21 cycles, so one stage at most can be added
-     - bench and model runs, latency check
-     - about 2,798 x 1,749
-   * - Pass-through repeaters spaced for the 9.7 ns budget, fewer and
-       stronger
-     - 3 to 4
-     - about 600
-     - the middle segment's 9.7 ns for 2.7 mm; hold at the second stage
-     - ``power``, ``slack`` of ``pt_clk``
-     - unchanged
-   * - Operand isolation of idle datapaths (correlator, derotator, rotator)
-     - 2 to 4
-     - 500 to 1,000 added
-     - a gate on each operand path at ss; the realignment is untouched
-     - ``power``, ``slack``, gate-level bench
-     - unchanged
-
-The first two are the largest and the safest. The SRAM clock pins carry 26.88
-mW, nearly a quarter of the block, at the same figure whether a port is used
-or not. The tied ports need only their clock held, and the used ports spend
-73% to 98% of the cycles deselected. The register gating estimate takes the
-2,213 enable flops at the free-running registers' mean of 3.6 uW each, and
-their share of the tree comes on top. Its die takes the multiplexers out
-(about 20,000 um2). The mapping candidates follow from
-the trial below. The arithmetic estimate brings the realignment and the
-rotator to the correlator's flat-to-hierarchical ratios of 1.27 in cells and
-1.10 in area (about 34,000 um2). The
-pass-through and isolation figures are our own estimates from the unit
-breakdown, not measured.
-
 Trials
 ~~~~~~
 
@@ -533,8 +447,250 @@ and is closed by the repairs after routing (+0.317 ns at sign-off). Mapping
 only the units that have slack for area, with the realignment kept
 delay-mapped, was not tried.
 
+Recovery of revision 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each candidate was built through the clock tree and global route with the
+flow's repairs, at ss with scan flops, clock gates, OCV and uncertainty in,
+and read by ``make stage-report`` as in the trials above. Power comes only
+from sign-off's power check, and only the freeze run
+(``runs/2026-12-25_revision_2_freeze.rst``) has it. The trials are named by
+their build and made as follows, each from an empty build folder at 4
+threads on the reference's die (``CELL_AREA`` 525,719 um2):
+
+==========  ==========================================================================================
+Trial       Commit and settings
+==========  ==========================================================================================
+sram        ``c09ab46``: SRAM clock gates, the reference's synthesis
+gates       ``7b472c2``: clock gates for the enable flops, the reference's synthesis
+by-file     ``36599cf``, ``SYNTH_TIMING_SCRIPT=delay``: timing units told apart by source file
+by-cone     ``7d37991``, ``SYNTH_MAPPING=unit``: timing units told apart by their registers' fan-in
+unsized     ``7d37991``, ``SYNTH_MAPPING=delay_unsized SYNTH_ADDERS=kogge-stone``
+brent-kung  ``7d37991``, ``SYNTH_MAPPING=delay_unsized SYNTH_ADDERS=brent-kung``
+mixed       ``7d37991``, ``SYNTH_MAPPING=delay_unsized SYNTH_ADDERS=mixed``
+together    ``dfc43f4`` with the settings of ``mixed`` to the clock tree, then the global route stage
+            of ``5b22927`` (SRAM gates, spares by distance, port moves capped)
+booth       ``together`` with the Booth rotator of ``cea1fed``
+==========  ==========================================================================================
+
+Cells and area are at synthesis and at global route (logic and clock tree,
+without diodes, spares, taps and fill). Hold is the worst of ss and ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 14 10 10 10 8 12
+
+   * - Trial
+     - Synthesis cells
+     - Synthesis um2
+     - Global route cells / um2
+     - WNS, ns
+     - TNS, ns
+     - Hold, ns
+     - Overflow
+     - Verdict
+   * - reference
+     - 68,321
+     - 529,340
+     - 79,809 / 753,159
+     - -0.015
+     - -0.02
+     - 0.035
+     - 0
+     - baseline
+   * - sram
+     - 66,503
+     - 525,232
+     - 77,716 / 746,904
+     - -0.067
+     - -0.200
+     - 0.045
+     - 0
+     - kept
+   * - gates
+     - 65,971
+     - 516,225
+     - 79,761 / 766,735
+     - -0.06
+     - -0.06
+     - 0.04
+     - 0
+     - kept
+   * - by-file
+     - 62,586
+     - 518,595
+     - stopped at the clock tree, -4.656 ns
+     -
+     -
+     -
+     -
+     - left out
+   * - by-cone
+     - 65,883
+     - 520,004
+     - not built
+     -
+     -
+     -
+     -
+     - left out
+   * - unsized
+     - 63,893
+     - 505,124
+     - 80,705 / 755,779
+     - -0.004
+     - -0.004
+     - 0.041
+     - 0
+     - kept
+   * - brent-kung
+     - 58,406
+     - 477,865
+     - 74,572 / 721,811
+     - -0.638
+     - -1.133
+     - 0.041
+     - 0
+     - in part
+   * - mixed
+     - 58,488
+     - 478,456
+     - 74,451 / 721,611
+     - -0.047
+     - -0.077
+     - 0.043
+     - 0
+     - kept
+   * - together
+     - 59,165
+     - 480,750
+     - 75,555 / 724,997
+     - -0.017
+     - -0.017
+     - 0.038
+     - 0
+     - kept
+   * - booth
+     - 56,367
+     - 467,203
+     - 72,507 / 707,071
+     - -0.073
+     - -0.323
+     - -0.022
+     - 0
+     - left out
+
+The synthesized count moves by a few percent with any change under the delay
+mapping: the SRAM gates add 28 cells, yet ``sram`` synthesized 1,818 fewer
+than the reference. A candidate is therefore judged on its slack and on
+cells at global route as well.
+
+SRAM clocks
+  Each used port's clock pin is gated by that port's select through
+  ``cid_clock_gate``, with the enable taken from the logic that drives
+  ``csb``, so a deselected port sees no edge and its outputs hold. The five
+  ports that are never selected get a gate whose enable is ``scan_en``, so
+  they see edges only in shift mode. Tying that enable low would make timing
+  take the gate's output as a constant and leave the macro's register pins
+  unclocked. The clock tree stage feeds each SRAM's two gates from one relay
+  beside the nearest register leaf, each through its own ``clkbuf_8``,
+  because the relay drives 1 to 2 mm of wire and the gates' clock pins read
+  280 to 434 ps at tt without it (36 to 44 ps with it). On ``sram`` the
+  SRAM read paths lost up to 0.9 ns of their slack, the worst being 2.172 ns
+  at ``u_combiner_q``. The SRAM pins arrive 0.33 to 0.85 ns after the mean of
+  the registers that launch into them, against 0.30 to 0.57 ns in the
+  reference, and hold at the SRAM inputs stays above the flow's 0.1 ns
+  margin (0.220 ns at tt, 0.157 ns at ff). That later clock cost 120 hold
+  buffers at 88 SRAM input pins, against 63 at 38 pins in the reference. An
+  OpenROAD estimate at tt with the reference's activity, each gated pin
+  scaled by its port's select share, puts the SRAM clock pins at 3.2 mW
+  against 26.9 mW. That figure is an estimate, not sign-off's.
+
+Clock gates for the enable flops
+  Yosys's ``clockgate`` replaces the multiplexer of each group of at least
+  three enable flops by one ``sdlclkp_4``. A gate has the area of two
+  ``mux2_1`` and draws about 2.2 uW on its clock in the workload, while each
+  flop behind it saves about 3.1 uW, so from three flops on a gate saves
+  both area and power. Registers that feed an SRAM input or sit on a port
+  path keep their multiplexers, because a gate delays their clock against
+  the SRAM clock and the port registers' mean, and in a first trial without
+  that rule the hold repair ran into the write-pin buffers (RSZ-3009). On
+  ``gates``, 58 gates clock 2,022 flops. In the first trial every enable settled
+  at least 0.32 ns before its gate's clock at ss. The clock tree stage no longer counts
+  clock gates among the port registers, and it keeps the synchronizer stages
+  from resizing once they are fixed in place (the first trial stopped on an
+  upsized ``ring_reset_n_reg`` that overlapped its neighbour). The cost is in
+  the tree: the tree builder gives the gates a tree of their own, and the
+  clock's latest latency rose from 5.59 to 7.40 ns. Hold buffers at the
+  clock tree rose from 951 to 2,261, which is why ``gates`` has almost as
+  many cells at global route as the reference.
+
+Mapping by unit
+  Mapping only the units with slack for area, with the realignment, rotator,
+  combiner, correlator, derotator and ``cid_top``'s own logic mapped for
+  delay, gave no gain. Told apart by source file (``by-file``), the adders
+  and multipliers that techmap builds carry the techmap library's source,
+  not the unit's, so the realignment's products were mapped for area and
+  missed by 4.66 ns after the clock tree. Told apart by the fan-in of the
+  timing units' registers (``by-cone``), nearly every gate lies in some timing
+  register's cone, and splitting ABC's run in two made the netlist larger
+  (65,883 cells with the six, 67,735 with five and 69,700 with three). That
+  option left the flow.
+
+Delay mapping without ABC's buffering and sizing
+  ABC's delay script ends with ``buffer``, ``upsize`` and ``dnsize``, which
+  the layout's repairs redo on real wires. Without them (``unsized``) the
+  netlist has 4,428 fewer cells and closes as the reference does at global
+  route.
+
+Adders
+  Brent-Kung adders throughout take another 5,487 cells, but the
+  realignment's products and CORDIC then miss by up to 0.64 ns at global
+  route. With Kogge-Stone adders kept in the realignment, rotator and
+  combiner, the units that had paths within 0.3 ns of the period in the
+  reference (``mixed``), nearly all of the gain stays (58,488 cells) and
+  global route reads -0.047 ns, against the reference's -0.015 ns, which
+  the repair after routing took to +0.317 ns at sign-off.
+
+Arithmetic of the rotator
+  The rotator's three products were rewritten as radix-4 Booth carry-save
+  trees, bit-exact (each product shape simulated over every input pair
+  against ``a * b``, and the rest of the unit proved equal by induction), and
+  the realignment was left as it is. The trial saved 2,798 synthesized
+  cells, but its product paths read -0.073 ns and TNS -0.323 ns at global
+  route, and hold at ff -0.022 ns. The cell goal is met without it, so it
+  was left out (``79e57ca``).
+
+Pass-through repeaters and operand isolation
+  Not tried. The pass-through's switching (6.72 mW) is mostly its bus wire,
+  which stays, and its internal power with the flops is 4.12 mW, so fewer
+  and stronger repeaters would recover about 1 to 2 mW and no synthesized
+  cells, not the 3 to 4 mW estimated earlier. Operand isolation was not
+  tried either.
+
+Spare cells
+  The spares by distance cost about 3,600 to 3,900 cells and 20,000 to
+  22,000 um2 of layout area on these trials, against 336 cells and 1,922
+  um2 for the 24 clusters by count, and almost no power since their inputs
+  are tied.
+
+The freeze takes ``sram``, ``gates``, ``unsized`` and ``mixed`` together. Its
+synthesis has 55,559 cells (460,079 um2), 12,762 fewer than the reference and
+6,441 under the 62,000 of the goal.
+
 Synthesis
 ---------
+
+Synthesis is flat. ABC maps for delay with a 4 ns target but without its
+buffering and sizing, which the layout's repairs do on real wires. The
+adders are Kogge-Stone in the realignment, rotator and combiner, which have
+the paths nearest to the period, and Brent-Kung elsewhere. Flops that share
+a clock and an enable, three or more of them, get one clock gate in place of
+a multiplexer each, except those at an SRAM input or on a port path. The
+scan stage takes those gates' SCE to ``scan_en``. The reasons and the trials
+behind each choice are in `Recovery of revision 2`_. ``flow/elaborate.tcl``
+holds the elaboration steps, so that synthesis and the revision proof read
+the RTL alike.
 
 The combiner's three result queues hold six entries behind 3-bit indexes.
 Yosys maps each read port as a full eight-way tree over the index, so the
@@ -626,8 +782,13 @@ Outline of revision 2
 Revision 2 is sized as revision 0 was. Its outline follows from its own
 synthesized cell area at its RTL freeze, with a starting utilization of 46%,
 a die 1.6 times as wide as it is tall, the same 10 um margins and the same
-macro rows and channels. ``CELL_AREA`` in the Makefile holds revision 0's
-frozen area (525,719.2064 um2) until revision 2's freeze gives the new value.
+macro rows and channels. ``CELL_AREA`` in the Makefile held revision 0's
+frozen area (525,719.2064 um2) until revision 2's freeze gave the new value.
+
+Revision 2 was frozen at commit ``f86142a``. Its synthesis has 55,559 cells
+and 460,078.752 um2, which is now ``CELL_AREA``. The floorplan gives a die of
+2,776.56 x 1,735.36 um (4.818 mm2, 2.8% smaller than revision 0's), a core of
+2,756.32 x 1,713.60 um and a starting utilization of 45.95%.
 
 ``analysis/outline.py`` runs the outline lines of ``flow/floorplan.tcl`` as
 they stand and places the macro rows by the script's rules, so it gives the
@@ -688,8 +849,11 @@ vertical straps over the standard cells and met5 horizontal straps over the
 whole block. The macros join met5 through their own met4 supply pins. The
 block's supply pins are the met5 straps, and signals stay on met1 to met4.
 The grid is to be fed only at the strap ends on the west and east edges,
-which is the case the static IR-drop limit is judged in. No drop analysis has
-been run yet, because the layout is not routed.
+which is the case the static IR-drop limit is judged in. The sign-off
+configuration lists those strap ends as its feed points, 25 pairs for
+``vccd1`` and 25 for ``vssd1`` on revision 2's frozen die, with the east ends
+at x = 2,774.96 um. They follow the outline, and ``flow/power_sources.tcl``
+prints them from the power grid's database (``CHECK_DB=...4_pdn.odb``).
 
 Scan chains
 -----------
@@ -1003,7 +1167,13 @@ by up to about 30 um, and its centre moves with it. The stage therefore plans
 again from the clusters' legal places, for the registers that are still
 beyond the reach, and places those clusters in the same way. It stops when a
 round plans no cluster, and fails after six rounds. The names, the tie nets
-and dont_touch stay as they were.
+and dont_touch stay as they were. The later rounds plan at half the reach
+(35 um), because at the full reach two trials kept planning one to three
+clusters a round that legalization moved out of reach again, and both
+stopped after six rounds. A register that no allowed centre reaches at 35 um,
+beside a macro's keep-out, is planned at the full reach. With these rules the
+``together`` and ``booth`` trials placed 215 + 41 and 222 + 47 clusters in
+two rounds.
 
 We tried this on a copy of the reference's clock-tree database with its 24
 clusters taken out, running the global route stage at 4 threads. The first
@@ -1052,10 +1222,13 @@ Clock trees
 Each clock gets its own tree of ``clkbuf_2``, ``clkbuf_4`` and ``clkbuf_8``.
 The tree builder would give the SRAMs a macro tree of their own and clock them
 well ahead of the registers, so their clock pins are taken off the net for the
-build. Afterwards each SRAM clock pin (port 0 and the deselected port 1) gets a
-``clkbuf_8`` beside it, and both are fed by a relay ``clkbuf_8`` placed beside
-the driver of the register leaf nearest to port 0's pin, on that driver's input
-net. The long wire to the macro (up to 700 um for the sample memories) then
+build. Each pin has its own clock gate in the SRAM's wrapper (`Recovery of
+revision 2`_), and the stage finds it as the driver of the pin's net. It takes
+the gate's clock input off the root net before the build, and afterwards
+feeds the SRAM's two gates from a relay ``clkbuf_8`` placed beside the driver
+of the register leaf nearest to port 0's pin, on that driver's input net. Each
+gate stands beside its pin behind its own ``clkbuf_8``, since the relay's wire
+alone left the gates' clock pins at up to 434 ps of slew at tt. The long wire to the macro (up to 700 um for the sample memories) then
 loads neither a register leaf nor the net above it: hung on the leaf, it gave
 the leaf's registers 0.69 ns of clock slew in the first full pass; hung on the
 net above, it clocked that net's registers 0.7 ns late in a trial.
@@ -1089,7 +1262,10 @@ Port budgets count from the mean clock arrival at the registers on port paths,
 so those registers are kept near it: each register of ``clk`` on a port path
 whose clock arrives more than 0.3 ns from their mean moves to the register leaf
 within 150 um whose arrival brings it nearest to the mean. The ends of the scan
-chains, which sit where the tree is deepest, are the usual cases.
+chains, which sit where the tree is deepest, are the usual cases. A leaf takes
+at most four such registers, since one trial moved 14 onto a leaf of eight and
+its last register read 175.7 ps of clock slew at tt against 150 ps. Clock
+gates end input paths at their enables but are not moved.
 
 After the tree the functional constraints are read again with
 ``::clock_tree_built`` set, so the clocks are propagated and the port budgets
