@@ -6,7 +6,13 @@ in it and got only the requirements and the plan. Each row below is a fault
 they showed with a concrete case, with its severity, the fix now in the
 specification, and the bench run or flow run that covers it. Run names are
 those of the top-level bench (``+test=NAME``) unless a flow stage is named.
-A second reading of the plan added rows 17 to 22.
+A second reading of the plan added rows 17 to 22, and a reading of the
+recovery plan for revision 2 (SRAM clock gating, register clock gating,
+mapping by unit, the realignment's and rotator's arithmetic, spares by
+distance, and the outline at revision 2's freeze) added rows 23 to 29. Their
+results come from revision 2's freeze run (record "Revision 2 freeze" in the
+run table, commit ``f86142a``) and the trials of the design plan's section
+"Recovery of revision 2".
 
 The results of the bench runs and the latency check come from the runs in
 the Final runs section of the verification plan, made on commit
@@ -220,3 +226,63 @@ the final database) take their results from the release build of release
      - ``realign`` (a carrier of tiny amplitude against ``FLOOR``); model unit
        test
      - ``realign`` passes; the model's 47 unit tests pass
+   * - 23
+     - The clock tree stage takes every SRAM clock pin off its net and feeds
+       both pins from one relay. With a gate in the wrapper the pin's net is
+       the gate's output, which has no register leaf, so the stage stops, or
+       it bypasses the gates and nothing is saved.
+     - serious
+     - Each pin's own gate, found as the driver of the pin's net, stands
+       beside its pin behind a ``clkbuf_8`` fed from the relay.
+     - the clock tree stage on the gated netlist; ``clocks`` (clock-pin slew
+       at tt); ``equiv``; sign-off's power with the SRAM clock pins apart
+     - the stage built the gated netlist's hook-up (7 relays, 14 gates); ``clocks`` passes (113.8 ps at tt), ``equiv`` passes, SRAM clock pins 3.23 mW against 26.88
+   * - 24
+     - With ``CELL_AREA`` held at revision 0's value, a synthesized area under
+       about 476,000 um2 reads under 45% in the floorplan check, so the
+       landing that brings the second area candidate fails CI.
+     - serious
+     - ``CELL_AREA`` follows the synthesized area until the freeze and is fixed
+       there (460,078.752 um2), under the die ceiling of the limits.
+     - the floorplan check in CI and in the freeze run
+     - the floorplan check's utilization passes in CI and in the freeze run (45.95%); its macro-channel item failed in the freeze run on one SRAM clock gate, 0.20 um inside a channel (open)
+   * - 25
+     - Two read-only fields moved the delay-mapped count by 3,116 cells, so a
+       candidate set chosen just under 62,000 cells can freeze above it.
+     - moderate
+     - The set is aimed at about 59,000, and the freeze commit is synthesized
+       and read before the full run.
+     - the freeze's synthesis (55,552 cells); ``goals`` in the freeze run
+     - 55,552 cells at the freeze; ``goals`` passes
+   * - 26
+     - The spares were planned on the final database, but the spare script
+       runs after global placement, before about 13,000 cells that become D
+       drivers.
+     - moderate
+     - The clusters go in after the repair at global route, and the cover is
+       checked on the final database as a failing step of ``make signoff``.
+     - ``make check-spare-cover`` and its failing cases in the freeze run
+     - passes, 9,805 registers within 70 um of 266 clusters; the failing cases fail
+   * - 27
+     - A later SRAM clock takes hold margin from the SRAM inputs; it does not
+       add margin.
+     - moderate
+     - The risk is stated the right way round and the hold buffers are
+       counted: 120 at 88 SRAM input pins against 63 at 38 in the trial.
+     - hold at ff and tt on the gated layout (``slack``)
+     - hold +0.037 ns at ff and +0.107 ns at tt; 1,724 hold buffers against 1,052 in the reference
+   * - 28
+     - The pass-through's switching is mostly its bus wire, so fewer and
+       stronger repeaters recover about 1 to 2 mW, not 3 to 4.
+     - minor
+     - The estimate is corrected, and the power goal does not rest on it (the
+       repeaters were not tried).
+     - sign-off's power by unit in the freeze run
+     - ``power`` passes at 85.57 mW; the pass-through draws 10.63 mW, 8.54 mW in its bus buffers
+   * - 29
+     - The feed points lie at the old die's east edge, off a smaller die.
+     - serious
+     - The points are taken again from the frozen die's grid
+       (``flow/power_sources.tcl``).
+     - ``ir`` in the freeze run
+     - ``ir`` passes, 0.267% and 0.276%

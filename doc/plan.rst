@@ -474,7 +474,9 @@ booth       ``together`` with the Booth rotator of ``cea1fed``
 ==========  ==========================================================================================
 
 Cells and area are at synthesis and at global route (logic and clock tree,
-without diodes, spares, taps and fill). Hold is the worst of ss and ff.
+without diodes, spares, taps and fill). Synthesis counts are Yosys's and
+include the seven SRAMs, which sign-off's ``synth_cells`` leaves out (68,321
+for the reference and 55,552 for the freeze). Hold is the worst of ss and ff.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +492,7 @@ without diodes, spares, taps and fill). Hold is the worst of ss and ff.
      - Overflow
      - Verdict
    * - reference
-     - 68,321
+     - 68,328
      - 529,340
      - 79,809 / 753,159
      - -0.015
@@ -675,8 +677,13 @@ Spare cells
   are tied.
 
 The freeze takes ``sram``, ``gates``, ``unsized`` and ``mixed`` together. Its
-synthesis has 55,559 cells (460,079 um2), 12,762 fewer than the reference and
-6,441 under the 62,000 of the goal.
+synthesis has 55,552 cells by sign-off's count (460,079 um2), 12,769 fewer
+than the reference and 6,448 under the 62,000 of the goal. Its full run
+(record "Revision 2 freeze") gives the power that the trials could not:
+85.57 mW against 119.40 mW, with the SRAM clock pins at 3.23 mW against 26.88
+mW, the clock tree at 14.57 mW against 17.18 mW, and 6,070 registers behind a
+gate (0.95 mW) against 4,048 (0.15 mW) with 3,736 free-running (14.62 mW)
+against 5,758 (20.84 mW).
 
 Synthesis
 ---------
@@ -785,7 +792,7 @@ a die 1.6 times as wide as it is tall, the same 10 um margins and the same
 macro rows and channels. ``CELL_AREA`` in the Makefile held revision 0's
 frozen area (525,719.2064 um2) until revision 2's freeze gave the new value.
 
-Revision 2 was frozen at commit ``f86142a``. Its synthesis has 55,559 cells
+Revision 2 was frozen at commit ``f86142a``. Its synthesis has 55,552 cells
 and 460,078.752 um2, which is now ``CELL_AREA``. The floorplan gives a die of
 2,776.56 x 1,735.36 um (4.818 mm2, 2.8% smaller than revision 0's), a core of
 2,756.32 x 1,713.60 um and a starting utilization of 45.95%.

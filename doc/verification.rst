@@ -379,7 +379,9 @@ kills the new lines. It applies one textual mutation at a time to a copy of
 ``rtl/``, builds the bench on it with Verilator, and runs registers, core_reset,
 ring_reset and backpressure until one fails. It reports ``KILLED NAME (RUN)``
 or ``SURVIVED NAME``, and exits non-zero if a mutant survives, if a mutation's
-text is not found exactly once, or if the unmutated copy fails a run. Its
+text is not found exactly once, or if the unmutated copy fails a run. The
+unmutated copy goes through all four runs and every failing run is listed
+before the script stops. Its
 mutants are the revision constant at 1, 3 and 0x82, the revision at bits
 23:16, the pending input tied to 0, tied to 1, taken from ``queue_full`` or
 inverted, and the pending bit read at bit 3 or swapped with bit 1. ``make
@@ -402,3 +404,24 @@ check-revision-equivalence-detects`` runs the check on a copy with ``CONFIG``
 bit 16 also set, which must fail at read value bit 16 in both proofs. The
 proof says nothing about reset values, the inside of the black boxes or
 values that both designs leave undefined, which synthesis ties to 0 in both.
+
+Revision 2 gates each SRAM clock pin by its port's select, which revision 1
+did not. For the comparison, each gate on an SRAM clock pin is taken as open,
+so the macros' pins compare with revision 1's as before. A third proof then
+shows, on the logic with the registers as inputs, that each gate is open
+whenever its port's ``csb`` is low, and shut whenever ``csb`` is high and SCE
+is low, or for the five ports whose ``csb`` is tied high, shut whenever SCE is
+low. ``make check-revision-gates-detects`` (in ``make test``) runs the check on
+a copy whose 32x256 wrapper holds its port-0 gate open, which must fail with
+the port named. The proof leaves out the gate cell itself, the timing of its
+latch, and the macro's holding of its outputs while it has no edge. The
+bench's SRAM models update ``dout`` only after a selected edge, so they hold
+as the macro does.
+
+Sign-off's function run on the gated RTL (``--only
+lock,design,bench,coverage,mutants -j 2``, in the SRAM trial's clone at commit
+``c09ab46``) passed all five groups with bench 16 of 16, and the mutant draw
+caught 29 of 30 over all modules (17 of 20 in control logic, the three known
+survivors). The new survivor is ``u_partial0.u_port0_gate.enable`` stuck at
+1, which only keeps the gate open: no bench run can see it, and the gate
+proof above fails on exactly that fault.

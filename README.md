@@ -13,72 +13,82 @@ is flat, in sky130hd at 80 MHz, with seven SRAM macros.
 
 ![Routed cid_top, cells coloured by unit, with the clock tree, spare cells and SRAMs apart](runs/layout.png)
 
-The picture is the final database of revision 2's reference layout
-(runs/2026-12-25_revision_2_reference.rst), drawn by `make picture
+The picture is the final database of revision 2's freeze run
+(runs/2026-12-25_revision_2_freeze.rst), drawn by `make picture
 PICTURE_DB=build/cid_top/final.odb` in that build.
 
 ## Status
 
-Main holds **layout revision 2**: the RTL that carries revision 1's function
-(`CONFIG` reads 0x00000218, `STATUS` bit 2 is event pending) and its
-**reference layout**, built with the present flow. It is not a release. The
-latest release is **release 1.3** (commit `3abbcf7`), whose signed-off
-layout is revision 1. Revision 2 is to be the next full-mask layout, with
-power and area recovered against the reference; that recovery is open work.
+Main holds **layout revision 2 at its freeze** (commit `f86142a`): the RTL
+that carries revision 1's function (`CONFIG` reads 0x00000218, `STATUS` bit 2
+is event pending) with power and area recovered against revision 2's
+reference layout, the synthesis settings and the outline frozen. It is not a
+release. The latest release is **release 1.3** (commit `3abbcf7`), whose
+signed-off layout is revision 1.
 
 | Revision | `CONFIG` reads | `STATUS` bit 2 | Masks | Sign-off | Where |
 |---|---|---|---|---|---|
 | 0 (release 1.1) | 0x00000018 | 0 | every layer | SIGNOFF PASS cid_top: 28 passed, `--release` 30 passed (release 1.3's rebuild) | commit `1ba5425`; package by `make handoff-rev0` at `3abbcf7` |
 | 1 (release 1.2, superseded) | 0x00000118 | event pending | li1 to met3 | SIGNOFF OPEN cid_top_rev1: 29 passed; open: electrical | runs/2026-12-24_release_1_2.rst |
 | 1 (release 1.3) | 0x00000118 | event pending | every base layer, li1 to met4 | SIGNOFF PASS cid_top_rev1: 29 passed, `--release` 31 passed | commit `3abbcf7`; package by `make handoff` there |
-| 2 (main, reference layout) | 0x00000218 | event pending | every layer (new layout) | reference at `fa167fc`: SIGNOFF FAIL cid_top: 28 passed; failed: electrical. Rebuilt at `717809b`: SIGNOFF PASS cid_top: 29 passed | this tree; `make handoff` packages it |
+| 2 (reference layout) | 0x00000218 | event pending | every layer (new layout) | at `fa167fc`: SIGNOFF FAIL cid_top: 28 passed; failed: electrical. Rebuilt at `717809b`: SIGNOFF PASS cid_top: 29 passed | runs/2026-12-25_revision_2_reference.rst |
+| 2 (main, freeze) | 0x00000218 | event pending | every layer (new layout) | at `f86142a`: SIGNOFF PASS cid_top: 29 passed, `goals` met; two own checks missed (floorplan, port paths) | this tree; runs/2026-12-25_revision_2_freeze.rst |
 
-The reference run was one `make signoff THREADS=7 SIGNOFF_JOBS=7
-SIGNOFF_FLAGS=--record` in a fresh clone at commit `fa167fc` beside the
-locked limits, from an empty build folder, 03:03 to 05:20 (137 min). It
-ended **SIGNOFF FAIL cid_top (not signed off): 28 passed; failed: electrical;
-not applicable: frozen, rebuilt, levels, faults, record**, with `lock` passed
-and every own check passing. The one miss is a 680 um net from the band to
-the write-pin buffer of `u_sample0` `din0[8]`, with eleven antenna diodes,
-at 0.799 ns against 0.75 ns at ss. The mop-up after routing saw it but
-repaired on wire-load estimates, so it stayed; commit `717809b` makes the
-mop-up buffer such nets. A second `make signoff` of the same kind at
-`717809b`, 05:17 to 07:34, ended **SIGNOFF PASS cid_top: 29 passed;
-not applicable: frozen, rebuilt, levels, faults, record**, with every own
-check passing. Its databases up to the repair after routing equal the
-reference's byte for byte, and its figures differ only by the one buffer
-(15 um2). `make handoff` in that build packaged revision 2 from its passing
-run (manifest: SIGNOFF PASS cid_top: 29 passed; 57 checksummed files, all
-verify; views check PASS with its four damage cases rejected). Main's layout
-inputs equal that commit's (`git diff 717809b -- flow rtl constraints signoff
-design.json Makefile tb model checks` is empty). The reference keeps its miss
-as recorded, and its `cid_top` rows of `runs/signoff.csv` are the baseline of
-the recovery. Revision 2 is not
-released: its recovery, outline and spare plan are still to come.
+The freeze run was one `make signoff THREADS=7 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record` in a fresh clone at commit `f86142a` beside the
+locked limits, from an empty build folder, 11:23 to 13:35 (132 min). The
+command ended **SIGNOFF PASS cid_top: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record**, with `lock` passed and `goals` 8 of 8. Two
+of the project's own checks failed, so `make signoff` ended with an error:
+the clock gate of `u_combiner_q`'s port 1 stands 0.20 um inside the channel
+below that macro (floorplan check), and the sample stream's worst input path
+has 0.721 ns against the port check's 1.0 ns margin at detailed placement,
+while sign-off passes that path on the routed layout. Both are rows of
+`signoff/pending` and the next work; nothing is released from this run. Its
+`cid_top` rows of `runs/signoff.csv` replace the reference's.
+
+| Figure | Reference (`fa167fc`) | Freeze (`f86142a`) | Change |
+|---|---|---|---|
+| synthesized cells | 68,321 | 55,552 | -18.7% |
+| synthesized area | 529,340 um2 | 460,079 um2 | -13.1% |
+| placed cells | 84,794 | 80,456 | -5.1% |
+| cell area (sign-off) | 767,421 um2 | 744,250 um2 | -3.0% |
+| workload power | 119.40 mW | 85.57 mW | -28.3% |
+| clock / sequential / combinational / macro | 17.40 / 20.99 / 19.01 / 61.99 mW | 14.97 / 15.57 / 16.69 / 38.34 mW | |
+| SRAM clock pins; clock tree | 26.88 mW; 17.18 mW | 3.23 mW; 14.57 mW | |
+| setup, ss; hold, ff | +0.317 ns; +0.030 ns | +0.184 ns; +0.037 ns | |
+| wire length | 4,017,110 um | 3,657,266 um | -9.0% |
+| die | 2,815.66 x 1,759.84 um | 2,776.56 x 1,735.36 um | -2.8% |
+
+The recovery's goals are workload power at most 100.0 mW and at most 62,000
+synthesized cells (`goals` in the locked limits). The freeze run meets both:
+85.57 mW and 55,552 cells. The design plan's section "Recovery of revision 2"
+gives each candidate's measured figures and the run that gave them.
 
 ## Targets and results
 
-Figures are the reference run's (commit `fa167fc`) unless the row says
+Figures are the freeze run's (commit `f86142a`) unless the row says
 otherwise.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.317 ns in func at ss (`u_realign.multiplier_a1[4]_reg` to `u_realign.product_first[32]_reg`), +6.94 ns in shift; extracted by sign-off, propagated clocks | reference run |
-| Hold | met at every corner | +0.030 ns worst (ff, `u_realign.held_data[22]_reg` to `gains[51]_reg/SCD`); SRAM pins timed on their typical-only view | reference run |
-| Ring clock, pass-through clock | 25 MHz, 100 MHz | met, `pt_clk` outputs with 3.71 ns to spare | reference run |
-| Uncertainty, port delays | setup 3% of each period, hold 50 ps; 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs; `sdc` and `constrained` pass; `smp_` inputs have 1.080 ns to spare (`check-port-paths`) | reference run |
-| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | 99.9 ps at tt; `clk` port registers within 0.355 ns at ss (`clocks`) | reference run |
-| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains, chain check and scan shift simulation pass on the final netlist | reference run |
-| Outline | rectangle 1.6:1, 46% starting utilization | revision 0's frozen outline, 2,815.66 x 1,759.84 um; 46.10% with this synthesis; revision 2's own outline follows its freeze (design plan, "Outline of revision 2") | reference run |
-| Edges, layers | stream and bus west, events and bus east, ring, clocks, scan north; signals met1 to met4 | floorplan check passes on the final database | reference run |
-| Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` and `lvs` pass | reference run |
-| Slew and load | the SDC's 0.75 ns | **missed** in the reference on one net, 0.799 ns at ss (12 pins); met in the rebuild at `717809b` (`electrical` 19 of 19); capacitance and fanout met | reference run; rebuild |
-| Static IR drop | within 3% per rail | 0.407% (vccd1) and 0.366% (vssd1) at 119.40 mW | reference run |
+| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.184 ns in func at ss (`u_realign.product_second[1]_reg` to `u_realign.context_index[71]_reg`), +6.17 ns in shift; extracted by sign-off, propagated clocks | freeze run |
+| Hold | met at every corner | +0.037 ns worst (ff, `seg_ref_i[4]_reg` to `u_realign.queue_ref_i[2][4]_reg`); SRAM pins timed on their typical-only view | freeze run |
+| Ring clock, pass-through clock | 25 MHz, 100 MHz | met, `pt_clk` outputs with 3.66 ns to spare | freeze run |
+| Uncertainty, port delays | setup 3% of each period, hold 50 ps; 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs; `sdc`, `constrained` and `slack` pass on the routed layout; **own check missed**: `smp_` inputs have 0.721 ns against the 1.0 ns margin at detailed placement (`check-port-paths`) | freeze run |
+| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | 113.8 ps at tt; `clk` port registers within 0.271 ns at ss (`clocks`) | freeze run |
+| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains, chain check and scan shift simulation pass on the final netlist | freeze run |
+| Outline | rectangle 1.6:1, 46% starting utilization | revision 2's frozen outline, 2,776.56 x 1,735.36 um, 45.95% with the freeze's synthesis | freeze run |
+| Edges, layers | stream and bus west, events and bus east, ring, clocks, scan north; signals met1 to met4 | **own check missed** on one cell: `u_combiner_q`'s port-1 clock gate stands 0.20 um inside a macro channel; every other floorplan check passes on the final database | freeze run |
+| Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` and `lvs` pass | freeze run |
+| Slew and load | the SDC's 0.75 ns | met, worst 0.547 ns at ss (`u_combiner_q` `addr0[1]`); capacitance and fanout met | freeze run |
+| Static IR drop | within 3% per rail | 0.267% (vccd1) and 0.276% (vssd1) at 85.57 mW, fed at the frozen die's strap ends | freeze run |
+| Workload power, synthesized cells | at most 100.0 mW and 62,000 (the recovery's goals) | 85.57 mW and 55,552 | freeze run (`goals`) |
 | Realignment latency | at most 21 cycles | 20 cycles | `make test-latency`, in CI and in `make signoff` |
 | Pass-through latency, sustained rate | exactly 2 cycles; one snippet every 640 cycles | 2; one every 512 cycles | sign-off bench |
-| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | reference run |
-| Size | about 36,000 cells (an estimate) | 68,321 cells at 24 lags (529,340 um2), within the size check's ceiling; breakdown in the design plan, "Power and size of revision 2" | reference run |
-| Repeatable layout | the released layout rebuilds from its commit | releases 1.1 and 1.3 rebuilt byte for byte at 7 threads (runs/2026-12-24_release_1_3_checksums.txt); revision 2's two builds gave equal databases up to the repair after routing | release 1.3's build; reference and rebuild |
+| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | freeze run |
+| Size | about 36,000 cells (an estimate) | 55,552 cells at 24 lags (460,079 um2), within the size check's ceiling | freeze run |
+| Repeatable layout | the released layout rebuilds from its commit | releases 1.1 and 1.3 rebuilt byte for byte at 7 threads (runs/2026-12-24_release_1_3_checksums.txt); the freeze was built once | release 1.3's build |
 
 ### Releases 1.1 and 1.3
 
@@ -97,26 +107,33 @@ handoff` packages revision 1 and `make handoff-rev0` revision 0. Release
 | Item | State |
 |---|---|
 | Revision 2's function | closed: model, case generator, RTL, bench, cases and model tests carry it with number 2; every bench run, coverage and the mutant draws pass; the new lines' 10 mutants are killed (`make check-new-lines`) |
-| Revision 2 against revision 1 | closed: `make check-revision-equivalence` proves every register and output equal with the read value's bits 15:8 cut, and those bits different only by the revision numbers when `CONFIG` is read; a copy with bit 16 set fails (both in `make test`) |
-| Reference layout | closed as a baseline: SIGNOFF FAIL on `electrical` (one net) at `fa167fc`, recorded with its rows; the rebuild at `717809b` is SIGNOFF PASS |
-| Mop-up of slew misses on extracted wires | fixed in `717809b`: one buffer on the reference's net; the full build of that commit signed off |
-| Detailed placement's removal between synchronizer stages | fixed in `55d374d`: two or more cells given as one list removed every buffer (seen in the area trial); the stage now stops if it removes anything else |
-| Power and cell breakdowns, recovery candidates, two trials | closed: design plan, "Power and size of revision 2" |
-| Outline rule and spare plan for revision 2 | closed as plans (design plan, "Outline of revision 2", "Spare cells of revision 2"); both are built with the recovery |
-| Recovery of power and area | open |
-| Specification, RTL of every unit, bench, coverage, mutants, latency, scan, four-state, clock trees, routing, GDS, DRC, LVS, equivalence, gate-level bench, power, IR drop | closed on the reference run, as in release 1.1 |
+| Revision 2 against revision 1 | closed: `make check-revision-equivalence` proves every register and output equal with the read value's bits 15:8 cut and the SRAM clock gates taken as open, those bits different only by the revision numbers, and every SRAM clock gate open exactly when its port is selected; a copy with bit 16 set and a copy with a port-0 gate held open fail (all in `make test`) |
+| SRAM clocks gated by port select | closed: each used port behind its own gate, the five never-selected ports gated by `scan_en`; clock tree stage feeds the gates through a relay and a buffer each |
+| Clock gates for the enable flops | closed: 58 gates on groups of three or more, SRAM-input and port registers left ungated |
+| Synthesis for size | closed: ABC's delay mapping without its buffering and sizing, Kogge-Stone adders only in the realignment, rotator and combiner; 55,552 cells at the freeze (sign-off's count) |
+| Mapping by unit, Booth rotator | measured and left out (design plan, "Recovery of revision 2") |
+| Pass-through repeaters, operand isolation | open: not tried |
+| Spare cells by distance | closed: placed after the repair at global route, cover checked on the final database in `make signoff` (`make check-spare-cover`) |
+| Mop-up buffer off the macros; fold-ins (`behind_gate`, `set_sram_margins`, shared elaboration, mutant script runs every draw) | closed |
+| Revision 2's outline | closed: frozen at `f86142a`, die 2,776.56 x 1,735.36 um, feed points taken again |
+| Freeze run | SIGNOFF PASS with `goals` met; open: two own-check misses in `signoff/pending` (SRAM clock gate 0.20 um into a macro channel; sample input path 0.721 ns against the 1.0 ns margin at placement) |
+| Reference layout | closed as the baseline: SIGNOFF FAIL on `electrical` (one net) at `fa167fc`, recorded with its rows; the rebuild at `717809b` is SIGNOFF PASS |
+| Specification, RTL of every unit, bench, coverage, mutants, latency, scan, four-state, clock trees, routing, GDS, DRC, LVS, equivalence, gate-level bench, power, IR drop | closed on the freeze run |
 | Synthesis warnings | 180 "used but has no driver" on the combiner's queue read trees, with the reason in the design plan, section "Synthesis"; `make check-fifo-index` proves the indexes stay within the queues |
 
-Known weaknesses, all open: builds were compared at 7 threads only; which container in Yosys's `splitnets` carries
-the changing order was not found; SRAM figures rest on the typical-only view;
-the delay mapping moves by a few percent with small RTL changes (3,116 cells
-for revision 2's two fields); the spare plan and the reach are not yet in the
-flow (`flow/spare_cells.tcl` still places clusters by register count); the
-recovery candidates other than the area mapping are estimates; the
-revision equivalence proof needs the git history with release 1.3's commit;
-`behind_gate` in `flow/scan_chains.tcl` repeats the clock-port walk;
-shape-only repeated code in the probes, bench, hand-off scripts and doc tools
-was not examined; the mutant script stops at its first failing run.
+Known weaknesses, all open: builds were compared at 7 threads only; which
+container in Yosys's `splitnets` carries the changing order was not found;
+SRAM figures rest on the typical-only view; the delay-mapped count moves by a
+few percent with small RTL changes (the SRAM gates add 28 cells, yet one
+trial synthesized 1,818 fewer); the mutant draw's new survivor (an SRAM
+port-0 gate held open) is invisible to every bench run and is caught only by
+the revision proof's gate part; the register gates deepen the clock tree (in
+the trial, latest latency 7.40 against 5.59 ns, hold buffers 2,261 against
+951), which the tree builder's gate balancing was not tuned to reduce; the
+spare rounds after the first are capped at six and the rule of half the reach
+was tried on three layouts only; the revision equivalence proof needs the git
+history with release 1.3's commit; shape-only repeated code in the probes,
+bench, hand-off scripts and doc tools was not examined.
 
 ## Documents
 
@@ -144,7 +161,8 @@ It runs the model's unit tests, checks that the committed case files equal a
 fresh generation, runs `signoff run signoff/cid_top.toml --only
 lock,design,bench,coverage,mutants`, the mutants of the layout revision's new
 lines (`make check-new-lines`) and the revision equivalence proof (`make
-check-revision-equivalence`), each with its failing case, the realignment
+check-revision-equivalence`), each with its failing case (the proof has two:
+`CONFIG` bit 16 set, and an SRAM port-0 clock gate held open), the realignment
 latency check and its failing case, the short_snippets run and the survivor
 probes on the realign_backlog and bench runs with their failing cases, the
 flow through scan stitching (global placement not timing driven), the
@@ -161,21 +179,22 @@ stage by name (`synth`, `floorplan`, `place`, `scan_chains`, `clock_tree`,
 the checksum of its inputs changes), `make signoff` (builds the GDS, runs the
 whole sign-off and then the project's own checks on the final database and
 netlist: approved cells, floorplan, port paths, scan chains, four-state and
-scan shift simulations, latency), `make handoff` (this tree's hand-off
+scan shift simulations, latency, spare cover), `make handoff` (this tree's hand-off
 package under `build/handoff`, from its database and its sign-off run's
 reports, with its manifest), `make views`, `make build-checksums`, `make
 picture`, `make unit-sizes`, `make integration-tables`, and for the
 recovery study `make power-breakdown`, `gating-share`, `cell-breakdown`
 (analysis/breakdown.mk), `make stage-report` (analysis/trial.mk),
-`SYNTH_MAPPING=area` (the area-oriented mapping), `make outline-table`,
+`SYNTH_MAPPING=delay|area` and `SYNTH_ADDERS=kogge-stone|brent-kung`
+(the trials' synthesis settings; the defaults are `delay_unsized` and
+`mixed`), `make outline-table`,
 `spare-plan`, `spare-shrink`, `reach-measure`, `reach-fit` (eco/spares.mk)
 and `make spare-reach` (eco/eco.mk), each with a `-detects` failing case
 where it judges. The general procedures for changes after sign-off are in
 `eco/common.tcl`; revision 1's ECO, its patch and targets stay at release
 1.3's commit.
 
-In the reference build at 7 threads, synthesis to detailed routing took 79
-min, the repair, mop-up, finish and streaming 18 min, the sign-off 31 min and
-the own checks 9 min, 137 min in all, and the rebuild at `717809b` took the
-same. CI's `.ci/run` took 20 min at 8 threads on `bbb263f` (a clean clone
-with an empty HOME).
+In the freeze build at 7 threads, synthesis to GDS took 94 min, the
+sign-off 30 min and the own checks 8 min, 132 min in all (the reference build
+took 137). CI's `.ci/run` took 25 min at 4 threads on `f86142a` (a clean
+clone with an empty HOME), beside the freeze run.
