@@ -45,7 +45,10 @@ below that macro (floorplan check), and the sample stream's worst input path
 has 0.721 ns against the port check's 1.0 ns margin at detailed placement,
 while sign-off passes that path on the routed layout. Both are rows of
 `signoff/pending` and the next work; nothing is released from this run. Its
-`cid_top` rows of `runs/signoff.csv` replace the reference's.
+`cid_top` rows of `runs/signoff.csv` replace the reference's. Main's layout
+inputs equal the freeze commit's (`git diff f86142a -- flow rtl constraints
+signoff/cid_top.toml design.json Makefile tb model checks eco analysis` is
+empty).
 
 | Figure | Reference (`fa167fc`) | Freeze (`f86142a`) | Change |
 |---|---|---|---|
@@ -196,5 +199,6 @@ where it judges. The general procedures for changes after sign-off are in
 
 In the freeze build at 7 threads, synthesis to GDS took 94 min, the
 sign-off 30 min and the own checks 8 min, 132 min in all (the reference build
-took 137). CI's `.ci/run` took 25 min at 4 threads on `f86142a` (a clean
-clone with an empty HOME), beside the freeze run.
+took 137). CI's `.ci/run` passed in 20 min at 8 threads on `24275a1` (a clean
+clone with an empty HOME), and in 25 min at 4 threads on `f86142a` beside the
+freeze run.
