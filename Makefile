@@ -125,7 +125,7 @@ global_route_settings = SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH)
 $(BUILD)/global_route.sum: $(BUILD)/9_clock_tree.odb flow/global_route.tcl flow/spare_cells.tcl eco/spare_plan.py \
   analysis/flow_settings.py $(FLOW_COMMON)
 $(BUILD)/10_global_route.odb: $(BUILD)/global_route.sum
-	SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/global_route.log
+	$(global_route_settings) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/global_route.log
 
 $(BUILD)/detail_route.sum: $(BUILD)/10_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(BUILD)/11_detail_route.odb: $(BUILD)/detail_route.sum

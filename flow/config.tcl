@@ -28,7 +28,7 @@ set adder_map kogge-stone.v
 # Adders
 # Kogge-Stone adders only where the reference layout had paths within 0.3 ns of the period at global route. The
 # realignment's products and CORDIC missed by up to 0.64 ns there with Brent-Kung adders; elsewhere Brent-Kung
-# saved about 4,600 cells at synthesis.
+# saved about 5,400 cells at synthesis (58,488 against 63,893 with Kogge-Stone adders throughout).
 set fast_adder_units {cid_realign cid_rotator cid_combiner}
 
 # Floorplan

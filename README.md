@@ -46,9 +46,10 @@ has 0.721 ns against the port check's 1.0 ns margin at detailed placement,
 while sign-off passes that path on the routed layout. Both are rows of
 `signoff/pending` and the next work; nothing is released from this run. Its
 `cid_top` rows of `runs/signoff.csv` replace the reference's. Main's layout
-inputs equal the freeze commit's (`git diff f86142a -- flow rtl constraints
-signoff/cid_top.toml design.json Makefile tb model checks eco analysis` is
-empty).
+inputs equal the freeze commit's but for one comment in `flow/config.tcl` and
+the Makefile's global route recipe, which now takes its spare settings from
+`global_route_settings` (the same command); synthesis at main gives the freeze
+run's netlist byte for byte.
 
 | Figure | Reference (`fa167fc`) | Freeze (`f86142a`) | Change |
 |---|---|---|---|
