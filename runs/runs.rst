@@ -67,8 +67,13 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-25  fa167fc  24    routed, GDS     +0.317        0         +0.030  0         0       rev. 2 FAIL: electrical         2026-12-25_revision_2_reference
 2026-12-25  fa167fc  24    global route    -1.442        -262.2    +0.045  0         --      721,712 um2, area mapping       2026-12-25_revision_2_reference
 2026-12-25  717809b  24    routed, GDS     +0.317        0         +0.030  0         0       rev. 2 PASS, 29 passed          2026-12-25_revision_2_reference
+2026-12-25  c09ab46  24    global route    -0.067        -0.200    +0.045  0         --      746,904 um2, SRAM clock gates   design plan, Recovery of revision 2
+2026-12-25  7b472c2  24    global route    -0.060        -0.060    +0.040  0         --      766,735 um2, register gates     design plan, Recovery of revision 2
+2026-12-25  7d37991  24    global route    -0.638        -1.133    +0.041  0         --      721,811 um2, Brent-Kung adders  design plan, Recovery of revision 2
 2026-12-25  7d37991  24    global route    -0.004        -0.004    +0.041  0         --      755,779 um2, unsized mapping    design plan, Recovery of revision 2
 2026-12-25  7d37991  24    global route    -0.047        -0.077    +0.043  0         --      721,611 um2, mixed adders       design plan, Recovery of revision 2
+2026-12-25  5b22927  24    global route    -0.017        -0.017    +0.038  0         --      724,997 um2, together           design plan, Recovery of revision 2
+2026-12-25  cea1fed  24    global route    -0.073        -0.323    -0.022  0         --      707,071 um2, Booth rotator      design plan, Recovery of revision 2
 2026-12-25  f86142a  24    global route    -0.081        -0.237    -0.002  0         --      710,687 um2, rev. 2 freeze      2026-12-25_revision_2_freeze
 2026-12-25  f86142a  24    routed, GDS     +0.184        0         +0.037  0         0       rev. 2 freeze PASS, 2 own miss  2026-12-25_revision_2_freeze
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

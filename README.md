@@ -200,6 +200,6 @@ where it judges. The general procedures for changes after sign-off are in
 
 In the freeze build at 7 threads, synthesis to GDS took 94 min, the
 sign-off 30 min and the own checks 8 min, 132 min in all (the reference build
-took 137). CI's `.ci/run` passed in 20 min at 8 threads on `24275a1` (a clean
-clone with an empty HOME), and in 25 min at 4 threads on `f86142a` beside the
-freeze run.
+took 137). CI's `.ci/run` passed in 19 min at 8 threads on `0bf439a` (a clean
+clone with an empty HOME), as it did on `24275a1` (20 min) and on `f86142a`
+(25 min at 4 threads, beside the freeze run).
