@@ -105,10 +105,11 @@ min = 2
 figure = "bench_max_pt_latency_cycles"
 max = 2
 
-# Outline: no larger than revision 0's 2,815.66 x 1,759.84 um until revision 2's freeze sets its own 46% die
+# Outline: 46% starting utilization in a 1.6:1 die, revision 2's 2,776.56 x 1,735.36 um
 [[goal]]
 figure = "die_area_um2"
-max = 4955200
+min = 4818230
+max = 4818430
 
 [[goal]]
 figure = "die_aspect"
