@@ -18,6 +18,8 @@ RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 # synthesis changes give.
 CELL_AREA ?= 460078.752
 PLACE_TIMING_DRIVEN ?=
+# Pass-through repeaters placed by the flow (1) or left to the repair (empty)
+PT_REPEATERS ?=
 
 PDK_LIB := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIBERTY := $(PDK_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -38,7 +40,7 @@ LOG = $(BUILD)/logs
 .PHONY: cells synth floorplan tapcell pdn scan global_place scan_chains detail_place place clock_tree \
 	global_route detail_route route_repair route_mopup finish gds route \
 	check-cells check-cells-detects check-floorplan check-floorplan-detects \
-	check-port-paths check-port-paths-detects unit-sizes clean-flow FORCE
+	check-port-paths check-port-paths-detects check-sram-gates check-sram-gates-detects unit-sizes clean-flow FORCE
 
 cells: $(CELLS)
 synth: $(BUILD)/1_synth.v
@@ -105,16 +107,18 @@ $(BUILD)/5_scan.odb: $(BUILD)/scan.sum
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG)/scan.log
 
 global_place_settings = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
-$(BUILD)/global_place.sum: $(BUILD)/5_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD)/global_place.sum: $(BUILD)/5_scan.odb flow/global_place.tcl flow/sram_gates.tcl $(FLOW_COMMON)
 $(BUILD)/6_global_place.odb: $(BUILD)/global_place.sum
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/global_place.log
 
+detail_place_settings = PT_REPEATERS=$(PT_REPEATERS)
 $(BUILD)/detail_place.sum: $(BUILD)/7_scan_chains.odb flow/detail_place.tcl $(FLOW_COMMON)
 $(BUILD)/8_detail_place.odb: $(BUILD)/detail_place.sum
-	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG)/detail_place.log
+	$(detail_place_settings) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG)/detail_place.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
-$(BUILD)/clock_tree.sum: $(BUILD)/8_detail_place.odb flow/clock_tree.tcl flow/clock_leaves.tcl $(FLOW_COMMON)
+$(BUILD)/clock_tree.sum: $(BUILD)/8_detail_place.odb flow/clock_tree.tcl flow/clock_leaves.tcl flow/sram_gates.tcl \
+  $(FLOW_COMMON)
 $(BUILD)/9_clock_tree.odb: $(BUILD)/clock_tree.sum
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOG)/clock_tree.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
@@ -184,7 +188,9 @@ check-floorplan: $(FLOORPLAN_DB)
 	CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD) checks/floorplan_check.tcl 2>&1 | tee $(LOG)/floorplan_check.log
 
 # Each faulty copy of the placed database must fail the check, and on the verdict named beside it.
-FLOORPLAN_MUTANTS := sync_buffer:nothing.between stray_pin_buffer:write.pin.buffers channel_logic:logic.cells.in
+# gate_box: a clock gate whose origin lies outside a channel and whose box reaches into it.
+FLOORPLAN_MUTANTS := sync_buffer:nothing.between stray_pin_buffer:write.pin.buffers channel_logic:logic.cells.in \
+  gate_box:logic.cells.in
 check-floorplan-detects: $(BUILD)/8_detail_place.odb
 	sed 's/^set utilization .*/set utilization 0.50/' flow/config.tcl > $(BUILD)/config_patched.tcl
 	@if FLOW_CONFIG=$(BUILD)/config_patched.tcl $(OPENROAD) checks/floorplan_check.tcl > $(LOG)/floorplan_check_patched.log 2>&1; then \
@@ -200,6 +206,33 @@ check-floorplan-detects: $(BUILD)/8_detail_place.odb
 	    || { echo "FAIL: the floorplan check rejected the $$name copy, but not on its $$verdict verdict"; exit 1; }; \
 	  rm -f $$copy; echo "PASS: the floorplan check rejected the $$name copy"; \
 	done
+
+# SRAM clock gates and their clock buffers: FIRM, in equal places on the clock tree stage's database and the final
+# one, and the SRAM clock pins within 150 ps of slew at tt on the final extraction. The failing case moves one gate
+# by a site in a copy of the final database.
+SRAM_GATES_DB ?= $(BUILD)/final.odb
+check-sram-gates: $(BUILD)/9_clock_tree.odb $(SRAM_GATES_DB)
+	@mkdir -p $(LOG)
+	CHECK_DB=$(BUILD)/9_clock_tree.odb $(OPENROAD) checks/sram_gate_places.tcl > $(LOG)/sram_gates_tree.log 2>&1
+	CHECK_DB=$(SRAM_GATES_DB) CHECK_SPEF=$(BUILD)/final.spef $(OPENROAD) checks/sram_gate_places.tcl \
+	  > $(LOG)/sram_gates_final.log 2>&1
+	grep "^SLEW" $(LOG)/sram_gates_final.log
+	@test "$$(grep -c "^PLACE" $(LOG)/sram_gates_tree.log)" = 28 || { echo "FAIL: not 28 gates and buffers at the clock tree stage"; exit 1; }
+	@diff <(grep "^PLACE" $(LOG)/sram_gates_tree.log) <(grep "^PLACE" $(LOG)/sram_gates_final.log) \
+	  || { echo "FAIL: SRAM clock gates or buffers differ between the clock tree stage and $(SRAM_GATES_DB)"; exit 1; }
+	@echo "PASS: 28 SRAM clock gates and buffers FIRM in their clock tree places, clock pins within 150 ps at tt"
+
+check-sram-gates-detects: $(BUILD)/9_clock_tree.odb $(BUILD)/final.odb
+	@mkdir -p $(LOG)
+	MUTANT=gate_moved MUTANT_DB=$(BUILD)/sram_gates_moved.odb CHECK_DB=$(BUILD)/final.odb $(OPENROAD) \
+	  checks/floorplan_mutant.tcl > $(LOG)/sram_gates_mutant.log 2>&1
+	@if $(MAKE) --no-print-directory check-sram-gates SRAM_GATES_DB=$(BUILD)/sram_gates_moved.odb \
+	    > $(LOG)/sram_gates_moved.log 2>&1; then \
+	  echo "FAIL: the SRAM gate check passed a gate moved by one site"; exit 1; fi
+	@grep "^FAIL: SRAM clock gates or buffers differ" $(LOG)/sram_gates_moved.log \
+	  || { echo "FAIL: the SRAM gate check failed on the moved gate, but not on its places"; exit 1; }
+	@rm -f $(BUILD)/sram_gates_moved.odb
+	@echo "PASS: the SRAM gate check rejected a gate moved by one site"
 
 # Port paths on the placed database, ideal clocks. The failing case moves the sample inputs' budget 3 ns later.
 PORT_DB ?= $(BUILD)/8_detail_place.odb

@@ -120,6 +120,7 @@ test-flow:
 	$(MAKE) check-floorplan $(CI_FLOW) FLOORPLAN_DB=$(CI_BUILD)/7_scan_chains.odb
 	@! grep -q "^FAIL" $(CI_BUILD)/logs/floorplan_check.log
 	$(MAKE) check-scan check-scan-detects $(CI_FLOW) CHECK_DB=$(CI_BUILD)/7_scan_chains.odb
+	mkdir -p build/signoff
 	signoff run signoff/cid_top.toml --early $(CI_BUILD)/7_scan_chains.odb -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early 2>&1 | tee build/signoff/early.log
 	@tail -1 build/signoff/early.log | grep -q "^SIGNOFF PARTIAL"
@@ -151,7 +152,7 @@ picture:
 # and database. Every check runs, and make fails at the end if the command or any check failed.
 SIGNOFF_FLAGS ?=
 FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-port-paths check-port-paths-detects check-scan four-state scan-shift test-latency \
-	check-spare-cover check-spare-cover-detects
+	check-spare-cover check-spare-cover-detects check-sram-gates check-sram-gates-detects
 signoff:
 	mkdir -p build/signoff
 	$(MAKE) gds

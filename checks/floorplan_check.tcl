@@ -167,16 +167,19 @@ foreach {west east} {u_sample0 u_partial0 u_code u_combiner_i u_sample1 u_partia
   lassign [sram_box $east] left east_bottom - east_top
   lappend channels [list $right [expr {max($bottom, $east_bottom)}] $left [expr {min($top, $east_top)}]]
 }
+# A cell intrudes when any part of its box overlaps a channel, wherever its origin lies.
 set intruders {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {__(tap\w*|fill|decap|conb|buf|clkbuf|inv|clkinv|diode)_} [$master getName]]} continue
-  lassign [$inst getLocation] x y
-  set x [microns $x]
-  set y [microns $y]
+  set box [$inst getBBox]
+  set left [microns [$box xMin]]
+  set bottom [microns [$box yMin]]
+  set right [microns [$box xMax]]
+  set top [microns [$box yMax]]
   foreach channel $channels {
     lassign $channel x1 y1 x2 y2
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+    if {$left < $x2 && $right > $x1 && $bottom < $y2 && $top > $y1} {
       lappend intruders [$inst getName]
       break
     }

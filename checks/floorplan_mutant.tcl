@@ -55,6 +55,25 @@ switch $mutant {
     lassign [$buffer getLocation] x y
     $flop setLocation [expr {$x + 10 * $dbu}] $y
   }
+  gate_box {
+    # An SRAM clock gate whose origin lies west of the channel below u_combiner_q, in the open area, and whose box
+    # reaches half its width into the channel
+    set gate [first_named *_port*_gate.u_gate]
+    set sram_box [[$block findInst u_combiner_q.u_sram] getBBox]
+    set core [$block getCoreArea]
+    set width [[$gate getMaster] getWidth]
+    $gate setPlacementStatus PLACED
+    $gate setLocation [expr {[$sram_box xMin] - $width / 2}] [expr {[$core yMin] + round(4 * 2.72 * $dbu)}]
+  }
+  gate_moved {
+    # An SRAM clock gate one site east of where the clock tree stage left it, still FIRM (for the SRAM gate check)
+    set gate [first_named *_port*_gate.u_gate]
+    set status [$gate getPlacementStatus]
+    lassign [$gate getLocation] x y
+    $gate setPlacementStatus PLACED
+    $gate setLocation [expr {$x + round(0.46 * $dbu)}] $y
+    $gate setPlacementStatus $status
+  }
   default {
     error "unknown mutant $mutant"
   }

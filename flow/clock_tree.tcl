@@ -10,28 +10,13 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 # SRAM clock gates
 # Every SRAM clock pin has a clock gate of its own, and the tree builder gives such a gate a tree of its own, which
 # clocks the macro well ahead of the registers. We take the gates' clock inputs off the net for the build and then
-# feed them from the register tree (below).
+# feed them from the register tree (below). The gates stand FIRM beside their pins since global placement.
+source [file join [file dirname [info script]] sram_gates.tcl]
 set sram_gates {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin_name {clk0 clk1} {
-    set pin [$inst findITerm $pin_name]
-    set net [$pin getNet]
-    set gate ""
-    if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-          set gate [$iterm getInst]
-        }
-      }
-    }
-    if {$gate eq ""} {
-      error "[$inst getName]/$pin_name is not driven by a clock gate of its own"
-    }
-    set clock_input [$gate findITerm CLK]
-    lappend sram_gates $inst $pin_name $gate [[$clock_input getNet] getName]
-    $clock_input disconnect
-  }
+foreach {inst pin_name gate} [sram_clock_gates] {
+  set clock_input [$gate findITerm CLK]
+  lappend sram_gates $inst $pin_name $gate [[$clock_input getNet] getName]
+  $clock_input disconnect
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
@@ -54,50 +39,6 @@ proc buffered_nets_of {root_name} {
   return $found
 }
 
-# Keep-out channels, drawn as the floorplan check draws them: beyond each macro row's outer edge, and between
-# neighbouring macros of a row except around the ring channel and the open area
-proc macro_box {wrapper} {
-  set box [[[ord::get_db_block] findInst $wrapper.u_sram] getBBox]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-}
-set core_area [$block getCoreArea]
-lassign [lmap value [list [$core_area xMin] [$core_area yMin] [$core_area xMax] [$core_area yMax]] \
-  {ord::dbu_to_microns $value}] core_left core_bottom core_right core_top
-set north_macros [lmap {wrapper orientation} $north_row {set wrapper}]
-set south_macros [lmap {wrapper orientation above} $south_row {set wrapper}]
-set channels {}
-foreach wrapper $north_macros {
-  lassign [macro_box $wrapper] left bottom right top
-  lappend channels [list $left $top $right $core_top]
-}
-foreach wrapper $south_macros {
-  lassign [macro_box $wrapper] left bottom right top
-  lappend channels [list $left $core_bottom $right $bottom]
-}
-foreach row [list $north_macros $south_macros] {
-  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-    if {[list $west $east] in [list $ring_channel $open_area]} continue
-    lassign [macro_box $west] - west_bottom west_right west_top
-    lassign [macro_box $east] east_left east_bottom - east_top
-    lappend channels [list $west_right [expr {max($west_bottom, $east_bottom)}] $east_left [expr {min($west_top, $east_top)}]]
-  }
-}
-set halo_boxes {}
-foreach wrapper [concat $north_macros $south_macros] {
-  lassign [macro_box $wrapper] left bottom right top
-  lappend halo_boxes [list [expr {$left - $macro_halo}] [expr {$bottom - $macro_halo}] [expr {$right + $macro_halo}] \
-    [expr {$top + $macro_halo}]]
-}
-proc channel_at {x y} {
-  foreach channel $::channels {
-    lassign $channel x1 y1 x2 y2
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      return $channel
-    }
-  }
-  return ""
-}
-
 # SRAM clock feeds
 # Each SRAM's two gates are fed by a relay buffer placed beside the driver of the register leaf nearest to port 0's
 # pin, on that driver's input net, so that the long wire to the macro (up to 700 um for the sample memories) loads
@@ -105,13 +46,10 @@ proc channel_at {x y} {
 # clock slew; hung on the net above, it clocked that net's registers 0.7 ns late. Each gate stands beside its pin and
 # drives it directly, and a clock buffer of its own beside the gate takes the feed, so that the macro sits a buffer
 # and a gate below a leaf's depth. Fed straight from the relay, the gates' clock pins read 0.28 to 0.41 ns of slew at
-# tt (limit 0.15 ns). A gate may not stand in a keep-out channel, so a pin that faces one (most port 1 pins face the
-# die edge) gets its gate at the nearest place outside it.
-set gate_master [[lindex $sram_gates 2] getMaster]
-set gate_width [ord::dbu_to_microns [$gate_master getWidth]]
-set gate_height [ord::dbu_to_microns [$gate_master getHeight]]
+# tt (limit 0.15 ns).
 set dbu [$block getDbUnitsPerMicron]
 set sram_feeds {}
+set gate_pairs {}
 foreach {sram pin_name gate root_name} $sram_gates {
   lappend gates_of([$sram getName]) $pin_name $gate $root_name
 }
@@ -161,65 +99,36 @@ foreach sram_name [lsort [array names gates_of]] {
   $relay setPlacementStatus PLACED
   lappend sram_feeds [$feed getName]
 
-  lassign [macro_box [regsub {\.u_sram$} $sram_name ""]] left bottom right top
   set moves {}
   foreach {pin_name gate root_name} $gates_of($sram_name) {
     lassign [[$sram findITerm $pin_name] getAvgXY] found x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
-    # Beside the pin, outside the macro's halo, on the face the pin lies on
-    set faces [list [expr {$y - $bottom}] [expr {$top - $y}] [expr {$x - $left}] [expr {$right - $x}]]
-    switch [lindex [lsort -real -indices $faces] 0] {
-      0 { set spot [list [expr {$x - $gate_width / 2}] [expr {$bottom - $macro_halo - $gate_height}]] }
-      1 { set spot [list [expr {$x - $gate_width / 2}] [expr {$top + $macro_halo}]] }
-      2 { set spot [list [expr {$left - $macro_halo - $gate_width}] [expr {$y - $gate_height / 2}]] }
-      3 { set spot [list [expr {$right + $macro_halo}] [expr {$y - $gate_height / 2}]] }
-    }
-    set channel [channel_at {*}$spot]
-    if {$channel ne ""} {
-      lassign $spot spot_x spot_y
-      lassign $channel x1 y1 x2 y2
-      set best_spot ""
-      foreach candidate [list [list [expr {$x1 - $macro_halo - $gate_width}] $spot_y] [list [expr {$x2 + $macro_halo}] $spot_y] \
-          [list $spot_x [expr {$y1 - $macro_halo - $gate_height}]] [list $spot_x [expr {$y2 + $macro_halo}]]] {
-        lassign $candidate cx cy
-        if {$cx < $core_left || $cy < $core_bottom || $cx + $gate_width > $core_right || $cy + $gate_height > $core_top} continue
-        if {[channel_at $cx $cy] ne ""} continue
-        set clear 1
-        foreach halo $halo_boxes {
-          lassign $halo hx1 hy1 hx2 hy2
-          if {$cx < $hx2 && $cx + $gate_width > $hx1 && $cy < $hy2 && $cy + $gate_height > $hy1} {
-            set clear 0
-          }
-        }
-        if {!$clear} continue
-        set distance [expr {abs($cx - $spot_x) + abs($cy - $spot_y)}]
-        if {$best_spot eq "" || $distance < [lindex $best_spot 0]} {
-          set best_spot [list $distance $cx $cy]
-        }
-      }
-      if {$best_spot eq ""} {
-        error "no place outside the keep-out channels for the clock gate of $sram_name/$pin_name"
-      }
-      set spot [lrange $best_spot 1 2]
-    }
-    lassign $spot spot_x spot_y
-    $gate setLocation [expr {round($spot_x * $dbu)}] [expr {round($spot_y * $dbu)}]
-    $gate setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${sram_name}_${pin_name}_buffer]
     set gate_clock [odb::dbNet_create $block ${sram_name}_${pin_name}_gate_clock]
     $gate_clock setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $gate_clock
     [$gate findITerm CLK] connect $gate_clock
-    $buffer setLocation [expr {round(($spot_x + $gate_width) * $dbu)}] [expr {round($spot_y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    lappend moves [format "%s %.0f um" $pin_name [expr {abs($spot_x + $gate_width / 2 - $x) + abs($spot_y + $gate_height / 2 - $y)}]]
+    # On the sites that global placement kept free east of the gate, or the nearest free ones
+    set gate_box [$gate getBBox]
+    place_firm [list $buffer] [ord::dbu_to_microns [$gate_box xMax]] [ord::dbu_to_microns [$gate_box yMin]]
+    lappend gate_pairs $sram $pin_name $gate $buffer
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lappend moves [format "%s %.0f um (buffer %.2f um east of the gate)" $pin_name \
+      [ord::dbu_to_microns [expr {abs(([$gate_box xMin] + [$gate_box xMax]) / 2 - $x) + abs(([$gate_box yMin] + [$gate_box yMax]) / 2 - $y)}]] \
+      [ord::dbu_to_microns [expr {$buffer_x - [$gate_box xMax] + abs($buffer_y - [$gate_box yMin])}]]]
   }
   puts [format "%s clock relay beside %s, nearest register %.0f um from clk0; gates from their pins: %s" $sram_name \
     [$leaf_driver getName] [ord::dbu_to_microns $best_distance] [join $moves ", "]]
 }
 puts "SRAM clock feeds: [llength $sram_feeds] relays, each gate behind a clock buffer of its own ([expr {[llength $sram_gates] / 4}] gates)"
+
+# The gates' buffers are held, so that no repair resizes them out of their sites. global_connect skips held
+# cells, so their supplies are connected first. The gates stay free for sizing, since a held gate would stop the
+# repairs from buffering its enable net (RSZ-3006 on the write pin buffers); the final check compares its master.
+connect_supplies
+foreach {sram pin_name gate buffer} $gate_pairs {
+  $buffer setDoNotTouch 1
+}
 
 # Pass-through clock trunk
 # The pass-through registers stand in two columns by the west and east edges. The tree builder put the top of their
@@ -692,6 +601,12 @@ repair_design -slew_margin 40 -cap_margin 30
 
 set_sram_margins
 repair_timing -setup -setup_margin [expr {$setup_margin + $routing_allowance}] -repair_tns 100
+set removed [remove_rebuffer_chains]
+if {$removed} {
+  puts "rebuffer chains: $removed cells removed, setup repaired again"
+  repair_timing -setup -setup_margin [expr {$setup_margin + $routing_allowance}] -repair_tns 100
+  puts "rebuffer chains: [remove_rebuffer_chains] cells removed after the second repair"
+}
 # The write pin buffers are held against removal, and the hold repair stops (RSZ-3009) on a net whose only load is
 # one of them, as the first trial with the SRAM clock gates did on u_sample0 din0[9]. They are released for the hold
 # repair alone, so that it buffers the net ahead of them.
@@ -704,12 +619,24 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose
-foreach {sram pin_name gate root_name} $sram_gates {
-  lassign [$gate getLocation] x y
-  if {[channel_at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] ne ""} {
-    error "the clock gate of [$sram getName]/$pin_name was legalized into a keep-out channel"
+# The SRAM clock gates and their buffers, FIRM since their placement, with their whole boxes outside the channels.
+# The positions go to a report, which the final check compares with the final database.
+set report [open $reports/clock_tree_sram_gates.txt w]
+foreach {sram pin_name gate buffer} $gate_pairs {
+  foreach inst [list $gate $buffer] {
+    set box_um [cell_in_channel $inst]
+    if {$box_um ne ""} {
+      error "[$inst getName] ([$sram getName]/$pin_name) overlaps a keep-out channel at $box_um"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      error "[$inst getName] ([$sram getName]/$pin_name) is [$inst getPlacementStatus], not FIRM"
+    }
+    puts $report [format "%s %s %s %s" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]]
   }
 }
+close $report
+puts "SRAM clock gates: [expr {[llength $gate_pairs] / 4}] gates and their buffers FIRM outside the channels"
 connect_supplies
 
 check_macros

@@ -244,3 +244,57 @@ proc save_stage {name} {
   global build
   write_db $build/$name.odb
 }
+
+# Rebuffer chains
+# The setup repair can string buf_1 and buf_6 rebuffer cells one after another along a path and then fail on it:
+# in a trial of the clock tree stage it left five such chains, the longest 25 cells, and the worst path carried 15
+# of them (about 3 ns) into global route. Chains of min_length or more rebuffer cells, each driving only the next,
+# are taken out again. Returns the number of cells removed.
+proc remove_rebuffer_chains {{min_length 3}} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match rebuffer* [$driver getName]] && [llength [$input_net getITerms]] == 2} continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while {1} {
+      set loads [[[$current findITerm X] getNet] getITerms]
+      if {[llength $loads] != 2} break
+      set next ""
+      foreach iterm $loads {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "" || ![string match rebuffer* [$next getName]]} break
+      lappend chain [$next getName]
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  if {[llength $names] == 0} {
+    return 0
+  }
+  # remove_buffers takes each cell as an argument of its own; with nothing matched it removes every buffer.
+  set cells [get_cells $names]
+  if {[llength $cells] != [llength $names]} {
+    error "rebuffer chains: [llength $names] cells named, [llength $cells] found"
+  }
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$cells
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  if {$removed != [llength $names]} {
+    error "rebuffer chains: removing [llength $names] cells removed $removed"
+  }
+  return $removed
+}

@@ -96,8 +96,16 @@ set top_supply_layer met5
 # Placement
 set place_density 0.60
 set place_timing_driven 1
+# Port groups judged against a margin at placement (the port path check) carry that margin into the placer's own
+# budgets, and their capture registers stand beside the logic that feeds them.
+set placement_port_margin 1.0
+set capture_reach 50.0
+set capture_slack 1.0
 set pass_through_inset 30.0
 set repair_margin 10
+set pt_repeater_cell sky130_fd_sc_hd__buf_12
+set pt_repeater_count 3
+set pt_repeater_first 120.0
 set write_pins {din0 addr0 wmask0 csb0 web0}
 set write_pin_buffer sky130_fd_sc_hd__buf_4
 set write_pin_buffer_prefix write_pin_buffer

@@ -196,6 +196,70 @@ foreach first $first_stages {
   lappend synchronizers $first $second
 }
 
+# Pass-through repeaters (trial, PT_REPEATERS=1)
+# The repair below buffers each bus bit's middle segment, about 2.7 mm from the stage 1 flop to the stage 2 flop,
+# with five buf_8 about 500 um apart (revision 2 freeze run: 1,162 bus buffers in all, 8.54 mW). The trial puts
+# fewer and stronger repeaters on each bit instead: the first pt_repeater_first um from the stage 1 flop, the
+# others evenly spaced from there to the stage 2 flop, on the bit's own row.
+if {[info exists ::env(PT_REPEATERS)] && $::env(PT_REPEATERS) eq "1"} {
+  proc bus_flop {net direction} {
+    for {set depth 0} {$depth < 10} {incr depth} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        error "no flop behind net [$net getName]"
+      }
+      set master [[$next getMaster] getName]
+      if {[regexp {__s?df\w+_\d+$} $master]} {
+        return $next
+      }
+      set net [[$next findITerm [expr {$direction eq "in" ? "X" : "A"}]] getNet]
+    }
+    error "no flop within ten cells of net [$net getName]"
+  }
+  set repeaters 0
+  for {set bit 0} {[set in_port [$block findBTerm "pt_in\[$bit\]"]] ne "NULL"} {incr bit} {
+    set first [bus_flop [$in_port getNet] in]
+    set second [bus_flop [[$block findBTerm "pt_out\[$bit\]"] getNet] out]
+    set bus_net [[$first findITerm Q] getNet]
+    if {[[$second findITerm D] getNet] ne $bus_net} {
+      error "pt bit $bit: [$second getName]/D is not on [$first getName]/Q's net"
+    }
+    lassign [$first getLocation] first_x first_y
+    lassign [$second getLocation] second_x second_y
+    set first_x [ord::dbu_to_microns $first_x]
+    set second_x [ord::dbu_to_microns $second_x]
+    set y [ord::dbu_to_microns $first_y]
+    set start [expr {$first_x + $pt_repeater_first}]
+    set pitch [expr {($second_x - $start) / double($pt_repeater_count)}]
+    # From the stage 2 flop back: each repeater drives the one after it.
+    set load [$second findITerm D]
+    for {set index [expr {$pt_repeater_count - 1}]} {$index >= 0} {incr index -1} {
+      set name pt_repeater_${bit}_$index
+      set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+      insert_buffer -buffer_cell $pt_repeater_cell -load_pins [get_pins $load_name] -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {$start + $index * $pitch}] $y]
+      # insert_buffer appends a number to the names it is given; the new buffer drives the load's net.
+      set repeater ""
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set repeater [$iterm getInst]
+        }
+      }
+      if {$repeater eq "" || [[$repeater getMaster] getName] ne $pt_repeater_cell} {
+        error "pt bit $bit: no $pt_repeater_cell drives $load_name after insert_buffer"
+      }
+      set load [$repeater findITerm A]
+      incr repeaters
+    }
+  }
+  puts "pass-through repeaters: $repeaters $pt_repeater_cell on $bit bits"
+}
+
 # Electrical repair
 # repair_design leaves a net held by case analysis alone, so scan_en is released for the repair and held again.
 unset_case_analysis [get_ports scan_en]

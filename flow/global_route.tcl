@@ -51,6 +51,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 set_sram_margins
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,buffer"
+puts "rebuffer chains: [remove_rebuffer_chains] cells removed"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 unset_sram_margins
 global_route -start_incremental
