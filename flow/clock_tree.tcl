@@ -612,7 +612,9 @@ if {$removed} {
 # repair alone, so that it buffers the net ahead of them.
 set write_pin_cells [get_cells ${write_pin_buffer_prefix}*]
 unset_dont_touch $write_pin_cells
+set_dont_touch [write_pin_nets $write_pin_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_touch [write_pin_nets $write_pin_cells]
 set_dont_touch $write_pin_cells
 unset_sram_margins
 set_case_analysis 0 [get_ports scan_en]

@@ -298,3 +298,36 @@ proc remove_rebuffer_chains {{min_length 3}} {
   }
   return $removed
 }
+
+# Nets from the write pin buffers to their SRAM pins
+# While the buffers are released for a repair, these nets are held instead. Otherwise the hold repair put its
+# delay cell between a buffer and its pin, in the edge channel (u_sample1 addr0[0] in three trials); held, it
+# delays the net ahead of the buffer, beside the register that drives it.
+proc write_pin_nets {write_pin_cells} {
+  return [get_nets -of_objects [get_pins -of_objects $write_pin_cells -filter "direction == output"]]
+}
+
+# Antenna repair with the held cells kept held
+# repair_antennas leaves some FIRM cells PLACED after placing its diodes (14 write pin buffers and 9 of the SRAM
+# clock gates and their buffers at global route in a trial), where the next legalization could move them. The
+# FIRM cells get their status back, and a move stops the stage.
+proc repair_antennas_held {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      lappend held $inst [$inst getLocation]
+    }
+  }
+  repair_antennas {*}$args
+  set restored 0
+  foreach {inst location} $held {
+    if {[$inst getLocation] ne $location} {
+      error "antenna repair moved the held cell [$inst getName] from $location to [$inst getLocation]"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr restored
+    }
+  }
+  puts "antenna repair: [expr {[llength $held] / 2}] held cells in place, $restored of them held again"
+}

@@ -17,7 +17,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {!$violations} {
     break
   }
-  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+  repair_antennas_held $diode_cell -iterations 1 -ratio_margin $antenna_margin
   detailed_route {*}$route_arguments
 }
 

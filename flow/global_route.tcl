@@ -41,6 +41,7 @@ unset_case_analysis [get_ports scan_en]
 set write_pin_cells [get_cells ${write_pin_buffer_prefix}*]
 set write_pin_insts [lmap cell $write_pin_cells {sta::sta_to_db_inst $cell}]
 unset_dont_touch $write_pin_cells
+set_dont_touch [write_pin_nets $write_pin_cells]
 foreach inst $write_pin_insts {
   $inst setPlacementStatus PLACED
 }
@@ -58,6 +59,7 @@ global_route -start_incremental
 detailed_placement
 source [file join [file dirname [info script]] spare_cells.tcl]
 global_route -end_incremental
+unset_dont_touch [write_pin_nets $write_pin_cells]
 set_dont_touch $write_pin_cells
 foreach inst $write_pin_insts {
   $inst setPlacementStatus FIRM
@@ -66,7 +68,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Antennas
 # The SRAM pins carry the gate area that their LEF lacks (see the run-time views), so nets into them count too.
-repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+repair_antennas_held $diode_cell -iterations 5 -ratio_margin $antenna_margin
 check_antennas -report_file $reports/global_route_antennas.txt
 check_placement -verbose
 connect_supplies

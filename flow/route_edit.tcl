@@ -102,7 +102,7 @@ proc reroute_changed {snapshot changed stage} {
     if {!$violations} {
       break
     }
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+    repair_antennas_held $diode_cell -iterations 1 -ratio_margin $antenna_margin
     detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/${stage}_drc.rpt -verbose 1
   }
   check_antennas -report_file $reports/${stage}_antennas.txt

@@ -162,6 +162,7 @@ move_clocks_for_failing_paths sky130_fd_sc_hd__clkbuf_2 150.0 0.1
 set write_pin_cells [get_cells ${write_pin_buffer_prefix}*]
 set write_pin_insts [lmap cell $write_pin_cells {sta::sta_to_db_inst $cell}]
 unset_dont_touch $write_pin_cells
+set_dont_touch [write_pin_nets $write_pin_cells]
 foreach inst $write_pin_insts {
   $inst setPlacementStatus PLACED
 }
@@ -222,6 +223,7 @@ repair_timing -setup -setup_margin [expr {$setup_margin + $reroute_allowance}] -
   -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 unset_sram_margins
+unset_dont_touch [write_pin_nets $write_pin_cells]
 set_dont_touch $write_pin_cells
 set_case_analysis 0 [get_ports scan_en]
 # Extracted parasitics on the nets that the repair left alone, the resizer's estimates on the others
