@@ -310,15 +310,20 @@ proc write_pin_nets {write_pin_cells} {
 # Antenna repair with the held cells kept held
 # repair_antennas leaves some FIRM cells PLACED after placing its diodes (14 write pin buffers and 9 of the SRAM
 # clock gates and their buffers at global route in a trial), where the next legalization could move them. The
-# FIRM cells get their status back, and a move stops the stage.
+# FIRM cells get their status back, and a move stops the stage. Its diodes ignore the tie cells' padding (a trial
+# stopped on spare_187_tie in the route repair's check_placement), so they are legalized again with every other
+# cell locked.
 proc repair_antennas_held {args} {
   set held {}
+  set before {}
   foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
     if {[$inst getPlacementStatus] eq "FIRM"} {
       lappend held $inst [$inst getLocation]
     }
   }
   repair_antennas {*}$args
+  legalise_new_cells $before
   set restored 0
   foreach {inst location} $held {
     if {[$inst getLocation] ne $location} {
@@ -330,4 +335,27 @@ proc repair_antennas_held {args} {
     }
   }
   puts "antenna repair: [expr {[llength $held] / 2}] held cells in place, $restored of them held again"
+}
+
+# Legalization of the cells made since the snapshot of names, with every other placed cell locked
+proc legalise_new_cells {before} {
+  global tie_cell
+  set locked {}
+  set fresh 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr fresh
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {$fresh} {
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $fresh
 }
