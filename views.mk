@@ -83,10 +83,15 @@ SUPPLY_DB ?= $(BUILD)/4_pdn.odb
 SPARES_DB ?= $(BUILD)/final.odb
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+# The pin moves against release 1.3 read that release's final database, from a build of its commit 3abbcf7.
+PIN_CHANGES_OLD_DB ?=
 
 .PHONY: integration-tables
 integration-tables:
+	@test -n "$(PIN_CHANGES_OLD_DB)" || { echo "FAIL: PIN_CHANGES_OLD_DB names no database of release 1.3"; exit 1; }
 	DB=$(PINS_DB) SECTION=pins DOC=$(INTEGRATION_DOC) $(OPENROAD) doc/tools/layout_tables.tcl
+	DB=$(PINS_DB) OLD_DB=$(PIN_CHANGES_OLD_DB) SECTION=pin_changes DOC=$(INTEGRATION_DOC) $(OPENROAD) \
+	  doc/tools/layout_tables.tcl
 	DB=$(SUPPLY_DB) SECTION=supply DOC=$(INTEGRATION_DOC) $(OPENROAD) doc/tools/layout_tables.tcl
 	DB=$(SPARES_DB) SECTION=spares DOC=$(INTEGRATION_DOC) $(OPENROAD) doc/tools/layout_tables.tcl
 	$(PYTHON) doc/tools/signoff_tables.py --report $(SIGNOFF_REPORT) --chains $(SCAN_CHAINS) --doc $(INTEGRATION_DOC)

@@ -12,7 +12,10 @@ mapping by unit, the realignment's and rotator's arithmetic, spares by
 distance, and the outline at revision 2's freeze) added rows 23 to 29. Their
 results come from revision 2's freeze run (record "Revision 2 freeze" in the
 run table, commit ``f86142a``) and the trials of the design plan's section
-"Recovery of revision 2".
+"Recovery of revision 2". A reading of the plan for release 1.4 (the SRAM
+clock gate in a channel, the sample input margin, the pass-through repeaters
+and the release run) added rows 30 to 32, with results from that release's
+build and its trials (records "Release 1.4" and "Release 1.4 trials").
 
 The results of the bench runs and the latency check come from the runs in
 the Final runs section of the verification plan, made on commit
@@ -286,3 +289,34 @@ the final database) take their results from the release build of release
        (``flow/power_sources.tcl``).
      - ``ir`` in the freeze run
      - ``ir`` passes, 0.267% and 0.276%
+   * - 30
+     - Hard blockages over the keep-out channels would keep the SRAM clock
+       gates out, but also the 52 write pin buffers, which must stand within
+       12 um of their pins in the sample memories' edge channels, and
+       detailed placement would stop.
+     - moderate
+     - The channels keep soft blockages. The gates are placed at global
+       placement on legal sites with their whole box outside the channels and
+       held FIRM, and their clock buffers beside them from the clock tree
+       stage, as the write pin buffers are held.
+     - ``make check-floorplan`` (whole boxes, failing case ``gate_box``) and
+       ``make check-sram-gates`` with its failing case, on the release build
+     - passes on the release build: 0 logic cells in the channels, the 28 cells FIRM in equal places, SRAM clock pins 61 to 83 ps at tt; ``gate_box`` and the moved gate fail
+   * - 31
+     - The project has no power figure at global route, so a repeater trial
+       judged there would rest on an estimate.
+     - minor
+     - The trial is judged at global route on timing, slew and hold only, and
+       its power is taken from sign-off's power check on its own final
+       database, in a folder of its own.
+     - repeater trial T2
+     - at global route the repeaters cost slew (0.370 against 0.342 ns) and hold margin (0.637 against 0.845 ns); sign-off's power on the trial's detail-routed database gave the pass-through 10.315 mW against the release's 10.604 mW; not kept
+   * - 32
+     - A two-hour release run can fail on a stale copy of the locked limits,
+       which ``lock`` finds only at the end.
+     - moderate
+     - ``signoff lock`` runs in the release clone before ``make signoff``,
+       and the run starts only when it passes.
+     - the release build's log
+     - ``LOCK PASS`` at the start of both builds (0 of 20 locked files
+       missing or changed); ``lock`` passed in ``make signoff`` and in ``--release``

@@ -146,6 +146,21 @@ register: the head's next value is worked out for both values of the pop, and
 an offered event is written to its entry whether or not it is taken (when the
 queue is full that entry is the head's, whose event the head register holds).
 
+The port path check holds the sample, event and ring groups to 1.0 ns of
+slack at detailed placement, ahead of the tree and the routed wires. Timing
+driven placement weights only the worst paths, and in the revision 2 freeze
+run it weighted the internal ones (-1.22 ns) over the sample inputs: the
+placer put ``count_short_reg`` 800 um east of the sequencer logic that feeds
+it, beside the counters it feeds, and the group read 0.721 ns. Global
+placement therefore reads the SDC with those groups' budgets shortened by the
+margin (``placement_port_margin``). Afterwards, each register that captures a
+judged input path within ``capture_slack`` (1.0 ns) of that margin and stands
+more than ``capture_reach`` (50 um) from the driver of its D input moves onto
+that driver, and legalization puts it beside. Its output wire grows instead,
+on a path with the whole period. In the trials the shortened budgets alone
+gave 1.346 ns, and with the moves (``count_short_reg`` and ``read_first_reg``)
+1.603 ns (record "Release 1.4").
+
 Clocks and resets
 -----------------
 
@@ -664,11 +679,19 @@ Arithmetic of the rotator
   was left out (``79e57ca``).
 
 Pass-through repeaters and operand isolation
-  Not tried. The pass-through's switching (6.72 mW) is mostly its bus wire,
-  which stays, and its internal power with the flops is 4.12 mW, so fewer
-  and stronger repeaters would recover about 1 to 2 mW and no synthesized
-  cells, not the 3 to 4 mW estimated earlier. Operand isolation was not
-  tried either.
+  The repair buffers each bus bit with five ``buf_8`` about 500 um apart. A
+  trial put three ``buf_12`` on each bit instead (``PT_REPEATERS=1``, the
+  first 120 um from the stage 1 flop and the others about 850 um apart).
+  At global route the budgets held and no repair touched the bus, but slew
+  at the stage 2 flops rose from 0.342 to 0.370 ns and their hold margin
+  fell from 0.845 to 0.637 ns at ff. Sign-off's power on the trial's
+  detail-routed database gave the pass-through 10.32 mW against release
+  1.4's 10.60 mW, a 0.29 mW saving, and the kit's tables show why it is
+  small: at tt, three ``buf_12`` on the bit's wire spend about the energy of
+  five ``buf_8``. The repeaters were left out (record "Release 1.4 trials"). Operand
+  isolation was not tried; the combinational power it could act on is 3.50
+  mW in the correlator and less elsewhere, and how much of it toggles while a
+  result is unused was not measured.
 
 Spare cells
   The spares by distance cost about 3,600 to 3,900 cells and 20,000 to
@@ -752,6 +775,17 @@ output within 12 um of the pin. The pin then sees a few microns of wire, and
 the long stretch to the band lies on the buffer's input. Pins tied to a
 constant get no buffer. At 24 lags these are ``din0[0]`` to ``din0[23]``,
 ``addr0[0]`` and ``addr0[1]`` of each sample memory, 52 buffers in all.
+
+The buffers are ``FIRM`` and dont_touch. The repairs release them, and while
+they are released the nets from the buffers to their pins are held instead.
+Without that, the hold repair put a delay cell between ``u_sample1``'s
+``addr0[0]`` buffer and its pin, in the edge channel, in three trials. Held,
+the delay goes ahead of the buffer, beside the register that drives it.
+``repair_antennas`` leaves some ``FIRM`` cells ``PLACED`` and puts its diodes
+beside tie cells without their padding, so every antenna repair in the flow
+runs through ``repair_antennas_held``, which gives the held cells their status
+back, stops on a move, and legalizes the new diodes with every other cell
+locked.
 
 The outline follows from the starting utilization of 46%, defined as the
 synthesized cells and the macros over the core area before taps, scan and
@@ -893,53 +927,158 @@ database, which the scan shift simulation reads.
 Spare cells
 -----------
 
-The block carries 336 spare cells for metal-only ECOs, made at the end of
-global placement in 24 clusters. Each cluster holds thirteen gates and a
-``conb_1`` of its own. The gates' inputs are all tied to that cell's low
-output, their outputs stay open, and the cells and tie nets are dont_touch,
-so that repair and tie fanout repair leave them alone. A cluster's cells are
-named ``spare_NN_K`` and ``spare_NN_tie``, its tie net ``spare_NN_low``, and
-the stage writes their planned positions to ``reports/spare_cells.txt``.
+The block carries spare cells for metal-only ECOs in clusters placed by
+distance, so that every register's D driver lies within ``SPARE_REACH`` (70
+um, Manhattan) of a cluster's centre. A metal-only change moves a register's
+D input from its old driver to a spare gate, and the old driver must carry
+its term that far. Each cluster holds thirteen gates and a ``conb_1`` of its
+own (``spare_cluster`` in ``flow/config.tcl``). The gates' inputs are all tied
+to that cell's low output, their outputs stay open, and the cells and tie
+nets are dont_touch, so that the later repairs leave them alone.
 
-=====================  ===========  =====  ==========
-Cell                   Per cluster  Total  Area (um2)
-=====================  ===========  =====  ==========
-``inv_2``              2            48     180.2
-``inv_4``              1            24     150.1
-``buf_2``              1            24     120.1
-``buf_4``              1            24     180.2
-``nand2_1``            1            24     90.1
-``nand2_2``            1            24     150.1
-``nor2_1``             1            24     90.1
-``nor2_2``             1            24     150.1
-``a21oi_1``            1            24     120.1
-``o21ai_1``            1            24     120.1
-``xor2_1``             1            24     210.2
-``mux2_1``             1            24     270.3
-``conb_1`` (tie)       1            24     90.1
-total                  14           336    1,921.8
-=====================  ===========  =====  ==========
+=====================  ===========  ==========
+Cell                   Per cluster  Area (um2)
+=====================  ===========  ==========
+``inv_2``              2            7.51
+``inv_4``              1            6.26
+``buf_2``              1            5.00
+``buf_4``              1            7.51
+``nand2_1``            1            3.75
+``nand2_2``            1            6.26
+``nor2_1``             1            3.75
+``nor2_2``             1            6.26
+``a21oi_1``            1            5.00
+``o21ai_1``            1            5.00
+``xor2_1``             1            8.76
+``mux2_1``             1            11.26
+``conb_1`` (tie)       1            3.75
+total                  14           80.08
+=====================  ===========  ==========
 
-The clusters stay in the logic band, 15 um clear of the macros (the 5 um halo
-and 10 um more) and of the core's west and east edges, so none lands in a
-macro channel. Sixteen follow the registers of the realignment, the combiner
-and the detector. Those registers are cut across the wider side of their
-spread, again and again, into sixteen groups of equal count, and each cluster
-goes to its group's mean position. The other eight follow the rest of the
-band's registers in the same way, with the pass-through stages left out. On
-the third full pass's global placement the first sixteen lie between x =
-1,296 and 2,718 um and the other eight between x = 503 and 2,482 um. A
-cluster is three rows tall and about 12 um wide, with a free site between
-neighbours. The cells go in at their chosen spots with status ``PLACED``, and
-the detailed placer legalizes them with the rest. There they moved 2.5 um on
-average and 9.2 um at most. Repair resized and buffered as many cells as it
-did without the spares, tie fanout repair added as many tie cells, and the
-worst slack of each clock after detailed placement stayed the same.
+The clusters go in at the end of the global route stage, after the hold
+repair and its legalization, since the clock tree and the repairs add most of
+the buffers and resized cells that become D drivers. ``flow/global_route.tcl``
+sources ``flow/spare_cells.tcl`` inside its last incremental global route,
+which then routes the tie nets with the rest. The stage works in rounds:
+
+#. It writes the layout as it stands to ``spare_plan_input.odb`` and runs
+   ``eco/spare_plan.py`` on it with ``SPARE_REACH`` and ``SPARE_PITCH``, which
+   writes the round's plan to ``reports/spare_plan_<round>.txt``.
+#. It builds a cluster around each planned centre, three rows tall with the
+   widest cells first in the shortest row and a free site between
+   neighbours, and ties every gate input to the cluster's ``conb_1``.
+#. It legalizes the new cells with ``detailed_placement`` while every other
+   cell, earlier rounds' spares included, is locked, and stops with an error
+   if any of those moved.
+
+The first round plans for every register. Each later round plans only for
+the registers left beyond the reach of the clusters as placed
+(``--keep-present``), at half the reach (``--plan-reach``, 35 um), because
+legalization spreads a cluster where the rows are full and moves its centre
+(see `Spare cells of revision 2`_). The stage ends when a round plans no
+cluster and fails after six rounds. It then connects the supplies, sets
+dont_touch on the new cells and tie nets and writes its reports.
+
+``eco/spare_plan.py`` takes every register (``sky130_fd_sc_hd__*df*``) and
+the output pin of its D driver, which for a register behind a memory is the
+macro's read-data pin. A D net driven by a tie cell or from an input port has
+no driver to move and is only listed. Candidate centres lie on a grid of
+``SPARE_PITCH`` (5 um) and keep the macro halo and ``spare_clearance`` (15 um
+in all) from the macros and the core's edges and ``spare_clearance`` (10 um)
+from the channel blockages, so the ring channel and the open south area can
+hold clusters. The centre that covers the most drivers not yet covered is
+taken first, and a chosen centre is dropped again if all its drivers lie
+within reach of others. The plan reports its registers in groups found by
+name (pass-through stages, reset synchronizers, ring node, register block
+and the rest of the logic band), and it fails if a group has no register, if
+a register is left beyond the reach, if a driver is not placed or if the
+database is missing. ``make spare-plan`` runs it alone on a placed database
+(``SPARE_PLAN_DB``, ``$(BUILD)/final.odb`` by default).
+
+Names follow ``spare_prefix``. Cluster ``NN`` is numbered from ``00`` in the
+order of placement, over all rounds, with three digits from 100 on. Its gates
+are ``spare_NN_0`` to ``spare_NN_12``, its tie cell ``spare_NN_tie`` and its
+tie net ``spare_NN_low``. The stage writes:
+
+==================================  ==============================================================
+File                                Contents
+==================================  ==============================================================
+``reports/spare_plan_<round>.txt``  each round's plan: reach and grid, registers by group with
+                                    their median and largest distance, present and planned
+                                    clusters, the centres (``# cluster x_um y_um registers
+                                    groups``), skipped and uncovered registers
+``reports/spare_cells.txt``         every spare cell as placed (``# instance master x_um y_um
+                                    moved_um``), with its move in legalization
+``reports/spare_power.txt``         the spares' power at ss, whose leakage the log sums
+``logs/global_route.log``           ``spare cells: round N plans M clusters``, then the cells,
+                                    clusters, area, largest move and leakage
+==================================  ==============================================================
+
+``make check-spare-cover`` (``checks/spare_cover.py``) checks the final
+database (``SPARE_COVER_DB``) and writes ``reports/spare_cover.txt``. It takes
+each cluster's centre as the mean of its cells' centres and fails if any
+register's D driver lies farther than ``SPARE_REACH`` from every centre, if a
+cluster does not hold exactly the make-up above, if a cell or driver is not
+placed, if a group has no register or if the database is missing. ``make
+signoff`` runs it with ``make check-spare-cover-detects``, whose failing cases
+are a reach 20 um shorter, a copy without the clusters within 140 um of the D
+driver of the first ``u_registers`` flop and a missing database.
+
+In revision 2's freeze run (commit ``f86142a``, record "Revision 2 freeze")
+the rounds planned 210, 55 and 1 clusters, and the fourth none:
+
+===============================================  ==============
+Figure                                           Freeze run
+===============================================  ==============
+clusters                                         266
+spare cells                                      3,724
+cell area                                        21,300.4 um2
+largest move in legalization                     23.68 um
+leakage at ss (stage)                            0.0104 mW
+workload power (sign-off)                        0.000 mW
+registers within 70 um (``check-spare-cover``)   9,805 of 9,805
+largest distance of a D driver                   70.0 um
+largest distance of a cell from its centre       25.8 um
+===============================================  ==============
+
+One register, a bit of ``u_realign`` with its D input tied, is only listed.
 
 The set has no flip-flops. A dont_touch spare flop stops the clock tree
 builder, and the chain stitching stops on any scan flop whose clock does not
 trace back to a clock port, as a tied one would not. An ECO that needs a new
 register therefore changes the base layers.
+
+A metal-only ECO takes the spares it needs from a cluster within the reach of
+the old D driver, normally the nearest, which ``reports/spare_cover.txt`` and
+``reports/spare_cells.txt`` of the signed-off build help to find. In the ECO
+round we clear dont_touch on the chosen cells and on their cluster's tie net,
+move their inputs from the tie net to the new signals and hang their outputs
+on the nets they are to drive. The wires of every net whose pins changed are
+then destroyed and routed again between ``global_route -start_incremental``
+and ``-end_incremental``, followed by ``detailed_route``. No cell moves, so
+only the metal and via layers change, and sign-off's frozen check can
+confirm it by keeping ``base_layers``. The cluster's unused spares stay on
+the tie net. ``make check-spare-cover SPARE_COVER_DB=...`` reads an ECO's
+database as well. It counts a used gate in its cluster like an unused one, so
+it confirms where the clusters stand but not which spares are left.
+
+Clusters by count
+~~~~~~~~~~~~~~~~~
+
+Releases 1.1 to 1.3 placed 336 spare cells in 24 clusters of the same
+make-up at the end of global placement, by register count rather than by
+distance. Sixteen followed the registers of the realignment, the combiner and
+the detector. Those registers were cut across the wider side of their
+spread, again and again, into sixteen groups of equal count, and each cluster
+went to its group's mean position. The other eight followed the rest of the
+band's registers in the same way, with the pass-through stages left out. On
+the third full pass's global placement the first sixteen lay between x =
+1,296 and 2,718 um and the other eight between x = 503 and 2,482 um. The cells
+went in with status ``PLACED``, and the detailed placer legalized them with
+the rest. There they moved 2.5 um on average and 9.2 um at most. Repair
+resized and buffered as many cells as it did without the spares, tie fanout
+repair added as many tie cells, and the worst slack of each clock after
+detailed placement stayed the same.
 
 ==========================================  ==============  ===========
 After detailed placement                    Without spares  With spares
@@ -951,16 +1090,6 @@ cells over the core outside the macros      23.04%          23.10%
 
 The starting utilization of 46.02% counts the synthesized netlist and does
 not change.
-
-A metal-only ECO takes the spares it needs from the nearest cluster. In the
-ECO round we clear dont_touch on the chosen cells and on their cluster's tie
-net, move their inputs from the tie net to the new signals and hang their
-outputs on the nets they are to drive. The wires of every net whose pins
-changed are then destroyed and routed again between ``global_route
--start_incremental`` and ``-end_incremental``, followed by ``detailed_route``.
-No cell moves, so only the metal and via layers change, and sign-off's
-frozen check can confirm it by keeping ``base_layers``. The cluster's unused
-spares stay on the tie net.
 
 Revision 1 adds a 25th cluster, ``spare_24``, of the same make-up beside the
 register block, at the mean position of the read-value flops (about x =
@@ -1026,14 +1155,15 @@ would place clusters by distance instead of by register count, one within
 around each centre (20,000 um2) that is about 140 clusters over the band, or
 some 2,000 spare cells and 11,000 um2 (1.5% of the cell area), and it would
 add small clusters beside the pass-through stages, the reset synchronizers
-and the ring node, which the present clusters leave out.
+and the ring node, which the clusters by count leave out.
 
 Spare cells of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision 2 places its clusters by distance, with one cluster within the
 measured reach of every register's D driver. The cluster's make-up stays as
-in the table above.
+`Spare cells`_ gives it. This section has the measurements and trials behind
+the reach and the rounds.
 
 We measured the reach on sign-off's extraction of revision 1 at ss in release
 1.3's build (commit 3abbcf7). For every net driven by one of the five
@@ -1099,8 +1229,8 @@ the default of ``SPARE_REACH``.
 (``SPARE_PLAN_DB``, ``$(BUILD)/final.odb`` by default) and writes the plan to
 ``SPARE_PLAN_OUT``. It takes every register and the output pin of its D
 driver, which for a register behind a memory is the macro's read-data pin.
-Cluster centres lie on a 5 um grid, with the clearances of the present
-clusters: 15 um from the macros and the core's edges and 10 um from the
+Cluster centres lie on a 5 um grid, with the clearances of the clusters by
+count: 15 um from the macros and the core's edges and 10 um from the
 channel blockages. So centres may stand in the ring channel and the open
 south area, which have no blockage. The centre that covers the most drivers
 not yet covered is taken first, and afterwards a centre is dropped if all of
@@ -1115,7 +1245,7 @@ On revision 2's reference layout (commit ``fa167fc``, record of revision 2's
 reference run), ``make spare-plan`` gives:
 
 ===============================  ==================  ===============
-Figure                           Present clusters    Revision 2 plan
+Figure                           By count            Revision 2 plan
 ===============================  ==================  ===============
 clusters                         24                  236
 spare cells                      336                 3,304
@@ -1130,7 +1260,7 @@ drive the first pass-through stage, and the second stage's D inputs come from
 the bus repeaters, which share clusters with the band. All 149 registers of
 the register block, the four synchronizer stages and the ring node's 30
 registers are within reach, against 57 of the register block's and none of
-the others with the present clusters. One register (a tied bit of
+the others with the clusters by count. One register (a tied bit of
 ``u_realign``) has no driver to move and is only listed. On revision 0's
 database in release 1.3's build the same plan needs 223 clusters (3,122
 cells, 17,857 um2), and on revision 1's 222, so the count follows the
@@ -1230,12 +1360,22 @@ Each clock gets its own tree of ``clkbuf_2``, ``clkbuf_4`` and ``clkbuf_8``.
 The tree builder would give the SRAMs a macro tree of their own and clock them
 well ahead of the registers, so their clock pins are taken off the net for the
 build. Each pin has its own clock gate in the SRAM's wrapper (`Recovery of
-revision 2`_), and the stage finds it as the driver of the pin's net. It takes
-the gate's clock input off the root net before the build, and afterwards
-feeds the SRAM's two gates from a relay ``clkbuf_8`` placed beside the driver
-of the register leaf nearest to port 0's pin, on that driver's input net. Each
-gate stands beside its pin behind its own ``clkbuf_8``, since the relay's wire
-alone left the gates' clock pins at up to 434 ps of slew at tt. The long wire to the macro (up to 700 um for the sample memories) then
+revision 2`_), found as the driver of the pin's net. Global placement puts
+each gate on legal sites beside its pin, outside the macro's halo on the face
+the pin lies on, or beyond the channel's end where that face looks into a
+keep-out channel, with its whole box outside the channels and the sites east
+of it left free, and holds it ``FIRM`` (``flow/sram_gates.tcl``). The clock
+tree stage takes the gate's clock input off the root net before the build,
+and afterwards feeds the SRAM's two gates from a relay ``clkbuf_8`` placed
+beside the driver of the register leaf nearest to port 0's pin, on that
+driver's input net. Each gate gets its own ``clkbuf_8`` on the sites beside
+it, ``FIRM`` and dont_touch, since the relay's wire alone left the gates'
+clock pins at up to 434 ps of slew at tt. In the freeze run the gates were
+placed in the tree stage and left ``PLACED``, and the two legalizations at
+global route moved five of them by up to 2.72 um, one 0.20 um into the
+channel below ``u_combiner_q``. The stage writes the 28 places to
+``reports/clock_tree_sram_gates.txt``, and ``make check-sram-gates`` compares
+them with the final database. The long wire to the macro (up to 700 um for the sample memories) then
 loads neither a register leaf nor the net above it: hung on the leaf, it gave
 the leaf's registers 0.69 ns of clock slew in the first full pass; hung on the
 net above, it clocked that net's registers 0.7 ns late in a trial.
@@ -1285,6 +1425,15 @@ hold buffers too. Repair on global-routing parasitics reroutes after every
 move and did not finish a pass in ten minutes, so setup is repaired on
 placement parasitics with a 1.0 ns allowance, the amount by which the worst
 path read worse after global routing on the same database.
+
+The setup repair can string ``rebuffer`` cells one after another along a path
+and then fail on it. In a trial of this stage it left five such chains (48
+cells, the longest 25), the worst path carried 15 of them into global route
+and read -0.502 ns there. Chains of three or more ``rebuffer`` cells, each
+driving only the next, are therefore removed after the setup repair and the
+repair runs once more; the chains that the second pass makes are removed
+without a third. On that trial's database the removal alone took the worst
+path from -0.13 ns to +0.44 ns. The repair at global route removes them too.
 
 SRAM timing margins
 -------------------
@@ -1394,10 +1543,12 @@ is built and signed off in a build folder of its own through make targets of
 its own.
 
 The ECO script starts from the signed-off ``final.odb``. A metal-only change
-takes its gates from the nearest spare-cell cluster, as described under Spare
-cells, and moves no cell. A change whose gates must stand where no spare is
-near enough (see `Spare reach`_) adds new cells and so changes the base
-layers. A functional change also needs the resynthesized netlist, since no
+takes its gates from a spare cluster within ``SPARE_REACH`` of each old D
+driver, as described under `Spare cells`_, and moves no cell. In revision 2
+every register's D driver has such a cluster. A change that needs a gate
+farther from the clusters, a stronger gate than the spares or a register
+adds new cells and so changes the base layers, as revision 1 did, whose base
+had only the clusters by count (see `Spare reach`_). A functional change also needs the resynthesized netlist, since no
 tool derives the patch, but a change as small as a read-only field is easier
 to write by hand from the synthesized read logic and prove against that
 netlist.

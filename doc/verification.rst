@@ -196,7 +196,12 @@ Check                       What it holds                                       
                             the third edge of their clock after reset, through
                             stray samples, a short snippet and ring reads
 ``check-floorplan``         utilization, outline, macro rows and orientation,    ``check-floorplan-detects``
-                            channels, pin edges, pass-through reach, layers
+                            channels (any part of a cell's box), pin edges,
+                            pass-through reach, layers
+``check-sram-gates``        the 14 SRAM clock gates and their buffers ``FIRM``   ``check-sram-gates-detects``
+                            in the same places at the clock tree stage and on
+                            the final database, SRAM clock pins within 150 ps
+                            of slew at tt on the final extraction
 ``check-final-cells``       no banned cell in the final database or netlist      ``check-cells-detects``
 ``test-latency``            realignment latency at most 21 cycles                ``test-latency-detects``
 ``check-port-paths``        each port group's setup slack on the placed          ``check-port-paths-detects``
@@ -205,7 +210,11 @@ Check                       What it holds                                       
 ==========================  ===================================================  =============================
 
 CI runs the scan chain check and the floorplan check on the database that it
-stitches after global placement. The shift and four-state simulations take
+stitches after global placement. The floorplan check's failing cases include a
+clock gate whose origin lies just outside a channel and whose box reaches into
+it (``gate_box``), which the earlier test of the origin alone passed, and the
+SRAM gate check's failing case moves one gate by a site in a copy of the final
+database. The shift and four-state simulations take
 minutes on the full netlist, so they run only in ``make signoff``.
 
 Final runs

@@ -76,4 +76,12 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-25  cea1fed  24    global route    -0.073        -0.323    -0.022  0         --      707,071 um2, Booth rotator      design plan, Recovery of revision 2
 2026-12-25  f86142a  24    global route    -0.081        -0.237    -0.002  0         --      710,687 um2, rev. 2 freeze      2026-12-25_revision_2_freeze
 2026-12-25  f86142a  24    routed, GDS     +0.184        0         +0.037  0         0       rev. 2 freeze PASS, 2 own miss  2026-12-25_revision_2_freeze
+2026-12-25  b4c3c8c  24    detailed place  --            --        --      --        --      smp_in 1.346 ns, T1 budgets     2026-12-25_release_1_4_trials
+2026-12-25  b4c3c8c  24    global route    -0.502        -1.952    +0.012  0         --      T1, rebuffer chains left        2026-12-25_release_1_4_trials
+2026-12-25  b4c3c8c  24    global route    -0.617        -1.439    +0.035  0         --      T2, pass-through repeaters      2026-12-25_release_1_4_trials
+2026-12-25  8292996  24    detailed place  --            --        --      --        --      smp_in 1.603 ns, T3 captures    2026-12-25_release_1_4_trials
+2026-12-25  8292996  24    global route    -0.073        -0.086    +0.033  0         --      711,528 um2, T3                 2026-12-25_release_1_4_trials
+2026-12-25  8b43fac  24    global route    -0.073        -0.086    +0.033  0         --      release build                   2026-12-25_release_1_4
+2026-12-25  8b43fac  24    routed, GDS     +0.384        0         +0.032  0         0       PASS, own checks, builds equal  2026-12-25_release_1_4
+2026-12-25  8b43fac  24    release         +0.384        0         +0.032  0         0       --release PASS; package built   2026-12-25_release_1_4
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

@@ -1,17 +1,17 @@
 name,figure,value
 cid_top,bench_pt_latency_cycles,2
 cid_top,bench_snippet_cycles,512
-cid_top,cell_area_um2,744250
+cid_top,cell_area_um2,744012
 cid_top,core_area_um2,4.72323e+06
 cid_top,die_area_um2,4.81833e+06
 cid_top,die_aspect,1.59999
 cid_top,excepted_endpoints,352
 cid_top,exceptions,14
-cid_top,hold_slack_ns,0.037035
+cid_top,hold_slack_ns,0.03162
 cid_top,max_delays_ns,12.5
 cid_top,period_ns,12.5
-cid_top,power_mw,85.5701
-cid_top,setup_slack_ns,0.183682
+cid_top,power_mw,85.7107
+cid_top,setup_slack_ns,0.383631
 cid_top,synth_cells,55552
 cid_top,timed_endpoints,40576
-cid_top,wire_length_um,3.65727e+06
+cid_top,wire_length_um,3.6538e+06

@@ -1,4 +1,4 @@
-# Tables of the integration notes, read from a database of cid_top: signal pins, supply pins or spare clusters
+# Tables of the integration notes, read from a database of cid_top: signal pins, their moves against an older layout, supply pins or spare clusters
 set database $::env(DB)
 set section $::env(SECTION)
 set document [expr {[info exists ::env(DOC)] ? $::env(DOC) : ""}]
@@ -9,6 +9,11 @@ set die [$block getDieArea]
 proc microns {value} { return [ord::dbu_to_microns $value] }
 proc number {value} {
   set text [format %.2f $value]
+  while {[regsub {^(-?\d+)(\d{3})} $text {\1,\2} text]} {}
+  return $text
+}
+proc whole {value} {
+  set text [format %d $value]
   while {[regsub {^(-?\d+)(\d{3})} $text {\1,\2} text]} {}
   return $text
 }
@@ -46,8 +51,7 @@ proc table {header rows} {
 }
 
 # Signal pins
-proc edge_of {box} {
-  global die
+proc edge_of {box die} {
   if {[$box xMin] == [$die xMin]} { return west }
   if {[$box xMax] == [$die xMax]} { return east }
   if {[$box yMax] == [$die yMax]} { return north }
@@ -55,8 +59,10 @@ proc edge_of {box} {
   return inside
 }
 
-proc pin_tables {} {
-  global block die
+# Port groups of a block, each with its pins sorted by bit: bit, place along the edge, edge, layer, direction,
+# width and depth
+proc signal_pins {block} {
+  set die [$block getDieArea]
   set groups {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} continue
@@ -69,19 +75,32 @@ proc pin_tables {} {
     }
     set box [lindex $boxes 0]
     set name [$bterm getName]
-    set bit ""
+    set bit 0
     regexp {^(.*)\[(\d+)\]$} $name -> name bit
-    set edge [edge_of $box]
+    set edge [edge_of $box $die]
     set along [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
     set width [expr {$edge in {west east} ? [$box getDY] : [$box getDX]}]
     set depth [expr {$edge in {west east} ? [$box getDX] : [$box getDY]}]
     set direction [dict get {INPUT in OUTPUT out INOUT inout} [$bterm getIoType]]
     dict lappend groups $name [list $bit $along $edge [[$box getTechLayer] getName] $direction $width $depth]
   }
-
-  set edges {}
   dict for {name pins} $groups {
-    set pins [lsort -integer -index 0 [lmap pin $pins {expr {[lindex $pin 0] eq "" ? [lreplace $pin 0 0 0] : $pin}}]]
+    dict set groups $name [lsort -integer -index 0 $pins]
+  }
+  return $groups
+}
+
+proc port_label {name pins} {
+  if {[llength $pins] == 1} {
+    return "``$name``"
+  }
+  return "``$name\[[lindex $pins end 0]:[lindex $pins 0 0]\]``"
+}
+
+proc pin_tables {} {
+  global block die
+  set edges {}
+  dict for {name pins} [signal_pins $block] {
     lassign [lindex $pins 0] low first edge layer direction width depth
     lassign [lindex $pins end] high last
     foreach pin $pins {
@@ -105,8 +124,7 @@ proc pin_tables {} {
         set pitch [number [microns [expr {abs($step)}]]]
       }
     }
-    set label [expr {[llength $pins] > 1 ? "``$name\[$high:$low\]``" : "``$name``"}]
-    set row [list $label $direction $layer [number [microns $first]]]
+    set row [list [port_label $name $pins] $direction $layer [number [microns $first]]]
     lappend row {*}[expr {[llength $pins] > 1 ? [list [number [microns $last]] $pitch] : [list "" ""]}]
     dict lappend edges $edge [list [expr {min($first, $last)}] $row [list $layer [microns $width] [microns $depth]]]
   }
@@ -129,6 +147,69 @@ proc pin_tables {} {
       [lmap row $rows {lindex $row 1}]] ""
   }
   return [join [lrange $text 0 end-1] \n]
+}
+
+# Pin moves against an older layout
+# OLD_DB names the older database. Ports are matched by name, and a port that only one layout has stops the table.
+proc pin_changes {} {
+  global block die
+  if {![file isfile $::env(OLD_DB)]} {
+    error "no database $::env(OLD_DB)"
+  }
+  set older [odb::dbDatabase_create]
+  odb::read_db $older $::env(OLD_DB)
+  set old_block [[$older getChip] getBlock]
+  set old_die [$old_block getDieArea]
+
+  set rows {}
+  foreach {label box old_box} [list die $die $old_die core [$block getCoreArea] [$old_block getCoreArea]] {
+    set size {box {format "%s x %s at (%s, %s)" [number [microns [$box dx]]] [number [microns [$box dy]]] \
+      [number [microns [$box xMin]]] [number [microns [$box yMin]]]}}
+    lappend rows [list $label [apply $size $old_box] [apply $size $box]]
+  }
+  lappend rows [list "east edge, x" [number [microns [$old_die xMax]]] [number [microns [$die xMax]]]]
+  lappend rows [list "north edge, y" [number [microns [$old_die yMax]]] [number [microns [$die yMax]]]]
+  set text [list [table [list "Outline (um)" Old New] $rows] ""]
+
+  set new_groups [signal_pins $block]
+  set old_groups [signal_pins $old_block]
+  foreach name [dict keys $old_groups] {
+    if {![dict exists $new_groups $name]} {
+      error "port $name is in $::env(OLD_DB) only"
+    }
+  }
+  set order {west 0 north 1 east 2 south 3 inside 4}
+  set rows {}
+  dict for {name pins} $new_groups {
+    if {![dict exists $old_groups $name]} {
+      error "port $name is not in $::env(OLD_DB)"
+    }
+    set old_pins [dict get $old_groups $name]
+    if {[lmap pin $old_pins {lindex $pin 0}] ne [lmap pin $pins {lindex $pin 0}]} {
+      error "the bits of $name differ between the two layouts"
+    }
+    set edge [lindex $pins 0 2]
+    set old_edge [lindex $old_pins 0 2]
+    set edge_text [expr {$edge eq $old_edge ? $edge : "$edge, was $old_edge"}]
+    set cells [list [port_label $name $pins] $edge_text [expr {$edge in {west east} ? "y" : "x"}]]
+    lappend cells [number [microns [lindex $old_pins 0 1]]] [number [microns [lindex $pins 0 1]]]
+    if {[llength $pins] > 1} {
+      lappend cells [number [microns [lindex $old_pins end 1]]] [number [microns [lindex $pins end 1]]]
+    } else {
+      lappend cells "" ""
+    }
+    set moved ""
+    if {$edge eq $old_edge} {
+      set moved [number [microns [expr {[lindex $pins 0 1] - [lindex $old_pins 0 1]}]]]
+    }
+    lappend cells $moved
+    set low [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+    lappend rows [list [expr {[dict get $order $edge] * 100000000 + $low}] $cells]
+  }
+  set rows [lmap row [lsort -integer -index 0 $rows] {lindex $row 1}]
+  lappend text [table [list Port Edge Axis "Bit 0, old (um)" "Bit 0, new (um)" "Top bit, old (um)" "Top bit, new (um)" \
+    "Moved (um)"] $rows]
+  return [join $text \n]
 }
 
 # Supply pins
@@ -224,29 +305,48 @@ proc spare_table {} {
   set total 0
   foreach kind [lsort [dict keys $kinds]] {
     set cells [dict get $kinds $kind]
-    lappend rows [list "``$kind``" [format %g [expr {double($cells) / $count}]] $cells]
+    lappend rows [list "``$kind``" [format %g [expr {double($cells) / $count}]] [whole $cells]]
     incr total $cells
   }
-  lappend rows [list total [format %g [expr {double($total) / $count}]] $total]
+  lappend rows [list total [format %g [expr {double($total) / $count}]] [whole $total]]
   set text [list [table [list Cell "Per cluster" Total] $rows] "" \
-    "The $total cells take [number $area] um2." ""]
+    "The [whole $total] cells in [whole $count] clusters take [number $area] um2." ""]
 
-  set rows {}
-  foreach cluster [lsort -integer [dict keys $clusters]] {
+  # Where they stand
+  # Hundreds of clusters make a table of each one too long for the notes, so the centres are counted in strips
+  # 500 um wide across the die. The build's reports/spare_cells.txt lists every spare cell.
+  set strip 500
+  set strips {}
+  set widest 0
+  set tallest 0
+  foreach cluster [dict keys $clusters] {
     set cells [dict get $clusters $cluster]
     set left [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 0}]]
     set bottom [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 1}]]
     set right [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 2}]]
     set top [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 3}]]
-    lappend rows [list [format "``spare_%02d``" $cluster] [llength $cells] \
-      [number [microns [expr {($left + $right) / 2}]]] [number [microns [expr {($bottom + $top) / 2}]]] \
-      [format "%.1f x %.1f" [microns [expr {$right - $left}]] [microns [expr {$top - $bottom}]]]]
+    set widest [expr {max($widest, $right - $left)}]
+    set tallest [expr {max($tallest, $top - $bottom)}]
+    set x [microns [expr {($left + $right) / 2}]]
+    set y [microns [expr {($bottom + $top) / 2}]]
+    dict lappend strips [expr {int($x / $strip)}] $y
   }
-  lappend text [table [list Cluster Cells "Centre x (um)" "Centre y (um)" "Spread (um)"] $rows]
+  set numbers [lsort -integer [dict keys $clusters]]
+  lappend text "Clusters run from ``[format spare_%02d [lindex $numbers 0]]`` to\
+    ``[format spare_%02d [lindex $numbers end]]``," "and the cells of one cluster spread over at most\
+    [format %.1f [microns $widest]] um in x and [format %.1f [microns $tallest]] um in y." ""
+
+  set rows {}
+  foreach index [lsort -integer [dict keys $strips]] {
+    set heights [dict get $strips $index]
+    lappend rows [list "[whole [expr {$index * $strip}]] to [whole [expr {($index + 1) * $strip}]]" \
+      [llength $heights] [number [tcl::mathfunc::min {*}$heights]] [number [tcl::mathfunc::max {*}$heights]]]
+  }
+  lappend text [table [list "Centre x (um)" Clusters "Lowest centre y (um)" "Highest centre y (um)"] $rows]
   return [join $text \n]
 }
 
-set maker [dict get {pins pin_tables supply supply_tables spares spare_table} $section]
+set maker [dict get {pins pin_tables pin_changes pin_changes supply supply_tables spares spare_table} $section]
 set text [$maker]
 
 # Into the document

@@ -13,18 +13,18 @@ is flat, in sky130hd at 80 MHz, with seven SRAM macros.
 
 ![Routed cid_top, cells coloured by unit, with the clock tree, spare cells and SRAMs apart](runs/layout.png)
 
-The picture is the final database of revision 2's freeze run
-(runs/2026-12-25_revision_2_freeze.rst), drawn by `make picture
+The picture is the final database of release 1.4's build
+(runs/2026-12-25_release_1_4.rst), drawn by `make picture
 PICTURE_DB=build/cid_top/final.odb` in that build.
 
 ## Status
 
-Main holds **layout revision 2 at its freeze** (commit `f86142a`): the RTL
-that carries revision 1's function (`CONFIG` reads 0x00000218, `STATUS` bit 2
-is event pending) with power and area recovered against revision 2's
-reference layout, the synthesis settings and the outline frozen. It is not a
-release. The latest release is **release 1.3** (commit `3abbcf7`), whose
-signed-off layout is revision 1.
+The latest release is **release 1.4** (commit `8b43fac`): layout revision 2,
+the RTL that carries revision 1's function (`CONFIG` reads 0x00000218,
+`STATUS` bit 2 is event pending) with power and area recovered, signed off
+at its own outline of 2,776.56 x 1,735.36 um with every own check passing.
+Main holds release 1.4's layout inputs; the commits after it add records and
+documents only.
 
 | Revision | `CONFIG` reads | `STATUS` bit 2 | Masks | Sign-off | Where |
 |---|---|---|---|---|---|
@@ -32,79 +32,77 @@ signed-off layout is revision 1.
 | 1 (release 1.2, superseded) | 0x00000118 | event pending | li1 to met3 | SIGNOFF OPEN cid_top_rev1: 29 passed; open: electrical | runs/2026-12-24_release_1_2.rst |
 | 1 (release 1.3) | 0x00000118 | event pending | every base layer, li1 to met4 | SIGNOFF PASS cid_top_rev1: 29 passed, `--release` 31 passed | commit `3abbcf7`; package by `make handoff` there |
 | 2 (reference layout) | 0x00000218 | event pending | every layer (new layout) | at `fa167fc`: SIGNOFF FAIL cid_top: 28 passed; failed: electrical. Rebuilt at `717809b`: SIGNOFF PASS cid_top: 29 passed | runs/2026-12-25_revision_2_reference.rst |
-| 2 (main, freeze) | 0x00000218 | event pending | every layer (new layout) | at `f86142a`: SIGNOFF PASS cid_top: 29 passed, `goals` met; two own checks missed (floorplan, port paths) | this tree; runs/2026-12-25_revision_2_freeze.rst |
+| 2 (freeze run) | 0x00000218 | event pending | every layer (new layout) | at `f86142a`: SIGNOFF PASS cid_top: 29 passed, `goals` met; two own checks missed | runs/2026-12-25_revision_2_freeze.rst |
+| 2 (release 1.4) | 0x00000218 | event pending | every layer (new layout) | SIGNOFF PASS cid_top: 29 passed, every own check passes; `--release`: SIGNOFF PASS cid_top: 30 passed | commit `8b43fac`; package by `make handoff` there |
 
-The freeze run was one `make signoff THREADS=7 SIGNOFF_JOBS=7
-SIGNOFF_FLAGS=--record` in a fresh clone at commit `f86142a` beside the
-locked limits, from an empty build folder, 11:23 to 13:35 (132 min). The
-command ended **SIGNOFF PASS cid_top: 29 passed; not applicable: frozen,
-rebuilt, levels, faults, record**, with `lock` passed and `goals` 8 of 8. Two
-of the project's own checks failed, so `make signoff` ended with an error:
-the clock gate of `u_combiner_q`'s port 1 stands 0.20 um inside the channel
-below that macro (floorplan check), and the sample stream's worst input path
-has 0.721 ns against the port check's 1.0 ns margin at detailed placement,
-while sign-off passes that path on the routed layout. Both are rows of
-`signoff/pending` and the next work; nothing is released from this run. Its
-`cid_top` rows of `runs/signoff.csv` replace the reference's. Main's layout
-inputs equal the freeze commit's but for one comment in `flow/config.tcl` and
-the Makefile's global route recipe, which now takes its spare settings from
-`global_route_settings` (the same command); synthesis at main gives the freeze
-run's netlist byte for byte.
+The release build was one `make signoff THREADS=7 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record` in a fresh clone at `8b43fac` beside the locked
+limits, from an empty build folder, after `signoff lock` had passed there,
+16:38 to 18:29 (111 min). The command ended **SIGNOFF PASS cid_top: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record**, with
+`lock` and `goals` (9 of 9) passing, and every own check passed with its
+failing cases, so `make signoff` exited 0. `signoff run signoff/cid_top.toml
+--release` on that build ended **SIGNOFF PASS cid_top: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with `lock` and `record` (18 of 18) judged. A second build of the same
+commit beside it gave the same final netlist, DEF and GDS
+(runs/2026-12-25_release_1_4.rst has the checksums). `make handoff` packaged
+it (views check passes, four damaged copies fail). `signoff/pending` is empty.
 
-| Figure | Reference (`fa167fc`) | Freeze (`f86142a`) | Change |
-|---|---|---|---|
-| synthesized cells | 68,321 | 55,552 | -18.7% |
-| synthesized area | 529,340 um2 | 460,079 um2 | -13.1% |
-| placed cells | 84,794 | 80,456 | -5.1% |
-| cell area (sign-off) | 767,421 um2 | 744,250 um2 | -3.0% |
-| workload power | 119.40 mW | 85.57 mW | -28.3% |
-| clock / sequential / combinational / macro | 17.40 / 20.99 / 19.01 / 61.99 mW | 14.97 / 15.57 / 16.69 / 38.34 mW | |
-| SRAM clock pins; clock tree | 26.88 mW; 17.18 mW | 3.23 mW; 14.57 mW | |
-| setup, ss; hold, ff | +0.317 ns; +0.030 ns | +0.184 ns; +0.037 ns | |
-| wire length | 4,017,110 um | 3,657,266 um | -9.0% |
-| die | 2,815.66 x 1,759.84 um | 2,776.56 x 1,735.36 um | -2.8% |
+| Figure | Release 1.3, rev. 1 (`3abbcf7`) | Rev. 2 reference (`fa167fc`) | Rev. 2 freeze (`f86142a`) | Release 1.4 (`8b43fac`) |
+|---|---|---|---|---|
+| synthesized cells | 66,840 | 68,321 | 55,552 | 55,552 |
+| die (um) | 2,815.66 x 1,759.84 | 2,815.66 x 1,759.84 | 2,776.56 x 1,735.36 | 2,776.56 x 1,735.36 |
+| cell area (sign-off) | 753,320 um2 | 767,421 um2 | 744,250 um2 | 744,010 um2 |
+| workload power | 118.98 mW | 119.40 mW | 85.57 mW | 85.71 mW |
+| clock / sequential / combinational / macro | -- | 17.40 / 20.99 / 19.01 / 61.99 mW | 14.97 / 15.57 / 16.69 / 38.34 mW | 15.16 / 15.58 / 16.64 / 38.34 mW |
+| setup, ss; hold, ff | +0.301 ns; +0.036 ns | +0.317 ns; +0.030 ns | +0.184 ns; +0.037 ns | +0.384 ns; +0.032 ns |
+| wire length | 3,861,300 um | 4,017,110 um | 3,657,266 um | 3,653,800 um |
+| sample inputs at placement (margin 1.0 ns) | 1.457 ns | 1.080 ns (rebuild `717809b`) | 0.721 ns | 1.603 ns |
+| own checks | pass | pass (rebuild) | two missed | pass |
 
-The recovery's goals are workload power at most 100.0 mW and at most 62,000
-synthesized cells (`goals` in the locked limits). The freeze run meets both:
-85.57 mW and 55,552 cells. The design plan's section "Recovery of revision 2"
-gives each candidate's measured figures and the run that gave them.
+Each column is that run's own sign-off; release 1.3's sample input figure was
+read from its revision 0 database, which revision 1 keeps. The recovery's
+goals (workload power at most 100.0 mW, at most 62,000 synthesized cells) are
+met by the release: 85.71 mW and 55,552 cells.
 
 ## Targets and results
 
-Figures are the freeze run's (commit `f86142a`) unless the row says
+Figures are release 1.4's build (commit `8b43fac`) unless the row says
 otherwise.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.184 ns in func at ss (`u_realign.product_second[1]_reg` to `u_realign.context_index[71]_reg`), +6.17 ns in shift; extracted by sign-off, propagated clocks | freeze run |
-| Hold | met at every corner | +0.037 ns worst (ff, `seg_ref_i[4]_reg` to `u_realign.queue_ref_i[2][4]_reg`); SRAM pins timed on their typical-only view | freeze run |
-| Ring clock, pass-through clock | 25 MHz, 100 MHz | met, `pt_clk` outputs with 3.66 ns to spare | freeze run |
-| Uncertainty, port delays | setup 3% of each period, hold 50 ps; 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs; `sdc`, `constrained` and `slack` pass on the routed layout; **own check missed**: `smp_` inputs have 0.721 ns against the 1.0 ns margin at detailed placement (`check-port-paths`) | freeze run |
-| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | 113.8 ps at tt; `clk` port registers within 0.271 ns at ss (`clocks`) | freeze run |
-| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains, chain check and scan shift simulation pass on the final netlist | freeze run |
-| Outline | rectangle 1.6:1, 46% starting utilization | revision 2's frozen outline, 2,776.56 x 1,735.36 um, 45.95% with the freeze's synthesis | freeze run |
-| Edges, layers | stream and bus west, events and bus east, ring, clocks, scan north; signals met1 to met4 | **own check missed** on one cell: `u_combiner_q`'s port-1 clock gate stands 0.20 um inside a macro channel; every other floorplan check passes on the final database | freeze run |
-| Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` and `lvs` pass | freeze run |
-| Slew and load | the SDC's 0.75 ns | met, worst 0.547 ns at ss (`u_combiner_q` `addr0[1]`); capacitance and fanout met | freeze run |
-| Static IR drop | within 3% per rail | 0.267% (vccd1) and 0.276% (vssd1) at 85.57 mW, fed at the frozen die's strap ends | freeze run |
-| Workload power, synthesized cells | at most 100.0 mW and 62,000 (the recovery's goals) | 85.57 mW and 55,552 | freeze run (`goals`) |
+| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.384 ns in func at ss (`u_correlator.g_broadcast[0].copy_i[1]_reg` to `u_correlator.g_lag[1].accumulator_i[18]_reg`), +6.04 ns in shift; extracted by sign-off, propagated clocks | release build |
+| Hold | met at every corner | +0.032 ns worst (ff, `scan_in[2]` to `u_rotator.capture0[16]_reg/SCD`); SRAM pins timed on their typical-only view | release build |
+| Ring clock, pass-through clock | 25 MHz, 100 MHz | met, `pt_clk` outputs with 3.62 ns to spare | release build |
+| Uncertainty, port delays | setup 3% of each period, hold 50 ps; 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs; `sdc`, `constrained` and `slack` pass on the routed layout; at detailed placement every judged group has its 1.0 ns (`smp_` inputs 1.603 ns, `check-port-paths`) | release build |
+| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | 109.38 ps at tt, SRAM clock pins 61 to 83 ps; `clk` port registers within 0.393 ns at ss (`clocks`) | release build |
+| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains, chain check and scan shift simulation pass on the final netlist | release build |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2,776.56 x 1,735.36 um, 45.95% with the frozen synthesis; `die_area_um2` and `die_aspect` in `goals` | release build |
+| Edges, layers | stream and bus west, events and bus east, ring, clocks, scan north; signals met1 to met4 | floorplan check passes on the final database: 0 logic cells in the macro channels (whole boxes), the 14 SRAM clock gates and their buffers FIRM in their clock tree places (`check-sram-gates`) | release build |
+| Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` and `lvs` pass | release build |
+| Slew and load | the SDC's 0.75 ns | met, worst 0.583 ns at ss (`u_sample0` `addr0[7]`); capacitance and fanout met | release build |
+| Static IR drop | within 3% per rail | 0.267% (vccd1) and 0.277% (vssd1) at 85.71 mW, fed at the die's strap ends | release build |
+| Workload power, synthesized cells | at most 100.0 mW and 62,000 (the recovery's goals) | 85.71 mW and 55,552 | release build (`goals`) |
 | Realignment latency | at most 21 cycles | 20 cycles | `make test-latency`, in CI and in `make signoff` |
 | Pass-through latency, sustained rate | exactly 2 cycles; one snippet every 640 cycles | 2; one every 512 cycles | sign-off bench |
-| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | freeze run |
-| Size | about 36,000 cells (an estimate) | 55,552 cells at 24 lags (460,079 um2), within the size check's ceiling | freeze run |
-| Repeatable layout | the released layout rebuilds from its commit | releases 1.1 and 1.3 rebuilt byte for byte at 7 threads (runs/2026-12-24_release_1_3_checksums.txt); the freeze was built once | release 1.3's build |
+| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | release build |
+| Size | about 36,000 cells (an estimate) | 55,552 cells at 24 lags (460,079 um2), within the size check's ceiling | release build |
+| Repeatable layout | the released layout rebuilds from its commit | two builds of `8b43fac` at 7 threads gave the same final netlist, DEF and GDS; releases 1.1 and 1.3 rebuilt byte for byte at 7 threads before | release build |
 
-### Releases 1.1 and 1.3
+### Rebuilding releases
 
 Each release is rebuilt from its own commit with the limits committed there:
-`git clone` this repository, `git checkout 1ba5425` (release 1.1) or
-`3abbcf7` (release 1.3), make `build` an empty folder, and run `make signoff
-THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`. Do it in a clone where no
-locked folder is reached (sign-off looks for one beside the checkout), since
-the locked limits are now revision 2's; `lock` then reports not applicable,
-and every other check judges the release as it was. At `3abbcf7`, `make
-handoff` packages revision 1 and `make handoff-rev0` revision 0. Release
-1.3's build gave release 1.1's final netlist, DEF and GDS byte for byte.
+`git clone` this repository, `git checkout 8b43fac` (release 1.4), `3abbcf7`
+(release 1.3) or `1ba5425` (release 1.1), make `build` an empty folder, and
+run `make signoff THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`, then
+`make handoff`. For release 1.4 do it in a clone beside the locked limits and
+run `signoff lock` there first, so that `lock` is judged. For releases 1.1
+and 1.3 use a clone where no locked folder is reached (sign-off looks for one
+beside the checkout), since the locked limits are now revision 2's; `lock`
+then reports not applicable, and every other check judges the release as it
+was. At `3abbcf7`, `make handoff` packages revision 1 and `make handoff-rev0`
+revision 0. Release 1.3's build gave release 1.1's final netlist, DEF and GDS
+byte for byte.
 
 ### Items
 
@@ -116,13 +114,17 @@ handoff` packages revision 1 and `make handoff-rev0` revision 0. Release
 | Clock gates for the enable flops | closed: 58 gates on groups of three or more, SRAM-input and port registers left ungated |
 | Synthesis for size | closed: ABC's delay mapping without its buffering and sizing, Kogge-Stone adders only in the realignment, rotator and combiner; 55,552 cells at the freeze (sign-off's count) |
 | Mapping by unit, Booth rotator | measured and left out (design plan, "Recovery of revision 2") |
-| Pass-through repeaters, operand isolation | open: not tried |
+| Pass-through repeaters, operand isolation | measured and left out: three `buf_12` a bit held the budgets but cost slew (0.370 against 0.342 ns) and 0.21 ns of hold margin at global route; sign-off's power on the trial's detail-routed database gave the pass-through 10.32 mW against the release's 10.60 mW; operand isolation not tried (record "Release 1.4 trials") |
+| SRAM clock gates outside the channels | closed: placed at global placement with their whole box outside the channels and held FIRM, their buffers beside them; floorplan check reads whole boxes; `make check-sram-gates` on the release build |
+| Sample input margin at placement | closed: global placement weights the port groups by the 1.0 ns margin and moves far capture registers beside their logic; 1.603 ns on the release build |
+| Rebuffer chains, held write pin nets, antenna repair holding FIRM cells | closed: each found in a trial, fixed in the flow and seen on the release build |
 | Spare cells by distance | closed: placed after the repair at global route, cover checked on the final database in `make signoff` (`make check-spare-cover`) |
 | Mop-up buffer off the macros; fold-ins (`behind_gate`, `set_sram_margins`, shared elaboration, mutant script runs every draw) | closed |
 | Revision 2's outline | closed: frozen at `f86142a`, die 2,776.56 x 1,735.36 um, feed points taken again |
-| Freeze run | SIGNOFF PASS with `goals` met; open: two own-check misses in `signoff/pending` (SRAM clock gate 0.20 um into a macro channel; sample input path 0.721 ns against the 1.0 ns margin at placement) |
+| Freeze run | SIGNOFF PASS with `goals` met, two own-check misses; both closed in release 1.4 |
+| Release 1.4 | closed: SIGNOFF PASS and every own check at `8b43fac`, `--release` SIGNOFF PASS (30 passed), two builds equal, hand-off packaged; `signoff/pending` empty |
 | Reference layout | closed as the baseline: SIGNOFF FAIL on `electrical` (one net) at `fa167fc`, recorded with its rows; the rebuild at `717809b` is SIGNOFF PASS |
-| Specification, RTL of every unit, bench, coverage, mutants, latency, scan, four-state, clock trees, routing, GDS, DRC, LVS, equivalence, gate-level bench, power, IR drop | closed on the freeze run |
+| Specification, RTL of every unit, bench, coverage, mutants, latency, scan, four-state, clock trees, routing, GDS, DRC, LVS, equivalence, gate-level bench, power, IR drop | closed on release 1.4's build |
 | Synthesis warnings | 180 "used but has no driver" on the combiner's queue read trees, with the reason in the design plan, section "Synthesis"; `make check-fifo-index` proves the indexes stay within the queues |
 
 Known weaknesses, all open: builds were compared at 7 threads only; which
@@ -135,7 +137,11 @@ the revision proof's gate part; the register gates deepen the clock tree (in
 the trial, latest latency 7.40 against 5.59 ns, hold buffers 2,261 against
 951), which the tree builder's gate balancing was not tuned to reduce; the
 spare rounds after the first are capped at six and the rule of half the reach
-was tried on three layouts only; the revision equivalence proof needs the git
+was tried on three layouts only; the route repair's legalization can leave a
+resized cell against a locked tie cell's padding (the repeater trial stopped
+twice on it, the release builds did not meet it, the cause was not found); the
+tree stage's second setup repair makes rebuffer chains again (41 cells in the
+release build), which are removed without a third repair; the revision equivalence proof needs the git
 history with release 1.3's commit; shape-only repeated code in the probes,
 bench, hand-off scripts and doc tools was not examined.
 
@@ -183,7 +189,7 @@ stage by name (`synth`, `floorplan`, `place`, `scan_chains`, `clock_tree`,
 the checksum of its inputs changes), `make signoff` (builds the GDS, runs the
 whole sign-off and then the project's own checks on the final database and
 netlist: approved cells, floorplan, port paths, scan chains, four-state and
-scan shift simulations, latency, spare cover), `make handoff` (this tree's hand-off
+scan shift simulations, latency, spare cover, SRAM clock gates), `make handoff` (this tree's hand-off
 package under `build/handoff`, from its database and its sign-off run's
 reports, with its manifest), `make views`, `make build-checksums`, `make
 picture`, `make unit-sizes`, `make integration-tables`, and for the
@@ -198,8 +204,8 @@ where it judges. The general procedures for changes after sign-off are in
 `eco/common.tcl`; revision 1's ECO, its patch and targets stay at release
 1.3's commit.
 
-In the freeze build at 7 threads, synthesis to GDS took 94 min, the
-sign-off 30 min and the own checks 8 min, 132 min in all (the reference build
-took 137). CI's `.ci/run` passed in 19 min at 8 threads on `0bf439a` (a clean
-clone with an empty HOME), as it did on `24275a1` (20 min) and on `f86142a`
-(25 min at 4 threads, beside the freeze run).
+In release 1.4's build at 7 threads, beside its second build, synthesis to
+GDS took 79 min, the sign-off 24 min and the own checks 8 min, 111 min in all
+(the freeze build took 132 min alone). The `--release` call took 24
+min and `make handoff` 12 min at 4 threads. CI's `.ci/run` passed in 22 min
+at 4 threads on `8292996` (a clean clone with an empty HOME); CI_LINE
