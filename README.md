@@ -23,8 +23,8 @@ The latest release is **release 1.4** (commit `8b43fac`): layout revision 2,
 the RTL that carries revision 1's function (`CONFIG` reads 0x00000218,
 `STATUS` bit 2 is event pending) with power and area recovered, signed off
 at its own outline of 2,776.56 x 1,735.36 um with every own check passing.
-Main holds release 1.4's layout inputs; the commits after it add records and
-documents only.
+Main holds release 1.4's layout inputs; the commit after it adds records,
+documents and the pin-change table to `make integration-tables`.
 
 | Revision | `CONFIG` reads | `STATUS` bit 2 | Masks | Sign-off | Where |
 |---|---|---|---|---|---|
@@ -53,11 +53,11 @@ it (views check passes, four damaged copies fail). `signoff/pending` is empty.
 | die (um) | 2,815.66 x 1,759.84 | 2,815.66 x 1,759.84 | 2,776.56 x 1,735.36 | 2,776.56 x 1,735.36 |
 | cell area (sign-off) | 753,320 um2 | 767,421 um2 | 744,250 um2 | 744,010 um2 |
 | workload power | 118.98 mW | 119.40 mW | 85.57 mW | 85.71 mW |
-| clock / sequential / combinational / macro | -- | 17.40 / 20.99 / 19.01 / 61.99 mW | 14.97 / 15.57 / 16.69 / 38.34 mW | 15.16 / 15.58 / 16.64 / 38.34 mW |
+| clock / sequential / combinational / macro | 17.18 / 21.00 / 18.81 / 61.99 mW | 17.40 / 20.99 / 19.01 / 61.99 mW | 14.97 / 15.57 / 16.69 / 38.34 mW | 15.16 / 15.58 / 16.64 / 38.34 mW |
 | setup, ss; hold, ff | +0.301 ns; +0.036 ns | +0.317 ns; +0.030 ns | +0.184 ns; +0.037 ns | +0.384 ns; +0.032 ns |
 | wire length | 3,861,300 um | 4,017,110 um | 3,657,266 um | 3,653,800 um |
 | sample inputs at placement (margin 1.0 ns) | 1.457 ns | 1.080 ns (rebuild `717809b`) | 0.721 ns | 1.603 ns |
-| own checks | pass | pass (rebuild) | two missed | pass |
+| own checks | pass | pass (at `fa167fc`) | two missed | pass |
 
 Each column is that run's own sign-off; release 1.3's sample input figure was
 read from its revision 0 database, which revision 1 keeps. The recovery's
