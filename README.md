@@ -208,4 +208,5 @@ In release 1.4's build at 7 threads, beside its second build, synthesis to
 GDS took 79 min, the sign-off 24 min and the own checks 8 min, 111 min in all
 (the freeze build took 132 min alone). The `--release` call took 24
 min and `make handoff` 12 min at 4 threads. CI's `.ci/run` passed in 22 min
-at 4 threads on `8292996` (a clean clone with an empty HOME); CI_LINE
+at 4 threads on `8292996` and in 18 min at 8 threads on `d8c2f81` (clean
+clones with an empty HOME); the commits after `d8c2f81` change documents only.
