@@ -211,14 +211,16 @@ check-floorplan-detects: $(BUILD)/8_detail_place.odb
 # one, and the SRAM clock pins within 150 ps of slew at tt on the final extraction. The failing case moves one gate
 # by a site in a copy of the final database.
 SRAM_GATES_DB ?= $(BUILD)/final.odb
+# The failing case writes logs of its own, so that the check's logs stay those of the final database.
+SRAM_GATES_LOG ?= $(LOG)/sram_gates
 check-sram-gates: $(BUILD)/9_clock_tree.odb $(SRAM_GATES_DB)
 	@mkdir -p $(LOG)
-	CHECK_DB=$(BUILD)/9_clock_tree.odb $(OPENROAD) checks/sram_gate_places.tcl > $(LOG)/sram_gates_tree.log 2>&1
+	CHECK_DB=$(BUILD)/9_clock_tree.odb $(OPENROAD) checks/sram_gate_places.tcl > $(SRAM_GATES_LOG)_tree.log 2>&1
 	CHECK_DB=$(SRAM_GATES_DB) CHECK_SPEF=$(BUILD)/final.spef $(OPENROAD) checks/sram_gate_places.tcl \
-	  > $(LOG)/sram_gates_final.log 2>&1
-	grep "^SLEW" $(LOG)/sram_gates_final.log
-	@test "$$(grep -c "^PLACE" $(LOG)/sram_gates_tree.log)" = 28 || { echo "FAIL: not 28 gates and buffers at the clock tree stage"; exit 1; }
-	@diff <(grep "^PLACE" $(LOG)/sram_gates_tree.log) <(grep "^PLACE" $(LOG)/sram_gates_final.log) \
+	  > $(SRAM_GATES_LOG)_final.log 2>&1
+	grep "^SLEW" $(SRAM_GATES_LOG)_final.log
+	@test "$$(grep -c "^PLACE" $(SRAM_GATES_LOG)_tree.log)" = 28 || { echo "FAIL: not 28 gates and buffers at the clock tree stage"; exit 1; }
+	@diff <(grep "^PLACE" $(SRAM_GATES_LOG)_tree.log) <(grep "^PLACE" $(SRAM_GATES_LOG)_final.log) \
 	  || { echo "FAIL: SRAM clock gates or buffers differ between the clock tree stage and $(SRAM_GATES_DB)"; exit 1; }
 	@echo "PASS: 28 SRAM clock gates and buffers FIRM in their clock tree places, clock pins within 150 ps at tt"
 
@@ -227,6 +229,7 @@ check-sram-gates-detects: $(BUILD)/9_clock_tree.odb $(BUILD)/final.odb
 	MUTANT=gate_moved MUTANT_DB=$(BUILD)/sram_gates_moved.odb CHECK_DB=$(BUILD)/final.odb $(OPENROAD) \
 	  checks/floorplan_mutant.tcl > $(LOG)/sram_gates_mutant.log 2>&1
 	@if $(MAKE) --no-print-directory check-sram-gates SRAM_GATES_DB=$(BUILD)/sram_gates_moved.odb \
+	    SRAM_GATES_LOG=$(LOG)/sram_gates_moved \
 	    > $(LOG)/sram_gates_moved.log 2>&1; then \
 	  echo "FAIL: the SRAM gate check passed a gate moved by one site"; exit 1; fi
 	@grep "^FAIL: SRAM clock gates or buffers differ" $(LOG)/sram_gates_moved.log \

@@ -7,6 +7,19 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 source $project_dir/flow/config.tcl
 set slew_limit 0.150
 
+# The cell of the given master pattern that drives the net, or ""
+proc driver_of {net pattern} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set failures 0
@@ -16,29 +29,13 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {![[$inst getMaster] isBlock]} continue
   foreach pin_name {clk0 clk1} {
     lappend pins "[$inst getName]/$pin_name"
-    set net [[$inst findITerm $pin_name] getNet]
-    set gate ""
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-          set gate [$iterm getInst]
-        }
-      }
-    }
+    set gate [driver_of [[$inst findITerm $pin_name] getNet] *__sdlclkp_*]
     if {$gate eq ""} {
       puts "FAIL [$inst getName]/$pin_name is not driven by a clock gate"
       incr failures
       continue
     }
-    set buffer ""
-    set clock_net [[$gate findITerm CLK] getNet]
-    if {$clock_net ne "NULL"} {
-      foreach iterm [$clock_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
-          set buffer [$iterm getInst]
-        }
-      }
-    }
+    set buffer [driver_of [[$gate findITerm CLK] getNet] *__clkbuf_*]
     if {$buffer eq ""} {
       puts "FAIL [$gate getName] ([$inst getName]/$pin_name) is not fed by a clock buffer"
       incr failures

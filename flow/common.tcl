@@ -323,7 +323,15 @@ proc repair_antennas_held {args} {
     }
   }
   repair_antennas {*}$args
-  legalise_new_cells $before
+  set fresh {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set fresh [$inst getName] 1
+    }
+  }
+  if {[dict size $fresh]} {
+    legalise_only $fresh
+  }
   set restored 0
   foreach {inst location} $held {
     if {[$inst getLocation] ne $location} {
@@ -337,25 +345,43 @@ proc repair_antennas_held {args} {
   puts "antenna repair: [expr {[llength $held] / 2}] held cells in place, $restored of them held again"
 }
 
-# Legalization of the cells made since the snapshot of names, with every other placed cell locked
-proc legalise_new_cells {before} {
+# Legalization in which only the named cells move: every other placed cell is locked for it, with the tie cells'
+# padding set, and placed again afterwards
+proc legalise_only {movable} {
   global tie_cell
   set locked {}
-  set fresh 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      incr fresh
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  if {$fresh} {
-    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-    detailed_placement
-  }
+  set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+  detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  return $fresh
+}
+
+# The flop behind a pass-through port's net, through buffers only: the load for an input, the driver for an output
+proc flop_behind {net direction} {
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      error "no flop behind net [$net getName]"
+    }
+    set master [[$next getMaster] getName]
+    if {[regexp {__s?df\w+_\d+$} $master]} {
+      return $next
+    }
+    if {![regexp {__(buf|clkbuf)_\d+$} $master]} {
+      error "[$next getName] ($master) stands between a pass-through port and its flop"
+    }
+    set net [[$next findITerm [expr {$direction eq "in" ? "X" : "A"}]] getNet]
+  }
 }

@@ -202,29 +202,10 @@ foreach first $first_stages {
 # fewer and stronger repeaters on each bit instead: the first pt_repeater_first um from the stage 1 flop, the
 # others evenly spaced from there to the stage 2 flop, on the bit's own row.
 if {[info exists ::env(PT_REPEATERS)] && $::env(PT_REPEATERS) eq "1"} {
-  proc bus_flop {net direction} {
-    for {set depth 0} {$depth < 10} {incr depth} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
-          set next [$iterm getInst]
-        }
-      }
-      if {$next eq ""} {
-        error "no flop behind net [$net getName]"
-      }
-      set master [[$next getMaster] getName]
-      if {[regexp {__s?df\w+_\d+$} $master]} {
-        return $next
-      }
-      set net [[$next findITerm [expr {$direction eq "in" ? "X" : "A"}]] getNet]
-    }
-    error "no flop within ten cells of net [$net getName]"
-  }
   set repeaters 0
   for {set bit 0} {[set in_port [$block findBTerm "pt_in\[$bit\]"]] ne "NULL"} {incr bit} {
-    set first [bus_flop [$in_port getNet] in]
-    set second [bus_flop [[$block findBTerm "pt_out\[$bit\]"] getNet] out]
+    set first [flop_behind [$in_port getNet] in]
+    set second [flop_behind [[$block findBTerm "pt_out\[$bit\]"] getNet] out]
     set bus_net [[$first findITerm Q] getNet]
     if {[[$second findITerm D] getNet] ne $bus_net} {
       error "pt bit $bit: [$second getName]/D is not on [$first getName]/Q's net"

@@ -12,27 +12,6 @@ set dbu [$block getDbUnitsPerMicron]
 proc database_name {name} {
   return $name
 }
-proc flop_behind {net direction} {
-  for {set depth 0} {$depth < 10} {incr depth} {
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      error "no flop behind net [$net getName]"
-    }
-    set master [[$next getMaster] getName]
-    if {[regexp {__s?df\w+_\d+$} $master]} {
-      return $next
-    }
-    if {![regexp {__(buf|clkbuf)_\d+$} $master]} {
-      error "[$next getName] ($master) stands between a pass-through port and its flop"
-    }
-    set net [[$next findITerm [expr {$direction eq "in" ? "X" : "A"}]] getNet]
-  }
-}
 set stages {}
 set held {}
 foreach {port direction} {pt_in in pt_out out} {

@@ -24,25 +24,16 @@ proc layout_snapshot {} {
 
 # Only new, resized and moved cells move in legalisation. Returns their names.
 proc legalise_changed {snapshot} {
-  global tie_cell
   set cells [lindex $snapshot 0]
   set changed {}
-  set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {![dict exists $cells $name] || [dict get $cells $name] ne $now} {
       dict set changed $name 1
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
     }
   }
-  set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalise_only $changed
   return $changed
 }
 

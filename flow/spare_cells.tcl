@@ -119,20 +119,13 @@ for {set round 1} {$round <= $spare_rounds + 1} {incr round} {
   # Legal places
   # Every other cell, the earlier rounds' spares included, is locked for the legalization and must stay where it
   # was, so a spare that lands on the layout's cells moves to the nearest free sites instead.
-  set locked {}
   set before {}
   foreach inst [$block getInsts] {
-    if {[dict exists $fresh [$inst getName]]} continue
-    dict set before [$inst getName] [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![dict exists $fresh [$inst getName]]} {
+      dict set before [$inst getName] [$inst getLocation]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalise_only $fresh
   dict for {name location} $before {
     if {[[$block findInst $name] getLocation] ne $location} {
       error "spare placement moved $name"
