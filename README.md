@@ -23,7 +23,11 @@ The latest release is **release 1.4** (commit `8b43fac`): layout revision 2,
 the RTL that carries revision 1's function (`CONFIG` reads 0x00000218,
 `STATUS` bit 2 is event pending) with power and area recovered, signed off
 at its own outline of 2,776.56 x 1,735.36 um with every own check passing.
-Main holds release 1.4's layout inputs; the commit after it adds records,
+Main's flow differs from the release commit by one refactor (`24d5e75`: one
+locked legalization, one pass-through flop walk, the SRAM gate check's
+logs), which changes no layout: rebuilt at `24d5e75` in a scratch folder,
+every stage database from detailed placement through the route repair equals
+release 1.4's byte for byte. The other commits after the release add records,
 documents and the pin-change table to `make integration-tables`.
 
 | Revision | `CONFIG` reads | `STATUS` bit 2 | Masks | Sign-off | Where |
@@ -208,5 +212,5 @@ In release 1.4's build at 7 threads, beside its second build, synthesis to
 GDS took 79 min, the sign-off 24 min and the own checks 8 min, 111 min in all
 (the freeze build took 132 min alone). The `--release` call took 24
 min and `make handoff` 12 min at 4 threads. CI's `.ci/run` passed in 22 min
-at 4 threads on `8292996` and in 18 min at 8 threads on `d8c2f81` (clean
-clones with an empty HOME); the commits after `d8c2f81` change documents only.
+at 4 threads on `8292996`, in 18 min at 8 threads on `d8c2f81` and in 17 min
+at 6 threads on `24d5e75` (clean clones with an empty HOME).
