@@ -26,7 +26,8 @@ at its own outline of 2,776.56 x 1,735.36 um with every own check passing.
 Main's flow differs from the release commit by one refactor (`24d5e75`: one
 locked legalization, one pass-through flop walk, the SRAM gate check's
 logs), which changes no layout: rebuilt at `24d5e75` in a scratch folder,
-every stage database from detailed placement through the route repair equals
+every stage database from detailed placement on, and the final netlist, DEF
+and GDS, equal
 release 1.4's byte for byte. The other commits after the release add records,
 documents and the pin-change table to `make integration-tables`.
 
