@@ -4,8 +4,14 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-DESIGN := cid_top
+# The level: cid_top (design.json) or its 32-lag derivative cid_top_l32 (designs/cid_top_l32.json). One copy of
+# every RTL unit, script and check serves both, and the design description sets the module name and lag count.
+LEVEL ?= cid_top
+DESIGN := $(LEVEL)
+DESIGN_JSON := $(if $(filter cid_top,$(LEVEL)),design.json,designs/$(LEVEL).json)
 BUILD ?= build/$(DESIGN)
+# Own checks' outputs and sign-off's logs: cid_top keeps its folders, a derivative gets its own
+LEVEL_CHECKS := build/checks$(if $(filter-out cid_top,$(LEVEL)),/$(LEVEL))
 # Builds of one commit were shown to repeat at one thread count only. Whether another count gives the same layout
 # was not tried, so a build that is to be compared with another pins THREADS. Release 1.1's layout was built at
 # 7 threads (record of release 1.1), so 7 is the default: a plain make signoff rebuilds the released layout.
@@ -13,10 +19,16 @@ THREADS ?= 7
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -exit
-RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# The outline is frozen: the floorplan is sized from the cell area of revision 2's freeze netlist, whatever later
-# synthesis changes give.
-CELL_AREA ?= 460078.752
+RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# The bench's defines, quoted for the shell, and the lag count among them (empty for cid_top's default)
+BENCH_DEFINES := $(shell $(PYTHON) -c 'import json, shlex; print(" ".join(shlex.quote("-D" + name) for name in json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or []))')
+BENCH_LAGS := $(shell $(PYTHON) -c 'import json; print(" ".join(name[9:] for name in json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or [] if name.startswith("CID_LAGS=")))')
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("-D" + name for name in json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+# The outline is frozen: the floorplan is sized from the cell area of the level's freeze netlist (revision 2's
+# for cid_top), whatever later synthesis changes give.
+CELL_AREA_cid_top := 460078.752
+CELL_AREA_cid_top_l32 := 497911.2864
+CELL_AREA ?= $(CELL_AREA_$(LEVEL))
 PLACE_TIMING_DRIVEN ?=
 # Pass-through repeaters placed by the flow (1) or left to the repair (empty)
 PT_REPEATERS ?=
@@ -27,6 +39,9 @@ CELL_LEF := $(PDK_LIB)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 export BUILD_DIR := $(BUILD)
+export LEVEL
+export DESIGN_JSON
+export RTL_DEFINES
 export THREADS
 export CELL_AREA
 export PLACE_TIMING_DRIVEN
@@ -83,7 +98,7 @@ $(MACROS): $(BUILD)/macros.sum
 # Brent-Kung elsewhere (mixed), or one kind throughout.
 SYNTH_MAPPING ?= delay_unsized
 SYNTH_ADDERS ?= mixed
-synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_ADDERS=$(SYNTH_ADDERS)
+synth_settings = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_ADDERS=$(SYNTH_ADDERS)$(if $(RTL_DEFINES), RTL_DEFINES='$(RTL_DEFINES)')
 $(BUILD)/synth.sum: $(RTL) flow/synth.tcl flow/elaborate.tcl $(wildcard flow/abc_*.script) flow/config.tcl $(CELLS) $(MACROS)
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
 	$(synth_settings) yosys -q -l $(LOG)/synth.log -c flow/synth.tcl
@@ -257,7 +272,7 @@ check-port-paths-detects: $(PORT_DB)
 unit-sizes: $(CELLS) $(MACROS)
 	yosys -q -l $(LOG)/unit_sizes.log -c flow/unit_sizes.tcl
 	@grep -A1 -m1 "Count including submodules" $(BUILD)/reports/unit_sizes.txt >/dev/null
-	@awk '/design hierarchy/ {on = 1} on && /[0-9] cid_[a-z_]+\$$cid_top\.u_[a-z_]+$$/' $(BUILD)/reports/unit_sizes.txt
+	@awk '/design hierarchy/ {on = 1} on && /[0-9] cid_[a-z_]+\$$$(DESIGN)\.u_[a-z_]+$$/' $(BUILD)/reports/unit_sizes.txt
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -2,8 +2,13 @@
 
 BUILD ?= build/cid_top
 SBY ?= sby
-FORMAL := $(BUILD)/formal
+FORMAL := $(if $(filter-out cid_top,$(LEVEL)),$(LEVEL_CHECKS)/formal,$(BUILD)/formal)
 FIFO_SBY := checks/formal/combiner_fifo.sby
+# A derivative's proof elaborates the combiner at the level's lag count, from a copy of the job file
+LEVEL_LAGS := $(if $(filter-out cid_top,$(LEVEL)),$(BENCH_LAGS))
+FIFO_LEVEL_SBY := $(if $(LEVEL_LAGS),$(FORMAL)/combiner_fifo.sby,$(FIFO_SBY))
+FIFO_LEVEL_JOB = $(if $(LEVEL_LAGS),sed 's/^read_slang /read_slang -G LAGS=$(LEVEL_LAGS) /' $(FIFO_SBY) > $(FIFO_LEVEL_SBY) \
+	&& ! cmp -s $(FIFO_SBY) $(FIFO_LEVEL_SBY))
 FIFO_SOURCES := $(FIFO_SBY) checks/formal/combiner_fifo_bounds.sv rtl/cid_combiner.sv rtl/cid_clock_gate.sv \
 	checks/models/sky130_fd_sc_hd__sdlclkp_4.v
 FIFO_MUTANT_RTL := $(FORMAL)/cid_combiner_wrap_late.sv
@@ -14,7 +19,8 @@ FIFO_MUTANT_RTL := $(FORMAL)/cid_combiner_wrap_late.sv
 check-fifo-index: $(FIFO_SOURCES)
 	@mkdir -p $(FORMAL)
 	@rm -rf $(FORMAL)/combiner_fifo_proof $(FORMAL)/combiner_fifo_proof.log
-	$(SBY) -f --prefix $(FORMAL)/combiner_fifo $(FIFO_SBY) proof > $(FORMAL)/combiner_fifo_proof.log 2>&1 \
+	$(FIFO_LEVEL_JOB)
+	$(SBY) -f --prefix $(FORMAL)/combiner_fifo $(FIFO_LEVEL_SBY) proof > $(FORMAL)/combiner_fifo_proof.log 2>&1 \
 	  || echo "sby returned $$?"
 	@read verdict rest < $(FORMAL)/combiner_fifo_proof/status || verdict=; \
 	if [ "$$verdict" != PASS ]; then \
@@ -34,7 +40,8 @@ check-fifo-index-detects: $(FIFO_SOURCES)
 	sed "s/3'(FIFO_DEPTH - 1)/3'(FIFO_DEPTH)/" rtl/cid_combiner.sv > $(FIFO_MUTANT_RTL)
 	@if cmp -s rtl/cid_combiner.sv $(FIFO_MUTANT_RTL); then \
 	  echo "FAIL: no wrap value to change in rtl/cid_combiner.sv"; exit 1; fi
-	FIFO_MUTANT_RTL=$(FIFO_MUTANT_RTL) $(SBY) -f --prefix $(FORMAL)/combiner_fifo $(FIFO_SBY) mutant \
+	$(FIFO_LEVEL_JOB)
+	FIFO_MUTANT_RTL=$(FIFO_MUTANT_RTL) $(SBY) -f --prefix $(FORMAL)/combiner_fifo $(FIFO_LEVEL_SBY) mutant \
 	  > $(FORMAL)/combiner_fifo_mutant.log 2>&1 || echo "sby returned $$?"
 	@read verdict rest < $(FORMAL)/combiner_fifo_mutant/status || verdict=; \
 	if [ "$$verdict" != FAIL ]; then \

@@ -1,9 +1,12 @@
 # Hand-off package of the signed-off block, included by the Makefile
 
-HANDOFF ?= build/handoff
+# A derivative packs into a folder of its own, because handoff-package clears the folder first.
+HANDOFF ?= build/handoff$(if $(filter-out cid_top,$(LEVEL)),_$(LEVEL))
 SIGNOFF_RUN ?= build/signoff/$(DESIGN)
 SIGNOFF_LOG ?= build/signoff/$(DESIGN).log
 HANDOFF_MODES := func shift
+# Both levels are timed with cid_top's constraint files, while the package names its files after the level.
+HANDOFF_CONSTRAINTS := constraints/cid_top
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_RAILS := vccd1 vssd1
 # A package of a run that failed is for trials only, and its manifest says so.
@@ -30,7 +33,7 @@ $(HANDOFF)/$(DESIGN).odb:
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.odb $@
 	$(PYTHON) flow/handoff_package.py run --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) $(HANDOFF_VERDICTS:%=--accept %) \
-	  --signed $(BUILD)/final.odb=$@ --signed $(BUILD)/final.gds $(HANDOFF_MODES:%=--signed constraints/$(DESIGN).%.sdc)
+	  --signed $(BUILD)/final.odb=$@ --signed $(BUILD)/final.gds $(HANDOFF_MODES:%=--signed $(HANDOFF_CONSTRAINTS).%.sdc)
 
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/$(DESIGN).odb
 	cp $(BUILD)/final.gds $@
@@ -69,7 +72,7 @@ $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(HANDOFF)/$(DESIGN).odb flo
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN).$(mode).%.sdc))
 
 define handoff_sdc_rule
-$(HANDOFF)/$(DESIGN).$(1).$(2).sdc: constraints/$(DESIGN).$(1).sdc $(HANDOFF)/$(DESIGN).odb $(HANDOFF_VIEWS) \
+$(HANDOFF)/$(DESIGN).$(1).$(2).sdc: $(HANDOFF_CONSTRAINTS).$(1).sdc $(HANDOFF)/$(DESIGN).odb $(HANDOFF_VIEWS) \
   flow/handoff_sdc.tcl flow/handoff_corners.tcl
 	@mkdir -p $(LOG)
 	MODE=$(1) CORNER=$(2) $(HANDOFF_SESSION) flow/handoff_sdc.tcl 2>&1 | tee $(LOG)/handoff_sdc_$(1)_$(2).log
@@ -87,7 +90,7 @@ $(HANDOFF)/reports/sdc_%.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(D
 	rm -f $(LOG)/handoff_slack_$*_committed.txt $(LOG)/handoff_slack_$*.txt
 	@for corner in $(HANDOFF_CORNERS); do \
 	  for source in committed package; do \
-	    if [ $$source = committed ]; then sdc=constraints/$(DESIGN).$*.sdc; log=$(LOG)/handoff_readback_$*_$${corner}_committed.log; \
+	    if [ $$source = committed ]; then sdc=$(HANDOFF_CONSTRAINTS).$*.sdc; log=$(LOG)/handoff_readback_$*_$${corner}_committed.log; \
 	    else sdc=$(HANDOFF)/$(DESIGN).$*.$$corner.sdc; log=$(LOG)/handoff_readback_$*_$$corner.log; fi; \
 	    echo "read-back of $$sdc at $$corner"; \
 	    SDC=$$sdc CORNER=$$corner $(HANDOFF_SESSION) flow/handoff_readback.tcl > $$log 2>&1 \
@@ -99,7 +102,7 @@ $(HANDOFF)/reports/sdc_%.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(D
 	@if [ $$(wc -l < $(LOG)/handoff_slack_$*.txt) -ne 18 ] || grep -q ' none$$' $(LOG)/handoff_slack_$*.txt; then \
 	  echo "FAIL: the $* read-back does not time setup and hold of three clocks at three corners"; exit 1; fi
 	@diff $(LOG)/handoff_slack_$*_committed.txt $(LOG)/handoff_slack_$*.txt \
-	  || { echo "FAIL: the package's $* SDC gives other slack than constraints/$(DESIGN).$*.sdc"; exit 1; }
+	  || { echo "FAIL: the package's $* SDC gives other slack than $(HANDOFF_CONSTRAINTS).$*.sdc"; exit 1; }
 	{ echo "Worst slack (ns) of each $(DESIGN).$*.<corner>.sdc on $(DESIGN).v at its corner, equal to the committed SDC's at every line"; echo; \
 	  sed 's/^SLACK //' $(LOG)/handoff_slack_$*.txt; } > $@
 
@@ -137,8 +140,8 @@ SIGNOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/ir_drop.txt $(HANDOFF)/reports/timing/summary.txt &: \
   $(HANDOFF_TIMING) $(HANDOFF_MODES:%=$(HANDOFF)/reports/sdc_%.txt) \
   flow/handoff_package.py
-	$(PYTHON) flow/handoff_package.py signoff --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) --config signoff/$(DESIGN).toml \
-	  $(HANDOFF_RAILS:%=--rail %) $(HANDOFF_TIMING:%=--timing %) \
+	$(PYTHON) flow/handoff_package.py signoff --top $(DESIGN) --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) \
+	  --config signoff/$(DESIGN).toml $(HANDOFF_RAILS:%=--rail %) $(HANDOFF_TIMING:%=--timing %) \
 	  $(foreach mode,$(HANDOFF_MODES),--readback $(mode)=$(HANDOFF)/reports/sdc_$(mode).txt) --out $(HANDOFF)/reports
 
 $(HANDOFF)/reports/approved_cells.txt: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).v
@@ -154,4 +157,5 @@ HANDOFF_FILES := $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/sc
   $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/approved_cells.txt $(HANDOFF)/reports/views_check.txt
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
-	$(PYTHON) flow/handoff_package.py manifest --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) --package $(HANDOFF) --out $@
+	$(PYTHON) flow/handoff_package.py manifest --top $(DESIGN) --run $(SIGNOFF_RUN) --log $(SIGNOFF_LOG) \
+	  --package $(HANDOFF) --out $@

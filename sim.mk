@@ -1,6 +1,6 @@
 # Gate-level simulation checks in Icarus, included by the Makefile
 
-SIM_CHECKS ?= build/checks
+SIM_CHECKS ?= $(LEVEL_CHECKS)
 PYTHON ?= python3
 
 .PHONY: four-state four-state-detects scan-shift scan-shift-detects
@@ -11,14 +11,14 @@ scan-shift scan-shift-detects: CHAINS ?= $(BUILD)/scan_chains.txt
 
 # No control output unknown after reset
 four-state:
-	$(PYTHON) checks/four_state.py --netlist $(NETLIST) --out $(SIM_CHECKS)/four_state
+	$(PYTHON) checks/four_state.py --top $(DESIGN) --netlist $(NETLIST) --out $(SIM_CHECKS)/four_state
 
 # The same check on a copy in which evt_valid_reg holds its own output, so it never leaves X
 four-state-detects:
 	mkdir -p $(SIM_CHECKS)/four_state_detect
-	$(PYTHON) checks/four_state.py --netlist $(NETLIST) --cut-reset evt_valid \
+	$(PYTHON) checks/four_state.py --top $(DESIGN) --netlist $(NETLIST) --cut-reset evt_valid \
 	  --write $(SIM_CHECKS)/four_state_detect/cut_reset.v
-	@if $(PYTHON) checks/four_state.py --netlist $(SIM_CHECKS)/four_state_detect/cut_reset.v \
+	@if $(PYTHON) checks/four_state.py --top $(DESIGN) --netlist $(SIM_CHECKS)/four_state_detect/cut_reset.v \
 	  --out $(SIM_CHECKS)/four_state_detect > /dev/null; then \
 	  echo "FAIL: the four-state check passed a netlist with the reset of evt_valid cut"; exit 1; \
 	elif grep -q "^FAIL evt_valid is X" $(SIM_CHECKS)/four_state_detect/four_state.log; then \
@@ -29,17 +29,17 @@ four-state-detects:
 
 # Every chain shifted in and out with a pattern and its complement
 scan-shift:
-	$(PYTHON) checks/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --out $(SIM_CHECKS)/scan_shift
+	$(PYTHON) checks/scan_shift.py --top $(DESIGN) --netlist $(NETLIST) --chains $(CHAINS) --out $(SIM_CHECKS)/scan_shift
 
 # Two faults in one run: chain 7 listed with two neighbours swapped, and a netlist in which one flop of
 # chain 8 takes its predecessor's scan input. Each must be reported against its own chain.
 scan-shift-detects:
 	mkdir -p $(SIM_CHECKS)/scan_shift_detect
-	$(PYTHON) checks/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --swap 7 \
+	$(PYTHON) checks/scan_shift.py --top $(DESIGN) --netlist $(NETLIST) --chains $(CHAINS) --swap 7 \
 	  --write $(SIM_CHECKS)/scan_shift_detect/swapped_chains.txt
-	$(PYTHON) checks/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --bypass 8:100 \
+	$(PYTHON) checks/scan_shift.py --top $(DESIGN) --netlist $(NETLIST) --chains $(CHAINS) --bypass 8:100 \
 	  --write $(SIM_CHECKS)/scan_shift_detect/bypassed.v
-	@if $(PYTHON) checks/scan_shift.py --netlist $(SIM_CHECKS)/scan_shift_detect/bypassed.v \
+	@if $(PYTHON) checks/scan_shift.py --top $(DESIGN) --netlist $(SIM_CHECKS)/scan_shift_detect/bypassed.v \
 	  --chains $(SIM_CHECKS)/scan_shift_detect/swapped_chains.txt --out $(SIM_CHECKS)/scan_shift_detect > /dev/null; then \
 	  echo "FAIL: the scan shift check passed a swapped chain list and a bypassed flop"; exit 1; \
 	elif grep -q "^FAIL chain 7: [1-9][0-9]* mismatches" $(SIM_CHECKS)/scan_shift_detect/scan_shift.log && \

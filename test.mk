@@ -1,8 +1,9 @@
 # Test targets, included by the Makefile. `make test` is what CI runs.
 
-CI_BUILD ?= build/ci
+CI_BUILD ?= build/ci$(if $(filter-out cid_top,$(LEVEL)),_$(LEVEL))
+LEVEL_SUFFIX := $(if $(filter-out cid_top,$(LEVEL)),_$(LEVEL))
 SIGNOFF_JOBS ?= 6
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := $(LEVEL_CHECKS)
 
 .PHONY: test signoff-base test-model test-function test-latency test-latency-detects test-short-snippets \
 	test-short-snippets-detects check-survivors check-survivors-detects test-flow cases picture signoff \
@@ -10,10 +11,13 @@ CHECKS_BUILD := build/checks
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --lags 32
 
+# The derivatives' function and flow run beside cid_top's, each at the thread count given
+DERIVATIVES := cid_top_l32
 test: test-model test-latency-detects
-	$(MAKE) -j5 test-function test-flow check-new-lines check-revision-equivalence check-revision-equivalence-detects \
-	  check-revision-gates-detects
+	$(MAKE) -j7 test-function test-flow check-new-lines check-revision-equivalence check-revision-equivalence-detects \
+	  check-revision-gates-detects $(DERIVATIVES:%=test-level-%)
 	$(MAKE) check-new-lines-detects
 	$(MAKE) test-latency
 	$(MAKE) test-short-snippets test-short-snippets-detects
@@ -21,16 +25,21 @@ test: test-model test-latency-detects
 	$(MAKE) check-fifo-index check-fifo-index-detects
 	@echo "make test: every check passed"
 
+$(DERIVATIVES:%=test-level-%): test-level-%:
+	$(MAKE) -j2 test-function test-flow LEVEL=$*
+	$(MAKE) test-latency check-fifo-index check-fifo-index-detects LEVEL=$*
+
 # Model unit tests, and the committed cases equal to a fresh generation
 test-model:
 	$(PYTHON) -m unittest discover -s tests/model
 
 # Bench, coverage and mutants on the RTL
+FUNCTION_LOGS := $(if $(filter cid_top,$(LEVEL)),build/signoff,$(CHECKS_BUILD)/signoff)
 test-function:
-	mkdir -p build/signoff
-	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/function 2>&1 | tee build/signoff/function.log
-	@tail -1 build/signoff/function.log | grep -q "^SIGNOFF PARTIAL"
+	mkdir -p $(FUNCTION_LOGS)
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(FUNCTION_LOGS)/function 2>&1 | tee $(FUNCTION_LOGS)/function.log
+	@tail -1 $(FUNCTION_LOGS)/function.log | grep -q "^SIGNOFF PARTIAL"
 
 test-latency:
 	$(PYTHON) checks/latency_check.py --out $(CHECKS_BUILD)/latency
@@ -42,8 +51,9 @@ test-latency-detects:
 
 # The bench's short_snippets run, which design.json does not list, so sign-off does not run it
 SHORT_BUILD := $(CHECKS_BUILD)/short_snippets
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 --top-module cid_tb
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 --top-module cid_tb \
+	$(RTL_DEFINES) $(BENCH_DEFINES)
 CLOCK_GATE_MODEL := checks/models/sky130_fd_sc_hd__sdlclkp_4.v
 BENCH_PASSED = grep -qx "BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1)
 
@@ -121,9 +131,9 @@ test-flow:
 	@! grep -q "^FAIL" $(CI_BUILD)/logs/floorplan_check.log
 	$(MAKE) check-scan check-scan-detects $(CI_FLOW) CHECK_DB=$(CI_BUILD)/7_scan_chains.odb
 	mkdir -p build/signoff
-	signoff run signoff/cid_top.toml --early $(CI_BUILD)/7_scan_chains.odb -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/early 2>&1 | tee build/signoff/early.log
-	@tail -1 build/signoff/early.log | grep -q "^SIGNOFF PARTIAL"
+	signoff run signoff/$(LEVEL).toml --early $(CI_BUILD)/7_scan_chains.odb -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/early$(LEVEL_SUFFIX) 2>&1 | tee build/signoff/early$(LEVEL_SUFFIX).log
+	@tail -1 build/signoff/early$(LEVEL_SUFFIX).log | grep -q "^SIGNOFF PARTIAL"
 
 # Mutants of the layout revision's lines in the RTL (CONFIG bits 15:8, STATUS bit 2) against the bench runs that
 # read them. The failing case is a mutant that only edits a comment, which must survive and so fail the script.
@@ -146,30 +156,45 @@ PICTURE_BOXES := build/picture_boxes.txt
 picture:
 	mkdir -p build
 	DB=$(PICTURE_DB) BOXES=$(PICTURE_BOXES) $(OPENROAD) flow/instance_boxes.tcl
-	$(PYTHON_EXE) flow/picture.py $(PICTURE_BOXES) runs/layout.png $(RTL)
+	$(PYTHON_EXE) flow/picture.py $(PICTURE_BOXES) runs/layout$(LEVEL_SUFFIX).png $(RTL)
 
-# Whole sign-off: the layout from synthesis, the command on it, then the project's own checks on the final netlist
-# and database. Every check runs, and make fails at the end if the command or any check failed.
+# Whole sign-off of every level, side by side, each at its own pinned thread count: the layout from synthesis,
+# the command on it, then the project's own checks on the final netlist and database. Every check runs, and make
+# fails at the end if the command or any check failed for either level. cid_top's release layout repeats at 7.
 SIGNOFF_FLAGS ?=
+LEVELS := cid_top cid_top_l32
+LEVEL_THREADS_cid_top := 7
+LEVEL_THREADS_cid_top_l32 := 7
 FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-port-paths check-port-paths-detects check-scan four-state scan-shift test-latency \
 	check-spare-cover check-spare-cover-detects check-sram-gates check-sram-gates-detects
+SIGNOFF_LEVEL_LOG := build/signoff/$(LEVEL).log
+OWN_CHECKS := build/signoff/$(if $(filter-out cid_top,$(LEVEL)),$(LEVEL)_)own_checks
+.PHONY: signoff-level $(LEVELS:%=signoff-%)
+
 signoff:
+	mkdir -p build/signoff
+	$(MAKE) -j2 $(LEVELS:%=signoff-%)
+
+$(LEVELS:%=signoff-%): signoff-%:
+	$(MAKE) signoff-level LEVEL=$* THREADS=$(LEVEL_THREADS_$*)
+
+signoff-level:
 	mkdir -p build/signoff
 	$(MAKE) gds
 	$(MAKE) signoff-base
-	@grep "^SIGNOFF " build/signoff/cid_top.log || true
-	@grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff/cid_top.log
-	@test "$$(cat build/signoff/own_checks.status)" = 0 || { echo "FAIL: an own check of cid_top"; exit 1; }
+	@grep "^SIGNOFF " $(SIGNOFF_LEVEL_LOG) || true
+	@grep -q "^SIGNOFF \(PASS\|OPEN\)" $(SIGNOFF_LEVEL_LOG)
+	@test "$$(cat $(OWN_CHECKS).status)" = 0 || { echo "FAIL: an own check of $(LEVEL)"; exit 1; }
 
 signoff-base:
 	mkdir -p build/signoff
-	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/cid_top.log || true
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LEVEL_LOG) || true
 	$(MAKE) -k $(FINAL_CHECKS) FLOORPLAN_DB=$(BUILD)/final.odb CHECK_DB=$(BUILD)/final.odb \
-	  NETLIST=$(BUILD)/final.v CHAINS=$(BUILD)/scan_chains.txt 2>&1 | tee build/signoff/own_checks.log; \
-	  echo $$? > build/signoff/own_checks.status
+	  NETLIST=$(BUILD)/final.v CHAINS=$(BUILD)/scan_chains.txt 2>&1 | tee $(OWN_CHECKS).log; \
+	  echo $$? > $(OWN_CHECKS).status
 
 # Checksums of a signed-off build, to compare two builds of one commit. The GDS is streamed without timestamps.
-CHECKSUMS ?= build/checksums.txt
+CHECKSUMS ?= build/checksums$(if $(filter-out cid_top,$(LEVEL)),_$(LEVEL)).txt
 build-checksums:
 	@test -s $(BUILD)/final.v && test -s $(BUILD)/final.def && test -s $(BUILD)/final.gds
 	@grep -q "^figures: " $(SIGNOFF_LOG) || { echo "FAIL: no figures line in $(SIGNOFF_LOG)"; exit 1; }

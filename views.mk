@@ -13,7 +13,8 @@ VIEW_KIT := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(PDK_LIB)/s
 
 .PHONY: views check-views views-detects
 
-VIEWS_CHECK = $(PYTHON) checks/views_check.py --db $(VIEWS_DB) --tech-lef $(PDK_LIB)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+VIEWS_CHECK = $(PYTHON) checks/views_check.py --top $(DESIGN) --db $(VIEWS_DB) \
+  --tech-lef $(PDK_LIB)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 views: $(VIEW_LIBERTY) $(VIEWS_OUT)/$(DESIGN).lef
 	$(VIEWS_CHECK) --views $(VIEWS_OUT) --out $(VIEWS_SCRATCH) 2>&1 | tee $(LOG)/views_check.log

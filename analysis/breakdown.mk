@@ -3,7 +3,7 @@
 SIGNOFF_RUN ?= build/signoff/$(DESIGN)
 BREAKDOWN ?= $(BUILD)/reports/breakdown
 UNIT_SIZES ?= $(BUILD)/reports/unit_sizes.txt
-# The checkout whose RTL and design.json the build was made from
+# The checkout whose RTL and design description the build was made from
 BREAKDOWN_SOURCE ?= .
 BREAKDOWN_STAGES := 1_synth 2_floorplan 3_tapcell 4_pdn 5_scan 6_global_place 7_scan_chains 8_detail_place \
   9_clock_tree 10_global_route 11_detail_route 12_route_repair 13_route_mopup final
@@ -16,10 +16,10 @@ DUMP := $(OPENROAD) -threads 2 analysis/cell_dump.tcl
 breakdown-top:
 	@mkdir -p $(BREAKDOWN)
 	@for file in $(foreach master,$(SRAMS),$(BUILD)/macros/$(master).lib) \
-	  $(BREAKDOWN_SOURCE)/design.json; do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
+	  $(BREAKDOWN_SOURCE)/$(DESIGN_JSON); do test -f $$file || { echo "FAIL: no $$file"; exit 1; }; done
 	cd $(BREAKDOWN_SOURCE) && yosys -q -l $(abspath $(BREAKDOWN))/top.log -p "read_liberty -lib $(SLOW_LIBERTY); \
 	  $(foreach master,$(SRAMS),read_liberty -lib $(abspath $(BUILD))/macros/$(master).lib;) \
-	  read_slang --keep-hierarchy --top $(DESIGN) $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	  read_slang --keep-hierarchy$(if $(RTL_DEFINES), $(RTL_DEFINES)) --top $(DESIGN) $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'); \
 	  hierarchy -top $(DESIGN); select -module $(DESIGN); write_json -selected $(abspath $(BREAKDOWN))/top.json"
 
 power-breakdown: breakdown-top
@@ -27,7 +27,7 @@ power-breakdown: breakdown-top
 	  test -f $(SIGNOFF_RUN)/$$file || { echo "FAIL: no $(SIGNOFF_RUN)/$$file"; exit 1; }; done
 	DUMP_DB=$(SIGNOFF_RUN)/layout/final.odb DUMP_OUT=$(BREAKDOWN)/signoff_layout.tsv $(DUMP) > $(BREAKDOWN)/dump_signoff.log 2>&1
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) analysis/power_breakdown.py --signoff-run $(SIGNOFF_RUN) --layout-dump $(BREAKDOWN)/signoff_layout.tsv \
-	  --top-json $(BREAKDOWN)/top.json --design-json $(BREAKDOWN_SOURCE)/design.json --run $(abspath $(SIGNOFF_RUN)) \
+	  --top-json $(BREAKDOWN)/top.json --design-json $(BREAKDOWN_SOURCE)/$(DESIGN_JSON) --run $(abspath $(SIGNOFF_RUN)) \
 	  --out $(BREAKDOWN)
 
 cell-breakdown: breakdown-top
@@ -42,7 +42,7 @@ cell-breakdown: breakdown-top
 	done
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) analysis/cell_breakdown.py $(foreach stage,$(BREAKDOWN_STAGES),--stage $(stage)=$(BREAKDOWN)/$(stage).tsv) \
 	  --top-json $(BREAKDOWN)/top.json --unit-sizes $(UNIT_SIZES) --approved $(BUILD)/cells/approved.txt \
-	  --design-json $(BREAKDOWN_SOURCE)/design.json --run $(abspath $(BUILD)) --out $(BREAKDOWN)
+	  --design-json $(BREAKDOWN_SOURCE)/$(DESIGN_JSON) --run $(abspath $(BUILD)) --out $(BREAKDOWN)
 
 # The failing case drops one flop's row from a copy of sign-off's per-instance power.
 BREAKDOWN_BAD_RUN = $(BREAKDOWN)/bad_signoff_run
@@ -56,7 +56,7 @@ power-breakdown-detects: power-breakdown
 	  > $(BREAKDOWN_BAD_RUN)/power/instances.tsv
 	@if PYTHONDONTWRITEBYTECODE=1 $(PYTHON) analysis/power_breakdown.py --signoff-run $(BREAKDOWN_BAD_RUN) \
 	    --layout-dump $(BREAKDOWN)/signoff_layout.tsv --top-json $(BREAKDOWN)/top.json \
-	    --design-json $(BREAKDOWN_SOURCE)/design.json --run bad --out $(BREAKDOWN_BAD_RUN)/out \
+	    --design-json $(BREAKDOWN_SOURCE)/$(DESIGN_JSON) --run bad --out $(BREAKDOWN_BAD_RUN)/out \
 	    > $(BREAKDOWN_BAD_RUN).log 2>&1; then \
 	  echo "FAIL: the power breakdown passed a per-instance table without one flop"; exit 1; fi
 	@grep "FAIL: instance sums do not match report.json" $(BREAKDOWN_BAD_RUN).log \

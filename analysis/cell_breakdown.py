@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells and area of a cid_top build by flow stage, by unit and by kind, against the hierarchical synthesis."""
+"""Cells and area of a build by flow stage, by unit and by kind, against the hierarchical synthesis."""
 
 import argparse
 import collections
@@ -25,8 +25,9 @@ ASIDE = ("spare cells", "tap", "diode", "fill")
 KIND_ORDER = units.KINDS + ["sizing", "scan flops"]
 
 
-def hierarchical(path, wrappers):
+def hierarchical(path, wrappers, top):
     """Cell types of each unit in the hierarchy-keeping synthesis, with its submodules folded in."""
+    parent = f"${top}."
     counts = collections.defaultdict(collections.Counter)
     areas = collections.defaultdict(collections.Counter)
     plan = collections.Counter()
@@ -41,7 +42,7 @@ def hierarchical(path, wrappers):
                 continue
             cell = re.match(r"^\s+(\d+)\s+(\S+)\s+(sky130_\w+)\s*$", line)
             if cell and module:
-                path_name = module.split("$cid_top.")[1] if "$cid_top." in module else ""
+                path_name = module.split(parent)[1] if parent in module else ""
                 unit = path_name.split(".")[0] if path_name else "top level"
                 unit = "top level" if unit in wrappers else unit
                 count, area = int(cell.group(1)), 0.0 if cell.group(2) == "-" else float(cell.group(2))
@@ -69,8 +70,9 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    clock_ports = [clock["port"] for clock in json.load(open(args.design_json))["clocks"]]
-    wires, wrappers = units.top_drivers(args.top_json)
+    description = json.load(open(args.design_json))
+    clock_ports = [clock["port"] for clock in description["clocks"]]
+    wires, wrappers = units.top_drivers(args.top_json, description["top"])
     stages = []
     for entry in args.stage:
         name, path = entry.split("=", 1)
@@ -152,7 +154,7 @@ def main():
         raise SystemExit("FAIL: the steps do not add up to the final database")
 
     # Units: hierarchical synthesis, flat synthesis and final database, by kind
-    hier_counts, hier_areas, plan = hierarchical(args.unit_sizes, wrappers)
+    hier_counts, hier_areas, plan = hierarchical(args.unit_sizes, wrappers, description["top"])
     unit_names = sorted(set(plan) - {"top level"}) + ["top level"]
     flat = collections.defaultdict(collections.Counter)
     flat_area = collections.defaultdict(collections.Counter)

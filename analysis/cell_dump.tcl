@@ -12,7 +12,7 @@ if {[info exists ::env(DUMP_DB)]} {
     read_lef $lef
   }
   read_verilog $::env(DUMP_NETLIST)
-  link_design cid_top
+  link_design [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "cid_top"}]
 }
 
 set block [ord::get_db_block]

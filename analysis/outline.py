@@ -122,7 +122,7 @@ def compare_log(result, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("areas", nargs="+", type=float, help="synthesized cell area, um2")
-    parser.add_argument("--build", default=os.path.join(PROJECT, "build", "cid_top"),
+    parser.add_argument("--build", default=os.path.join(PROJECT, "build", os.environ.get("LEVEL") or "cid_top"),
                         help="build folder with 1_synth.v and macros/*.lef")
     parser.add_argument("--log", help="floorplan log to compare the first area against")
     args = parser.parse_args()

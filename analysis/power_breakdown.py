@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sign-off's workload power of cid_top by group, by unit and by SRAM, with each SRAM port's select share."""
+"""Sign-off's workload power of the block by group, by unit and by SRAM, with each SRAM port's select share."""
 
 import argparse
 import collections
@@ -69,7 +69,8 @@ def main():
     run = args.signoff_run
 
     figures = json.load(open(os.path.join(run, "report.json")))["figures"]
-    clocks = {clock["port"]: clock["period_ns"] for clock in json.load(open(args.design_json))["clocks"]}
+    description = json.load(open(args.design_json))
+    clocks = {clock["port"]: clock["period_ns"] for clock in description["clocks"]}
     sets = collections.defaultdict(set)
     for line in open(os.path.join(run, "power", "clocks.log")):
         fields = line.split()
@@ -110,7 +111,7 @@ def main():
         raise SystemExit(f"FAIL: instance sums do not match report.json: {checks}")
 
     # Units, on the database that sign-off read
-    wires, wrappers = units.top_drivers(args.top_json)
+    wires, wrappers = units.top_drivers(args.top_json, description["top"])
     design = units.Design(args.layout_dump)
     unit = units.assign_units(design, wires, wrappers, list(clocks))
     missing = [name for name in power if name not in unit]

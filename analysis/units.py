@@ -1,4 +1,4 @@
-"""Cell kinds and unit attribution for a flat cid_top netlist, read from a cell_dump.tcl table."""
+"""Cell kinds and unit attribution for a flat netlist of the block, read from a cell_dump.tcl table."""
 
 import collections
 import json
@@ -93,9 +93,9 @@ class Design:
         return tree
 
 
-def top_drivers(path):
+def top_drivers(path, top):
     """Top-level wire bits and the top-level instance driving each, from Yosys's JSON of the top module."""
-    module = json.load(open(path))["modules"]["cid_top"]
+    module = json.load(open(path))["modules"][top]
     driver = {}
     for name, cell in module["cells"].items():
         for port, bits in cell["connections"].items():

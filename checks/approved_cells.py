@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Approved cell list for cid_top: derive it from the slow Liberty, or hold a netlist or database to it."""
+"""Approved cell list: derive it from the slow Liberty, or hold a netlist or database to it."""
 
 import argparse
 import collections

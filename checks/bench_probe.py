@@ -7,10 +7,22 @@ import subprocess
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
+# The level's design description: design.json for cid_top, designs/NAME.json for a derivative
+DESIGN_JSON = os.environ.get("DESIGN_JSON", "design.json")
+
+
+def level_top():
+    with open(os.path.join(ROOT, DESIGN_JSON)) as handle:
+        return json.load(handle)["top"]
+
+
 def build(out, probe, jobs, rtl=None, flags=()):
     """probe may be None for the bench alone; flags go to Verilator as they are."""
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, DESIGN_JSON)) as handle:
         design = json.load(handle)
+    defines = design.get("defines") or []
+    defines += [name for name in design["bench"].get("defines") or [] if name not in defines]
+    flags = [f"-D{name}" for name in defines] + list(flags)
     files = design["files"]
     if rtl:
         files = [os.path.join(rtl, os.path.relpath(name, "rtl")) for name in files]

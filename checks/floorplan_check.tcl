@@ -1,4 +1,4 @@
-# Holds the placed cid_top and the flow settings to the floorplan and scan targets
+# Holds the placed block and the flow settings to the floorplan and scan targets
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set settings [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "$project_dir/flow/config.tcl"}]
 set build $::env(BUILD_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check of a cid_top gate-level netlist in Icarus."""
+"""Four-state reset check of a top-level gate netlist in Icarus."""
 
 import argparse
 import os
@@ -221,7 +221,7 @@ BENCH = """`timescale 1ns / 1ps
 module four_state_tb;
 {declarations}
 
-  cid_top dut (
+  {top} dut (
 {connections}
   );
 
@@ -434,7 +434,7 @@ def cut_reset(netlist, port, path):
 
 def run(args):
     os.makedirs(args.out, exist_ok=True)
-    netlist = Netlist(args.netlist)
+    netlist = Netlist(args.netlist, args.top)
     files = model_files()
     stubs = os.path.join(args.out, "physical_stubs.v")
     stub_count = write_stubs(netlist, files, stubs)
@@ -442,9 +442,9 @@ def run(args):
     declarations, connections = port_connections(netlist, {"evt_ready": 1})
     bench = os.path.join(args.out, "four_state_tb.v")
     with open(bench, "w") as handle:
-        handle.write(BENCH.format(declarations="\n".join(declarations), connections=",\n".join(connections),
-                                  reset_cycles=RESET_CYCLES, ring_reset_cycles=RING_RESET_CYCLES,
-                                  run_cycles=RUN_CYCLES))
+        handle.write(BENCH.format(top=args.top, declarations="\n".join(declarations),
+                                  connections=",\n".join(connections), reset_cycles=RESET_CYCLES,
+                                  ring_reset_cycles=RING_RESET_CYCLES, run_cycles=RUN_CYCLES))
 
     sources = [bench, args.netlist, stubs] + [item for path in files for item in ("-l", path)]
     text, compile_seconds, run_seconds = compile_and_run(sources, "four_state_tb", args.out, args.compile_timeout,
@@ -474,6 +474,7 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default=os.environ.get("LEVEL") or "cid_top", help="top module of the netlist")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "four_state"))
     parser.add_argument("--compile-timeout", type=int, default=900)
     parser.add_argument("--run-timeout", type=int, default=1800)
@@ -485,7 +486,7 @@ def main():
         if not args.write:
             parser.error("--cut-reset needs --write")
         try:
-            flop = cut_reset(Netlist(args.netlist), args.cut_reset, args.write)
+            flop = cut_reset(Netlist(args.netlist, args.top), args.cut_reset, args.write)
         except CheckError as error:
             print(f"FAIL {error}")
             return 1

@@ -1,4 +1,4 @@
-# Traces the scan chains of cid_top from scan_in to scan_out in any database from chain stitching on
+# Traces the scan chains from scan_in to scan_out in any database from chain stitching on
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set settings [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "$project_dir/flow/config.tcl"}]
 set build $::env(BUILD_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of every chain of the cid_top scan netlist in Icarus."""
+"""Scan shift simulation of every chain of a top-level scan netlist in Icarus."""
 
 import argparse
 import os
@@ -267,7 +267,7 @@ def run(args, netlist, chains, patterns):
     write_stubs(netlist, files, stubs)
     declarations, connections = port_connections(netlist, {"scan_en": 1, "evt_ready": 1})
     with open(os.path.join(args.out, "scan_shift_ports.vh"), "w") as handle:
-        handle.write("\n".join(declarations) + "\n\n  cid_top dut (\n" + ",\n".join(connections) + "\n  );\n\n")
+        handle.write("\n".join(declarations) + f"\n\n  {args.top} dut (\n" + ",\n".join(connections) + "\n  );\n\n")
     write_cells(chains, args.period, os.path.join(args.out, "scan_shift_cells.vh"))
 
     longest = max(len(cells) for cells in chains.values())
@@ -289,6 +289,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--top", default=os.environ.get("LEVEL") or "cid_top", help="top module of the netlist")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "scan_shift"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--period", type=int, default=40)
@@ -310,9 +311,9 @@ def main():
                 print(swap_positions(chains, patterns, args.swap, args.write, args.chains))
             else:
                 chain, position = (int(value) for value in args.bypass.split(":"))
-                print(bypass_flop(Netlist(args.netlist), chains, chain, position, args.write))
+                print(bypass_flop(Netlist(args.netlist, args.top), chains, chain, position, args.write))
             return 0
-        netlist = Netlist(args.netlist)
+        netlist = Netlist(args.netlist, args.top)
         failures, report, summary = run(args, netlist, chains, patterns)
     except CheckError as error:
         failures, report, summary, clocks = [str(error)], [], {}, {}

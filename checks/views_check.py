@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views of cid_top against the routed database: Liberty per corner, LEF abstract and SPEF."""
+"""Hand-off views of the block against the routed database: Liberty per corner, LEF abstract and SPEF."""
 
 import argparse
 import math
@@ -222,7 +222,7 @@ def first_values(timing, table):
     return [float(value) for value in ",".join(rows[0]).replace(" ", "").split(",") if value]
 
 
-def check_liberty(corner, path, ports, findings):
+def check_liberty(top, corner, path, ports, findings):
     area = f"liberty {corner}"
     if not os.path.isfile(path):
         findings.fail(area, f"{path} is missing")
@@ -234,13 +234,13 @@ def check_liberty(corner, path, ports, findings):
         findings.fail(area, f"{path} does not parse: {error}")
         return None
     libraries = root.find("library")
-    if len(libraries) != 1 or libraries[0].arguments != [f"cid_top_{corner}"]:
-        findings.fail(area, f"expected one library cid_top_{corner}")
+    if len(libraries) != 1 or libraries[0].arguments != [f"{top}_{corner}"]:
+        findings.fail(area, f"expected one library {top}_{corner}")
         return None
     library = libraries[0]
     cells = library.find("cell")
-    if len(cells) != 1 or cells[0].arguments != ["cid_top"]:
-        findings.fail(area, "expected one cell cid_top")
+    if len(cells) != 1 or cells[0].arguments != [top]:
+        findings.fail(area, f"expected one cell {top}")
         return None
     cell = cells[0]
 
@@ -331,15 +331,15 @@ def check_order(models, findings):
 
 # LEF
 
-def check_lef(path, die, ports, findings):
+def check_lef(top, path, die, ports, findings):
     if not os.path.isfile(path):
         findings.fail("lef", f"{path} is missing")
         return
     with open(path) as handle:
         lines = [line.split() for line in handle]
     macros = [fields[1] for fields in lines if fields[:1] == ["MACRO"]]
-    if macros != ["cid_top"]:
-        findings.fail("lef", f"expected one macro cid_top, found {macros}")
+    if macros != [top]:
+        findings.fail("lef", f"expected one macro {top}, found {macros}")
         return
     size = None
     pins = {}
@@ -401,7 +401,7 @@ def check_lef(path, die, ports, findings):
 
 # SPEF
 
-def check_spef(corner, path, findings):
+def check_spef(top, corner, path, findings):
     area = f"spef {corner}"
     if not os.path.isfile(path):
         findings.fail(area, f"{path} is missing")
@@ -433,8 +433,8 @@ def check_spef(corner, path, findings):
             elif in_resistors and not counted and line.strip():
                 resistive += 1
                 counted = True
-    if design != "cid_top":
-        findings.fail(area, f"design is {design}, not cid_top")
+    if design != top:
+        findings.fail(area, f"design is {design}, not {top}")
     if unit is None or math.isnan(unit):
         findings.fail(area, "no capacitance unit in FF or PF")
         return None
@@ -455,22 +455,24 @@ def main():
     parser.add_argument("--db", required=True, help="the routed database the views were written from")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top", default=os.environ.get("LEVEL") or "cid_top", help="the block's cell name")
     args = parser.parse_args()
+    top = args.top
     os.makedirs(args.out, exist_ok=True)
     findings = Findings()
 
     die, ports = read_database(args.db, args.out, findings)
     if ports:
-        models = {corner: check_liberty(corner, os.path.join(args.views, f"cid_top_{corner}.lib"), ports, findings)
+        models = {corner: check_liberty(top, corner, os.path.join(args.views, f"{top}_{corner}.lib"), ports, findings)
                   for corner in CORNERS}
         check_order(models, findings)
-        check_lef(os.path.join(args.views, "cid_top.lef"), die, ports, findings)
+        check_lef(top, os.path.join(args.views, f"{top}.lef"), die, ports, findings)
 
-    lef = os.path.join(args.views, "cid_top.lef")
-    paths = [os.path.join(args.views, f"cid_top_{corner}.lib") for corner in CORNERS]
+    lef = os.path.join(args.views, f"{top}.lef")
+    paths = [os.path.join(args.views, f"{top}_{corner}.lib") for corner in CORNERS]
     if os.path.isfile(lef) and all(os.path.isfile(path) for path in paths):
-        script = READ_BACK_SCRIPT.format(tech_lef=args.tech_lef, lef=lef, models=" ".join(paths), design="cid_top",
-                                         libraries=" ".join(f"cid_top_{corner}" for corner in CORNERS))
+        script = READ_BACK_SCRIPT.format(tech_lef=args.tech_lef, lef=lef, models=" ".join(paths), design=top,
+                                         libraries=" ".join(f"{top}_{corner}" for corner in CORNERS))
         status, output = run_openroad(script, os.path.join(args.out, "read_back.tcl"), 600)
         complaints = [line for line in output.splitlines() if re.search(r"\[(WARNING|ERROR) ", line)]
         read = re.findall(r"^READ (\S+) (\d+)$", output, re.M)
@@ -490,7 +492,8 @@ def main():
     else:
         findings.fail("read back", "not run, because a view is missing")
 
-    totals = {corner: check_spef(corner, os.path.join(args.views, f"cid_top_{corner}.spef"), findings) for corner in CORNERS}
+    totals = {corner: check_spef(top, corner, os.path.join(args.views, f"{top}_{corner}.spef"), findings)
+              for corner in CORNERS}
     if None not in totals.values() and not totals["fast"] < totals["typical"] < totals["slow"]:
         findings.fail("spef", "total capacitance does not rise from fast to typical to slow")
 

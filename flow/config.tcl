@@ -1,7 +1,7 @@
-# Flow settings for cid_top, by stage
+# Flow settings for cid_top and its 32-lag derivative, by stage
 
 # Kit and views
-set design cid_top
+set design [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "cid_top"}]
 set pdk_dir $::env(PDK_ROOT)/sky130A
 set cell_dir $pdk_dir/libs.ref/sky130_fd_sc_hd
 set sram_dir $pdk_dir/libs.ref/sky130_sram_macros

@@ -35,14 +35,15 @@ proc session_corner {} {
 
 # The package's database at one corner with the committed SDC of a mode. With the tree counted as built, the port
 # delays take the reference registers that sign-off takes at this corner: sign-off too times one corner at a
-# time, and with several corners in one session the clock arrivals mix the corners' delays.
+# time, and with several corners in one session the clock arrivals mix the corners' delays. Every level is timed
+# with cid_top's SDC files, which serve them all.
 proc read_package_corner {corner mode} {
   global package design project_dir
   read_db $package/$design.odb
   read_corner_liberty $corner
   read_corner_spef $corner
   set ::clock_tree_built 1
-  read_constraints $project_dir/constraints/$design.$mode.sdc
+  read_constraints $project_dir/constraints/cid_top.$mode.sdc
 }
 
 proc clock_names {} {

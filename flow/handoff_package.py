@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sign-off summaries and the manifest of the cid_top hand-off package."""
+"""Sign-off summaries and the manifest of the block's hand-off package."""
 
 import argparse
 import datetime
@@ -97,7 +97,7 @@ def signoff(args):
         power = tomllib.load(handle).get("power", {})
     if "workload" not in power:
         sys.exit(f"{args.config} names no power workload")
-    lines = [f"Power of cid_top in the sign-off run of {date}", "",
+    lines = [f"Power of {args.top} in the sign-off run of {date}", "",
              f"workload  bench run {power['workload']}, {power.get('mode', 'first')} mode", ""]
     lines += [f"{name:24} {figure(report, name):10.4g}" for name in POWER_FIGURES]
     lines += [""] + check_lines(report, "power")
@@ -149,7 +149,7 @@ def manifest(args):
     for folder, _, names in os.walk(args.package):
         files += [os.path.relpath(os.path.join(folder, name), args.package) for name in names]
     files = sorted(name for name in files if name != os.path.basename(args.out))
-    lines = ["cid_top hand-off package", "",
+    lines = [f"{args.top} hand-off package", "",
              f"commit    {commit} ({state})",
              f"sign-off  {verdict}",
              f"run date  {date}", ""]
@@ -180,6 +180,7 @@ def main():
         command = commands.add_parser(name)
         command.add_argument("--run", required=True, help="the sign-off run's folder, with report.json")
         command.add_argument("--log", required=True, help="the sign-off run's printed output, ending on its verdict")
+        command.add_argument("--top", default=os.environ.get("LEVEL") or "cid_top", help="the level in the package")
     judged = commands.choices["run"]
     judged.add_argument("--signed", action="append", required=True,
                         help="INPUT or INPUT=COPY: a file that the run judged, or it and its copy")

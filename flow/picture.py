@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Layout picture of a checkpoint, one colour for each unit, for the README and the run records."""
 
+import os
 import re
 import sys
 from collections import Counter, defaultdict, deque
@@ -175,7 +176,7 @@ for category, cells in tally.most_common():
 
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("cid_top")
+top = layout.create_cell(os.environ.get("LEVEL") or "cid_top")
 legend = [category for category in COLOURS if tally[category]]
 layers = {category: layout.layer(index + 1, 0) for index, category in enumerate(legend + ["sram"])}
 outline = layout.layer(100, 0)

@@ -1,4 +1,4 @@
-# Synthesis of cid_top with Yosys
+# Synthesis of the level with Yosys
 yosys -import
 source [file join [file dirname [info script]] config.tcl]
 
@@ -17,7 +17,8 @@ foreach master $sram_masters {
 }
 
 source [file join [file dirname [info script]] elaborate.tcl]
-elaborate $design $::env(RTL_FILES)
+set defines [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}]
+elaborate $design $::env(RTL_FILES) {*}$defines
 
 # Generic synthesis, flat, with prefix adders
 # Yosys's own adders are Brent-Kung (57 prefix nodes in 9 levels at 32 bits, against Kogge-Stone's 129 in 5).

@@ -7,7 +7,8 @@ read_liberty -lib $slow_liberty
 foreach master $sram_masters {
   read_liberty -lib $build/macros/$master.lib
 }
-read_slang --keep-hierarchy --top $design {*}$::env(RTL_FILES)
+set defines [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}]
+read_slang --keep-hierarchy {*}$defines --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # The flow's generic steps without flattening, then ABC's own delay script
