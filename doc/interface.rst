@@ -11,7 +11,8 @@ register stages. This document gives everything that is seen at the ports and
 registers, down to the bit, so that a model and a testbench can be written from
 it. All arithmetic is two's complement. ``>>>`` is an arithmetic right shift
 (rounding towards minus infinity), ``sat_n(x)`` clips ``x`` to the range of an
-``n``-bit signed number, and ``LAGS`` is the lag count (24 in this design, see the design plan).
+``n``-bit signed number, and ``LAGS`` is the lag count, 24 in ``cid_top`` and 32 in its
+derivative ``cid_top_l32`` (see `Lag count`_).
 
 Ports
 -----
@@ -440,7 +441,8 @@ Revision    ``CONFIG`` (``LAGS`` = 24)  ``CONFIG`` bits 15:8  ``STATUS`` bit 2  
 ==========  ==========================  ====================  ===================  ==========================================
 
 ``CONFIG`` bits 15:8 hold the layout revision, a constant. Software that
-finds 0 there has revision 0, which has no event pending bit.
+finds 0 there has revision 0, which has no event pending bit. The 32-lag
+derivative carries revision 2's function, and its ``CONFIG`` reads 0x00000220.
 
 ``STATUS`` bit 2, event pending (revisions 1 and 2): a read answers 1 while the
 event queue holds at least one event, which is the condition under which
@@ -465,7 +467,8 @@ it are ignored, as for bit 1, and a write of 1 there does not clear it.
 Every other address answers status 2. A write to a read-only register answers
 status 3. ``ACC_I`` and ``ACC_Q`` read the memories as they are, including
 stale contents of a fresh carrier, and read 0 for lags at or above ``LAGS``
-(``CODE`` and the accumulators are not reset).
+(``CODE`` and the accumulators are not reset). At 32 lags every accumulator
+address holds a lag, so no such read is left.
 
 Where requests meet
 -------------------
@@ -525,3 +528,48 @@ With ``scan_en`` high, the registers form nine chains, from ``scan_in[i]`` to
 registers on ``pt_clk``. Synchronizer stages are not in any chain. In
 functional use ``scan_en`` is held at 0. The chains exist only in the netlist
 after the scan step. In the RTL ``scan_out`` is 0 and ``scan_in`` is unused.
+
+Lag count
+---------
+
+The block is built at two lag counts from the same RTL: ``cid_top`` with 24
+lags and ``cid_top_l32`` with 32. Ports, registers, rate and latency are the
+same, and every rule in this document holds for both with ``LAGS`` set to the
+level's count. The lag count shows at the ports and registers as follows.
+
+==============================================  ===============  ==================
+Item                                            ``cid_top``      ``cid_top_l32``
+==============================================  ===============  ==================
+``CONFIG``                                      0x00000218       0x00000220
+peak lag in ``PEAK[c]`` and event bits 55:48    0 to 23          0 to 31
+``ACC_I``, ``ACC_Q`` words that are lags        384 of 512 each  512 of 512 each
+partial bank words written by a full snippet    192 of 256       256 of 256
+dump of one closed segment's partials           24 cycles        32 cycles
+combine of a full snippet                       about 222        about 286 cycles
+==============================================  ===============  ==================
+
+Event bits 55:53 are 0 at both counts, because the peak lag stays below 32.
+
+At 32 lags the memories are full, and three timings come closest to their
+limits. We derive each one here. The measured figures are in the
+verification plan.
+
+* A combine takes eight segments of ``LAGS`` cycles and about 30 more, so a
+  full snippet's combine ends about 8 + 32 + 286 cycles after its last
+  sample (the last segment closes at T8 and its dump takes 32 cycles). The
+  next full snippet ends 512 cycles after the last one, and the rate allows
+  640.
+* A 65-sample snippet closes its full segment and its one-sample segment one
+  cycle apart, so its two dump sets are written one after the other, 64
+  cycles in all. A snippet that follows at once closes its first segment 65
+  cycles after the first one closed, one cycle after both dump sets are
+  free again. The dump sets are then busy 64 cycles in 65 and never
+  overwritten.
+* A snippet that ends with a one-sample segment waits 2 x ``LAGS`` cycles
+  for its dumps before its combine writes the peak lag, which its carrier's
+  next snippet needs as its reference. At 32 lags this is 16 cycles later
+  than at 24 (449 samples, then 64 samples of the same carrier whose first
+  sample is accepted at T24). Within one snippet the latency does not depend
+  on the lag count, since the reference lag's partial of the last segment is
+  taken at T8 whichever of the 32 lags it is, so the loop update is still
+  written by T21.

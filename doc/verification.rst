@@ -171,6 +171,81 @@ realign_backlog   three passes of 12 trials on carrier 6, each trial: a   ``PHAS
                   first two passes and 140,000 in the third
 ================  ======================================================  ======================================================
 
+The 32-lag derivative
+---------------------
+
+``cid_top_l32`` runs the same bench with the defines of
+``designs/cid_top_l32.json`` (``CID_TOP``, ``CID_LAGS`` 32 and the case folder
+``tests/cases_l32``). ``python3 model/gen_cases.py --lags 32`` writes its
+cases with the model at 32 lags, and ``make cases`` writes both folders. Each
+case keeps the behaviour it has at 24 lags:
+
+* Signal lags drawn at random range over 0 to 31. The lengths case puts
+  carriers 1 and 4 at lags 31 and 28 (23 and 20 at 24 lags), the realign
+  case moves carrier 9's peak from lag 5 to lag 31 (21 at 24 lags), and the
+  latency case puts carriers 6 and 8, whose 64-sample snippets follow
+  449-sample ones 24 cycles later, at lags 31 and 26.
+* At 24 lags each case reads a few accumulator words at lags 24 to 31,
+  which must read 0. At 32 lags no such word exists, so the same reads go to
+  lag 31 of the same carrier and must return that carrier's accumulator.
+  In the latency case carrier 0 was never combined, so carrier 6 stands in.
+
+The model's unit tests run at both counts and hold each committed folder
+equal to a fresh generation. The registers run reads ``CONFIG`` as
+0x00000220, and with 32 lags it adds three checks with ``FLOOR`` at its
+maximum, so that every combine can be worked out in the bench:
+
+* One carrier with ``INTEG`` 1 and ``THRESH`` 0 takes a 128-sample and then
+  a 512-sample snippet, and each event is timed from the snippet's last
+  sample. Six more segments must take exactly ``6 * LAGS`` cycles, and the
+  full snippet's event must come by ``8 + 9 * LAGS + 30`` cycles and below
+  640.
+* Two 65-sample snippets of carriers 1 and 2 back to back, which keep the
+  dump sets busy 64 cycles in 65, then every ``ACC_I`` and ``ACC_Q`` of both.
+* One 512-sample snippet on each of the 16 carriers back to back, at 16
+  different lags, then all 512 words of ``ACC_I`` and of ``ACC_Q``. Every
+  snippet writes all 256 words of its partial bank, so a wrong or shared
+  address in either memory shows as a wrong accumulator.
+
+Every event must also carry a peak lag below the lag count.
+
+===========================  ===================================  ============================================
+Check                        Run                                  Result at 32 lags
+===========================  ===================================  ============================================
+``bench``, eleven runs       function run                         all pass, 8.2 s of simulation;
+                                                                  ``bench_snippet_cycles`` 512
+registers, combine timing    function run                         events 123 and 315 cycles after the last
+                                                                  sample of 128 and 512 samples, 32 cycles a
+                                                                  segment
+registers, 16 full snippets  function run                         taken in 8,192 cycles, every accumulator
+                                                                  word matches
+``coverage``                 function run                         lines 98.6% (1,581 of 1,604), branches
+                                                                  97.2% (690 of 710)
+realignment latency          ``checks/latency_check.py`` with     passes, worst 20 cycles (limit 21); the
+                             ``DESIGN_JSON`` of the derivative    64-sample snippets 24 cycles after 449
+                                                                  samples were measured at 20 cycles on
+                                                                  carriers 6 and 8, and held on carrier 6's
+                                                                  second pair
+queue index proof            ``make check-fifo-index              passes with the combiner at 32 lags, and
+                             LEVEL=cid_top_l32``                  its late-wrap copy fails
+===========================  ===================================  ============================================
+
+The function run is ``signoff run signoff/cid_top_l32.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/fn_l32/function`` on the
+working tree above commit ``cee40f1``, and the latency figures come from
+``build/checks/cid_top_l32/latency``. The latency check pairs each
+``LATENCY`` line of the latency run with its snippet in the case file, and
+fails unless at least one 64-sample snippet that follows a 449-sample one of
+its carrier 24 cycles later was measured rather than held.
+
+The mutant draw of that run caught none of its 50 mutants, and this figure
+says nothing about the bench. Sign-off builds each mutant beside a renamed
+copy of the top's source, and it finds the top by its ``module`` line. The
+top's module name now comes from the ``CID_TOP`` define, so no copy was made,
+the bench was built with both ``rtl/cid_top.sv`` and the mutated netlist
+defining ``cid_top_l32``, and Verilator kept the unmutated one. The mutant
+figures wait for a top whose ``module`` line names the module.
+
 Netlist and layout checks
 -------------------------
 

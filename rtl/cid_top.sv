@@ -1,7 +1,16 @@
 // Carrier-ID burst detector, flat top level
+// The design description's defines pick the level: cid_top at 24 lags, or the derivative cid_top_l32 at 32 lags
+// with CID_TOP_L32. Both have the same instance names. Each level's module line is written out in full, because
+// sign-off's mutant runs find the top by its name in the source.
+`ifdef CID_TOP_L32
+module cid_top_l32 #(
+  parameter int LAGS = 32
+) (
+`else
 module cid_top #(
   parameter int LAGS = 24
 ) (
+`endif
   input  logic         clk,
   input  logic         rst_n,
   input  logic         ring_clk,

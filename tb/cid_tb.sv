@@ -1,9 +1,19 @@
 `timescale 1ns/1ps
 
-// Top-level testbench of cid_top
+// Top-level testbench of cid_top and its 32-lag derivative cid_top_l32
+// The design description's bench defines select the level, its lag count and its case folder.
+`ifndef CID_TOP
+`define CID_TOP cid_top
+`endif
+`ifndef CID_LAGS
+`define CID_LAGS 24
+`endif
+`ifndef CID_CASES
+`define CID_CASES "tests/cases"
+`endif
 module cid_tb;
 
-  localparam int SPEC_LAGS = 24;
+  localparam int SPEC_LAGS = `CID_LAGS;
   localparam int LAYOUT_REVISION = 2;
   localparam int MAX_COMMANDS = 1 << 18;
   localparam int MAX_EVENTS = 1 << 14;
@@ -77,7 +87,7 @@ module cid_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
-  cid_top dut (
+  `CID_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -253,6 +263,8 @@ module cid_tb;
       else if (evt_data_sampled !== expected_events[event_index])
         fail($sformatf("event %0d: expected %h, got %h",
                        event_index, expected_events[event_index], evt_data_sampled));
+      if (evt_data_sampled[55:48] >= 8'(SPEC_LAGS))
+        fail($sformatf("event %h: peak lag %0d, not below %0d", evt_data_sampled, evt_data_sampled[55:48], SPEC_LAGS));
       event_index++;
     end
   end
@@ -749,6 +761,8 @@ module cid_tb;
     check_combines_without_reference();
     check_late_reference();
     check_event_pending();
+    if (lags == 32)
+      check_lag_limits();
   endtask
 
   // Ring reset and core reset races
@@ -1131,6 +1145,115 @@ module cid_tb;
     end
     @(negedge clk);
     evt_ready = 1'b1;
+    write_register(ADDR_FLOOR, 32'h00000100, "FLOOR");
+  endtask
+
+  // Limits that only 32 lags reach
+  // FLOOR at its maximum leaves every snippet without a reference, so the bench can work out each combine. A
+  // snippet's event with INTEG 1 gives the end of its combine, a 65-sample snippet with another right behind it
+  // keeps the dump sets busy 64 cycles in 65, and one full snippet on each carrier writes all 256 words of a
+  // partial bank and its carrier's 32 words of both combiner memories.
+  // A full snippet's event is due by T8, when its last segment closes, plus LAGS cycles for that segment's dump,
+  // eight segments of LAGS cycles each and about 30 more for the combine's start, end and the event queue.
+  localparam int COMBINE_OVERHEAD_LIMIT = 30;
+
+  task automatic prepare_carriers();
+    write_register(ADDR_CLEAR, 32'h0000FFFF, "CLEAR");
+    for (int c = 0; c < 16; c++) begin
+      write_register(ADDR_THRESH + 16'(c), THRESH_RESET, $sformatf("THRESH[%0d]", c));
+      write_register(ADDR_INTEG + 16'(c), 32'd8, $sformatf("INTEG[%0d]", c));
+      write_register(ADDR_FREQ + 16'(c), 32'h0, $sformatf("FREQ[%0d]", c));
+      write_register(ADDR_PHASE + 16'(c), 32'h0, $sformatf("PHASE[%0d]", c));
+    end
+  endtask
+
+  task automatic combine_end_delay(int carrier, int length, samples_t signal_i, samples_t signal_q, int lags,
+                                   output int delay);
+    lag_values_t acc_i;
+    lag_values_t acc_q;
+    longint      peak_magnitude;
+    int          peak;
+    logic [31:0] number;
+    longint      start;
+
+    combine_without_reference(carrier, length, signal_i, signal_q, lags, 1'b1, acc_i, acc_q);
+    peak = peak_lag(acc_i, acc_q, lags, peak_magnitude);
+    read_register(ADDR_COUNT + 16'd5, "COUNT_EVENT", number);
+    expected_events[expected_event_count] = {4'(carrier), 4'h0, 8'(peak), 8'd1, 8'(number), 32'(peak_magnitude)};
+    expected_event_count++;
+    send_signal(carrier, length, signal_i, signal_q);
+    start = last_transfer_cycle;
+    delay = -1;
+    while (clk_cycle - start < longint'(2 * THROUGHPUT_LIMIT)) begin
+      @(negedge clk);
+      if (evt_valid) begin
+        delay = int'(clk_cycle - start);
+        break;
+      end
+    end
+    if (delay < 0)
+      fail($sformatf("no event within %0d cycles of a %0d-sample snippet's last sample", 2 * THROUGHPUT_LIMIT, length));
+    stream_idle(100);
+  endtask
+
+  task automatic check_lag_limits();
+    int          lags;
+    int          short_delay;
+    int          full_delay;
+    int          segment_delay;
+    longint      first;
+    samples_t    signal_i;
+    samples_t    signal_q;
+    lag_values_t acc_i [16];
+    lag_values_t acc_q [16];
+
+    read_lag_count(lags);
+    watchdog_ns = 8.0e6;
+    write_register(ADDR_FLOOR, 32'hFFFFFFFF, "FLOOR");
+    prepare_carriers();
+    for (int c = 0; c < 16; c++)
+      write_code(c, 32'h61C88647 * 32'(2 * c + 1));
+
+    // Combine of two and of eight segments, each timed to its event
+    write_register(ADDR_INTEG, 32'd1, "INTEG[0]");
+    write_register(ADDR_THRESH, 32'd0, "THRESH[0]");
+    make_signal(0, lags - 1, 260, 190, signal_i, signal_q);
+    combine_end_delay(0, 128, signal_i, signal_q, lags, short_delay);
+    combine_end_delay(0, 512, signal_i, signal_q, lags, full_delay);
+    segment_delay = (full_delay - short_delay) / 6;
+    $display("registers: event %0d cycles after the last sample of a 128-sample snippet, %0d after a 512-sample one, %0d a segment",
+             short_delay, full_delay, segment_delay);
+    if (full_delay - short_delay != 6 * lags)
+      fail($sformatf("six more segments took %0d cycles, not %0d", full_delay - short_delay, 6 * lags));
+    if (full_delay > 8 + 9 * lags + COMBINE_OVERHEAD_LIMIT || full_delay >= THROUGHPUT_LIMIT)
+      fail($sformatf("a full snippet's event came %0d cycles after its last sample, not by %0d", full_delay,
+                     8 + 9 * lags + COMBINE_OVERHEAD_LIMIT));
+
+    // Two 65-sample snippets back to back
+    prepare_carriers();
+    for (int c = 1; c <= 2; c++) begin
+      make_signal(c, lags - c, 310, -220, signal_i, signal_q);
+      send_signal(c, 65, signal_i, signal_q);
+      combine_without_reference(c, 65, signal_i, signal_q, lags, 1'b1, acc_i[c], acc_q[c]);
+    end
+    stream_idle(600);
+    for (int c = 1; c <= 2; c++)
+      expect_combined(c, lags, 1, acc_i[c], acc_q[c], "two 65-sample snippets back to back");
+
+    // One full snippet on every carrier, back to back
+    prepare_carriers();
+    first = clk_cycle;
+    for (int c = 0; c < 16; c++) begin
+      make_signal(c, (5 + 11 * c) % lags, 180 + 15 * c, 240 - 25 * c, signal_i, signal_q);
+      send_signal(c, 512, signal_i, signal_q);
+      combine_without_reference(c, 512, signal_i, signal_q, lags, 1'b1, acc_i[c], acc_q[c]);
+    end
+    $display("registers: 16 full snippets taken in %0d cycles", last_transfer_cycle - first);
+    stream_idle(1500);
+    for (int c = 0; c < 16; c++)
+      expect_combined(c, lags, 1, acc_i[c], acc_q[c], "one full snippet on every carrier");
+
+    write_register(ADDR_CLEAR, 32'h0000FFFF, "CLEAR");
     write_register(ADDR_FLOOR, 32'h00000100, "FLOOR");
   endtask
 
@@ -1686,7 +1809,7 @@ module cid_tb;
     if (!$value$plusargs("test=%s", run_name))
       run_name = "";
     if (!$value$plusargs("cases=%s", case_directory))
-      case_directory = "tests/cases";
+      case_directory = `CID_CASES;
     $display("run %s, clk period %0.3f ns", run_name, clk_period_ns);
 
     if (run_name != "registers" && run_name != "ring_races" && run_name != "short_snippets"

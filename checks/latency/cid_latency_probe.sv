@@ -1,4 +1,4 @@
-// Realignment latency probe, bound into cid_top
+// Realignment latency probe, bound into the level's top (cid_top or cid_top_l32)
 // For each snippet that ends with a last flag or at its 512th sample, we note the cycle at which the port
 // accepted its last sample (T0), and print the number of cycles until its carrier's loop update is done,
 // which is when carrier_pending falls. A snippet that the sequencer did not start two cycles after its first
@@ -84,7 +84,10 @@ module cid_latency_probe (
 
 endmodule
 
-bind cid_top cid_latency_probe u_latency_probe (
+`ifndef CID_TOP
+`define CID_TOP cid_top
+`endif
+bind `CID_TOP cid_latency_probe u_latency_probe (
   .clk(clk),
   .smp_valid(smp_valid),
   .smp_ready(smp_ready),

@@ -373,6 +373,21 @@ class Registers(unittest.TestCase):
         wide.finish_combine()
         self.assertEqual(wide.read(cm.ACC_I + 32 * 5 + 31), (0, 6397))
 
+    def test_every_word_mapped_at_32_lags(self):
+        model = cm.CidModel(lags=32)
+        for word in range(256):
+            model.write(cm.CODE + word, 0)
+        offer(model, 15, [(100, 0)] * 512)
+        model.finish_combine()
+        self.assertEqual(len(model.carriers[15].acc), 32)
+        self.assertEqual(cm.write_order(31, 32)[:2], [31, 0])
+        for lag in (0, 24, 31):
+            status, value = model.read(cm.ACC_I + 32 * 15 + lag)
+            self.assertEqual(status, cm.DONE)
+            self.assertGreater(value, 0)
+        with self.assertRaises(cm.ModelError):
+            model.read(cm.ACC_I + 32 * 14 + 31)
+
     def test_widths(self):
         model = cm.CidModel()
         model.write(cm.FREQ + 1, 0x00800000)
