@@ -28,7 +28,8 @@ RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("-D" + name for
 # for cid_top), whatever later synthesis changes give.
 CELL_AREA_cid_top := 460078.752
 CELL_AREA_cid_top_l32 := 497911.2864
-CELL_AREA ?= $(CELL_AREA_$(LEVEL))
+# The level's own value, even where a parent make has exported another level's
+CELL_AREA := $(CELL_AREA_$(LEVEL))
 PLACE_TIMING_DRIVEN ?=
 # Pass-through repeaters placed by the flow (1) or left to the repair (empty)
 PT_REPEATERS ?=
