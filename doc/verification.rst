@@ -168,17 +168,26 @@ realign_backlog   three passes of 12 trials on carrier 6, each trial: a   ``PHAS
                   behind, and a second clear of carrier 6 at offsets
                   of -16 to +6 cycles, two apart, from the end of the
                   449- or 450-sample snippet; ``FLOOR`` 50,000 in the
-                  first two passes and 140,000 in the third
+                  first two passes and 140,000 in the third. At 32 lags
+                  the third pass leaves 18 idle cycles before the 320
+                  samples and sends the second clear as much later.
 ================  ======================================================  ======================================================
 
 The 32-lag derivative
 ---------------------
 
-``cid_top_l32`` runs the same bench with the defines of
-``designs/cid_top_l32.json`` (``CID_TOP``, ``CID_LAGS`` 32 and the case folder
-``tests/cases_l32``). ``python3 model/gen_cases.py --lags 32`` writes its
-cases with the model at 32 lags, and ``make cases`` writes both folders. Each
-case keeps the behaviour it has at 24 lags:
+``cid_top_l32`` is the same RTL at 32 lags. Its design description,
+``designs/cid_top_l32.json``, sets the RTL define ``CID_TOP_L32``, with which
+``rtl/cid_top.sv`` declares ``module cid_top_l32`` with ``LAGS`` 32 in place
+of ``module cid_top`` with 24. Both module lines are written out in full,
+because sign-off's mutant runs find the top by its name in the source. The
+bench is the same, built with three defines of the design description:
+``CID_TOP`` (the top's name, ``cid_top_l32``), ``CID_LAGS`` (32) and
+``CID_CASES`` (the case folder ``tests/cases_l32``).
+
+``python3 model/gen_cases.py --lags 32`` writes the derivative's cases with
+the model at 32 lags, and ``make cases`` writes both folders. Each case keeps
+the behaviour it has at 24 lags:
 
 * Signal lags drawn at random range over 0 to 31. The lengths case puts
   carriers 1 and 4 at lags 31 and 28 (23 and 20 at 24 lags), the realign
@@ -228,6 +237,12 @@ realignment latency          ``checks/latency_check.py`` with     passes, worst 
                                                                   second pair
 queue index proof            ``make check-fifo-index              passes with the combiner at 32 lags, and
                              LEVEL=cid_top_l32``                  its late-wrap copy fails
+survivor probes              ``make check-survivors               pass in all 11 runs; in realign_backlog the
+                             check-survivors-detects              mutant queues 12 segments of a snippet
+                             LEVEL=cid_top_l32``                  without a reference, deepest queue 5 of 8;
+                                                                  nearest token 13 cycles after a block;
+                                                                  3,935 refills compared; both faulty copies
+                                                                  fail
 ===========================  ===================================  ============================================
 
 The function run is ``signoff run signoff/cid_top_l32.toml --only
@@ -238,13 +253,39 @@ working tree above commit ``cee40f1``, and the latency figures come from
 fails unless at least one 64-sample snippet that follows a 449-sample one of
 its carrier 24 cycles later was measured rather than held.
 
-The mutant draw of that run caught none of its 50 mutants, and this figure
-says nothing about the bench. Sign-off builds each mutant beside a renamed
-copy of the top's source, and it finds the top by its ``module`` line. The
-top's module name now comes from the ``CID_TOP`` define, so no copy was made,
-the bench was built with both ``rtl/cid_top.sv`` and the mutated netlist
-defining ``cid_top_l32``, and Verilator kept the unmutated one. The mutant
-figures wait for a top whose ``module`` line names the module.
+At 32 lags the sequencer holds the latency case's chain of short snippets
+on carrier 7 (65, 80, 65, 80, 128 and 95 samples, each 24 cycles after the
+last one's last sample). A probe bound into ``cid_sequencer`` showed the
+third snippet waiting 27 cycles with both partial banks busy (``bank_free``
+00), and the later ones waiting for the loop updates of the held snippets. At
+24 lags the same chain is never held. The latency limit applies only while the
+sequencer is not holding (interface document, Latency), and a held snippet
+uses the updated words. The 449-then-64 chains are measured, at 20 cycles.
+
+With both module lines written out, sign-off's function run was repeated at
+both lag counts on commit ``823209b``'s tree (``--only
+lock,design,bench,coverage,mutants -j 4``, into ``build/fn_l32/function2``
+for ``cid_top_l32`` and ``build/fn_l32/function_top`` for ``cid_top``), and
+both passed the mutant group. Each caught 29 of 30 mutants over all modules and 17 of 20 in control logic, and
+both left the same four survivors, 13, 93, 94 and 110 (see `Surviving
+mutants`_).
+
+The survivor probes needed one change to the realign_backlog run at 32 lags.
+In its third pass the waiting snippet's reference was known 341 cycles after
+the snippet started, 16 cycles after its fifth and last segment had closed, so
+no segment of a snippet without a reference ever met a queued token and
+``make check-survivors LEVEL=cid_top_l32`` failed. The bench now holds that
+snippet and the second clear back by 18 cycles at 32 lags. The reference is
+then known 323 cycles after the snippet starts and the fifth segment closes 2
+cycles later, with two of the four queued segments still waiting to be
+dropped. On a copy of the bench with the hold as a plusarg, holds of 16 to 19
+cycles gave 12 such segments and holds of 14, 15 and 20 to 22 gave none. At 24
+lags the run is unchanged, and its log under the probes matches that of the
+bench before the change except for the line number of ``$finish``. With the
+change, ``signoff run ... --only design,bench -j 3`` passed 16 of 16 bench
+items at both levels, with 6.1 s of simulation at 32 lags
+(``build/surv_l32/bench_l32``) and 7.0 s at 24 lags
+(``build/surv_l32/bench_top``).
 
 Netlist and layout checks
 -------------------------

@@ -1503,6 +1503,10 @@ module cid_tb;
   // behind them, held until the combine frees its bank. Each pass sweeps the clear across that window. FLOOR
   // is set so that the previous snippet has no reference, which lets the waiting snippet start at once, and in
   // the last pass so that the waiting snippet has none either.
+  // In the last pass the waiting snippet's queued segments are dropped one a cycle once its reference is known,
+  // and a further segment must close while they are being dropped. At 24 lags one closes in that very cycle. At
+  // 32 lags the reference comes 16 cycles after the fifth segment, so the waiting snippet and the clear are held
+  // back by 18 cycles there.
   localparam int BACKLOG_TRIALS = 12;
   localparam int BACKLOG_PASSES = 3;
 
@@ -1513,6 +1517,7 @@ module cid_tb;
     int          previous_lengths [BACKLOG_PASSES] = '{449, 449, 450};
     int          waiting_lengths [BACKLOG_PASSES] = '{257, 264, 320};
     logic [31:0] floors [BACKLOG_PASSES] = '{32'd50000, 32'd50000, 32'd140000};
+    int          gaps [BACKLOG_PASSES] = '{0, 0, 0};
     samples_t    peak_i;
     samples_t    peak_q;
     samples_t    turned_i;
@@ -1521,6 +1526,8 @@ module cid_tb;
     samples_t    behind_q;
 
     read_lag_count(lags);
+    if (lags == 32)
+      gaps[BACKLOG_PASSES - 1] = 18;
     write_code(waiting, 32'h6C8E9CF5);
     write_code(behind, 32'h3C6EF372);
     make_signal(waiting, lags - 1, 300, 0, peak_i, peak_q);
@@ -1534,8 +1541,10 @@ module cid_tb;
     for (int pass = 0; pass < BACKLOG_PASSES; pass++) begin
       int    previous_length = previous_lengths[pass];
       int    waiting_length = waiting_lengths[pass];
+      int    gap = gaps[pass];
       int    turns = 0;
       string moves = "";
+      string spacing = gap > 0 ? $sformatf(" %0d cycles later", gap) : "";
 
       write_register(ADDR_FLOOR, floors[pass], "FLOOR");
       for (int trial = 0; trial < BACKLOG_TRIALS; trial++) begin
@@ -1554,13 +1563,14 @@ module cid_tb;
         fork
           begin
             send_signal(waiting, previous_length, peak_i, peak_q);
+            stream_idle(gap);
             send_signal(waiting, waiting_length, turned_i, turned_q);
             send_signal(behind, 128, behind_i, behind_q);
           end
           begin
             longint first = snippet_first_cycle;
             wait (snippet_first_cycle != first);
-            repeat (previous_length + offset) @(negedge clk);
+            repeat (previous_length + gap + offset) @(negedge clk);
             write_register(ADDR_CLEAR, 32'(1 << waiting), "CLEAR");
           end
         join
@@ -1575,8 +1585,8 @@ module cid_tb;
         else if (move != 16'd0)
           fail($sformatf("realign_backlog: PHASE[%0d] moved by %0d, neither 0 nor a quarter turn", waiting, move));
       end
-      $display("realign_backlog: %0d then %0d samples, FLOOR %0d: PHASE[%0d] moved by%s",
-               previous_length, waiting_length, floors[pass], waiting, moves);
+      $display("realign_backlog: %0d then %0d samples%s, FLOOR %0d: PHASE[%0d] moved by%s",
+               previous_length, waiting_length, spacing, floors[pass], waiting, moves);
     end
     write_register(ADDR_FLOOR, 32'h00000100, "FLOOR");
   endtask
