@@ -15,7 +15,10 @@ run table, commit ``f86142a``) and the trials of the design plan's section
 "Recovery of revision 2". A reading of the plan for release 1.4 (the SRAM
 clock gate in a channel, the sample input margin, the pass-through repeaters
 and the release run) added rows 30 to 32, with results from that release's
-build and its trials (records "Release 1.4" and "Release 1.4 trials").
+build and its trials (records "Release 1.4" and "Release 1.4 trials"). A
+reading of the plan for the 32-lag derivative ``cid_top_l32`` added rows 33
+to 35, with results from its freeze run (record "Derivative freeze", commit
+``90b8143``) and the runs named in the rows.
 
 The results of the bench runs and the latency check come from the runs in
 the Final runs section of the verification plan, made on commit
@@ -320,3 +323,49 @@ the final database) take their results from the release build of release
      - the release build's log
      - ``LOCK PASS`` at the start of both builds (0 of 20 locked files
        missing or changed); ``lock`` passed in ``make signoff`` and in ``--release``
+   * - 33
+     - At 32 lags the latency across snippets grows: a snippet that ends
+       with a one-sample segment has its two dump sets written one after the
+       other, 2 x ``LAGS`` cycles, before its combine writes the peak lag
+       that the carrier's next snippet reads as its reference (449 samples,
+       then 64 samples 24 cycles later), 16 cycles later than at 24 lags.
+     - major
+     - Simulated at 32 lags before any layout. The combine already writes
+       the peak lag first, so no RTL change was needed. The latency check
+       now fails unless such a 64-sample snippet is measured rather than
+       held.
+     - the latency case at 32 lags and ``make test-latency
+       LEVEL=cid_top_l32`` with its failing case
+     - worst 20 cycles at 32 lags (limit 21); the 64-sample snippets after
+       449 samples measured at 20 cycles on carriers 6 and 8. The latency
+       case's chain of short snippets on carrier 7 is held at 32 lags (no
+       free partial bank), which the latency rule excludes, and is not held
+       at 24
+   * - 34
+     - The bench leaves the lock for the derivative, so a change for 32 lags
+       could alter ``cid_top``'s runs unseen.
+     - moderate
+     - The bench takes only the DUT, the lag count and the case folder from
+       the design description's bench defines, and the new checks run only
+       when ``CONFIG`` reads 32 lags. ``tests/cases`` stays locked and the
+       model regenerates it byte for byte.
+     - ``make test-model``; sign-off's function run on ``cid_top`` (lock,
+       design, bench, coverage, mutants)
+     - ``cid_top``'s 16 bench items, coverage and mutants pass with the same
+       survivors as release 1.4; the model tests hold both case folders
+       equal to a fresh generation
+   * - 35
+     - A wrapper top ``cid_top_l32`` around ``cid_top #(.LAGS(32))`` adds a
+       level of hierarchy and renames every flat instance, while the flow
+       places macros and pins by name, the unit-size count matches
+       ``cid_top.u_`` and the latency probe binds to ``cid_top``.
+     - major
+     - The top's module line and ``LAGS`` default follow the design
+       description's ``CID_TOP_L32`` define, both lines written out so that
+       sign-off's mutant runs find the top by name, and every script that
+       names the top takes it from ``LEVEL``.
+     - the derivative's flow through global route; ``cid_top``'s build
+       against release 1.4's checksums
+     - the derivative placed and routed globally under the same instance
+       names with 0 overflow; ``cid_top``'s stage databases through global
+       route equal release 1.4's byte for byte (scratch build at 7 threads)

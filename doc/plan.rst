@@ -1706,3 +1706,73 @@ table above and the cells removed, resized and moved to none, and record the
 nets routed again. ``files.synth`` names the patched RTL's synthesis, against
 which the final netlist is proved. The hand-off package is made again from
 the ECO's build folder and sign-off run.
+
+The 32-lag derivative
+---------------------
+
+``cid_top_l32`` is the same block at the planned 32 lags, a second flat level
+beside ``cid_top``. Only the lag count and the outline change. Every unit,
+script, constraint file and check serves both levels, and ``LEVEL`` picks one
+on make's command line (``make gds LEVEL=cid_top_l32``). Its design
+description, ``designs/cid_top_l32.json``, defines ``CID_TOP_L32`` for the RTL,
+which selects the module line ``module cid_top_l32`` with ``LAGS`` 32 in
+``rtl/cid_top.sv``. The bench takes the module, the lag count and the case
+folder from the description's bench defines. A wrapper around ``cid_top``
+would have added a level of hierarchy and renamed every flat instance, and
+the flow places macros and pins, and the checks find registers, by those
+names. Both module lines are written out in full because sign-off's mutant
+runs find the top by its name in the source; with the name taken from a
+define they compared every mutant with an unmutated copy of itself.
+
+=====================================  ======================  ======================
+Item                                   ``cid_top``             ``cid_top_l32``
+=====================================  ======================  ======================
+``LAGS``, ``CONFIG``                   24, 0x00000218          32, 0x00000220
+broadcast copies in the correlator     3                       4
+partial bank words used                192 of 256              256 of 256
+combiner words used                    384 of 512              512 of 512
+synthesized cells (flat)               55,552                  59,900
+synthesized cell area (um2)            460,078.752             497,911.2864
+die (um)                               2,776.56 x 1,735.36     2,798.18 x 1,748.96
+starting utilization                   45.95%                  46.02%
+locked limits                          ``cid_top.limits``      ``cid_top_l32.limits``
+=====================================  ======================  ======================
+
+The derivative's RTL and synthesis settings were frozen at commit
+``823209b``, and its freeze run was made at ``90b8143``, which only makes
+``CELL_AREA`` the level's own in every sub-make (a first start of the run at
+``823209b`` sized the derivative from ``cid_top``'s area, which ``make
+signoff`` had exported, and was stopped at detailed routing). The synthesis
+there is the one above, and its area is
+``CELL_AREA_cid_top_l32`` in the Makefile, from which the floorplan sizes the
+outline at 46% and 1.6:1 with the same margins, macro rows, channels and pin
+edges. The feed points in ``signoff/cid_top_l32.toml`` were printed by
+``flow/power_sources.tcl`` from the derivative's own power grid. The
+synthesis is about 600 cells short of the earlier estimate of 60,500.
+
+``make unit-sizes`` (hierarchy kept, ABC's own delay script) puts nearly all
+of the growth in the correlator, about 450 cells a lag:
+
+==================  ===========  ===============  ======
+Unit                ``cid_top``  ``cid_top_l32``  Change
+==================  ===========  ===============  ======
+``u_correlator``    11,297       14,866           +3,569
+``u_realign``       16,057       15,927           -130
+``u_rotator``       4,666        4,656            -10
+``u_combiner``      3,682        3,674            -8
+``u_registers``     3,127        3,144            +17
+``u_sequencer``     445          448              +3
+other units         5,465        5,465            0
+top level           769          775              +6
+total               45,508       48,955           +3,447
+==================  ===========  ===============  ======
+
+The correlator's broadcast feeds 32 accumulators, the known risk at full
+size. The derivative's first layout (build ``build/cid_top_l32`` at 7 threads,
+from a working tree whose synthesis equals that of commit ``823209b``) reached
+global route without overflow and 0.020 ns short of setup at the slow corner,
+against release 1.4's 0.073 ns at the same stage, and hold at the fast corner
+held by 0.041 ns. The one failing endpoint is in the realignment CORDIC, as in
+``cid_top``. The correlator's worst path there runs from a broadcast copy
+through 22 loads and a ``buf_4`` with 22 more into an accumulator adder and
+meets setup by 0.067 ns, so no change to the RTL or the floorplan was needed.
