@@ -15,6 +15,7 @@ cases:
 
 # The derivatives' function and flow run beside cid_top's, each at the thread count given
 DERIVATIVES := cid_top_l32
+.PHONY: $(DERIVATIVES:%=test-level-%)
 test: test-model test-latency-detects
 	$(MAKE) -j7 test-function test-flow check-new-lines check-revision-equivalence check-revision-equivalence-detects \
 	  check-revision-gates-detects $(DERIVATIVES:%=test-level-%)
@@ -27,7 +28,7 @@ test: test-model test-latency-detects
 
 $(DERIVATIVES:%=test-level-%): test-level-%:
 	$(MAKE) -j2 test-function test-flow LEVEL=$*
-	$(MAKE) test-latency check-fifo-index check-fifo-index-detects LEVEL=$*
+	$(MAKE) test-latency check-fifo-index check-fifo-index-detects check-survivors test-short-snippets LEVEL=$*
 
 # Model unit tests, and the committed cases equal to a fresh generation
 test-model:
