@@ -25,7 +25,7 @@ BENCH_DEFINES := $(shell $(PYTHON) -c 'import json, shlex; print(" ".join(shlex.
 BENCH_LAGS := $(shell $(PYTHON) -c 'import json; print(" ".join(name[9:] for name in json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or [] if name.startswith("CID_LAGS=")))')
 RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("-D" + name for name in json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 # The outline is frozen: the floorplan is sized from the cell area of the level's freeze netlist (revision 2's
-# for cid_top), whatever later synthesis changes give.
+# for cid_top, that of commit 823209b for cid_top_l32), whatever later synthesis changes give.
 CELL_AREA_cid_top := 460078.752
 CELL_AREA_cid_top_l32 := 497911.2864
 # The level's own value, even where a parent make has exported another level's

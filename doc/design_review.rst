@@ -367,5 +367,7 @@ the final database) take their results from the release build of release
      - the derivative's flow through global route; ``cid_top``'s build
        against release 1.4's checksums
      - the derivative placed and routed globally under the same instance
-       names with 0 overflow; ``cid_top``'s stage databases through global
-       route equal release 1.4's byte for byte (scratch build at 7 threads)
+       names with 0 overflow; in the freeze run ``cid_top``'s every stage
+       database and its final netlist, DEF and GDS equal release 1.4's byte
+       for byte, and the derivative's own checks, which find instances by
+       name, all pass

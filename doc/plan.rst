@@ -1776,3 +1776,13 @@ held by 0.041 ns. The one failing endpoint is in the realignment CORDIC, as in
 ``cid_top``. The correlator's worst path there runs from a broadcast copy
 through 22 loads and a ``buf_4`` with 22 more into an accumulator adder and
 meets setup by 0.067 ns, so no change to the RTL or the floorplan was needed.
+
+The freeze run (``make signoff`` at ``90b8143``, both levels side by side at 7
+threads) ended with ``cid_top`` at SIGNOFF PASS and release 1.4's final
+netlist, DEF and GDS, and with the derivative at SIGNOFF FAIL on one item:
+setup at ss in func missed by 0.046 ns on two endpoints, from the combiner's
+sum register through two hold delay cells that the hold repair put in front
+of all of that register's loads. Every other check of the derivative, and
+every own check, passed, with 91.29 mW of workload power, hold met by 0.037 ns
+at ff and IR drop below 0.3%. The record "Derivative freeze" has the figures
+beside ``cid_top``'s.

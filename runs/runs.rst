@@ -86,4 +86,7 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-25  8b43fac  24    release         +0.384        0         +0.032  0         0       --release PASS; package built   2026-12-25_release_1_4
 2026-12-26  823209b  32    detailed place  -0.451        --        --      --        --      497,911 (59,907 inst.), 46.02%  2026-12-26_derivative_l32_trials
 2026-12-26  823209b  32    global route    -0.020        -0.020    +0.041  0         --      767,116 um2, first layout       2026-12-26_derivative_l32_trials
+2026-12-26  90b8143  24    routed, GDS     +0.384        0         +0.032  0         0       PASS, release 1.4's checksums   2026-12-26_derivative_l32_freeze
+2026-12-26  90b8143  32    global route    -0.002        -0.00     +0.020  0         --      freeze run                      2026-12-26_derivative_l32_freeze
+2026-12-26  90b8143  32    routed, GDS     -0.046        -0.055    +0.037  0         0       FAIL slack; own checks pass     2026-12-26_derivative_l32_freeze
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================
