@@ -13,22 +13,22 @@ cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --lags 32
 
-# The derivatives' function and flow run beside cid_top's, each at the thread count given
+# Every check runs side by side with the others; a check and its failing case, which share a folder, run one
+# after the other. The derivatives' checks run beside cid_top's.
 DERIVATIVES := cid_top_l32
-.PHONY: $(DERIVATIVES:%=test-level-%)
+PAIRED_CHECKS := check-new-lines test-short-snippets check-survivors check-fifo-index
+.PHONY: $(DERIVATIVES:%=test-level-%) $(PAIRED_CHECKS:%=%-pair)
 test: test-model test-latency-detects
-	$(MAKE) -j7 test-function test-flow check-new-lines check-revision-equivalence check-revision-equivalence-detects \
-	  check-revision-gates-detects $(DERIVATIVES:%=test-level-%)
-	$(MAKE) check-new-lines-detects
-	$(MAKE) test-latency
-	$(MAKE) test-short-snippets test-short-snippets-detects
-	$(MAKE) check-survivors check-survivors-detects
-	$(MAKE) check-fifo-index check-fifo-index-detects
+	$(MAKE) -j10 test-function test-flow check-revision-equivalence check-revision-equivalence-detects \
+	  check-revision-gates-detects test-latency $(PAIRED_CHECKS:%=%-pair) $(DERIVATIVES:%=test-level-%)
 	@echo "make test: every check passed"
 
+$(PAIRED_CHECKS:%=%-pair): %-pair:
+	$(MAKE) $*
+	$(MAKE) $*-detects
+
 $(DERIVATIVES:%=test-level-%): test-level-%:
-	$(MAKE) -j2 test-function test-flow LEVEL=$*
-	$(MAKE) test-latency check-fifo-index check-fifo-index-detects check-survivors test-short-snippets LEVEL=$*
+	$(MAKE) -j6 test-function test-flow test-latency check-fifo-index-pair check-survivors test-short-snippets LEVEL=$*
 
 # Model unit tests, and the committed cases equal to a fresh generation
 test-model:

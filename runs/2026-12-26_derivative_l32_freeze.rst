@@ -49,11 +49,14 @@ placement differed from this one (below), passed ``slack`` in a sign-off run
 that was stopped before ``drc``. The row stands in ``signoff/pending`` and is
 the next work: the delay cells belong on the branch that needs them.
 
-Detailed placement of the derivative did not repeat. With equal inputs (the
-stage's checksum file was the same), the first layout's ``optimize_mirroring``
-mirrored 29,817 instances and this run's 29,815, and the databases differ
-from there on. ``cid_top``'s stages repeat at 7 threads, as in every earlier
-build. The cause was not found.
+Detailed placement of the derivative did not repeat once. From equal
+inputs (equal scan-stitched databases and the same checksum file for the
+stage), the first layout's ``optimize_mirroring`` mirrored 29,817 instances
+and this run's 29,815, and the databases differ from there on. Two later
+runs of ``flow/detail_place.tcl`` at 7 threads from this run's scan-stitched
+database (``/var/cache/cid/l32/dp_a`` and ``dp_b``, side by side) mirrored
+29,815 and wrote this run's database byte for byte. ``cid_top``'s stages
+repeat at 7 threads, as in every earlier build. The cause was not found.
 
 Figures
 -------

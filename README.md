@@ -130,7 +130,7 @@ unless the row says otherwise. The last column is the derivative's freeze run
 | Pass-through latency, sustained rate | exactly 2 cycles; one snippet every 640 cycles | 2; one every 512 cycles | sign-off bench | 2; one every 512 cycles |
 | Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | release build | 0 in all three |
 | Size | about 36,000 cells (an estimate) | 55,552 cells at 24 lags (460,079 um2), within the size check's ceiling | release build | 59,900 cells at 32 lags (497,911 um2) |
-| Repeatable layout | the released layout rebuilds from its commit | two builds of `8b43fac` at 7 threads gave the same final netlist, DEF and GDS; releases 1.1 and 1.3 rebuilt byte for byte at 7 threads before | release build | not shown: its detailed placement differed between two builds with equal inputs |
+| Repeatable layout | the released layout rebuilds from its commit | two builds of `8b43fac` at 7 threads gave the same final netlist, DEF and GDS; releases 1.1 and 1.3 rebuilt byte for byte at 7 threads before | release build | not shown: its detailed placement differed once with equal inputs (three runs of four agree) |
 
 ### Rebuilding releases
 
@@ -178,9 +178,10 @@ byte for byte.
 | Synthesis warnings | 180 "used but has no driver" on the combiner's queue read trees, with the reason in the design plan, section "Synthesis"; `make check-fifo-index` proves the indexes stay within the queues |
 
 Known weaknesses, all open: the derivative's detailed placement did not
-repeat between two builds with equal inputs (`optimize_mirroring` mirrored
-29,817 and 29,815 instances; the cause was not found), so its layout is not
-yet shown to rebuild; at 32 lags a carrier's chain of short snippets 24
+repeat once with equal inputs (`optimize_mirroring` mirrored 29,817
+instances in its first layout and 29,815 in the freeze run and in two later
+runs of the stage; the cause was not found), so its layout is not yet shown
+to rebuild; at 32 lags a carrier's chain of short snippets 24
 cycles apart (65 to 128 samples) is held by the sequencer for a partial bank
 where 24 lags are not, which the latency rule excludes but which delays those
 snippets' updates; the derivative's die area window is not in its locked
