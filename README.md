@@ -241,9 +241,11 @@ calls it. The equivalence proof reads release 1.3's commit from the git
 history, so it needs a clone with that history.
 
 `make test` also runs the derivative beside `cid_top`: its sign-off
-function run, its flow through scan stitching with `signoff run --early`,
-the latency check, the queue index proof at 32 lags with its failing case,
-the survivor probes and the short_snippets run.
+function run (`signoff/cid_top_l32.toml`), its flow through scan stitching
+with the same checks and `signoff run --early`, the latency check, the queue
+index proof at 32 lags with its failing case, the survivor probes and the
+short_snippets run. The checks run side by side, each before its own failing
+case.
 
 Other targets: `make cases` (regenerate tests/cases and tests/cases_l32 from
 the model), each flow
@@ -274,6 +276,10 @@ where it judges. The general procedures for changes after sign-off are in
 In release 1.4's build at 7 threads, beside its second build, synthesis to
 GDS took 79 min, the sign-off 24 min and the own checks 8 min, 111 min in all
 (the freeze build took 132 min alone). The `--release` call took 24
-min and `make handoff` 12 min at 4 threads. CI's `.ci/run` passed in 22 min
-at 4 threads on `8292996`, in 18 min at 8 threads on `d8c2f81` and in 17 min
-at 6 threads on `24d5e75` (clean clones with an empty HOME).
+min and `make handoff` 12 min at 4 threads. The derivative's freeze run
+built and signed off both levels side by side in 122 min. CI's `.ci/run`
+passed in 22 min at 4 threads on `8292996`, in 18 min at 8 threads on
+`d8c2f81` and in 17 min at 6 threads on `24d5e75`; with the derivative, in 32
+min at 8 threads on `784b0ec` with the checks after the function runs, and in
+14 min at 8 threads on `25981f1` with every check side by side (clean clones
+with an empty HOME).
