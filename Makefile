@@ -8,10 +8,12 @@ SHELL := bash
 # every RTL unit, script and check serves both, and the design description sets the module name and lag count.
 LEVEL ?= cid_top
 DESIGN := $(LEVEL)
-DESIGN_JSON := $(if $(filter cid_top,$(LEVEL)),design.json,designs/$(LEVEL).json)
+# Empty for cid_top, which keeps its files and folders; a derivative's carry its name
+DERIVATIVE_LEVEL := $(filter-out cid_top,$(LEVEL))
+LEVEL_SUFFIX := $(if $(DERIVATIVE_LEVEL),_$(LEVEL))
+DESIGN_JSON := $(if $(DERIVATIVE_LEVEL),designs/$(LEVEL).json,design.json)
 BUILD ?= build/$(DESIGN)
-# Own checks' outputs and sign-off's logs: cid_top keeps its folders, a derivative gets its own
-LEVEL_CHECKS := build/checks$(if $(filter-out cid_top,$(LEVEL)),/$(LEVEL))
+LEVEL_CHECKS := build/checks$(if $(DERIVATIVE_LEVEL),/$(LEVEL))
 # Builds of one commit were shown to repeat at one thread count only. Whether another count gives the same layout
 # was not tried, so a build that is to be compared with another pins THREADS. Release 1.1's layout was built at
 # 7 threads (record of release 1.1), so 7 is the default: a plain make signoff rebuilds the released layout.

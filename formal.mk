@@ -2,10 +2,10 @@
 
 BUILD ?= build/cid_top
 SBY ?= sby
-FORMAL := $(if $(filter-out cid_top,$(LEVEL)),$(LEVEL_CHECKS)/formal,$(BUILD)/formal)
+FORMAL := $(if $(DERIVATIVE_LEVEL),$(LEVEL_CHECKS)/formal,$(BUILD)/formal)
 FIFO_SBY := checks/formal/combiner_fifo.sby
 # A derivative's proof elaborates the combiner at the level's lag count, from a copy of the job file
-LEVEL_LAGS := $(if $(filter-out cid_top,$(LEVEL)),$(BENCH_LAGS))
+LEVEL_LAGS := $(if $(DERIVATIVE_LEVEL),$(BENCH_LAGS))
 FIFO_LEVEL_SBY := $(if $(LEVEL_LAGS),$(FORMAL)/combiner_fifo.sby,$(FIFO_SBY))
 FIFO_LEVEL_JOB = $(if $(LEVEL_LAGS),sed 's/^read_slang /read_slang -G LAGS=$(LEVEL_LAGS) /' $(FIFO_SBY) > $(FIFO_LEVEL_SBY) \
 	&& ! cmp -s $(FIFO_SBY) $(FIFO_LEVEL_SBY))

@@ -1,7 +1,7 @@
 # Hand-off package of the signed-off block, included by the Makefile
 
 # A derivative packs into a folder of its own, because handoff-package clears the folder first.
-HANDOFF ?= build/handoff$(if $(filter-out cid_top,$(LEVEL)),_$(LEVEL))
+HANDOFF ?= build/handoff$(LEVEL_SUFFIX)
 SIGNOFF_RUN ?= build/signoff/$(DESIGN)
 SIGNOFF_LOG ?= build/signoff/$(DESIGN).log
 HANDOFF_MODES := func shift

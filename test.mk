@@ -1,7 +1,6 @@
 # Test targets, included by the Makefile. `make test` is what CI runs.
 
-CI_BUILD ?= build/ci$(if $(filter-out cid_top,$(LEVEL)),_$(LEVEL))
-LEVEL_SUFFIX := $(if $(filter-out cid_top,$(LEVEL)),_$(LEVEL))
+CI_BUILD ?= build/ci$(LEVEL_SUFFIX)
 SIGNOFF_JOBS ?= 6
 CHECKS_BUILD := $(LEVEL_CHECKS)
 
@@ -35,7 +34,7 @@ test-model:
 	$(PYTHON) -m unittest discover -s tests/model
 
 # Bench, coverage and mutants on the RTL
-FUNCTION_LOGS := $(if $(filter cid_top,$(LEVEL)),build/signoff,$(CHECKS_BUILD)/signoff)
+FUNCTION_LOGS := $(if $(DERIVATIVE_LEVEL),$(CHECKS_BUILD)/signoff,build/signoff)
 test-function:
 	mkdir -p $(FUNCTION_LOGS)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -169,7 +168,7 @@ LEVEL_THREADS_cid_top_l32 := 7
 FINAL_CHECKS := check-final-cells check-floorplan check-floorplan-detects check-port-paths check-port-paths-detects check-scan four-state scan-shift test-latency \
 	check-spare-cover check-spare-cover-detects check-sram-gates check-sram-gates-detects
 SIGNOFF_LEVEL_LOG := build/signoff/$(LEVEL).log
-OWN_CHECKS := build/signoff/$(if $(filter-out cid_top,$(LEVEL)),$(LEVEL)_)own_checks
+OWN_CHECKS := build/signoff/$(if $(DERIVATIVE_LEVEL),$(LEVEL)_)own_checks
 .PHONY: signoff-level $(LEVELS:%=signoff-%)
 
 signoff:
@@ -195,7 +194,7 @@ signoff-base:
 	  echo $$? > $(OWN_CHECKS).status
 
 # Checksums of a signed-off build, to compare two builds of one commit. The GDS is streamed without timestamps.
-CHECKSUMS ?= build/checksums$(if $(filter-out cid_top,$(LEVEL)),_$(LEVEL)).txt
+CHECKSUMS ?= build/checksums$(LEVEL_SUFFIX).txt
 build-checksums:
 	@test -s $(BUILD)/final.v && test -s $(BUILD)/final.def && test -s $(BUILD)/final.gds
 	@grep -q "^figures: " $(SIGNOFF_LOG) || { echo "FAIL: no figures line in $(SIGNOFF_LOG)"; exit 1; }

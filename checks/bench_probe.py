@@ -11,15 +11,24 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN_JSON = os.environ.get("DESIGN_JSON", "design.json")
 
 
-def level_top():
+def description():
     with open(os.path.join(ROOT, DESIGN_JSON)) as handle:
-        return json.load(handle)["top"]
+        return json.load(handle)
+
+
+def level_top():
+    return description()["top"]
+
+
+def checks_folder(name):
+    """An own check's output folder: build/checks/NAME for cid_top, build/checks/LEVEL/NAME for a derivative."""
+    top = level_top()
+    return os.path.join(ROOT, "build", "checks", *([] if top == "cid_top" else [top]), name)
 
 
 def build(out, probe, jobs, rtl=None, flags=()):
     """probe may be None for the bench alone; flags go to Verilator as they are."""
-    with open(os.path.join(ROOT, DESIGN_JSON)) as handle:
-        design = json.load(handle)
+    design = description()
     defines = design.get("defines") or []
     defines += [name for name in design["bench"].get("defines") or [] if name not in defines]
     flags = [f"-D{name}" for name in defines] + list(flags)

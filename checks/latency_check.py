@@ -2,12 +2,11 @@
 """Realignment latency: every snippet's loop update at most LIMIT cycles after the port accepted its last sample."""
 
 import argparse
-import json
 import os
 import re
 import sys
 
-from bench_probe import DESIGN_JSON, ROOT, bench_failed, build, level_top, run_logs
+from bench_probe import ROOT, bench_failed, build, checks_folder, description, level_top, run_logs
 
 LINE = re.compile(r"^LATENCY carrier (\d+) (?:cycles (\d+)|(held)|(none))$")
 RUNS = ["latency", "lengths", "workload", "realign"]
@@ -110,8 +109,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limit", type=int, default=21)
     top = level_top()
-    level = [] if top == "cid_top" else [top]
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", *level, "latency"))
+    parser.add_argument("--out", default=checks_folder("latency"))
     parser.add_argument("--log", help="judge this saved run log instead of simulating")
     args = parser.parse_args()
 
@@ -135,8 +133,7 @@ def main():
 
     # The chain case, snippet by snippet
     if "latency" in logs and not args.log:
-        with open(os.path.join(ROOT, DESIGN_JSON)) as handle:
-            cases = json.load(handle)["bench"]["data"][0]
+        cases = description()["bench"]["data"][0]
         figures, failures = judge_chains(logs["latency"], case_snippets(os.path.join(ROOT, cases, "latency.cmd.hex")))
         for carrier, result in figures:
             figure = f"{result} cycles" if result.isdigit() else result

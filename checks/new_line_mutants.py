@@ -89,9 +89,7 @@ def main():
     if failed:
         return 1
 
-    top = probe.level_top()
-    level = [] if top == "cid_top" else [top]
-    scratch = os.path.join(root, "build", "checks", *level, "new_line_mutants")
+    scratch = probe.checks_folder("new_line_mutants")
     for mutation in [None] + mutants:
         name = mutation[0] if mutation else "unmutated"
         folder = os.path.join(scratch, name)

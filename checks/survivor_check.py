@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from bench_probe import ROOT, bench_failed, build, level_top, run_logs
+from bench_probe import bench_failed, build, checks_folder, level_top, run_logs
 
 MUTANTS = ["queue_mutant", "block_mutant", "carrier_mutant"]
 DIRECTED = ["+test=short_snippets", "+test=realign_backlog"]
@@ -51,8 +51,7 @@ def judge(text, name):
 def main():
     parser = argparse.ArgumentParser()
     top = level_top()
-    level = [] if top == "cid_top" else [top]
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", *level, "survivors"))
+    parser.add_argument("--out", default=checks_folder("survivors"))
     parser.add_argument("--log", help="judge this saved run log instead of simulating")
     parser.add_argument("--rtl", help="a copy of rtl/ to build in its place")
     parser.add_argument("--runs", nargs="+", help="run only these plusargs entries, as +test=NAME")
