@@ -281,5 +281,5 @@ built and signed off both levels side by side in 122 min. CI's `.ci/run`
 passed in 22 min at 4 threads on `8292996`, in 18 min at 8 threads on
 `d8c2f81` and in 17 min at 6 threads on `24d5e75`; with the derivative, in 32
 min at 8 threads on `784b0ec` with the checks after the function runs, and in
-14 min at 8 threads on `25981f1` with every check side by side (clean clones
-with an empty HOME).
+14 min at 8 threads on `25981f1` with every check side by side, and in 13
+min on `385d1bc` (clean clones with an empty HOME).
