@@ -76,6 +76,7 @@ module cid_correlator #(
   logic                   ring_next;
   logic [7:0]             address_next;
 
+  logic                   code_memory_select;
   logic                   code_own;
   logic                   code_ring;
   logic                   code_own_delayed;
@@ -177,7 +178,7 @@ module cid_correlator #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      code_memory_enable <= 1'b0;
+      code_memory_select <= 1'b0;
       code_memory_write <= 1'b0;
       code_own <= 1'b0;
       code_ring <= 1'b0;
@@ -185,7 +186,7 @@ module cid_correlator #(
       code_ring_read_delayed <= 1'b0;
       code_ack <= 1'b0;
     end else begin
-      code_memory_enable <= own_next | ring_next;
+      code_memory_select <= own_next | ring_next;
       code_memory_write <= ring_next & code_we;
       code_own <= own_next;
       code_ring <= ring_next;
@@ -196,6 +197,11 @@ module cid_correlator #(
     code_memory_address <= address_next;
     code_rdata <= code_memory_read_data;
   end
+
+  // The macro is not enabled while the core is in reset. An access whose
+  // strobes were registered at the edge at which the reset rises is then not
+  // performed, which agrees with its acknowledge being lost to the reset.
+  assign code_memory_enable = code_memory_select & ~rst;
 
   // The ring holds its write data until the acknowledge
   assign code_memory_write_data = code_wdata;

@@ -2,6 +2,7 @@
 module cid_detector (
   input  logic              clk,
   input  logic              rst,
+  input  logic              core_rst,
 
   // end of combine
   input  logic              end_valid,
@@ -141,6 +142,10 @@ module cid_detector (
       end
       if (pop) begin
         follow_select <= {follow_select[SLOTS-2:0], follow_select[SLOTS-1]};
+      end
+      // evt_valid falls with the core's reset, a cycle before the queue is cleared
+      if (core_rst) begin
+        occupied[0] <= 1'b0;
       end
     end
   end

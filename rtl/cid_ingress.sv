@@ -7,6 +7,7 @@
 module cid_ingress (
   input  logic             clk,
   input  logic             rst,
+  input  logic             core_rst,
 
   input  logic             smp_valid,
   output logic             smp_ready,
@@ -154,7 +155,7 @@ module cid_ingress (
       count_trunc <= 1'b0;
       count_stray <= 1'b0;
     end else begin
-      smp_ready <= ready_next;
+      smp_ready <= ready_next & ~core_rst;
       if (take_memory) begin
         write_enable <= next_memory ? 2'b10 : 2'b01;
       end else if (continuing) begin

@@ -42,6 +42,7 @@ module cid_top #(
   logic               core_reset_n;
   logic               ring_reset_n;
   logic               core_rst;
+  logic               stream_rst;
   logic               ring_rst;
 
   // Sample memories
@@ -219,10 +220,19 @@ module cid_top #(
   assign core_rst = ~core_reset_n;
   assign ring_rst = ~ring_reset_n;
 
+  // Stream ports' reset
+  // The ingress and the event queue enter and leave reset one cycle after the
+  // rest of the core. Their ready and valid registers fall with the core's
+  // reset, so no transfer is taken at an edge where their logic is in reset.
+  always_ff @(posedge clk) begin
+    stream_rst <= core_rst;
+  end
+
   // Front end
   cid_ingress u_ingress (
     .clk(clk),
-    .rst(core_rst),
+    .rst(stream_rst),
+    .core_rst(core_rst),
     .smp_valid(smp_valid),
     .smp_ready(smp_ready),
     .smp_data(smp_data),
@@ -541,7 +551,8 @@ module cid_top #(
 
   cid_detector u_detector (
     .clk(clk),
-    .rst(core_rst),
+    .rst(stream_rst),
+    .core_rst(core_rst),
     .end_valid(end_valid),
     .end_carrier(end_carrier),
     .end_lag(end_lag),
