@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Revision 1's patched RTL, made from git, against the RTL of the tree given (default: the working tree)
+# Revision 1 also takes the core-reset mend (checks/formal/core_reset_mend.patch, written by
+# `git diff 7f9212b~1 7f9212b -- rtl`), which changed both revisions' behaviour around a core reset alike.
 # usage: revision_equivalence.sh BUILD_FOLDER [TREE]
 set -u -o pipefail
 
@@ -7,6 +9,7 @@ build=$1
 tree=${2:-.}
 commit=${REVISION_COMMIT:-3abbcf7}
 patch_path=${REVISION_PATCH:-eco/rev1/revision1.patch}
+mend_path=${REVISION_MEND:-checks/formal/core_reset_mend.patch}
 before_number=${REVISION_BEFORE:-1}
 after_number=${REVISION_AFTER:-2}
 time_limit=${REVISION_TIME_LIMIT:-1200}
@@ -36,6 +39,10 @@ awk '/^diff --git /{keep = ($3 ~ /^a\/rtl\//)} keep' "$build/revision1.patch" > 
 [ -s "$build/revision1_rtl.patch" ] || fail "$patch_path at $commit has no rtl/ hunks"
 (cd "$build/before" && patch -p1 -F0 -N --batch --no-backup-if-mismatch < ../revision1_rtl.patch) \
   > "$build/patch.log" 2>&1 || fail "$patch_path at $commit does not apply to its own rtl/, see $build/patch.log"
+[ -s "$mend_path" ] || fail "no core-reset mend in $mend_path"
+mend_file=$(realpath "$mend_path")
+(cd "$build/before" && patch -p1 -F0 -N --batch --no-backup-if-mismatch < "$mend_file") \
+  > "$build/mend.log" 2>&1 || fail "$mend_path does not apply to revision 1's RTL, see $build/mend.log"
 
 before_files=$(design_files "$build/before/design.json") || fail "no file list in $commit's design.json"
 after_files=$(design_files "$tree/design.json") || fail "no file list in $tree/design.json"
