@@ -49,6 +49,10 @@ A transfer on a valid/ready stream happens at a rising edge where valid and
 ready are both high. A source must hold valid and the data until the
 transfer.
 
+The three clocks are asynchronous to each other. ``ring_clk`` may stop while
+no packet is in the ring node, and ``pt_clk`` at any time, since the core
+depends on neither.
+
 Resets
 ------
 
@@ -119,13 +123,15 @@ is discarded: it is neither combined nor used for a loop update, and it is
 counted in ``COUNT_SHORT``, also when a first flag ended it (it then counts
 in ``COUNT_TRUNC`` as well).
 
-``smp_ready`` is low during a core reset. Otherwise it is low only while no
-snippet is open and both sample memories are still in use, that is, while
-two earlier snippets have not yet been read back. It never falls in the
-middle of a snippet. When the sequencer is not held (see `Throughput and
-holds`_), a snippet is read back at one sample a cycle, two cycles behind the
-port, so ``smp_ready`` stays high for full-length snippets offered back to
-back.
+``smp_ready`` is low during a core reset. Otherwise it is low only while both
+sample memories are still in use, that is, while two earlier snippets have
+not yet been read back, and either no snippet is open or a first sample that
+ended the snippet before it is waiting for a memory. That sample is kept.
+``smp_ready`` can therefore fall once within a snippet, after its first
+sample, and no sample is lost. When the sequencer is not held (see
+`Throughput and holds`_), a snippet is read back at one sample a cycle, two
+cycles behind the port, so ``smp_ready`` stays high for full-length snippets
+offered back to back.
 
 Processing
 ----------
@@ -275,7 +281,8 @@ becomes fresh again, and if the peak magnitude is at least ``THRESH[c]`` an
 event is queued. The peak lag and the reference survive the end of an
 integration. The event queue holds four events. A combine that would queue an
 event into a full queue holds after its last accumulator write until there is
-room, so no event is ever lost.
+room, so no event is ever lost, and ends when its event is queued. ``PEAK``,
+``PEAKMAG`` and ``COUNT_COMB`` change then.
 
 Events
 ------
@@ -308,8 +315,9 @@ It then reads one sample a cycle, never ahead of the writes. It reads sample
 sample with ``last`` and for the 512th, and otherwise when sample ``n + 1`` has
 arrived. A snippet's partial bank is free again when its combine ends or when
 it is discarded. At most two snippets are held in the sample memories, so
-while the sequencer is held the port fills up and ``smp_ready`` falls at the
-next snippet's start.
+while the sequencer is held the port fills up and ``smp_ready`` falls before
+the next snippet's first sample, or just after it when that sample ended the
+snippet before it.
 
 A combine takes about ``max(segments, 2) * LAGS`` cycles, so full-length
 snippets offered back to back are never held, and the block sustains one
@@ -352,12 +360,16 @@ A packet with the response bit set, or with a hop count above 0, is passed
 on, with the hop count lowered by one when the response bit is clear. A
 request with hop count 0 is for this node: it is executed and replaced by its
 response, which has the response bit set, the status, the same address, and
-the read data (for a read, 0 when it was not done) or the written data (for a
-write). The write bit and the hop count of 0 are kept. The node sends
-a packet as seven consecutive bytes with ``ring_out_valid`` high, starting at
-most four ``ring_clk`` cycles after the last byte of the packet that caused
-it was received (a response waits for the register access). A packet that
-arrives while the node is still busy with the previous one is discarded.
+the read data (for a read, 0 when it was not done) or the request's data
+bytes unchanged (for a write, whatever its status). The write bit and the hop
+count of 0 are kept. The node sends a packet as seven consecutive bytes with
+``ring_out_valid`` high. A passed packet starts at most four ``ring_clk``
+cycles after its last byte was received. At the rated clocks, a response to
+a register other than ``CODE``, ``ACC_I`` and ``ACC_Q`` starts at most ten
+cycles after the request's last byte unless a reset falls during the access.
+Accesses to those three add their wait for the memory (see `Where requests
+meet`_). A packet that arrives while the node is still busy with the
+previous one is discarded.
 
 =======  ==============================================================
 Status   Meaning
@@ -485,7 +497,10 @@ Combiner memories
   The order is: a reference read, then the running combine, then a ring read
   of ``ACC_I`` or ``ACC_Q``. A ring read during a combine of the same carrier
   returns the value before or after that lag's update, whichever the free
-  cycle gives.
+  cycle gives. A ring read waits at most 2 x ``LAGS`` cycles, and one more for
+  each reference read that comes meanwhile. The longest waits fall in the
+  combine of a snippet of 64 to 128 samples, whose lag reads and writes take
+  every cycle, and a free cycle comes between two combines.
 
 Partial banks
   A bank belongs to one snippet from its start until its combine ends, and
@@ -502,11 +517,16 @@ Clear during a combine
   becomes fresh, not combined, with peak lag 0, peak magnitude 0 and snippet
   count 0. A clear that meets a running combine of the carrier is recorded
   and applied when that combine ends, in place of the combine's own updates
-  of peak, magnitude, count and fresh flag, and the combine's event, if any,
-  is not queued. ``COUNT_COMB`` still counts that combine. No accumulator value from before the clear is then used,
-  because the next combine writes fresh. Snippets of the carrier already
-  started when the clear is written are combined into the new integration.
-  A clear leaves ``FREQ[c]`` and ``PHASE[c]`` as they are.
+  of peak, magnitude, count, fresh flag and combined flag, and the combine's
+  event, if any, is not queued. A clear recorded on a combine that holds for
+  a full event queue ends the hold at once, since no event is queued.
+  ``COUNT_COMB`` still counts that combine. No accumulator value from before
+  the clear is then added to, because the next combine writes fresh.
+  Snippets of the carrier already started when the clear is written are
+  combined into the new integration. Such a snippet keeps a reference taken
+  before the clear took effect. A reference taken later can only come from a
+  combine that started after the clear. A clear leaves ``FREQ[c]`` and
+  ``PHASE[c]`` as they are.
 
 Event queue full
   A combine that needs to queue an event waits after its last write, as
