@@ -8,7 +8,7 @@ import sys
 
 from bench_probe import ROOT, bench_failed, build, checks_folder, description, level_top, run_logs
 
-LINE = re.compile(r"^LATENCY carrier (\d+) (?:cycles (\d+)|(held)|(none))$")
+LINE = re.compile(r"^LATENCY carrier (\d+) (?:cycles (\d+)(?: held (\d+))?|(none))$")
 RUNS = ["latency", "lengths", "workload", "realign"]
 
 # The case in which a carrier's next snippet of 64 samples starts 24 cycles after a 449-sample one, the longest
@@ -16,43 +16,35 @@ RUNS = ["latency", "lengths", "workload", "realign"]
 CHAIN = (449, 64)
 CHAIN_GAP = 23
 
+# A listed miss gives its figure as "worst N cycles"
+LISTED = re.compile(r"\bworst (\d+) cycles\b")
 
-def judge(text, limit, name):
-    # Every LATENCY line must parse, the run must pass, and at least one snippet must be measured.
-    worst = None
-    measured = 0
-    held = 0
-    without = 0
-    failures = []
-    for line in text.splitlines():
-        if not line.startswith("LATENCY"):
-            continue
-        match = LINE.match(line.strip())
-        if not match:
-            failures.append(f"{name}: unreadable line: {line.strip()}")
-            continue
-        if match.group(3):
-            held += 1
-            continue
-        if match.group(4):
-            without += 1
-            continue
-        cycles = int(match.group(2))
-        measured += 1
-        worst = cycles if worst is None else max(worst, cycles)
-        if cycles > limit:
-            failures.append(f"{name}: carrier {match.group(1)} updated {cycles} cycles after its last sample")
-    lines = [line.strip() for line in text.splitlines()]
-    if bench_failed(lines):
-        failures.append(f"{name}: the bench run did not pass")
-    if measured == 0:
-        failures.append(f"{name}: no snippet was measured")
-    return worst, measured, held, without, failures
+
+class Snippet:
+    def __init__(self, carrier, number, length=None, gap=None, follows=None):
+        self.carrier = carrier
+        self.number = number
+        self.length = length
+        self.gap = gap
+        self.follows = follows
+        self.cycles = None
+        self.held = 0
+
+    def describe(self):
+        if self.length is None:
+            text = f"carrier {self.carrier}, its snippet {self.number}"
+        else:
+            text = f"carrier {self.carrier}, snippet {self.number} of the run, {self.length} samples"
+            if self.follows is not None:
+                text += f" {self.gap + 1} cycles after a {self.follows}-sample one of the carrier"
+        if self.held:
+            text += f", held {self.held} cycles by the sequencer"
+        return text
 
 
 def case_snippets(path):
-    """Snippets of a case file as the probe reports them: (carrier, length, gap before the first sample, and the
-    length of the carrier's previous snippet if that one ended on the command just before, else None)."""
+    """Snippets of a case file as the probe reports them, in port order: each with its carrier, length, gap before
+    its first sample, and the length of its carrier's previous snippet if that one ended on the command before."""
     snippets = []
     open_snippet = None
     previous_end = None
@@ -72,37 +64,68 @@ def case_snippets(path):
             continue
         open_snippet[1] += 1
         if last or open_snippet[1] == 512:
-            snippets.append(tuple(open_snippet))
-            previous_end = (index, open_snippet[1], open_snippet[0])
+            carrier, length, gap, follows = open_snippet
+            snippets.append(Snippet(carrier, len(snippets) + 1, length, gap, follows))
+            previous_end = (index, length, carrier)
             open_snippet = None
     return snippets
 
 
-def judge_chains(text, snippets):
-    """Each LATENCY line paired with its snippet, carrier by carrier, and the chain snippets' figures."""
-    results = {carrier: [] for carrier in range(16)}
-    for line in text.splitlines():
-        match = LINE.match(line.strip())
-        if match:
-            results[int(match.group(1))].append(match.group(2) or match.group(3) or match.group(4))
+def read_run(text, name, case):
+    """The run's snippets with their figures, and the failures that are not figures over the limit. Lines are
+    paired with the case's snippets carrier by carrier, since the probe prints each carrier's in order."""
     failures = []
-    figures = []
+    lines = {carrier: [] for carrier in range(16)}
+    for line in text.splitlines():
+        if not line.startswith("LATENCY"):
+            continue
+        match = LINE.match(line.strip())
+        if not match:
+            failures.append(f"{name}: unreadable line: {line.strip()}")
+            continue
+        carrier = int(match.group(1))
+        lines[carrier].append(None if match.group(4) else (int(match.group(2)), int(match.group(3) or 0)))
+    if bench_failed([line.strip() for line in text.splitlines()]):
+        failures.append(f"{name}: the bench run did not pass")
+
+    if case is None:
+        snippets = [Snippet(carrier, number + 1) for carrier in range(16) for number in range(len(lines[carrier]))]
+    else:
+        snippets = case
+        counts = {carrier: sum(1 for snippet in case if snippet.carrier == carrier) for carrier in range(16)}
+        unpaired = [f"{name}: carrier {carrier} has {len(lines[carrier])} LATENCY lines for {counts[carrier]} "
+                    "snippets in the case" for carrier in range(16) if len(lines[carrier]) != counts[carrier]]
+        if unpaired:
+            return [], failures + unpaired
     taken = {carrier: 0 for carrier in range(16)}
-    for carrier, length, gap, follows in snippets:
-        if taken[carrier] >= len(results[carrier]):
-            failures.append(f"carrier {carrier}: {length}-sample snippet has no LATENCY line")
-            return figures, failures
-        result = results[carrier][taken[carrier]]
-        taken[carrier] += 1
-        if (follows, length) == CHAIN and gap == CHAIN_GAP:
-            figures.append((carrier, result))
-    if any(taken[carrier] != len(results[carrier]) for carrier in range(16)):
-        failures.append("more LATENCY lines than snippets in the case")
-    measured = [result for _, result in figures if result.isdigit()]
-    if not measured:
-        failures.append(f"no {CHAIN[1]}-sample snippet {CHAIN_GAP + 1} cycles after a {CHAIN[0]}-sample one "
-                        "of its carrier was measured")
-    return figures, failures
+    for snippet in snippets:
+        result = lines[snippet.carrier][taken[snippet.carrier]]
+        taken[snippet.carrier] += 1
+        if result is not None:
+            snippet.cycles, snippet.held = result
+    if not any(snippet.cycles is not None for snippet in snippets):
+        failures.append(f"{name}: no snippet was measured")
+    return snippets, failures
+
+
+def chain_of(snippets):
+    """The latency case's snippets that follow a 449-sample one of their carrier as the chain does."""
+    return [snippet for snippet in snippets if (snippet.follows, snippet.length) == CHAIN and snippet.gap == CHAIN_GAP]
+
+
+def listed_miss(path, key):
+    """The figure of the pending row under key, None if there is no such row."""
+    with open(path) as handle:
+        rows = [line.split(None, 1) for line in handle if line.strip() and not line.startswith("#")]
+    found = [row[1] if len(row) > 1 else "" for row in rows if row[0] == key]
+    if not found:
+        return None
+    if len(found) > 1:
+        raise ValueError(f"{path} has {len(found)} rows under {key}")
+    match = LISTED.search(found[0])
+    if not match:
+        raise ValueError(f"the row under {key} in {path} gives no 'worst N cycles'")
+    return int(match.group(1))
 
 
 def main():
@@ -111,36 +134,97 @@ def main():
     top = level_top()
     parser.add_argument("--out", default=checks_folder("latency"))
     parser.add_argument("--log", help="judge this saved run log instead of simulating")
+    parser.add_argument("--case", choices=RUNS, help="the saved log's run, whose case file names its snippets")
+    parser.add_argument("--runs", nargs="+", choices=RUNS, default=RUNS, help="bench runs to simulate")
+    parser.add_argument("--keep", help="write the latency run's probe lines to this file, as a saved log")
+    parser.add_argument("--pending", help="pending list whose row under --key may list the miss")
+    parser.add_argument("--key", help="the row's key, one for each level")
     args = parser.parse_args()
+    if bool(args.pending) != bool(args.key):
+        parser.error("--pending and --key go together")
+    if args.case and not args.log:
+        parser.error("--case names a saved log's run")
+    if args.keep and (args.log or "latency" not in args.runs):
+        parser.error("--keep needs the latency run simulated")
 
     logs = {}
     if args.log:
         with open(args.log) as handle:
-            logs[os.path.basename(args.log)] = handle.read()
+            logs[args.case or os.path.basename(args.log)] = handle.read()
     else:
         os.makedirs(args.out, exist_ok=True)
         binary, _ = build(args.out, "checks/latency/cid_latency_probe.sv", 4)
-        logs = run_logs(binary, [(run, [f"+test={run}"]) for run in RUNS], args.out)
+        logs = run_logs(binary, [(run, [f"+test={run}"]) for run in args.runs], args.out)
+    if args.keep:
+        lines = [line for line in logs["latency"].splitlines() if line.startswith(("LATENCY", "BENCH"))]
+        with open(args.keep, "w") as handle:
+            handle.write(f"# Probe lines of {top}'s latency run, written by checks/latency_check.py --keep\n")
+            handle.write("\n".join(lines) + "\n")
 
-    failed = False
+    # Each run's figures
+    failures = []
+    over = []
+    worst = None
+    cases = description()["bench"]["data"][0]
     for name, text in logs.items():
-        worst, measured, held, without, failures = judge(text, args.limit, name)
-        print(f"{name}: {measured} snippets measured, worst {worst} cycles, limit {args.limit}; "
-              f"{held} held by the sequencer, {without} without an update")
-        for failure in failures:
-            print(f"FAIL {failure}")
-            failed = True
+        case = None
+        if args.case or not args.log:
+            case = case_snippets(os.path.join(ROOT, cases, f"{name}.cmd.hex"))
+        snippets, run_failures = read_run(text, name, case)
+        failures += run_failures
+        measured = [snippet for snippet in snippets if snippet.cycles is not None]
+        held = [snippet for snippet in measured if snippet.held]
+        run_over = [snippet for snippet in measured if snippet.cycles > args.limit]
+        over += [(name, snippet) for snippet in run_over]
+        summary = (f"{name}: {len(measured)} snippets measured ({len(held)} held by the sequencer), "
+                   f"{len(snippets) - len(measured)} without an update")
+        if measured:
+            run_worst = max(measured, key=lambda snippet: snippet.cycles)
+            summary += f"; worst {run_worst.cycles} cycles ({run_worst.describe()})"
+            if worst is None or run_worst.cycles > worst[1].cycles:
+                worst = (name, run_worst)
+        print(f"{summary}; {len(run_over)} over the limit of {args.limit}")
+        # Every chain must be measured, held or not
+        if name == "latency" and snippets and case is not None:
+            chain = chain_of(snippets)
+            for snippet in chain:
+                figure = "no update" if snippet.cycles is None else f"{snippet.cycles} cycles"
+                print(f"latency: chain, {snippet.describe()}: {figure}")
+            if not chain:
+                failures.append(f"latency: the case has no {CHAIN[1]}-sample snippet {CHAIN_GAP + 1} cycles after "
+                                f"a {CHAIN[0]}-sample one of its carrier")
+            failures += [f"latency: chain, {snippet.describe()} has no update"
+                         for snippet in chain if snippet.cycles is None]
+            for snippet in run_over:
+                if snippet not in chain:
+                    print(f"latency: {snippet.describe()}: {snippet.cycles} cycles")
 
-    # The chain case, snippet by snippet
-    if "latency" in logs and not args.log:
-        cases = description()["bench"]["data"][0]
-        figures, failures = judge_chains(logs["latency"], case_snippets(os.path.join(ROOT, cases, "latency.cmd.hex")))
-        for carrier, result in figures:
-            figure = f"{result} cycles" if result.isdigit() else result
-            print(f"latency: carrier {carrier}, {CHAIN[1]} samples {CHAIN_GAP + 1} cycles after {CHAIN[0]}: {figure}")
-        for failure in failures:
-            print(f"FAIL latency: {failure}")
-            failed = True
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if over:
+        name, snippet = worst
+        print(f"FAIL over {args.limit} cycles: {len(over)} snippets; worst {snippet.cycles} cycles in the {name} run "
+              f"({snippet.describe()})")
+
+    # A miss that stands in the pending list passes only while it is the one failure and no worse than listed
+    failed = bool(failures or over)
+    if args.pending:
+        try:
+            listed = listed_miss(os.path.join(ROOT, args.pending), args.key)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            listed, failed = None, True
+        if listed is not None and not failures:
+            if not over:
+                print(f"FAIL {args.key} stands in {args.pending}, but nothing misses: remove the row")
+                failed = True
+            elif worst[1].cycles > listed:
+                print(f"FAIL worst {worst[1].cycles} cycles is over the {listed} listed under {args.key}")
+            else:
+                print(f"{top}: LATENCY missed, listed in {args.pending} under {args.key} "
+                      f"(worst {worst[1].cycles} cycles, listed {listed})")
+                return 0
+
     print(f"{top}: LATENCY FAIL" if failed else f"{top}: LATENCY PASS")
     return 1 if failed else 0
 

@@ -68,11 +68,17 @@ Core reset (``rst_n``)
   snippet in flight is dropped, the event queue is emptied, and every
   carrier becomes fresh with no reference and peak lag 0. The SRAM contents
   are kept, so the codes survive, but the accumulators are treated as empty.
-  ``smp_ready`` and ``evt_valid`` are registers, so they fall at the first
-  rising edge of ``clk`` that sees the internal reset, which is the third edge
-  after ``rst_n`` falls, and stay low until the internal reset ends.
-  ``smp_ready`` rises at the latest two cycles after the internal reset ends. The sticky bit ``STATUS.core_reset`` is set. The ring
-  node keeps running, see `Register access across a reset`_.
+  The ingress and the event queue take the internal reset one cycle later
+  than the rest of the core, from the third rising edge of ``clk`` after
+  ``rst_n`` falls to the third edge after it rises. ``smp_ready`` and
+  ``evt_valid`` are registers that fall at that third edge and stay low while
+  the ingress or the queue is in reset, so no sample or event is transferred
+  at an edge where the logic behind its port is in reset. A sample
+  transferred at the third edge is dropped with its snippet, and an event
+  transferred there has left the queue. ``smp_ready`` rises
+  at the latest two cycles after the core's internal reset ends. The sticky
+  bit ``STATUS.core_reset`` is set. The ring node keeps running, see
+  `Register access across a reset`_.
 
 Ring reset (``ring_rst_n``)
   The ring node drops any packet it is receiving, sending or executing, holds
@@ -322,20 +328,25 @@ snippet before it.
 A combine takes about ``max(segments, 2) * LAGS`` cycles, so full-length
 snippets offered back to back are never held, and the block sustains one
 snippet every 512 cycles, against a requirement of one every 640. Short
-snippets of many carriers back to back can be held for lack of a partial
-bank. That holds the stream but loses nothing.
+snippets back to back can be held for lack of a partial bank, those of many
+carriers and also one carrier's, 24 cycles apart. For one carrier, a snippet
+that follows a 449-sample and a 64-sample snippet is held at both lag counts,
+and so are chains of 65 to 70 samples at 24 lags, and of 64 to 86 or 129 to
+134 samples at 32 lags. That holds the stream but loses nothing.
 
 Latency
 -------
 
 T0 is the rising edge at which the port accepts a snippet's last sample.
-When the sequencer is not holding, the snippet's loop update (``PHASE`` and
-``FREQ`` of its carrier) is written by T21, and a snippet of the same carrier
-whose first sample is accepted at T24 or later is derotated with the updated
-words. This holds also when the previous snippet of the carrier ended with a
-one-sample segment, since its combine writes the peak lag first. A snippet
-that was held starts only after its carrier's previous update, so it always
-uses the updated words.
+For a snippet that the sequencer starts without a hold, the loop update
+(``PHASE`` and ``FREQ`` of its carrier) is written by T21, and a snippet of
+the same carrier whose first sample is accepted at T24 or later is derotated
+with the updated words. This holds also when the previous snippet of the
+carrier ended with a one-sample segment, since its combine writes the peak
+lag first. A snippet that the sequencer holds (see `Throughput and holds`_)
+starts late, and its update comes at least that much later, which misses the
+requirement's 21 cycles. The next snippet of its carrier starts only after
+that update, so it still uses the updated words.
 
 Register ring
 -------------
@@ -394,7 +405,11 @@ at most once:
   completes it without answering, and takes the next request as a new access
   with its own address and data. The node raises no request after its reset
   until the core has answered or dropped the last one.
-* A write that the core has performed is never reported with status 1.
+* A write that the core has performed is never reported with status 1. The
+  code memory is not enabled while the core is in reset, so a ``CODE`` write
+  whose memory cycle falls at the start of a core reset is not performed and
+  is answered with status 1, and one whose memory cycle came before it is
+  answered with status 0.
 
 Registers
 ---------
@@ -465,8 +480,8 @@ one leaves, and reads 1 together with bit 1 while the queue is full. Writes to
 it are ignored, as for bit 1, and a write of 1 there does not clear it.
 
 * Core reset alone, in mid-traffic: the core reset empties the event queue,
-  so ``evt_valid`` and the bit fall at the first rising edge of ``clk`` that
-  sees the internal reset. While the core is in reset, register accesses are
+  so ``evt_valid`` and the bit fall at the third rising edge of ``clk`` after
+  ``rst_n`` falls. While the core is in reset, register accesses are
   answered with status 1 and data 0 (see `Register access across a reset`_).
   In the first cycle after the internal reset ends the queue is still empty,
   and the bit reads 0 until the first new event is queued. ``STATUS`` then

@@ -25,3 +25,42 @@ module hold_probe (
   end
 endmodule
 bind cid_sequencer hold_probe u_hold_probe (.*);
+
+// Port side of the same runs: each snippet's first and last accepted sample, its start, and each event posted
+module snippet_probe (
+  input logic        clk,
+  input logic        smp_valid,
+  input logic        smp_ready,
+  input logic [47:0] smp_data,
+  input logic        start_valid,
+  input logic [3:0]  start_carrier,
+  input logic        evt_valid,
+  input logic        evt_ready
+);
+  longint unsigned cycle = 0;
+  logic open = 0;
+  int unsigned length = 0;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (smp_valid && smp_ready && (smp_data[44] || open)) begin
+      if (smp_data[44])
+        $display("SNIPPET first cycle %0d carrier %0d", cycle, smp_data[43:40]);
+      if (smp_data[45] || (!smp_data[44] && length == 511)) begin
+        $display("SNIPPET last cycle %0d length %0d", cycle, smp_data[44] ? 1 : length + 1);
+        open <= 0;
+      end else begin
+        open <= 1;
+      end
+      length <= smp_data[44] ? 1 : length + 1;
+    end
+    if (start_valid)
+      $display("SNIPPET start cycle %0d carrier %0d", cycle, start_carrier);
+    // taken at the edge after the one that posted it
+    if (evt_valid && evt_ready)
+      $display("SNIPPET event cycle %0d", cycle - 1);
+  end
+endmodule
+`ifndef CID_TOP
+`define CID_TOP cid_top
+`endif
+bind `CID_TOP snippet_probe u_snippet_probe (.*);
