@@ -48,7 +48,8 @@
       "+test=registers",
       "+test=ring_races",
     "+test=short_snippets",
-    "+test=realign_backlog"
+    "+test=realign_backlog",
+    "+test=reset_sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,7 +15,7 @@ cases:
 # Every check runs side by side with the others; a check and its failing case, which share a folder, run one
 # after the other. The derivatives' checks run beside cid_top's.
 DERIVATIVES := cid_top_l32
-PAIRED_CHECKS := check-new-lines test-short-snippets check-survivors check-fifo-index
+PAIRED_CHECKS := check-new-lines test-short-snippets check-survivors check-fifo-index check-reset-transfers
 .PHONY: $(DERIVATIVES:%=test-level-%) $(PAIRED_CHECKS:%=%-pair)
 test: test-model test-latency-detects
 	$(MAKE) -j10 test-function test-flow check-revision-equivalence check-revision-equivalence-detects \
@@ -27,7 +27,8 @@ $(PAIRED_CHECKS:%=%-pair): %-pair:
 	$(MAKE) $*-detects
 
 $(DERIVATIVES:%=test-level-%): test-level-%:
-	$(MAKE) -j6 test-function test-flow test-latency check-fifo-index-pair check-survivors test-short-snippets LEVEL=$*
+	$(MAKE) -j6 test-function test-flow test-latency test-latency-detects check-fifo-index-pair check-survivors \
+	  test-short-snippets check-reset-transfers-pair LEVEL=$*
 
 # Model unit tests, and the committed cases equal to a fresh generation
 test-model:
@@ -42,12 +43,18 @@ test-function:
 	@tail -1 $(FUNCTION_LOGS)/function.log | grep -q "^SIGNOFF PARTIAL"
 
 test-latency:
-	$(PYTHON) checks/latency_check.py --out $(CHECKS_BUILD)/latency
+	$(PYTHON) checks/latency_check.py --out $(CHECKS_BUILD)/latency --pending signoff/pending --key test_latency_$(LEVEL)
 
+# A log written by hand, and the level's latency run as saved by the check, whose held snippets miss the limit
+LATENCY_RUN_LOG = checks/latency/latency_run_$(LEVEL).log
 test-latency-detects:
 	@if $(PYTHON) checks/latency_check.py --log tests/cases/latency_bad.log; then \
 	  echo "FAIL: the latency check passed tests/cases/latency_bad.log"; exit 1; \
 	else echo "PASS: the latency check rejected tests/cases/latency_bad.log"; fi
+	@out=$$($(PYTHON) checks/latency_check.py --log $(LATENCY_RUN_LOG) --case latency); status=$$?; echo "$$out"; \
+	if [ $$status -ne 0 ] && echo "$$out" | grep -q "^FAIL over [0-9]* cycles: "; then \
+	  echo "PASS: the latency check rejected the held snippets of $(LATENCY_RUN_LOG)"; \
+	else echo "FAIL: the latency check did not fail $(LATENCY_RUN_LOG) on its figures"; exit 1; fi
 
 # The bench's short_snippets run, which design.json does not list, so sign-off does not run it
 SHORT_BUILD := $(CHECKS_BUILD)/short_snippets
@@ -119,6 +126,30 @@ check-survivors-detects:
 	       echo "FAIL: the survivor check failed the copies, but not on their probes"; exit 1; }
 	@grep -h "^FAIL" $(SURVIVOR_FAULTS)/queue.log $(SURVIVOR_FAULTS)/carrier.log
 	@echo "PASS: the survivor check reported both faulty copies"
+
+# Stream transfers at a core reset against the reset of the ingress and the event queue, in the reset_sweep run
+RESET_BUILD := $(CHECKS_BUILD)/reset_transfers
+.PHONY: check-reset-transfers check-reset-transfers-detects
+check-reset-transfers:
+	$(PYTHON) checks/reset_check.py --out $(RESET_BUILD)/design
+
+# A copy of the RTL in which the ingress and the event queue take the core's reset as the rest of the core does,
+# so both ports still take a transfer at the edge at which their logic enters reset
+RESET_FAULT := $(RESET_BUILD)/core_reset
+check-reset-transfers-detects:
+	rm -rf $(RESET_FAULT) && mkdir -p $(RESET_FAULT)/rtl
+	cp $(RTL) $(RESET_FAULT)/rtl/
+	sed -i 's/    \.rst(stream_rst),/    .rst(core_rst),/' $(RESET_FAULT)/rtl/cid_top.sv
+	@test $$(diff rtl/cid_top.sv $(RESET_FAULT)/rtl/cid_top.sv | grep -c "^>") -eq 2 \
+	  || { echo "FAIL: the fault could not be applied to cid_top.sv"; exit 1; }
+	@if $(PYTHON) checks/reset_check.py --rtl $(RESET_FAULT)/rtl --out $(RESET_FAULT)/obj > $(RESET_FAULT).log 2>&1; then \
+	  cat $(RESET_FAULT).log; echo "FAIL: the reset check passed the copy with the core's reset at the ports"; exit 1; fi
+	@grep -q "^FAIL .*sample taken .* with the ingress in reset" $(RESET_FAULT).log \
+	  && grep -q "^FAIL .*event taken .* with the event queue in reset" $(RESET_FAULT).log \
+	  && ! grep -q "^FAIL .*the bench run did not pass" $(RESET_FAULT).log \
+	  || { cat $(RESET_FAULT).log; echo "FAIL: the reset check failed the copy, but not on its probe"; exit 1; }
+	@grep "core resets; \|^FAIL .*samples taken with the ingress in reset" $(RESET_FAULT).log
+	@echo "PASS: the reset check reported transfers into the ingress and the event queue in reset"
 
 # The flow through global placement and scan stitching (placement not timing driven, to keep CI short), its
 # checks and the early sign-off of the placed database. The synthesis stage itself holds the netlist to the

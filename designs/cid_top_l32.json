@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=ring_races",
       "+test=short_snippets",
-      "+test=realign_backlog"
+      "+test=realign_backlog",
+      "+test=reset_sweep"
     ],
     "defines": [
       "CID_TOP=cid_top_l32",

@@ -80,16 +80,17 @@ These checks are made in every run:
 * ``evt_valid`` stays high and ``evt_data`` stays unchanged until the event is
   taken.
 * ``smp_ready`` and ``evt_valid`` are low from the third rising edge of ``clk``
-  after ``rst_n`` falls, the first that sees the internal reset, to the end of
-  the internal reset, and ``smp_ready`` is high again at the latest two cycles
-  after it ends. ``smp_ready`` never falls while a snippet is open.
+  after ``rst_n`` falls to the end of the internal reset, and ``smp_ready`` is
+  high again at the latest two cycles after it ends. While a snippet is open, ``smp_ready`` falls only after its
+  first sample, when that sample ended the snippet before it.
 * ``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
   ``ring_rst_n`` falls to the end of the node's internal reset, and every run
   of ``ring_out_valid`` is seven bytes long unless a ring reset cut it.
 * No output is unknown once its domain has left reset (``pt_out`` two edges
   after power-up).
 * Every answer on the ring has the response bit, the request's address and,
-  for a write, the written data, and arrives within 1,000 ``ring_clk`` cycles.
+  for a write, the request's data whatever its status, and arrives within
+  1,000 ``ring_clk`` cycles.
 * Events are compared in order with the expected list. At the end of the run
   no expected event may be missing, no extra one may have arrived and no ring
   packet may be left that nothing asked for.
@@ -146,11 +147,13 @@ ring_races      directed ring and core resets against ring accesses;      a pack
                                                                           the register agree and ``STATUS.core_reset`` is set
 ==============  ========================================================  ==========================================================
 
-Two more runs of the same bench, listed in ``design.json`` like the nine
+Three more runs of the same bench, listed in ``design.json`` like the nine
 above, reach states that the others do not. ``make test-short-snippets``
-runs the first on its own and ``make check-survivors`` runs both under the
-survivor probes (see `Surviving mutants`_). Their ``-detects`` targets run
-them on faulty copies of the RTL, on which they must fail.
+runs the first on its own, ``make check-survivors`` runs the first two under
+the survivor probes (see `Surviving mutants`_) and ``make
+check-reset-transfers`` runs the third under the reset probe (see `Stream
+ports at a core reset`_). Their ``-detects`` targets run them on faulty
+copies of the RTL, on which they must fail.
 
 ================  ======================================================  ======================================================
 Run               Drives                                                  Checks
@@ -171,7 +174,38 @@ realign_backlog   three passes of 12 trials on carrier 6, each trial: a   ``PHAS
                   first two passes and 140,000 in the third. At 32 lags
                   the third pass leaves 18 idle cycles before the 320
                   samples and sends the second clear as much later.
+reset_sweep       a ``CODE`` write and a core reset of 4 to 6 cycles      after each answer and reset the word reads the new
+                  whose fall moves in 116 steps of 3.1 ns from 40 ns      value for status 0 and the old one for status 1, and
+                  before the write's last byte, every write starting at   both answers occur; no sample or event is taken from
+                  the same phase of ``clk``; then 60 core resets under    the fourth ``clk`` edge after ``rst_n`` falls to the
+                  traffic, ``smp_valid`` held high with snippets of 64    end of the internal reset; ``smp_ready`` is high at
+                  to 512 samples and ``evt_ready`` high. Carriers 2 and   most two cycles after it; every event has bits 59:56
+                  9 get ``THRESH`` 0 and ``INTEG`` 1 again after each     at 0, one snippet and a number counting from 0 after
+                  reset and post an event for every snippet. Half of      each reset, and pairs in order with a snippet sent
+                  the resets fall at seeded random moments. Before each   since the reset, whose events all arrive; at least
+                  of the others the source repeats one 256-sample         one reset meets a sample and one an event at its
+                  snippet, and the reset is timed by the delay to its     third edge. The counts are printed.
+                  event seen earlier, so that it meets the event.
 ================  ======================================================  ======================================================
+
+Stream ports at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress and the event queue take the core's reset a cycle after the rest
+of the core. Their reset input rises at the third ``clk`` edge after
+``rst_n`` falls, the edge at which ``smp_ready`` and ``evt_valid`` fall, so
+a transfer taken at that edge still reaches logic out of reset. The ports
+look the same if both units took the core's reset with the rest, so the
+bench cannot tell the two apart. ``make check-reset-transfers`` builds the
+bench with a probe (``checks/reset/cid_reset_probe.sv``) bound into the top,
+which watches the units' reset inputs ``u_ingress.rst`` and
+``u_detector.rst`` and counts every sample or event taken at an edge where
+the unit behind the port is in reset, and runs reset_sweep under it. The
+check fails on any such transfer, when the run fails, and when no reset met
+a sample or no reset met an event at its third edge. ``make
+check-reset-transfers-detects`` runs it on a copy of the RTL in which both
+units take the core's reset, which must fail on both ports while the run
+itself passes.
 
 The 32-lag derivative
 ---------------------

@@ -238,6 +238,7 @@ module cid_tb;
   logic [63:0] evt_data_sampled;
   logic        evt_waiting = 1'b0;
   logic [63:0] evt_waiting_data;
+  bit          events_by_form = 0;
 
   always @(negedge clk) begin
     if (evt_waiting && core_sync2 && core_reset_cycle == 0) begin
@@ -257,7 +258,9 @@ module cid_tb;
     evt_waiting_data = evt_data_sampled;
     if (core_reset_done && evt_valid_sampled && evt_ready) begin
       events_received++;
-      if (event_index >= expected_event_count)
+      if (events_by_form)
+        check_event_form(evt_data_sampled, clk_cycle);
+      else if (event_index >= expected_event_count)
         fail($sformatf("extra event %h (event %0d, %0d expected)",
                        evt_data_sampled, events_received, expected_event_count));
       else if (evt_data_sampled !== expected_events[event_index])
@@ -265,7 +268,8 @@ module cid_tb;
                        event_index, expected_events[event_index], evt_data_sampled));
       if (evt_data_sampled[55:48] >= 8'(SPEC_LAGS))
         fail($sformatf("event %h: peak lag %0d, not below %0d", evt_data_sampled, evt_data_sampled[55:48], SPEC_LAGS));
-      event_index++;
+      if (!events_by_form)
+        event_index++;
     end
   end
 
@@ -1591,6 +1595,358 @@ module cid_tb;
     write_register(ADDR_FLOOR, 32'h00000100, "FLOOR");
   endtask
 
+  // Core resets across a CODE write
+  // Every write starts at the same phase of clk (five ring_clk cycles are sixteen clk cycles at 12.5 ns), so
+  // moving the fall of rst_n in steps shorter than a clk period lets the internal reset rise at every clk edge
+  // of the access.
+  localparam logic [15:0] SWEEP_ADDRESS = ADDR_CODE + 16'h00B7;
+  localparam int          SWEEP_TRIES = 116;
+  localparam real         SWEEP_FIRST_NS = -40.0;
+  localparam real         SWEEP_STEP_NS = 3.1;
+
+  task automatic sweep_code_write();
+    logic [31:0] held = 32'h1BE86CD1;
+    int          performed = 0;
+    int          refused = 0;
+
+    write_register(SWEEP_ADDRESS, held, "CODE[183]");
+    expect_read(SWEEP_ADDRESS, held, "CODE[183] before the sweep");
+    for (int k = 0; k < SWEEP_TRIES; k++) begin
+      logic [31:0] value = held ^ (32'h9E3779B9 * 32'(k + 1));
+      real         fall_offset = SWEEP_FIRST_NS + SWEEP_STEP_NS * k;
+      int          low_cycles = 4 + k % 3;
+      real         last_byte_time;
+      logic [1:0]  status;
+      logic [31:0] data;
+      logic [31:0] after;
+      bit          answered;
+
+      do
+        @(negedge ring_clk);
+      while (ring_cycle % 5 != 0);
+      last_byte_time = $realtime + 7 * RING_PERIOD_NS + RING_PERIOD_NS / 2.0;
+      fork
+        ring_send(ring_packet(1'b1, 1'b0, 2'd0, 4'd0, SWEEP_ADDRESS, value), 7);
+        begin
+          #(last_byte_time + fall_offset - $realtime);
+          rst_n = 1'b0;
+          #(low_cycles * clk_period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      ring_receive_answer(1'b1, SWEEP_ADDRESS, value, status, data, answered);
+      repeat (4) @(negedge clk);
+      read_register(SWEEP_ADDRESS, "CODE[183] after a core reset", after);
+
+      // Status 0 needs the new word, status 1 the old one
+      if (answered && status === STATUS_DONE && after === value)
+        performed++;
+      else if (answered && status === STATUS_RESET && after === held)
+        refused++;
+      else if (answered)
+        fail($sformatf("core reset of %0d cycles %0.1f ns from the last byte of a write of %h to CODE[183]: answer status %0d, the word holds %h (before, %h)",
+                       low_cycles, fall_offset, value, status, after, held));
+      held = after;
+    end
+    $display("reset_sweep: a CODE write met core resets of 4 to 6 cycles falling %0.1f to %0.1f ns after its last byte, %0.1f ns apart: %0d answered status 0 with the word written, %0d status 1 with the word kept",
+             SWEEP_FIRST_NS, SWEEP_FIRST_NS + SWEEP_STEP_NS * (SWEEP_TRIES - 1), SWEEP_STEP_NS, performed, refused);
+    if (performed == 0 || refused == 0)
+      fail($sformatf("the sweep did not cross the access: %0d writes done, %0d refused", performed, refused));
+  endtask
+
+  // Core resets under traffic
+  // Carriers 2 and 9 post an event for every snippet once THRESH and INTEG are written after a reset. Snippets
+  // begun before that go to carrier 14, which keeps its reset values, so that every event pairs with a snippet.
+  // With evt_ready high an event is on offer for one cycle only, so every other reset is timed to meet one. The
+  // source then repeats one 256-sample snippet, which no combine holds up, and the reset falls by the delay seen
+  // most often from its last sample to its event on that carrier. The delay depends on the samples and the code.
+  localparam int TRAFFIC_RESETS = 60;
+  localparam int QUIET_CARRIER = 14;
+  localparam int STEADY_LENGTH = 256;
+  localparam int unsigned STEADY_SEED = 32'h3C6EF372;
+  localparam int READY_LIMIT = 2;
+  localparam int TRAFFIC_TAIL_CYCLES = 2000;
+  localparam int TRAFFIC_DRAIN_CYCLES = 4000;
+
+  int          event_carriers [2] = '{2, 9};
+  int          traffic_lengths [6] = '{64, 65, 96, 128, 200, 512};
+  int unsigned source_seed = 32'h2545F491;
+  int unsigned reset_seed = 32'h6C8E9CF5;
+  bit          carriers_armed = 0;
+  bit          steady_traffic = 0;
+  int          reset_epoch = 0;
+  int          awaited_carrier [$];
+  longint      awaited_end [$];
+  bit          awaited_steady [$];
+  bit          awaited_optional [$];
+  int          awaited_ended = 0;
+  longint      last_awaited_end;
+  int          last_awaited_carrier;
+  bit          last_awaited_steady;
+  int          event_number = 0;
+  int          events_paired = 0;
+  int          delay_count [int];
+  int          usual_delay [int];
+  int          usual_count [int];
+
+  function automatic int unsigned random_step(int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic void drop_awaited();
+    void'(awaited_carrier.pop_front());
+    void'(awaited_end.pop_front());
+    void'(awaited_steady.pop_front());
+    void'(awaited_optional.pop_front());
+  endfunction
+
+  // The delay from the last sample of a carrier's repeated snippet to its event, the one seen most often
+  function automatic void note_event_delay(int carrier, int delay);
+    int key = carrier * 65536 + delay;
+    delay_count[key] = delay_count.exists(key) ? delay_count[key] + 1 : 1;
+    if (!usual_count.exists(carrier) || delay_count[key] > usual_count[carrier]) begin
+      usual_count[carrier] = delay_count[key];
+      usual_delay[carrier] = delay;
+    end
+  endfunction
+
+  // An event of the reset_sweep run, paired with the oldest snippet still waiting for one
+  function automatic void check_event_form(logic [63:0] data, longint edge_id);
+    int carrier = int'(data[63:60]);
+    if (data[59:56] !== 4'h0 || data[47:40] !== 8'd1 || data[39:32] !== 8'(event_number))
+      fail($sformatf("event %h: expected bits 59:56 at 0, 1 snippet and event number %0d", data, event_number % 256));
+    event_number++;
+
+    // A snippet begun before THRESH and INTEG were written may or may not post an event
+    while (awaited_carrier.size() > 0 && awaited_optional[0] && awaited_carrier[0] != carrier)
+      drop_awaited();
+    if (awaited_carrier.size() == 0) begin
+      fail($sformatf("event %h, but no snippet of carrier %0d is waiting for one", data, carrier));
+    end else if (awaited_carrier[0] != carrier) begin
+      fail($sformatf("event %h of carrier %0d, but the oldest snippet waiting is of carrier %0d",
+                     data, carrier, awaited_carrier[0]));
+    end else begin
+      if (!awaited_optional[0]) begin
+        if (awaited_steady[0])
+          note_event_delay(carrier, int'(edge_id - awaited_end[0]));
+        events_paired++;
+      end
+      drop_awaited();
+    end
+  endfunction
+
+  // Transfers at each core reset, by clk edge after rst_n falls
+  bit watch_reset_transfers = 0;
+  bit reset_aimed = 0;
+  int reset_edge = 0;
+  int resets_watched = 0;
+  int resets_meeting_sample = 0;
+  int resets_meeting_event = 0;
+  int aimed_meeting_event = 0;
+  int ready_wait = -1;
+  int ready_worst = 0;
+  int ready_late = 0;
+
+  always @(posedge clk) begin
+    bit sample_taken;
+    bit event_taken;
+    sample_taken = smp_valid && smp_ready_sampled;
+    event_taken = evt_valid_sampled && evt_ready;
+    if (ready_wait >= 0)
+      ready_wait++;
+    if (watch_reset_transfers) begin
+      if (reset_edge == 0 && !rst_n) begin
+        reset_edge = 1;
+        resets_watched++;
+      end else if (reset_edge > 0) begin
+        reset_edge++;
+      end
+
+      if (reset_edge == 3) begin
+        resets_meeting_sample += int'(sample_taken);
+        resets_meeting_event += int'(event_taken);
+        aimed_meeting_event += int'(event_taken && reset_aimed);
+      end else if (reset_edge >= 4 && (sample_taken || event_taken)) begin
+        fail($sformatf("%s taken at clk edge %0d after rst_n fell", sample_taken ? "a sample" : "an event", reset_edge));
+      end
+
+      // From the fourth edge the core has dropped every snippet and event in flight
+      if (reset_edge == 4) begin
+        reset_epoch++;
+        event_number = 0;
+        while (awaited_carrier.size() > 0)
+          drop_awaited();
+      end
+
+      // The internal reset ends at this edge
+      if (reset_edge > 0 && core_sync1 && !core_sync2) begin
+        reset_edge = 0;
+        ready_wait = 0;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (ready_wait >= 0 && smp_ready) begin
+      if (ready_wait > ready_worst)
+        ready_worst = ready_wait;
+      ready_wait = -1;
+    end else if (ready_wait >= READY_LIMIT) begin
+      fail($sformatf("smp_ready still low %0d cycles after the internal reset ended", ready_wait));
+      ready_late++;
+      ready_wait = -1;
+    end
+  end
+
+  task automatic arm_carriers();
+    foreach (event_carriers[n])
+      write_register(ADDR_THRESH + 16'(event_carriers[n]), 32'h0, $sformatf("THRESH[%0d]", event_carriers[n]));
+    foreach (event_carriers[n])
+      write_register(ADDR_INTEG + 16'(event_carriers[n]), 32'd1, $sformatf("INTEG[%0d]", event_carriers[n]));
+    carriers_armed = 1;
+  endtask
+
+  // smp_valid stays high from one snippet to the next
+  task automatic reset_traffic_source();
+    int turn = 0;
+    while (traffic_on) begin
+      int          length;
+      int          carrier = QUIET_CARRIER;
+      int          epoch = 0;
+      bit          armed = 0;
+      bit          steady = steady_traffic;
+      int unsigned sample_seed;
+
+      source_seed = random_step(source_seed);
+      length = steady ? STEADY_LENGTH : traffic_lengths[source_seed % 6];
+      source_seed = random_step(source_seed);
+      sample_seed = steady ? STEADY_SEED : source_seed;
+      if (carriers_armed) begin
+        carrier = event_carriers[turn % 2];
+        turn++;
+      end
+      for (int n = 0; n < length; n++) begin
+        sample_seed = random_step(sample_seed);
+        send_sample(sample_word(carrier, n, length, sample_seed[11:0], sample_seed[27:16], 16'h0));
+        if (n == 0) begin
+          epoch = reset_epoch;
+          armed = carriers_armed;
+        end
+      end
+
+      // A snippet cut by a reset is dropped by the core
+      if (carrier != QUIET_CARRIER && epoch == reset_epoch) begin
+        awaited_carrier.push_back(carrier);
+        awaited_end.push_back(last_transfer_cycle);
+        awaited_steady.push_back(steady);
+        awaited_optional.push_back(!armed);
+        if (armed) begin
+          last_awaited_end = last_transfer_cycle;
+          last_awaited_carrier = carrier;
+          last_awaited_steady = steady;
+          awaited_ended++;
+        end
+      end
+    end
+    stream_idle(1);
+  endtask
+
+  // rst_n falls between the clk edges numbered fall_edge and fall_edge + 1
+  task automatic reset_traffic_resets(output int aimed);
+    int armed_ended = awaited_ended;
+
+    aimed = 0;
+    for (int r = 0; r < TRAFFIC_RESETS; r++) begin
+      int     low_cycles;
+      real    phase;
+      longint fall_edge;
+
+      reset_seed = random_step(reset_seed);
+      low_cycles = 4 + int'(reset_seed % 3);
+      phase = clk_period_ns * (0.05 + 0.9 * real'((reset_seed >> 8) % 1000) / 1000.0);
+      fall_edge = clk_cycle + 40 + longint'((reset_seed >> 18) % 1200);
+      wait (carriers_armed);
+      reset_aimed = 0;
+      if (steady_traffic) begin
+        for (int tries = 0; tries < 8 && !reset_aimed; tries++) begin
+          int ended = awaited_ended;
+          int carrier;
+
+          wait (awaited_ended != ended);
+          carrier = last_awaited_carrier;
+          if (awaited_ended - armed_ended >= 3 && last_awaited_steady
+              && usual_count.exists(carrier) && usual_count[carrier] >= 2
+              && last_awaited_end + usual_delay[carrier] - 3 > clk_cycle + 1) begin
+            fall_edge = last_awaited_end + usual_delay[carrier] - 3;
+            reset_aimed = 1;
+            aimed++;
+          end
+        end
+      end
+
+      do
+        @(negedge clk);
+      while (clk_cycle < fall_edge);
+      #(clk_period_ns / 2.0 + phase);
+      carriers_armed = 0;
+      steady_traffic = r % 2 == 0;
+      rst_n = 1'b0;
+      #(low_cycles * clk_period_ns);
+      rst_n = 1'b1;
+      repeat (3) @(negedge clk);
+      arm_carriers();
+      armed_ended = awaited_ended;
+    end
+  endtask
+
+  task automatic reset_traffic();
+    int     aimed;
+    longint start;
+
+    foreach (event_carriers[n])
+      write_code(event_carriers[n], 32'h61C88647 * 32'(2 * n + 1));
+    write_code(QUIET_CARRIER, 32'h3C6EF372);
+    arm_carriers();
+    events_by_form = 1;
+    watch_reset_transfers = 1;
+    traffic_on = 1;
+    fork
+      reset_traffic_source();
+      begin
+        reset_traffic_resets(aimed);
+        wait (carriers_armed);
+        repeat (TRAFFIC_TAIL_CYCLES) @(negedge clk);
+        traffic_on = 0;
+      end
+    join
+
+    // Every snippet since the last reset posts its event
+    start = clk_cycle;
+    while (awaited_carrier.size() > 0 && clk_cycle - start < TRAFFIC_DRAIN_CYCLES)
+      @(negedge clk);
+    if (awaited_carrier.size() > 0)
+      fail($sformatf("%0d snippets after the last core reset had no event within %0d cycles",
+                     awaited_carrier.size(), TRAFFIC_DRAIN_CYCLES));
+    watch_reset_transfers = 0;
+
+    $display("reset_sweep: %0d core resets under traffic, %0d of them timed to an event: a sample taken at the third clk edge after rst_n fell in %0d, an event in %0d (%0d of the timed ones)",
+             resets_watched, aimed, resets_meeting_sample, resets_meeting_event, aimed_meeting_event);
+    $display("reset_sweep: smp_ready high again at most %0d cycles after the internal reset ended, late after %0d resets (limit %0d); %0d events paired with their snippets, numbered from 0 after each reset",
+             ready_worst, ready_late, READY_LIMIT, events_paired);
+    if (resets_meeting_sample == 0 || resets_meeting_event == 0)
+      fail($sformatf("%0d core resets met a sample and %0d an event at the third clk edge, and both need one at least",
+                     resets_meeting_sample, resets_meeting_event));
+  endtask
+
+  task automatic run_reset_sweep();
+    watchdog_ns = 4.0e6;
+    sweep_code_write();
+    reset_traffic();
+  endtask
+
   // Case files
   logic [79:0] commands [MAX_COMMANDS];
   logic [63:0] event_file [MAX_EVENTS + 1];
@@ -1823,7 +2179,7 @@ module cid_tb;
     $display("run %s, clk period %0.3f ns", run_name, clk_period_ns);
 
     if (run_name != "registers" && run_name != "ring_races" && run_name != "short_snippets"
-        && run_name != "realign_backlog") begin
+        && run_name != "realign_backlog" && run_name != "reset_sweep") begin
       loaded = load_case(case_directory, run_name);
       if (loaded)
         watchdog_ns = 2.0 * real'(case_cycle_estimate()) * clk_period_ns
@@ -1849,6 +2205,8 @@ module cid_tb;
     end else if (run_name == "realign_backlog") begin
       watchdog_ns = 4.0e6;
       run_realign_backlog();
+    end else if (run_name == "reset_sweep") begin
+      run_reset_sweep();
     end else begin
       run_case(run_name);
       wait_for_events(expected_event_count, "end of run");
