@@ -56,7 +56,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl $(CELLS) $(MACROS)
 LOG = $(BUILD)/logs
 
 .PHONY: cells synth floorplan tapcell pdn scan global_place scan_chains detail_place place clock_tree \
-	global_route detail_route route_repair route_mopup finish gds route \
+	global_route detail_route route_repair route_mopup route_check finish gds route \
 	check-cells check-cells-detects check-floorplan check-floorplan-detects \
 	check-port-paths check-port-paths-detects check-sram-gates check-sram-gates-detects unit-sizes clean-flow FORCE
 
@@ -75,6 +75,7 @@ global_route: $(BUILD)/10_global_route.odb
 detail_route: $(BUILD)/11_detail_route.odb
 route_repair: $(BUILD)/12_route_repair.odb
 route_mopup: $(BUILD)/13_route_mopup.odb
+route_check: $(BUILD)/14_route_check.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 route: gds
@@ -170,17 +171,32 @@ $(BUILD)/13_route_mopup.odb: $(BUILD)/route_mopup.sum
 	$(OPENROAD) flow/route_mopup.tcl 2>&1 | tee $(LOG)/route_mopup.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
-# The finish stage takes the repair stage's database, after its mop-up, unless ROUTE_REPAIR=0. In the third full pass the repair
-# (without gate cloning or load splitting, and with a margin for rerouting) took setup from -0.295 ns to -0.126 ns
-# and hold from -0.039 ns to +0.039 ns, both extracted. In the second full pass, with cloning and splitting, it
-# had made setup worse (-0.30 ns to -0.78 ns).
+# The last routed stage is the repair stage's database, after its mop-up, unless ROUTE_REPAIR=0. In the third full
+# pass the repair (without gate cloning or load splitting, and with a margin for rerouting) took setup from -0.295 ns
+# to -0.126 ns and hold from -0.039 ns to +0.039 ns, both extracted. In the second full pass, with cloning and
+# splitting, it had made setup worse (-0.30 ns to -0.78 ns).
 ROUTE_REPAIR ?= 1
-FINISH_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),13_route_mopup,11_detail_route)
-finish_settings = FINISH_FROM=$(FINISH_FROM)
-$(BUILD)/finish.sum: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON)
-$(BUILD)/final.odb: $(BUILD)/finish.sum
-	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/finish.log
+CHECK_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),13_route_mopup,11_detail_route)
+
+# Nets that the last routed stage's extraction leaves in pieces are routed again (flow/route_check.tcl), and the
+# finish stage's extraction must find none.
+route_check_settings = CHECK_FROM=$(CHECK_FROM)
+$(BUILD)/route_check.sum: $(BUILD)/$(CHECK_FROM).odb flow/extract_spef.tcl flow/split_nets.py flow/route_check.tcl \
+  flow/route_edit.tcl $(FLOW_COMMON)
+$(BUILD)/14_route_check.odb: $(BUILD)/route_check.sum
+	SPEF_STAGE=$(CHECK_FROM) SPEF_FILE=$(BUILD)/route_check.spef $(OPENROAD) flow/extract_spef.tcl 2>&1 \
+	  | tee $(LOG)/route_check_extract.log
+	$(PYTHON) flow/split_nets.py $(BUILD)/route_check.spef $(BUILD)/route_check_nets.txt \
+	  | tee $(BUILD)/reports/route_check_nets.txt
+	CHECK_FROM=$(CHECK_FROM) $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOG)/route_check.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
+
+$(BUILD)/finish.sum: $(BUILD)/14_route_check.odb flow/finish.tcl flow/split_nets.py $(FLOW_COMMON)
+$(BUILD)/final.odb: $(BUILD)/finish.sum
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/finish.log
+	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
+	$(PYTHON) flow/split_nets.py $(BUILD)/final.spef $(BUILD)/final_split_nets.txt | tee $(BUILD)/reports/finish_split_nets.txt
+	@test ! -s $(BUILD)/final_split_nets.txt || { echo "FAIL: nets in pieces in the final extraction"; exit 1; }
 
 SRAM_GDS := $(foreach master,$(SRAMS),$(PDK_LIB)/sky130_sram_macros/gds/$(master).gds)
 $(BUILD)/gds.sum: $(BUILD)/final.odb flow/stream_gds.py

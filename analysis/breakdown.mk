@@ -6,7 +6,7 @@ UNIT_SIZES ?= $(BUILD)/reports/unit_sizes.txt
 # The checkout whose RTL and design description the build was made from
 BREAKDOWN_SOURCE ?= .
 BREAKDOWN_STAGES := 1_synth 2_floorplan 3_tapcell 4_pdn 5_scan 6_global_place 7_scan_chains 8_detail_place \
-  9_clock_tree 10_global_route 11_detail_route 12_route_repair 13_route_mopup final
+  9_clock_tree 10_global_route 11_detail_route 12_route_repair 13_route_mopup 14_route_check final
 DUMP := $(OPENROAD) -threads 2 analysis/cell_dump.tcl
 
 .PHONY: power-breakdown power-breakdown-detects cell-breakdown breakdown-top

@@ -1,8 +1,7 @@
 # Fill, the final database and the hand-off netlist, DEF and parasitics
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-# The routed stage to finish, 11_detail_route or 13_route_mopup, comes from FINISH_FROM (set by the Makefile).
-open_stage $::env(FINISH_FROM) corners
+open_stage 14_route_check corners
 
 filler_placement $filler_cells
 check_placement -verbose
