@@ -207,6 +207,60 @@ check-reset-transfers-detects`` runs it on a copy of the RTL in which both
 units take the core's reset, which must fail on both ports while the run
 itself passes.
 
+Realignment latency
+~~~~~~~~~~~~~~~~~~~
+
+``make test-latency`` builds the bench with a probe
+(``checks/latency/cid_latency_probe.sv``) and runs the latency, lengths,
+workload and realign runs under it. For every snippet it prints the cycles
+from the port's acceptance of the last sample to the carrier's loop update,
+with the hold when the sequencer did not start the snippet in step with the
+port, and ``none`` when no update was due (no reference, or a discarded
+snippet). ``checks/latency_check.py`` pairs each line with its snippet in the
+case file and judges every figure against the 21 cycles of the requirement.
+Every 449-then-64 chain snippet of the latency case must have a figure.
+
+Held snippets miss the limit at both lag counts, so the check fails on the
+project's own cases. The saved latency run of each level
+(``checks/latency/latency_run_LEVEL.log``, written by the check's ``--keep``)
+is the failing case of ``make test-latency-detects``. The miss stands in
+``signoff/pending`` as ``test_latency_cid_top`` and
+``test_latency_cid_top_l32`` with its worst figure. ``make test-latency``
+reads the row and passes only when the check fails by no more than that
+figure. It fails on any other fault, and when nothing misses while the row
+stands.
+
+=========================================  ============================  ============================
+Figure (``make test`` on ``2f68da3``)      ``cid_top``                   ``cid_top_l32``
+=========================================  ============================  ============================
+worst, all four runs                       284 cycles                    364 cycles
+snippets over 21 cycles                    274 (latency 7, lengths 14,   278 (latency 11, lengths 14,
+                                           realign 253, workload 0)      realign 253, workload 0)
+worst snippet                              latency run, carrier 7, 512   latency run, carrier 7, 512
+                                           samples held 264 cycles       samples held 344 cycles
+snippets not held                          20 cycles at most             20 cycles at most
+=========================================  ============================  ============================
+
+Every snippet over the limit is a held one. Most come with many carriers'
+snippets back to back. For one carrier alone,
+``analysis/probes/sequencer_holds.py --traffic`` on commit ``fa079a0`` (a
+lone 512-sample snippet for the reference, then the traffic below, each snippet's first sample 24
+cycles after the previous one's last sample, carrier 3 with ``INTEG`` 1 and
+``THRESH`` 1) gives the longest hold and the worst latency in cycles:
+
+===============================  =========================  =========================
+Traffic of one carrier           ``cid_top``                ``cid_top_l32``
+===============================  =========================  =========================
+one 512-sample snippet           not held, 20               not held, 20
+449, 64, then 512 samples        512 held 156, 176          512 held 236, 256
+eight of 64, then 512            not held                   held 48, 68
+eight of 65 to 70, then 512      held 44 to 4, 64 to 24     held 152 to 132, 172 to 152
+eight of 71 to 86, then 512      not held                   held 124 to 4, 144 to 24
+eight of 87 to 128, then 512     not held                   not held
+eight of 129 to 134, then 512    not held                   held 44 to 4, 64 to 24
+longer snippets, up to 449       not held                   not held
+===============================  =========================  =========================
+
 The 32-lag derivative
 ---------------------
 
@@ -264,11 +318,12 @@ registers, 16 full snippets  function run                         taken in 8,192
                                                                   word matches
 ``coverage``                 function run                         lines 98.6% (1,581 of 1,604), branches
                                                                   97.2% (690 of 710)
-realignment latency          ``checks/latency_check.py`` with     passes, worst 20 cycles (limit 21); the
-                             ``DESIGN_JSON`` of the derivative    64-sample snippets 24 cycles after 449
-                                                                  samples were measured at 20 cycles on
-                                                                  carriers 6 and 8, and held on carrier 6's
-                                                                  second pair
+realignment latency          ``checks/latency_check.py`` with     misses, listed: worst 364 cycles (limit
+                             ``DESIGN_JSON`` of the derivative    21), 278 snippets over, every one held by
+                                                                  the sequencer; the 64-sample snippets 24
+                                                                  cycles after 449 samples take 20 cycles
+                                                                  on carriers 6 and 8, and carrier 6's
+                                                                  second one is held and takes 326
 queue index proof            ``make check-fifo-index              passes with the combiner at 32 lags, and
                              LEVEL=cid_top_l32``                  its late-wrap copy fails
 survivor probes              ``make check-survivors               pass in all 11 runs; in realign_backlog the
@@ -281,20 +336,21 @@ survivor probes              ``make check-survivors               pass in all 11
 
 The function run is ``signoff run signoff/cid_top_l32.toml --only
 lock,design,bench,coverage,mutants -j 4 --out build/fn_l32/function`` on the
-working tree above commit ``cee40f1``, and the latency figures come from
-``build/checks/cid_top_l32/latency``. The latency check pairs each
-``LATENCY`` line of the latency run with its snippet in the case file, and
-fails unless at least one 64-sample snippet that follows a 449-sample one of
-its carrier 24 cycles later was measured rather than held.
+working tree above commit ``cee40f1``. The latency figures come from ``make
+test-latency LEVEL=cid_top_l32`` in ``make test`` on commit ``2f68da3``. The
+latency check pairs each ``LATENCY`` line with its snippet in the case file,
+gives every snippet a figure, held or not, and judges each against the 21
+cycles.
 
 At 32 lags the sequencer holds the latency case's chain of short snippets
 on carrier 7 (65, 80, 65, 80, 128 and 95 samples, each 24 cycles after the
 last one's last sample). A probe bound into ``cid_sequencer`` showed the
 third snippet waiting 27 cycles with both partial banks busy (``bank_free``
 00), and the later ones waiting for the loop updates of the held snippets. At
-24 lags the same chain is never held. The latency limit applies only while the
-sequencer is not holding (interface document, Latency), and a held snippet
-uses the updated words. The 449-then-64 chains are measured, at 20 cycles.
+24 lags the same chain is never held. A held snippet starts late, so its
+update misses the limit (interface document, Latency), though the next
+snippet of its carrier still uses the updated words. The misses stand in the
+pending list (see `Realignment latency`_).
 
 With both module lines written out, sign-off's function run was repeated at
 both lag counts on commit ``823209b``'s tree (``--only
@@ -396,8 +452,9 @@ short_snippets run       RTL                          ``make test-short-snippets
                                                                                       (limit 4)
 survivor probes          RTL                          ``make check-survivors``        pass in all 11 runs, nearest token 13
                                                                                       cycles after a block, deepest queue 4 of 8
-realignment latency      RTL with a probe             ``make test-latency``           passes, worst 20 cycles over 85 snippets
-                                                                                      in four runs (limit 21)
+realignment latency      RTL with a probe             ``make test-latency``           misses, listed in ``signoff/pending``:
+                                                                                      worst 284 cycles, 274 held snippets over
+                                                                                      21 (``make test`` on ``2f68da3``)
 model unit tests         model                        ``make test-model``             47 tests pass
 ``gatesim``              synthesized and final        ``make signoff``                passes (22 of 22 items)
 ``equiv``, ``rtl``       final against synthesized    ``make signoff``                both pass; ``rtl`` proves 9,752 of 9,808
