@@ -178,17 +178,19 @@ $(BUILD)/13_route_mopup.odb: $(BUILD)/route_mopup.sum
 ROUTE_REPAIR ?= 1
 CHECK_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),13_route_mopup,11_detail_route)
 
-# Nets that the last routed stage's extraction leaves in pieces are routed again (flow/route_check.tcl), and the
-# finish stage's extraction must find none.
-route_check_settings = CHECK_FROM=$(CHECK_FROM)
+# Spare clusters for the registers that the later repairs left beyond the reach, and the nets that the last routed
+# stage's extraction leaves in pieces routed again (flow/route_check.tcl). The finish stage's extraction must find
+# no such net.
+route_check_settings = CHECK_FROM=$(CHECK_FROM) SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH)
 $(BUILD)/route_check.sum: $(BUILD)/$(CHECK_FROM).odb flow/extract_spef.tcl flow/split_nets.py flow/route_check.tcl \
-  flow/route_edit.tcl $(FLOW_COMMON)
+  flow/route_edit.tcl eco/spare_plan.py $(FLOW_COMMON)
 $(BUILD)/14_route_check.odb: $(BUILD)/route_check.sum
 	SPEF_STAGE=$(CHECK_FROM) SPEF_FILE=$(BUILD)/route_check.spef $(OPENROAD) flow/extract_spef.tcl 2>&1 \
 	  | tee $(LOG)/route_check_extract.log
 	$(PYTHON) flow/split_nets.py $(BUILD)/route_check.spef $(BUILD)/route_check_nets.txt \
 	  | tee $(BUILD)/reports/route_check_nets.txt
-	CHECK_FROM=$(CHECK_FROM) $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOG)/route_check.log
+	CHECK_FROM=$(CHECK_FROM) SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH) $(OPENROAD) flow/route_check.tcl 2>&1 \
+	  | tee $(LOG)/route_check.log
 	$(PYTHON) checks/approved_cells.py check --approved $(BUILD)/cells/approved.txt $@
 
 $(BUILD)/finish.sum: $(BUILD)/14_route_check.odb flow/finish.tcl flow/split_nets.py $(FLOW_COMMON)
