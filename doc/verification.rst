@@ -426,6 +426,14 @@ minutes on the full netlist, so they run only in ``make signoff``.
 Final runs
 ----------
 
+The layout of the core-reset change (record "Core-reset change: layout of
+both levels", run 3 at commit ``4815973``) ran sign-off's bench (twelve runs
+with reset_sweep), ``gatesim``, coverage and mutants on both levels, and all
+passed: lines 98.57% and branches 97.19% at both, mutants 29 of 30 over all
+modules and 17 of 20 in control logic for ``cid_top``, 30 of 30 and 17 of 20
+for ``cid_top_l32``, with release 1.4's four survivors. The tables below keep
+the figures of the earlier runs that they name.
+
 The bench, coverage and mutant figures below come from two runs on commit
 ``d92f7ba``, whose bench list holds the eleven runs::
 

@@ -89,4 +89,12 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-26  90b8143  24    routed, GDS     +0.384        0         +0.032  0         0       PASS, release 1.4's checksums   2026-12-26_derivative_l32_freeze
 2026-12-26  90b8143  32    global route    -0.002        -0.00     +0.020  0         --      freeze run                      2026-12-26_derivative_l32_freeze
 2026-12-26  90b8143  32    routed, GDS     -0.046        -0.055    +0.037  0         0       FAIL slack; own checks pass     2026-12-26_derivative_l32_freeze
+2026-12-26  7f9212b  24    global route    -0.122        -0.19     +0.032  0         --      core-reset change, run 1        2026-12-26_core_reset_layout
+2026-12-26  7f9212b  32    global route    -0.060        -0.11     +0.039  0         --      core-reset change, run 1        2026-12-26_core_reset_layout
+2026-12-26  7f9212b  24    routed, GDS     met           0         met     0         0       FAIL parasitics (one tie net)   2026-12-26_core_reset_layout
+2026-12-26  7f9212b  32    routed, GDS     met           0         met     0         0       slack met; pending row stale    2026-12-26_core_reset_layout
+2026-12-26  f1155d7  24    routed, GDS     +0.162        0         +0.041  0         0       PASS; spare cover missed        2026-12-26_core_reset_layout
+2026-12-26  f1155d7  32    routed, GDS     +0.273        0         +0.041  0         0       PASS; spare cover missed        2026-12-26_core_reset_layout
+2026-12-26  4815973  24    routed, GDS     +0.163        0         +0.041  0         0       PASS; own checks but latency    2026-12-26_core_reset_layout
+2026-12-26  4815973  32    routed, GDS     +0.273        0         +0.041  0         0       PASS; own checks but latency    2026-12-26_core_reset_layout
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

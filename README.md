@@ -16,34 +16,47 @@ command line selects the derivative.
 
 ![Routed cid_top, cells coloured by unit, with the clock tree, spare cells and SRAMs apart](runs/layout.png)
 
-The picture is the final database of release 1.4's build
-(runs/2026-12-25_release_1_4.rst), drawn by `make picture
-PICTURE_DB=build/cid_top/final.odb` in that build. The derivative's final
-database from its freeze run (runs/2026-12-26_derivative_l32_freeze.rst) is
-below, drawn by `make picture LEVEL=cid_top_l32` in that build.
+The pictures are the final databases of the layout of the core-reset change
+(runs/2026-12-26_core_reset_layout.rst, run 3 at `4815973`), drawn by `make
+picture` and `make picture LEVEL=cid_top_l32` in that build.
 
-![Routed cid_top_l32 from its freeze run, cells coloured by unit](runs/layout_cid_top_l32.png)
+![Routed cid_top_l32, cells coloured by unit](runs/layout_cid_top_l32.png)
 
 ## Status
 
-The latest release is still **release 1.4** (commit `8b43fac`) of `cid_top`.
-The 32-lag derivative `cid_top_l32` is at its freeze, not released: its
-freeze run ends at SIGNOFF FAIL on one timing item, which stands in
-`signoff/pending` (see "The 32-lag derivative" below). Open: the derivative's
-setup miss, its closure and release 1.5. Main's flow for `cid_top` still
-gives release 1.4's final netlist, DEF and GDS byte for byte (freeze run at
-`90b8143`).
+Main carries the core-reset change: a `CODE` write that meets the start of a
+core reset is either performed and answered with status 0, or not performed
+and answered with status 1, and the stream ports take no transfer at an edge
+where the logic behind them is in reset. Both levels were laid out again
+from it, once, and signed off at `4815973`:
 
-Release 1.4 (commit `8b43fac`) is layout revision 2,
-the RTL that carries revision 1's function (`CONFIG` reads 0x00000218,
-`STATUS` bit 2 is event pending) with power and area recovered, signed off
-at its own outline of 2,776.56 x 1,735.36 um with every own check passing.
-Main's flow differs from the release commit by one refactor (`24d5e75`: one
-locked legalization, one pass-through flop walk, the SRAM gate check's
-logs) and by the level variable that serves the derivative. Neither changes
-`cid_top`'s layout: in the derivative's freeze run at `90b8143`, every stage
-database of `cid_top` and its final netlist, DEF and GDS equal release 1.4's
-byte for byte.
+    SIGNOFF PASS cid_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cid_top_l32: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check of both levels passes with its failing cases except the
+realignment latency, which the check now judges for every snippet, held or
+not, and which misses at both levels: a snippet that the sequencer holds for
+a partial bank gets its loop update late (worst 284 cycles at 24 lags and 364
+at 32 in the project's cases, against 21). The misses stand in
+`signoff/pending`, so neither level is signed off as a whole, and nothing
+from this layout is released. The latest release is still **release 1.4**
+(commit `8b43fac`), whose layout is the RTL before the core-reset change and
+whose `CONFIG` reads the same layout revision 2. The interface specification
+states both reset rules and where the sequencer holds (sections "Core
+reset", "Register access across a reset", "Throughput and holds" and
+"Latency"), and its gaps in the ring's response time, a write's response
+data, held combines, clears during a combine and stopped clocks are closed.
+
+Open: the realignment latency of held snippets at both levels, and a release
+of this layout (a second build to show that it repeats, `--release`, and the
+hand-off package were not run).
+
+Release 1.4 (commit `8b43fac`) is layout revision 2, the RTL that carries
+revision 1's function (`CONFIG` reads 0x00000218, `STATUS` bit 2 is event
+pending) with power and area recovered, signed off at its own outline of
+2,776.56 x 1,735.36 um with every own check passing. The core-reset change
+keeps that outline, the frozen synthesis area that sizes it and the layout
+revision number.
 
 | Revision | `CONFIG` reads | `STATUS` bit 2 | Masks | Sign-off | Where |
 |---|---|---|---|---|---|
@@ -53,84 +66,71 @@ byte for byte.
 | 2 (reference layout) | 0x00000218 | event pending | every layer (new layout) | at `fa167fc`: SIGNOFF FAIL cid_top: 28 passed; failed: electrical. Rebuilt at `717809b`: SIGNOFF PASS cid_top: 29 passed | runs/2026-12-25_revision_2_reference.rst |
 | 2 (freeze run) | 0x00000218 | event pending | every layer (new layout) | at `f86142a`: SIGNOFF PASS cid_top: 29 passed, `goals` met; two own checks missed | runs/2026-12-25_revision_2_freeze.rst |
 | 2 (release 1.4) | 0x00000218 | event pending | every layer (new layout) | SIGNOFF PASS cid_top: 29 passed, every own check passes; `--release`: SIGNOFF PASS cid_top: 30 passed | commit `8b43fac`; package by `make handoff` there |
+| 2 with the core-reset change (not released) | 0x00000218 | event pending | every layer (new layout) | at `4815973`: SIGNOFF PASS cid_top: 29 passed; own checks pass but the realignment latency (listed) | runs/2026-12-26_core_reset_layout.rst |
 
-The release build was one `make signoff THREADS=7 SIGNOFF_JOBS=7
+Release 1.4's build was one `make signoff THREADS=7 SIGNOFF_JOBS=7
 SIGNOFF_FLAGS=--record` in a fresh clone at `8b43fac` beside the locked
-limits, from an empty build folder, after `signoff lock` had passed there,
-16:38 to 18:29 (111 min). The command ended **SIGNOFF PASS cid_top: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record**, with
-`lock` and `goals` (9 of 9) passing, and every own check passed with its
-failing cases, so `make signoff` exited 0. `signoff run signoff/cid_top.toml
---release` on that build ended **SIGNOFF PASS cid_top: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with `lock` and `record` (18 of 18) judged. A second build of the same
-commit beside it gave the same final netlist, DEF and GDS
-(runs/2026-12-25_release_1_4.rst has the checksums). `make handoff` packaged
-it (views check passes, four damaged copies fail). `signoff/pending` is empty.
+limits, from an empty build folder, 16:38 to 18:29 (111 min), and ended
+**SIGNOFF PASS cid_top: 29 passed**, with every own check passing;
+`--release` ended **SIGNOFF PASS cid_top: 30 passed**, a second build gave
+the same final netlist, DEF and GDS (runs/2026-12-25_release_1_4.rst has the
+checksums), and `make handoff` packaged it.
 
-| Figure | Release 1.3, rev. 1 (`3abbcf7`) | Rev. 2 reference (`fa167fc`) | Rev. 2 freeze (`f86142a`) | Release 1.4 (`8b43fac`) |
-|---|---|---|---|---|
-| synthesized cells | 66,840 | 68,321 | 55,552 | 55,552 |
-| die (um) | 2,815.66 x 1,759.84 | 2,815.66 x 1,759.84 | 2,776.56 x 1,735.36 | 2,776.56 x 1,735.36 |
-| cell area (sign-off) | 753,320 um2 | 767,421 um2 | 744,250 um2 | 744,010 um2 |
-| workload power | 118.98 mW | 119.40 mW | 85.57 mW | 85.71 mW |
-| clock / sequential / combinational / macro | 17.18 / 21.00 / 18.81 / 61.99 mW | 17.40 / 20.99 / 19.01 / 61.99 mW | 14.97 / 15.57 / 16.69 / 38.34 mW | 15.16 / 15.58 / 16.64 / 38.34 mW |
-| setup, ss; hold, ff | +0.301 ns; +0.036 ns | +0.317 ns; +0.030 ns | +0.184 ns; +0.037 ns | +0.384 ns; +0.032 ns |
-| wire length | 3,861,300 um | 4,017,110 um | 3,657,266 um | 3,653,800 um |
-| sample inputs at placement (margin 1.0 ns) | 1.457 ns | 1.080 ns (rebuild `717809b`) | 0.721 ns | 1.603 ns |
-| own checks | pass | pass (at `fa167fc`) | two missed | pass |
+| Figure | Release 1.3, rev. 1 (`3abbcf7`) | Rev. 2 reference (`fa167fc`) | Rev. 2 freeze (`f86142a`) | Release 1.4 (`8b43fac`) | Core-reset layout (`4815973`) |
+|---|---|---|---|---|---|
+| synthesized cells | 66,840 | 68,321 | 55,552 | 55,552 | 56,089 |
+| die (um) | 2,815.66 x 1,759.84 | 2,815.66 x 1,759.84 | 2,776.56 x 1,735.36 | 2,776.56 x 1,735.36 | 2,776.56 x 1,735.36 |
+| cell area (sign-off) | 753,320 um2 | 767,421 um2 | 744,250 um2 | 744,010 um2 | 746,137 um2 |
+| workload power | 118.98 mW | 119.40 mW | 85.57 mW | 85.71 mW | 86.11 mW |
+| clock / sequential / combinational / macro | 17.18 / 21.00 / 18.81 / 61.99 mW | 17.40 / 20.99 / 19.01 / 61.99 mW | 14.97 / 15.57 / 16.69 / 38.34 mW | 15.16 / 15.58 / 16.64 / 38.34 mW | 15.19 / 15.61 / 16.96 / 38.34 mW |
+| setup, ss; hold, ff | +0.301 ns; +0.036 ns | +0.317 ns; +0.030 ns | +0.184 ns; +0.037 ns | +0.384 ns; +0.032 ns | +0.163 ns; +0.041 ns |
+| wire length | 3,861,300 um | 4,017,110 um | 3,657,266 um | 3,653,800 um | 3,765,582 um |
+| sample inputs at placement (margin 1.0 ns) | 1.457 ns | 1.080 ns (rebuild `717809b`) | 0.721 ns | 1.603 ns | 1.976 ns |
+| own checks | pass | pass (at `fa167fc`) | two missed | pass | pass but latency (listed) |
 
 Each column is that run's own sign-off; release 1.3's sample input figure was
-read from its revision 0 database, which revision 1 keeps. The recovery's
-goals (workload power at most 100.0 mW, at most 62,000 synthesized cells) are
-met by the release: 85.71 mW and 55,552 cells.
+read from its revision 0 database, which revision 1 keeps.
 
 ### The 32-lag derivative
 
 `cid_top_l32` is the same block at the planned 32 lags (design plan, "The
 32-lag derivative"), with `CONFIG` reading 0x00000220. Its RTL and synthesis
-settings were frozen at `823209b`; the freeze commit `90b8143` only gives each
-level its own `CELL_AREA` in the Makefile. Its synthesis (59,900 cells,
-497,911 um2) sizes a die of 2,798.18 x 1,748.96 um at 46.02%. The freeze run
-was one `make signoff SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` in a fresh clone
-at `90b8143` beside the locked limits, from an empty build folder, after
-`signoff lock` had passed, with both levels side by side at 7 threads each,
-00:46 to 02:48 (122 min):
-
-    SIGNOFF PASS cid_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL cid_top_l32 (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
-
-Every own check of both levels passed with its failing cases. The
-derivative's one miss is setup at ss in func, -0.046 ns on 2 of 21,955
-endpoints (the combiner's `sum_i[1]_reg` to `combiner_wdata_i[4]_reg`,
-through two hold delay cells in front of all of the register's loads); it
-stands in `signoff/pending` and is the next work. Its locked limits have no
-die area window yet. Record: runs/2026-12-26_derivative_l32_freeze.rst, and
-the trials before the freeze in runs/2026-12-26_derivative_l32_trials.rst.
+settings were frozen at `823209b` and its outline at the freeze commit
+`90b8143`: its frozen synthesis area (497,911 um2) sizes a die of 2,798.18 x
+1,748.96 um at 46.02%. The freeze run ended SIGNOFF FAIL on setup only
+(-0.046 ns on 2 endpoints behind two hold delay cells; record
+runs/2026-12-26_derivative_l32_freeze.rst). The layout of the core-reset
+change, on the same outline, meets setup (+0.273 ns) and ended SIGNOFF PASS,
+29 passed. Its locked limits have no die area window yet. Record of the
+trials before the freeze: runs/2026-12-26_derivative_l32_trials.rst.
 
 ## Targets and results
 
-Figures in the third column are release 1.4's build (commit `8b43fac`)
-unless the row says otherwise. The last column is the derivative's freeze run
-(commit `90b8143`), which gave `cid_top` the same figures as release 1.4.
+Both result columns come from run 3 of the layout of the core-reset change
+(commit `4815973`, runs/2026-12-26_core_reset_layout.rst) unless the row
+says otherwise.
 
-| Target | Requirement | Measured, `cid_top` | Source | `cid_top_l32`, freeze run |
+| Target | Requirement | `cid_top` | Source | `cid_top_l32` |
 |---|---|---|---|---|
-| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.384 ns in func at ss (`u_correlator.g_broadcast[0].copy_i[1]_reg` to `u_correlator.g_lag[1].accumulator_i[18]_reg`), +6.04 ns in shift; extracted by sign-off, propagated clocks | release build | missed: -0.046 ns in func at ss on 2 endpoints (`sum_i[1]_reg` to `combiner_wdata_i[4]_reg`), pending; +5.70 ns in shift |
-| Hold | met at every corner | +0.032 ns worst (ff, `scan_in[2]` to `u_rotator.capture0[16]_reg/SCD`); SRAM pins timed on their typical-only view | release build | +0.037 ns worst (ff, `peak_count[121]_reg` to `floor[19]_reg/SCD`) |
-| Ring clock, pass-through clock | 25 MHz, 100 MHz | met, `pt_clk` outputs with 3.62 ns to spare | release build | met, `pt_clk` outputs with 3.62 ns to spare |
-| Uncertainty, port delays | setup 3% of each period, hold 50 ps; 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs; `sdc`, `constrained` and `slack` pass on the routed layout; at detailed placement every judged group has its 1.0 ns (`smp_` inputs 1.603 ns, `check-port-paths`) | release build | the same SDCs; `sdc`, `constrained` pass; at detailed placement `smp_` inputs 1.149 ns |
-| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | 109.38 ps at tt, SRAM clock pins 61 to 83 ps; `clk` port registers within 0.393 ns at ss (`clocks`) | release build | 119.56 ps at tt, SRAM clock pins 60 to 83 ps; `clk` port registers within 0.248 ns at ss |
-| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains, chain check and scan shift simulation pass on the final netlist | release build | nine chains, chain check and scan shift simulation pass |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2,776.56 x 1,735.36 um, 45.95% with the frozen synthesis; `die_area_um2` and `die_aspect` in `goals` | release build | 2,798.18 x 1,748.96 um, 46.02% with its frozen synthesis; aspect 1.5999 in `goals`, no area window locked yet |
-| Edges, layers | stream and bus west, events and bus east, ring, clocks, scan north; signals met1 to met4 | floorplan check passes on the final database: 0 logic cells in the macro channels (whole boxes), the 14 SRAM clock gates and their buffers FIRM in their clock tree places (`check-sram-gates`) | release build | floorplan check and `check-sram-gates` pass on the final database |
-| Routing, DRC, LVS | clean | 0 router violations; `routing`, `antenna`, `drc` and `lvs` pass | release build | 0 router violations; `routing`, `antenna`, `drc` and `lvs` pass |
-| Slew and load | the SDC's 0.75 ns | met, worst 0.583 ns at ss (`u_sample0` `addr0[7]`); capacitance and fanout met | release build | met, worst 0.629 ns at ss (`u_sample0` `addr1[1]`) |
-| Static IR drop | within 3% per rail | 0.267% (vccd1) and 0.277% (vssd1) at 85.71 mW, fed at the die's strap ends | release build | 0.289% (vccd1) and 0.290% (vssd1) at 91.29 mW, its own feed points |
-| Workload power, synthesized cells | at most 100.0 mW and 62,000 (the recovery's goals) | 85.71 mW and 55,552 | release build (`goals`) | 91.29 mW against at most 100.0 (`goals`); 59,900 cells, within the size check's ceiling (1.5 x 72,000) |
-| Realignment latency | at most 21 cycles | 20 cycles | `make test-latency`, in CI and in `make signoff` | 20 cycles (the 449-then-64 chain measured); a chain of short snippets is held at 32 lags |
+| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.163 ns in func at ss (`integ[43]_reg` to `evt_data[15]_reg`), +6.29 ns in shift; extracted by sign-off, propagated clocks | sign-off | met: +0.273 ns (`u_rotator.cosine_plus_sine[2]_reg` to `u_rotator.product_i[26]_reg`), +6.04 ns in shift |
+| Hold | met at every corner | +0.041 ns worst (ff, `u_sample0.enable0_reg` to its port-0 clock gate); SRAM pins timed on their typical-only view | sign-off | +0.041 ns worst (ff, `seg_ref_q[7]_reg` to `u_realign.queue_ref_q[6][7]_reg`) |
+| Ring clock, pass-through clock | 25 MHz, 100 MHz | met, `pt_clk` outputs with 3.70 ns to spare | sign-off | met, 3.65 ns to spare |
+| Uncertainty, port delays | setup 3% of each period, hold 50 ps; 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs; `sdc`, `constrained` and `slack` pass on the routed layout; at detailed placement every judged group has its 1.0 ns (`smp_` inputs 1.976 ns, `check-port-paths`) | sign-off, own check | the same; `smp_` inputs 1.249 ns |
+| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | 100.95 ps at tt; `clk` port registers within 0.405 ns at ss (`clocks`) | sign-off | 105.11 ps at tt; within 0.422 ns at ss |
+| Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains, chain check and scan shift simulation pass on the final netlist | own checks | the same |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2,776.56 x 1,735.36 um, 46.00% with this synthesis (45.95% with the frozen one that sizes it); `die_area_um2` and `die_aspect` in `goals` | sign-off | 2,798.18 x 1,748.96 um, frozen at 46.02%; aspect 1.5999 in `goals`, no area window locked yet |
+| Edges, layers | stream and bus west, events and bus east, ring, clocks, scan north; signals met1 to met4 | floorplan check passes on the final database: 0 logic cells in the macro channels (whole boxes), the 14 SRAM clock gates and their buffers FIRM in their clock tree places (`check-sram-gates`) | own checks | the same |
+| Routing, DRC, LVS | clean | 0 router violations; `routing`, `parasitics`, `antenna`, `drc` and `lvs` pass | sign-off | the same |
+| Slew and load | the SDC's 0.75 ns | met, worst 0.557 ns at ss (`u_sample0` `addr1[1]`); capacitance and fanout met | sign-off | met, worst 0.652 ns at ss (`u_combiner_q` `addr0[6]`) |
+| Static IR drop | within 3% per rail | 0.272% (vccd1) and 0.277% (vssd1) at 86.11 mW, fed at the die's strap ends | sign-off | 0.293% and 0.293% at 92.04 mW, its own feed points |
+| Workload power, synthesized cells | at most 100.0 mW and 62,000 (the recovery's goals) | 86.11 mW and 56,089 (`goals`, 9 of 9) | sign-off | 92.04 mW against at most 100.0 (`goals`, 6 of 6); 59,548 cells |
+| Realignment latency | at most 21 cycles | **missed**: worst 284 cycles, 274 snippets over 21, every one held by the sequencer (latency, lengths and realign runs; not held: 20); one carrier alone 24 cycles apart: 449, 64, then 512 samples gives 176 | `make test-latency`, in CI and in `make signoff`; pending | **missed**: worst 364 cycles, 278 over; one carrier alone: 256 (449, 64, 512) |
+| Core reset at the ports | no transfer while the logic behind a port is in reset; a performed write never answered "not done" | met: `reset_sweep` (116 `CODE` writes across a core reset, 59 answered 0 with the word written, 57 answered 1 with it unchanged) and `make check-reset-transfers` (0 transfers into logic in reset; 60 samples and 30 events at the third edge) | sign-off bench, own probe | met: the same run and probe (56 samples, 30 events) |
 | Pass-through latency, sustained rate | exactly 2 cycles; one snippet every 640 cycles | 2; one every 512 cycles | sign-off bench | 2; one every 512 cycles |
-| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | release build | 0 in all three |
-| Size | about 36,000 cells (an estimate) | 55,552 cells at 24 lags (460,079 um2), within the size check's ceiling | release build | 59,900 cells at 32 lags (497,911 um2) |
-| Repeatable layout | the released layout rebuilds from its commit | two builds of `8b43fac` at 7 threads gave the same final netlist, DEF and GDS; releases 1.1 and 1.3 rebuilt byte for byte at 7 threads before | release build | not shown: its detailed placement differed once with equal inputs (three runs of four agree) |
+| Approved cells | zero banned instances | 0 in the synthesized netlist, the final database and the final netlist | own checks | 0 in all three |
+| Spare cells | a cluster within 70 um of every register's D driver | 9,805 registers covered by 265 clusters | own check | 10,749 registers, 280 clusters |
+| Size | about 36,000 cells (an estimate) | 56,089 cells at 24 lags (462,191 um2), within the size check's ceiling | sign-off | 59,548 cells at 32 lags |
+| Repeatable layout | the released layout rebuilds from its commit | not shown for this layout (one build); release 1.4's two builds were equal, as were releases 1.1 and 1.3 | release records | not shown: one build, and its detailed placement differed once with equal inputs in the trials |
 
 ### Rebuilding releases
 
@@ -152,7 +152,7 @@ byte for byte.
 | Item | State |
 |---|---|
 | Revision 2's function | closed: model, case generator, RTL, bench, cases and model tests carry it with number 2; every bench run, coverage and the mutant draws pass; the new lines' 10 mutants are killed (`make check-new-lines`) |
-| Revision 2 against revision 1 | closed: `make check-revision-equivalence` proves every register and output equal with the read value's bits 15:8 cut and the SRAM clock gates taken as open, those bits different only by the revision numbers, and every SRAM clock gate open exactly when its port is selected; a copy with bit 16 set and a copy with a port-0 gate held open fail (all in `make test`) |
+| Revision 2 against revision 1 | closed: `make check-revision-equivalence` proves every register and output equal with the read value's bits 15:8 cut and the SRAM clock gates taken as open, those bits different only by the revision numbers, and every SRAM clock gate open exactly when its port is selected; revision 1's RTL takes the core-reset change as a patch (checks/formal/core_reset_mend.patch) as revision 2 does; a copy with bit 16 set and a copy with a port-0 gate held open fail (all in `make test`) |
 | SRAM clocks gated by port select | closed: each used port behind its own gate, the five never-selected ports gated by `scan_en`; clock tree stage feeds the gates through a relay and a buffer each |
 | Clock gates for the enable flops | closed: 58 gates on groups of three or more, SRAM-input and port registers left ungated |
 | Synthesis for size | closed: ABC's delay mapping without its buffering and sizing, Kogge-Stone adders only in the realignment, rotator and combiner; 55,552 cells at the freeze (sign-off's count) |
@@ -161,47 +161,65 @@ byte for byte.
 | SRAM clock gates outside the channels | closed: placed at global placement with their whole box outside the channels and held FIRM, their buffers beside them; floorplan check reads whole boxes; `make check-sram-gates` on the release build |
 | Sample input margin at placement | closed: global placement weights the port groups by the 1.0 ns margin and moves far capture registers beside their logic; 1.603 ns on the release build |
 | Rebuffer chains, held write pin nets, antenna repair holding FIRM cells | closed: each found in a trial, fixed in the flow and seen on the release build |
-| Spare cells by distance | closed: placed after the repair at global route, cover checked on the final database in `make signoff` (`make check-spare-cover`) |
+| Spare cells by distance | closed: placed after the repair at global route, topped up in the route check stage for registers that the later repairs left beyond the reach (one cluster at each level in the core-reset layout), cover checked on the final database in `make signoff` (`make check-spare-cover`) |
 | Mop-up buffer off the macros; fold-ins (`behind_gate`, `set_sram_margins`, shared elaboration, mutant script runs every draw) | closed |
 | Revision 2's outline | closed: frozen at `f86142a`, die 2,776.56 x 1,735.36 um, feed points taken again |
 | Freeze run | SIGNOFF PASS with `goals` met, two own-check misses; both closed in release 1.4 |
 | Release 1.4 | closed: SIGNOFF PASS and every own check at `8b43fac`, `--release` SIGNOFF PASS (30 passed), two builds equal, hand-off packaged; `signoff/pending` empty |
 | Reference layout | closed as the baseline: SIGNOFF FAIL on `electrical` (one net) at `fa167fc`, recorded with its rows; the rebuild at `717809b` is SIGNOFF PASS |
-| Specification, RTL of every unit, bench, coverage, mutants, latency, scan, four-state, clock trees, routing, GDS, DRC, LVS, equivalence, gate-level bench, power, IR drop | closed on release 1.4's build |
+| Specification, RTL of every unit, bench, coverage, mutants, scan, four-state, clock trees, routing, GDS, DRC, LVS, equivalence, gate-level bench, power, IR drop | closed on the core-reset layout (`4815973`), as on release 1.4's build |
+| Core reset: a `CODE` write at the reset's start answered "not done" though performed | closed: the code memory is not enabled while the core is in reset (`7f9212b`); `reset_sweep` fails 4 of 116 tries on the RTL before it and passes after |
+| Core reset: stream transfers into logic in reset | closed: the ingress and the event queue take the reset a cycle after the rest of the core, the ports' registers fall with the core's reset (`7f9212b`); the black-box bench cannot see it, so `make check-reset-transfers` probes the units' reset inputs: 60 samples and 30 events taken into logic in reset before, 0 after, and its failing case is the RTL before |
+| Realignment latency of held snippets | open, listed in `signoff/pending` at both levels: the check judges every snippet and misses by up to 284 cycles (24 lags) and 364 (32 lags); no RTL change was made, since a snippet starts only when a partial bank is free |
+| Interface specification gaps | closed: `smp_ready` can fall once within a snippet; the ring's response time and a write's response data; a held combine ends when its event is queued; clears during a combine (combined flag, held combine, reference of a started snippet); `ring_clk` and `pt_clk` may stop |
+| Nets in pieces in the extraction | closed: the route check stage routes again the nets whose extraction leaves their pins in pieces (a spare tie net reached through an `inv_4`'s input pin in run 1), and the finish stage fails if its extraction finds one |
+| Layout of the core-reset change | closed: both levels SIGNOFF PASS at `4815973`; not released (no second build, `--release` or hand-off) |
 | Derivative `cid_top_l32`: levels | closed: one `LEVEL` variable, the design description's `CID_TOP_L32` define and written-out module lines; every stage, check and hand-off script takes the level's name, description and folders; `cid_top` unchanged (freeze run) |
-| Derivative: function at 32 lags | closed: model and cases at 32 lags (tests/cases_l32), bench 16 of 16, coverage, mutants with release 1.4's four survivors, survivor probes, short_snippets, new lines' mutants, latency 20 cycles with the 449-then-64 chain measured, queue index proof at 32 lags, four-state and scan shift on its final netlist |
+| Derivative: function at 32 lags | closed: model and cases at 32 lags (tests/cases_l32), bench 17 of 17, coverage, mutants with release 1.4's four survivors, survivor probes, short_snippets, new lines' mutants, queue index proof at 32 lags, four-state and scan shift on its final netlist; the realignment latency misses for held snippets (above) |
 | Derivative: limits only 32 lags reach | closed: bench checks of the combine time (32 cycles a segment, 315 cycles after a full snippet's last sample), back-to-back 65-sample snippets, and all 256 partial and 512 combiner words; the reference-lag select argued in the interface specification |
 | Derivative: size and timing before the freeze | closed: 59,900 cells (the plan's estimate 60,500), the correlator +3,569 cells at 32 lags; first layout at global route -0.020 ns, correlator +0.067 ns; no RTL or floorplan change needed (runs/2026-12-26_derivative_l32_trials.rst) |
 | Derivative: freeze and full run | closed: frozen at `823209b`, freeze run at `90b8143`, SIGNOFF FAIL on `slack` only, every own check passes |
-| Derivative: setup at ss | open: -0.046 ns on 2 endpoints, two hold delay cells in front of a combiner register's loads; in `signoff/pending` |
-| Derivative: closure and release 1.5 | open |
+| Derivative: setup at ss | closed: met in the core-reset layout (+0.273 ns); the freeze run's row removed from `signoff/pending` |
+| Derivative: release 1.5 | open |
 | Synthesis warnings | 180 "used but has no driver" on the combiner's queue read trees, with the reason in the design plan, section "Synthesis"; `make check-fifo-index` proves the indexes stay within the queues |
 
-Known weaknesses, all open: the derivative's detailed placement did not
-repeat once with equal inputs (`optimize_mirroring` mirrored 29,817
-instances in its first layout and 29,815 in the freeze run and in two later
-runs of the stage; the cause was not found), so its layout is not yet shown
-to rebuild; at 32 lags a carrier's chain of short snippets 24
-cycles apart (65 to 128 samples) is held by the sequencer for a partial bank
-where 24 lags are not, which the latency rule excludes but which delays those
-snippets' updates; the derivative's die area window is not in its locked
-limits yet; builds were compared at 7 threads only; which
+Known weaknesses, all open: held snippets miss the realignment latency at both
+lag counts (above; one carrier alone is held at 24 lags in chains of 65 to 70
+samples and after a 449-sample and a 64-sample snippet, at 32 lags in chains
+of 64 to 86 and 129 to 134 samples and after 449 and 64; many carriers back
+to back are held at both, verification plan, "Realignment latency"); the
+layout of the core-reset change was built once, so it is not shown to
+repeat, and the derivative's detailed placement did not repeat once with
+equal inputs in its trials (`optimize_mirroring` mirrored 29,817 instances
+in one run and 29,815 in three; the cause was not found); `CONFIG` reads the
+same layout revision 2 before and after the core-reset change, so software
+cannot tell the two layouts apart; the bench still fails a run in which
+`smp_ready` falls within an open snippet, which the specification now allows
+after a first sample that ended the snippet before it (no run reaches that
+case); the stream-port reset rule is seen only by a probe inside the design,
+since the ports behave alike before and after the change; the `reset_sweep`
+`CODE` sweep meets every `clk` phase only at the 12.5 ns period, and its timed
+resets depend on a steady event delay; the derivative's die area window is
+not in its locked limits yet; builds were compared at 7 threads only; which
 container in Yosys's `splitnets` carries the changing order was not found;
 SRAM figures rest on the typical-only view; the delay-mapped count moves by a
-few percent with small RTL changes (the SRAM gates add 28 cells, yet one
-trial synthesized 1,818 fewer); the mutant draw's new survivor (an SRAM
-port-0 gate held open) is invisible to every bench run and is caught only by
-the revision proof's gate part; the register gates deepen the clock tree (in
-the trial, latest latency 7.40 against 5.59 ns, hold buffers 2,261 against
-951), which the tree builder's gate balancing was not tuned to reduce; the
-spare rounds after the first are capped at six and the rule of half the reach
-was tried on three layouts only; the route repair's legalization can leave a
-resized cell against a locked tie cell's padding (the repeater trial stopped
-twice on it, the release builds did not meet it, the cause was not found); the
-tree stage's second setup repair makes rebuffer chains again (41 cells in the
-release build), which are removed without a third repair; the revision equivalence proof needs the git
-history with release 1.3's commit; shape-only repeated code in the probes,
-bench, hand-off scripts and doc tools was not examined.
+few percent with small RTL changes (the core-reset change added 537 cells to
+`cid_top` and took 352 from the derivative); the mutant draw's survivor of an
+SRAM port-0 gate held open is invisible to every bench run and is caught only
+by the revision proof's gate part; the register gates deepen the clock tree
+(in the trial, latest latency 7.40 against 5.59 ns, hold buffers 2,261
+against 951), which the tree builder's gate balancing was not tuned to
+reduce; the spare rounds after the first are capped at six and the rule of
+half the reach was tried on a few layouts only; the route repair's
+legalization can leave a resized cell against a locked tie cell's padding
+(the repeater trial stopped twice on it, the release builds did not meet it,
+the cause was not found); the tree stage's second setup repair makes rebuffer
+chains again, which are removed without a third repair; the revision
+equivalence proof needs the git history with release 1.3's commit; the route
+check stage repeats the cluster building of `flow/spare_cells.tcl` rather than
+sharing it, so that the global route stage's inputs stayed unchanged;
+shape-only repeated code in the probes, bench, hand-off scripts and doc tools
+was not examined.
 
 ## Documents
 
@@ -231,7 +249,10 @@ lock,design,bench,coverage,mutants`, the mutants of the layout revision's new
 lines (`make check-new-lines`) and the revision equivalence proof (`make
 check-revision-equivalence`), each with its failing case (the proof has two:
 `CONFIG` bit 16 set, and an SRAM port-0 clock gate held open), the realignment
-latency check and its failing case, the short_snippets run and the survivor
+latency check and its failing case (the check fails on the project's cases by
+the figure listed in `signoff/pending`, and passes `make` only then), the
+reset transfer probe on the `reset_sweep` run with its failing case (the RTL
+before the core-reset change), the short_snippets run and the survivor
 probes on the realign_backlog and bench runs with their failing cases, the
 flow through scan stitching (global placement not timing driven), the
 approved-cell, floorplan and scan chain checks with their failing cases,
@@ -242,16 +263,17 @@ history, so it needs a clone with that history.
 
 `make test` also runs the derivative beside `cid_top`: its sign-off
 function run (`signoff/cid_top_l32.toml`), its flow through scan stitching
-with the same checks and `signoff run --early`, the latency check, the queue
-index proof at 32 lags with its failing case, the survivor probes and the
-short_snippets run. The checks run side by side, each before its own failing
+with the same checks and `signoff run --early`, the latency check and its
+failing case, the queue index proof at 32 lags with its failing case, the
+survivor probes, the short_snippets run and the reset transfer probe with its
+failing case. The checks run side by side, each before its own failing
 case.
 
 Other targets: `make cases` (regenerate tests/cases and tests/cases_l32 from
 the model), each flow
 stage by name (`synth`, `floorplan`, `place`, `scan_chains`, `clock_tree`,
-`global_route`, `detail_route`, `route_repair`, `route_mopup`, `finish`,
-`gds`; each writes a checkpoint under `build/cid_top/`, or `build/cid_top_l32/`
+`global_route`, `detail_route`, `route_repair`, `route_mopup`,
+`route_check`, `finish`, `gds`; each writes a checkpoint under `build/cid_top/`, or `build/cid_top_l32/`
 with `LEVEL=cid_top_l32`, and is redone only when the checksum of its inputs
 changes), `make signoff` (for both levels side by side, 7 threads each: builds
 the GDS, runs the whole sign-off and then the project's own checks on the
@@ -273,8 +295,11 @@ where it judges. The general procedures for changes after sign-off are in
 `eco/common.tcl`; revision 1's ECO, its patch and targets stay at release
 1.3's commit.
 
-In release 1.4's build at 7 threads, beside its second build, synthesis to
-GDS took 79 min, the sign-off 24 min and the own checks 8 min, 111 min in all
+The core-reset layout's first run built both levels side by side at 7
+threads each, synthesis to GDS in 117 min for `cid_top` and 138 min for the
+derivative, with `make test` beside it for about 30 of them; its third run (route
+check to GDS again, sign-off and own checks) took 58 min. In release 1.4's
+build at 7 threads, beside its second build, synthesis to GDS took 79 min, the sign-off 24 min and the own checks 8 min, 111 min in all
 (the freeze build took 132 min alone). The `--release` call took 24
 min and `make handoff` 12 min at 4 threads. The derivative's freeze run
 built and signed off both levels side by side in 122 min. CI's `.ci/run`
@@ -282,4 +307,6 @@ passed in 22 min at 4 threads on `8292996`, in 18 min at 8 threads on
 `d8c2f81` and in 17 min at 6 threads on `24d5e75`; with the derivative, in 32
 min at 8 threads on `784b0ec` with the checks after the function runs, and in
 14 min at 8 threads on `25981f1` with every check side by side, and in 13
-min on `385d1bc` (clean clones with an empty HOME).
+min on `385d1bc`; with the reset probe and the latency check of every
+snippet, in 19 min at 8 threads on `5b1498b` beside a layout run (clean clones
+with an empty HOME).
