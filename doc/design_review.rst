@@ -49,7 +49,10 @@ the final database) take their results from the release build of release
        cycles behind the port. T0 is the port's acceptance of the last sample.
      - ``latency`` (a carrier's next snippet 24 cycles later uses the updated
        words); the latency check (``make test-latency``)
-     - ``latency`` passes; the latency check's worst snippet takes 20 cycles against 21
+     - ``latency`` passes; the latency check gives 20 cycles at most for
+       every snippet that the sequencer starts without a hold, and misses on
+       held ones (worst 284 cycles, listed in the pending list; record
+       "Core-reset change: layout of both levels")
    * - 2
      - An 80-sample snippet closes segment 1 sixteen cycles after segment 0,
        while half of segment 0's partials are still to be written.
@@ -222,7 +225,9 @@ the final database) take their results from the release build of release
        measures for this case.
      - ``latency`` (449 samples, then 64 samples 24 cycles later); the
        latency check (``make test-latency``)
-     - ``latency`` passes; the latency check's worst snippet takes 20 cycles against 21
+     - ``latency`` passes; this case's 64-sample snippets take 20 cycles on
+       carriers 6 and 8, and the third one, which the sequencer holds, misses
+       (listed with the held snippets' miss)
    * - 22
      - The floor was compared with the normalized reference, so it accepted
        any non-zero reference.
@@ -336,11 +341,11 @@ the final database) take their results from the release build of release
        held.
      - the latency case at 32 lags and ``make test-latency
        LEVEL=cid_top_l32`` with its failing case
-     - worst 20 cycles at 32 lags (limit 21); the 64-sample snippets after
-       449 samples measured at 20 cycles on carriers 6 and 8. The latency
-       case's chain of short snippets on carrier 7 is held at 32 lags (no
-       free partial bank), which the latency rule excludes, and is not held
-       at 24
+     - the 64-sample snippets after 449 samples take 20 cycles on carriers
+       6 and 8 at 32 lags; carrier 6's second one is held and takes 326.
+       Held snippets miss the limit at both lag counts (worst 364 cycles at
+       32 lags), listed in the pending list; the latency case's chain of
+       short snippets on carrier 7 is held at 32 lags and not at 24
    * - 34
      - The bench leaves the lock for the derivative, so a change for 32 lags
        could alter ``cid_top``'s runs unseen.

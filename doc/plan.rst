@@ -186,6 +186,11 @@ domains. Every register then uses the synchronized reset as a plain
 synchronous input, so the design has no asynchronous set or reset flops, and
 scan replaces every register with the approved scan flop ``sdfxtp``. The
 synchronizer stages themselves have no reset and stay out of the scan chains.
+The ingress and the event queue take the core's reset through one more
+register (``stream_rst``), while ``smp_ready`` and ``evt_valid`` are cleared by
+the core's reset itself. The ports' registers therefore fall at the same edge
+as before, and the logic behind them is still out of reset when a transfer
+is taken there.
 
 The two stages of each synchronizer stand side by side, on adjacent sites of
 one row, and nothing stands in the wire between them. Detailed placement
