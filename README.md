@@ -308,5 +308,5 @@ passed in 22 min at 4 threads on `8292996`, in 18 min at 8 threads on
 min at 8 threads on `784b0ec` with the checks after the function runs, and in
 14 min at 8 threads on `25981f1` with every check side by side, and in 13
 min on `385d1bc`; with the reset probe and the latency check of every
-snippet, in 19 min at 8 threads on `5b1498b` beside a layout run (clean clones
-with an empty HOME).
+snippet, in 19 min at 8 threads on `5b1498b` beside a layout run and in 21
+min at 8 threads on `0a6b118` alone (clean clones with an empty HOME).
