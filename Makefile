@@ -145,8 +145,8 @@ $(BUILD)/9_clock_tree.odb: $(BUILD)/clock_tree.sum
 # The spare clusters go in at the end of the repair on global routes, after the last cells that become D drivers
 # in number (eco/spares.mk sets the reach and the grid).
 global_route_settings = SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH)
-$(BUILD)/global_route.sum: $(BUILD)/9_clock_tree.odb flow/global_route.tcl flow/spare_cells.tcl eco/spare_plan.py \
-  analysis/flow_settings.py $(FLOW_COMMON)
+$(BUILD)/global_route.sum: $(BUILD)/9_clock_tree.odb flow/global_route.tcl flow/spare_cells.tcl flow/spare_clusters.tcl \
+  eco/spare_plan.py analysis/flow_settings.py $(FLOW_COMMON)
 $(BUILD)/10_global_route.odb: $(BUILD)/global_route.sum
 	$(global_route_settings) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/global_route.log
 
@@ -183,7 +183,7 @@ CHECK_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),13_route_mopup,11_detail_route)
 # no such net.
 route_check_settings = CHECK_FROM=$(CHECK_FROM) SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH)
 $(BUILD)/route_check.sum: $(BUILD)/$(CHECK_FROM).odb flow/extract_spef.tcl flow/split_nets.py flow/route_check.tcl \
-  flow/route_edit.tcl eco/spare_plan.py $(FLOW_COMMON)
+  flow/route_edit.tcl flow/spare_clusters.tcl eco/spare_plan.py $(FLOW_COMMON)
 $(BUILD)/14_route_check.odb: $(BUILD)/route_check.sum
 	SPEF_STAGE=$(CHECK_FROM) SPEF_FILE=$(BUILD)/route_check.spef $(OPENROAD) flow/extract_spef.tcl 2>&1 \
 	  | tee $(LOG)/route_check_extract.log

@@ -215,10 +215,10 @@ legalization can leave a resized cell against a locked tie cell's padding
 (the repeater trial stopped twice on it, the release builds did not meet it,
 the cause was not found); the tree stage's second setup repair makes rebuffer
 chains again, which are removed without a third repair; the revision
-equivalence proof needs the git history with release 1.3's commit; the route
-check stage repeats the cluster building of `flow/spare_cells.tcl` rather than
-sharing it, so that the global route stage's inputs stayed unchanged;
-shape-only repeated code in the probes, bench, hand-off scripts and doc tools
+equivalence proof needs the git history with release 1.3's commit; the
+bench's `reset_sweep` `CODE` sweep and the older core-reset write race in
+`ring_races` share their shape but not their checks, and were left as two
+tasks; shape-only repeated code in the probes, bench, hand-off scripts and doc tools
 was not examined.
 
 ## Documents
