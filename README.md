@@ -309,4 +309,7 @@ min at 8 threads on `784b0ec` with the checks after the function runs, and in
 14 min at 8 threads on `25981f1` with every check side by side, and in 13
 min on `385d1bc`; with the reset probe and the latency check of every
 snippet, in 19 min at 8 threads on `5b1498b` beside a layout run and in 21
-min at 8 threads on `0a6b118` alone (clean clones with an empty HOME).
+min at 8 threads on `0a6b118` alone, and in 26 min at 8 threads on `1aa277a`
+(clean clones with an empty HOME). `1aa277a` gives the spare clusters' code one
+place in the flow; copied into run 3's clone it rebuilt run 3's global route
+and route check databases of both levels byte for byte.
