@@ -91,14 +91,47 @@ met5, 864 s at 7 threads) with its eight drawn cases, floorplan, port paths
 (9,805 registers, 265 clusters), SRAM clock gates, each with its failing
 cases; the realignment latency missed as listed (worst 284 cycles).
 
-``runs/signoff.csv`` holds this run's ``--record`` figures for ``cid_top``;
-its ``cid_top_l32`` rows are still those of the core-reset layout's run 3.
-
 ``cid_top_l32`` passed detailed routing (``check_antennas``: 94, 7, then 0
 nets over three rounds) and the route repair (2, then 0), and stopped in the
 route mop-up stage: its script could not find the instance of a slew miss
 (``u_realign.held_data[16]_reg/D``, 0.752 ns against 0.750) that the report
 named without the database's bracket escapes. Commit ``dfaf9d7`` mends the
-lookup, and ``make gds LEVEL=cid_top_l32`` was started again in the same
-clone at 13:12, from the mop-up stage; it had not reached sign-off when this
-record was written.
+lookup (it changes only ``flow/route_mopup.tcl``), and ``make gds
+LEVEL=cid_top_l32`` was started again in the same clone at 13:12: make redid
+the mop-up stage and those after it (mop-up to GDS in 21 min), since every
+earlier stage's inputs were unchanged. At global route the jumper-only
+rounds added 287, 1, 0 and 0 jumpers and the diode rounds 3,044, 1,318, 440,
+105 and 21 diodes; the final database has 5,232 diodes.
+
+Sign-off ran in a fresh clone of ``fa43c87`` over the same build folder
+(the commits after ``dfaf9d7`` change the own checks' pending-row reading,
+``signoff/pending`` and documents; ``make gds`` there redid only the run-time
+views, whose checksums were unchanged, and kept every stage); the own checks
+after it ran at ``f74caef``, which removes the derivative's GDS antenna row
+from ``signoff/pending``. ``make
+signoff-level LEVEL=cid_top_l32 THREADS=7 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record`` ended::
+
+   SIGNOFF PASS cid_top_l32: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.228 ns at ss (``sum_q[4]_reg`` to ``combiner_wdata_q[26]_reg``),
+hold +0.022 ns at ff (``u_correlator.start_delay_carrier[12]_reg`` to
+``u_correlator.active_carrier[0]_reg``), shift +5.99 ns, clock pin slew
+105.15 ps at tt, ``clk`` port skew 0.405 ns at ss, worst slew 0.556 ns
+(``u_code`` ``addr0[5]``), IR drop 0.293% and 0.294%, 92.21 mW (clock 16.97,
+sequential 17.20, combinational 19.43, macros 38.62), cell area 807,204 um2,
+4,162,120 um of wire, ``antenna``: 0 nets break an antenna rule, ``goals`` 6
+of 6. Sign-off took 38 min.
+
+The own checks that followed (status 0, 29 min) passed: approved cells
+(342,689 instances, 0 outside the list), the GDS antenna check (0 pieces on
+li1 to met5, 912 s at 7 threads) with its eight drawn cases, floorplan, port
+paths (``smp_`` inputs 1.249 ns), scan chains, four-state, scan shift, spare
+cover (10,749 registers, 280 clusters), SRAM clock gates, each with its
+failing cases; the realignment latency missed as listed (worst 364 cycles).
+The same GDS antenna check, run on the same GDS beside sign-off, gave the
+same result (932 s).
+
+``runs/signoff.csv`` holds the ``--record`` figures of both levels from this
+layout, and ``runs/2026-12-27_antenna_layout_signoff.txt`` excerpts of both
+levels' sign-off and own-check logs. The layout of either level was built once; neither is released.

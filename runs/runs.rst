@@ -101,4 +101,5 @@ Date        Commit   Lags  Stage reached   WNS clk (ns)  TNS (ns)  Hold    Overf
 2026-12-27  613cb85  32    global route    -0.075        --        +0.028  --        --      antenna change                  2026-12-27_antenna_layout
 2026-12-27  613cb85  24    routed, GDS     +0.188        0         +0.041  0         0       PASS; GDS antenna check passes  2026-12-27_antenna_layout
 2026-12-27  613cb85  32    route repair    --            --        --      --        0       stopped in the mop-up script    2026-12-27_antenna_layout
+2026-12-27  dfaf9d7  32    routed, GDS     +0.228        0         +0.022  0         0       PASS; GDS antenna check passes  2026-12-27_antenna_layout
 ==========  =======  ====  ==============  ============  ========  ======  ========  ======  ==============================  ===================================

@@ -16,10 +16,9 @@ command line selects the derivative.
 
 ![Routed cid_top, cells coloured by unit, with the clock tree, spare cells and SRAMs apart](runs/layout.png)
 
-The first picture is `cid_top`'s final database of the antenna layout
-(runs/2026-12-27_antenna_layout.rst, at `613cb85`), the second the
-derivative's of the core-reset layout (runs/2026-12-26_core_reset_layout.rst,
-run 3 at `4815973`), each drawn by `make picture` in its build.
+The pictures are each level's final database of the antenna layout
+(runs/2026-12-27_antenna_layout.rst; `cid_top` at `613cb85`, `cid_top_l32`
+finished at `dfaf9d7`), each drawn by `make picture` in its build.
 
 ![Routed cid_top_l32, cells coloured by unit](runs/layout_cid_top_l32.png)
 
@@ -40,35 +39,29 @@ judges every metal's side-area ratio as the wafer stands once that metal is
 etched (`make check-gds-antenna`, with eight drawn failing and passing cases
 in `make test`).
 
-Both levels were laid out again at `613cb85`, once, from an empty build
-folder. `cid_top` ended:
+Both levels were laid out again with this flow, once each, from an empty
+build folder: `cid_top` at `613cb85`; `cid_top_l32` to its route repair at
+`613cb85` and from the route mop-up stage on at `dfaf9d7` (the mop-up
+script's instance lookup was mended there; the earlier stages' inputs are the
+same at both commits). They ended:
 
     SIGNOFF PASS cid_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cid_top_l32: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-`cid_top_l32` passed detailed routing and the route repair with no
-`check_antennas` fault and then stopped in the route mop-up stage, whose
-script could not find a slew miss's instance that the report named without
-the database's bracket escapes; `dfaf9d7` mends the lookup, and the
-derivative's build was started again from that stage but had not reached
-sign-off at this commit. Its figures below are still those of the
-core-reset layout (`4815973`), whose GDS breaks the side-area ratio; that
-miss stands in `signoff/pending` as `gds_antenna_cid_top_l32` (17 pieces,
-worst 182% of its limit).
+`make check-gds-antenna` on each level's final GDS finds no piece of li1 to
+met5 over the technology LEF's side-area ratio (`cid_top` 864 s,
+`cid_top_l32` 912 s at 7 threads); on the same flow before the change it
+found 55 on `cid_top` at detailed routing.
 
-`make check-gds-antenna` on `cid_top`'s final GDS finds no piece of li1 to
-met5 over the technology LEF's side-area ratio (864 s); on the same flow
-before the change it found 55 at detailed routing.
-
-Every other own check of `cid_top` passed on this layout (`make signoff-base`,
-status 0); the realignment latency still misses
+Every other own check of both levels passed on this layout (`make
+signoff-base`, status 0); the realignment latency still misses
 at both levels (worst 284 cycles at 24 lags and 364 at 32 in the project's
 cases, against 21) and stands in `signoff/pending`, so neither level is
 signed off as a whole and nothing from this layout is released. The latest
 release is still **release 1.4** (commit `8b43fac`), built with the kit's
 diode model; its GDS was not checked for antennas.
 
-Open: the derivative's layout with the antenna change (its sign-off and GDS
-check); the realignment latency of held snippets at both levels; a release of
+Open: the realignment latency of held snippets at both levels; a release of
 this layout (a second build, `--release` and the hand-off package were not
 run); releases 1.1 to 1.4 not checked for antennas in their GDS.
 
@@ -122,32 +115,29 @@ settings were frozen at `823209b` and its outline at the freeze commit
 (-0.046 ns on 2 endpoints behind two hold delay cells; record
 runs/2026-12-26_derivative_l32_freeze.rst). The layout of the core-reset
 change, on the same outline, meets setup (+0.273 ns) and ended SIGNOFF PASS,
-29 passed. Its locked limits have no die area window yet. Record of the
+29 passed, as did the antenna layout (+0.228 ns). Its locked limits have no die area window yet. Record of the
 trials before the freeze: runs/2026-12-26_derivative_l32_trials.rst.
 
 ## Targets and results
 
-The `cid_top` column comes from the antenna layout (commit `613cb85`,
-runs/2026-12-27_antenna_layout.rst) and the `cid_top_l32` column from run 3
-of the layout of the core-reset change (commit `4815973`,
-runs/2026-12-26_core_reset_layout.rst), unless the row says otherwise; the
-derivative's layout at `4815973` breaks the side-area ratio in its GDS
-(Status).
+The columns come from the antenna layout (runs/2026-12-27_antenna_layout.rst:
+`cid_top` at `613cb85`, `cid_top_l32` finished at `dfaf9d7`), unless the row
+says otherwise.
 
 | Target | Requirement | `cid_top` | Source | `cid_top_l32` |
 |---|---|---|---|---|
-| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.188 ns in func at ss (`integ[43]_reg` to `evt_data[15]_reg`), +6.29 ns in shift; extracted by sign-off, propagated clocks | sign-off | met: +0.273 ns (`u_rotator.cosine_plus_sine[2]_reg` to `u_rotator.product_i[26]_reg`), +6.04 ns in shift |
-| Hold | met at every corner | +0.041 ns worst (ff, `ref_data_i[31]_reg` to `thresh[473]_reg` scan input); SRAM pins timed on their typical-only view | sign-off | +0.041 ns worst (ff, `seg_ref_q[7]_reg` to `u_realign.queue_ref_q[6][7]_reg`) |
+| Core clock | 80 MHz at ss, 1.60 V, 100 C with OCV | met: setup +0.188 ns in func at ss (`integ[43]_reg` to `evt_data[15]_reg`), +6.29 ns in shift; extracted by sign-off, propagated clocks | sign-off | met: +0.228 ns (`sum_q[4]_reg` to `combiner_wdata_q[26]_reg`), +5.99 ns in shift |
+| Hold | met at every corner | +0.041 ns worst (ff, `ref_data_i[31]_reg` to `thresh[473]_reg` scan input); SRAM pins timed on their typical-only view | sign-off | +0.022 ns worst (ff, `u_correlator.start_delay_carrier[12]_reg` to `u_correlator.active_carrier[0]_reg`) |
 | Ring clock, pass-through clock | 25 MHz, 100 MHz | met, `pt_clk` outputs with 3.70 ns to spare | sign-off | met, 3.65 ns to spare |
 | Uncertainty, port delays | setup 3% of each period, hold 50 ps; 5.6 / 5.0 / 20 / 4.0 ns | in both SDCs; `sdc`, `constrained` and `slack` pass on the routed layout; at detailed placement every judged group has its 1.0 ns (`smp_` inputs 1.976 ns, `check-port-paths`) | sign-off, own check | the same; `smp_` inputs 1.249 ns |
-| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | 103.2 ps at tt; `clk` port registers within 0.406 ns at ss (`clocks`) | sign-off | 105.11 ps at tt; within 0.422 ns at ss |
+| Clock-pin slew, port skew | 150 ps at tt; port registers within 0.5 ns of their mean | 103.2 ps at tt; `clk` port registers within 0.406 ns at ss (`clocks`) | sign-off | 105.15 ps at tt; within 0.405 ns at ss |
 | Modes | func, and shift at 25 MHz on 8 + 1 chains | nine chains, chain check and scan shift simulation pass on the final netlist | own checks | the same |
 | Outline | rectangle 1.6:1, 46% starting utilization | 2,776.56 x 1,735.36 um, 46.00% with this synthesis (45.95% with the frozen one that sizes it); `die_area_um2` and `die_aspect` in `goals` | sign-off | 2,798.18 x 1,748.96 um, frozen at 46.02%; aspect 1.5999 in `goals`, no area window locked yet |
 | Edges, layers | stream and bus west, events and bus east, ring, clocks, scan north; signals met1 to met4 | floorplan check passes on the final database: 0 logic cells in the macro channels (whole boxes), the 14 SRAM clock gates and their buffers FIRM in their clock tree places (`check-sram-gates`) | own checks | the same |
-| Routing, DRC, LVS, antennas | clean | 0 router violations; `routing`, `parasitics`, `antenna` (on the database, with the corrected diode and SRAM views), `drc` and `lvs` pass; `make check-gds-antenna`: no piece over the side-area ratio in the final GDS | sign-off, own check | at `4815973` sign-off passed, but the same layout built at `0d359f5` breaks the side-area ratio on 17 nets in its GDS |
-| Slew and load | the SDC's 0.75 ns | met, worst 0.534 ns at ss (`u_code` `addr0[5]`); capacitance and fanout met | sign-off | met, worst 0.652 ns at ss (`u_combiner_q` `addr0[6]`) |
-| Static IR drop | within 3% per rail | 0.272% (vccd1) and 0.278% (vssd1) at 86.21 mW, fed at the die's strap ends | sign-off | 0.293% and 0.293% at 92.04 mW, its own feed points |
-| Workload power, synthesized cells | at most 100.0 mW and 62,000 (the recovery's goals) | 86.21 mW and 56,089 (`goals`, 9 of 9) | sign-off | 92.04 mW against at most 100.0 (`goals`, 6 of 6); 59,548 cells |
+| Routing, DRC, LVS, antennas | clean | 0 router violations; `routing`, `parasitics`, `antenna` (on the database, with the corrected diode and SRAM views), `drc` and `lvs` pass; `make check-gds-antenna`: no piece over the side-area ratio in the final GDS | sign-off, own check | the same: sign-off's checks pass; `make check-gds-antenna`: no piece over the ratio |
+| Slew and load | the SDC's 0.75 ns | met, worst 0.534 ns at ss (`u_code` `addr0[5]`); capacitance and fanout met | sign-off | met, worst 0.556 ns at ss (`u_code` `addr0[5]`) |
+| Static IR drop | within 3% per rail | 0.272% (vccd1) and 0.278% (vssd1) at 86.21 mW, fed at the die's strap ends | sign-off | 0.293% and 0.294% at 92.21 mW, its own feed points |
+| Workload power, synthesized cells | at most 100.0 mW and 62,000 (the recovery's goals) | 86.21 mW and 56,089 (`goals`, 9 of 9) | sign-off | 92.21 mW against at most 100.0 (`goals`, 6 of 6); 59,548 cells |
 | Realignment latency | at most 21 cycles | **missed**: worst 284 cycles, 274 snippets over 21, every one held by the sequencer (latency, lengths and realign runs; not held: 20); one carrier alone 24 cycles apart: 449, 64, then 512 samples gives 176 | `make test-latency`, in CI and in `make signoff`; pending | **missed**: worst 364 cycles, 278 over; one carrier alone: 256 (449, 64, 512) |
 | Core reset at the ports | no transfer while the logic behind a port is in reset; a performed write never answered "not done" | met: `reset_sweep` (116 `CODE` writes across a core reset, 59 answered 0 with the word written, 57 answered 1 with it unchanged) and `make check-reset-transfers` (0 transfers into logic in reset; 60 samples and 30 events at the third edge) | sign-off bench, own probe | met: the same run and probe (56 samples, 30 events) |
 | Pass-through latency, sustained rate | exactly 2 cycles; one snippet every 640 cycles | 2; one every 512 cycles | sign-off bench | 2; one every 512 cycles |
@@ -203,9 +193,9 @@ byte for byte.
 | Derivative: limits only 32 lags reach | closed: bench checks of the combine time (32 cycles a segment, 315 cycles after a full snippet's last sample), back-to-back 65-sample snippets, and all 256 partial and 512 combiner words; the reference-lag select argued in the interface specification |
 | Derivative: size and timing before the freeze | closed: 59,900 cells (the plan's estimate 60,500), the correlator +3,569 cells at 32 lags; first layout at global route -0.020 ns, correlator +0.067 ns; no RTL or floorplan change needed (runs/2026-12-26_derivative_l32_trials.rst) |
 | Derivative: freeze and full run | closed: frozen at `823209b`, freeze run at `90b8143`, SIGNOFF FAIL on `slack` only, every own check passes |
-| Derivative: setup at ss | closed: met in the core-reset layout (+0.273 ns); the freeze run's row removed from `signoff/pending` |
+| Derivative: setup at ss | closed: met in the core-reset layout (+0.273 ns) and the antenna layout (+0.228 ns); the freeze run's row removed from `signoff/pending` |
 | Derivative: release 1.5 | open |
-| Antennas in the GDS | closed for `cid_top`: the flow reads the cell LEF without the diode's gate area and the SRAM inputs with the gate area their GDS joins; `make check-gds-antenna` passes on the final GDS (0 pieces; 55 at detailed routing of the flow before) and fails on its drawn cases; open for `cid_top_l32`, whose layout with the change had not reached sign-off |
+| Antennas in the GDS | closed at both levels: the flow reads the cell LEF without the diode's gate area and the SRAM inputs with the gate area their GDS joins; `make check-gds-antenna` passes on each level's final GDS (0 pieces; 55 on `cid_top` at detailed routing of the flow before) and fails on its drawn cases; both levels SIGNOFF PASS on this layout; not released |
 | Synthesis warnings | 180 "used but has no driver" on the combiner's queue read trees, with the reason in the design plan, section "Synthesis"; `make check-fifo-index` proves the indexes stay within the queues |
 
 Known weaknesses, all open: held snippets miss the realignment latency at both
@@ -213,8 +203,9 @@ lag counts (above; one carrier alone is held at 24 lags in chains of 65 to 70
 samples and after a 449-sample and a 64-sample snippet, at 32 lags in chains
 of 64 to 86 and 129 to 134 samples and after 449 and 64; many carriers back
 to back are held at both, verification plan, "Realignment latency"); the
-layout of the core-reset change was built once, so it is not shown to
-repeat, and the derivative's detailed placement did not repeat once with
+layouts of the core-reset change and of the antenna change were each built
+once (the derivative's antenna layout in two runs, the second from the
+mop-up stage), so they are not shown to repeat, and the derivative's detailed placement did not repeat once with
 equal inputs in its trials (`optimize_mirroring` mirrored 29,817 instances
 in one run and 29,815 in three; the cause was not found); `CONFIG` reads the
 same layout revision 2 before and after the core-reset change, so software
@@ -354,4 +345,7 @@ threads on `1705f4a`, niced beside both levels' layout at 7 threads each
 (clean clone, empty HOME); the commits after it change the mop-up stage,
 which `make test` does not run, and documents. The antenna layout built
 `cid_top` from synthesis to GDS in 112 min beside the derivative and CI; its
-sign-off took 35 min and the GDS antenna check 14 min at 7 threads.
+sign-off took 35 min and the GDS antenna check 14 min at 7 threads. The
+derivative's build from the mop-up stage to GDS took 21 min, its sign-off 38
+min (beside a second GDS antenna check of the same GDS) and its own checks 29
+min at 7 threads.
