@@ -343,7 +343,9 @@ and route check databases of both levels byte for byte. With the GDS antenna
 check's cases and the measured SRAM views, `.ci/run` passed in 61 min at 8
 threads on `1705f4a`, niced beside both levels' layout at 7 threads each
 (clean clone, empty HOME); the commits after it change the mop-up stage,
-which `make test` does not run, and documents. The antenna layout built
+which `make test` does not run, and documents; on `9363c91` (the
+derivative's antenna layout recorded) it passed in 20 min at 8 threads
+alone. The antenna layout built
 `cid_top` from synthesis to GDS in 112 min beside the derivative and CI; its
 sign-off took 35 min and the GDS antenna check 14 min at 7 threads. The
 derivative's build from the mop-up stage to GDS took 21 min, its sign-off 38
